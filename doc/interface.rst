@@ -1,0 +1,526 @@
+Gallego-SSW interface
+=====================
+
+This document specifies what you see at the ports of ``gallego_ssw`` and in
+its registers, fully enough to build a testbench from. The function behind it
+(correlation, CORDIC, position and timing) is defined bit for bit in the plan,
+sections *Sample front end*, *Correlator*, *Core processing* and *Learning*.
+``W`` is the parameter ``NUM_WINDOWS``, the number of burst windows of a
+crossing.
+
+Ports
+-----
+
+Every port is a plain digital pin. Resets are asynchronous and active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - west
+     - ``clk_smp``
+     - in
+     - 1
+     -
+     - sample clock, forwarded with the samples, 80 to 133 MHz
+   * - west
+     - ``rst_smp_n``
+     - in
+     - 1
+     -
+     - reset of the sample domain
+   * - west
+     - ``smp_data``
+     - in
+     - 48
+     - clk_smp
+     - eight 6-bit two's-complement samples, sample ``j`` in bits ``6j+5:6j``, sample 0 the earliest
+   * - west
+     - ``smp_gate``
+     - in
+     - 1
+     - clk_smp
+     - servo gate from the read channel, high while a spiral crossing is read
+   * - west
+     - ``smp_valid``
+     - in
+     - 1
+     - clk_smp
+     - the word on ``smp_data`` and ``smp_gate`` is a sample word
+   * - west
+     - ``stop_req``
+     - in
+     - 1
+     - asynchronous
+     - request to stop clk_smp
+   * - west
+     - ``stop_ack``
+     - out
+     - 1
+     - clk_smp
+     - clk_smp may be stopped
+   * - east
+     - ``rec_valid``
+     - out
+     - 1
+     - clk_core
+     - ``rec_data`` holds a new record
+   * - east
+     - ``rec_data``
+     - out
+     - 64
+     - clk_core
+     - position and timing record
+   * - east
+     - ``freq_valid``
+     - out
+     - 1
+     - clk_core
+     - ``freq_word`` holds a new frequency word
+   * - east
+     - ``freq_word``
+     - out
+     - 32
+     - clk_core
+     - frequency word of the write-clock synthesizer
+   * - north
+     - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 133 MHz
+   * - north
+     - ``rst_core_n``
+     - in
+     - 1
+     -
+     - reset of the core domain
+   * - north
+     - ``core_clk_en``
+     - in
+     - 1
+     - asynchronous
+     - enable of the core clock gate
+   * - north
+     - ``clk_ring``
+     - in
+     - 1
+     -
+     - register ring clock, 25 MHz, never stopped
+   * - north
+     - ``rst_ring_n``
+     - in
+     - 1
+     -
+     - reset of the ring domain
+   * - north
+     - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - clk_ring
+     - register ring input, one byte a cycle
+   * - north
+     - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - clk_ring
+     - register ring output to the next node
+   * - north
+     - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - north
+     - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, 0 in functional operation
+   * - north
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - chain clock
+     - scan chains, see the plan, section *Scan*
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+``smp_data``, ``smp_gate`` and ``smp_valid`` change no earlier than 0.4 ns
+and no later than 3.4 ns after the rising edge of ``clk_smp`` at the pin. The
+east outputs are captured by a receiver with an external delay of 3.0 ns
+before the next rising edge of ``clk_core``, and the ring ports have 20 ns of
+external delay each way. ``stop_req`` and ``core_clk_en`` may change at any
+time.
+
+Sample bus
+----------
+
+A word is taken when ``smp_valid`` is 1, the sample domain is out of reset and
+no stop is in progress. Words with ``smp_valid`` at 0 carry no samples and do
+not advance any count. The bus is never stalled, so the block must take one
+word every cycle, which is 1,064 MS/s at 133 MHz.
+
+A crossing starts on a taken word with ``smp_gate`` at 1 when the previous
+taken word had ``smp_gate`` at 0. It is read only if the front end is armed
+(see *Sample configuration*), ``SMP_ENABLE`` is 1 and no earlier crossing is
+still open. Every start that is read takes the next spiral index. The
+crossing is then either admitted or dropped, as the plan says in section
+*Admission*. An admitted crossing is complete when its ``W`` windows have
+closed. It is aborted if a taken word has ``smp_gate`` at 0 before that, or if
+a stop request is seen.
+
+Stop handshake
+--------------
+
+``stop_req`` is synchronized by two flip-flops on ``clk_smp``. From the cycle
+in which the request is seen, no word is taken. An open crossing is aborted,
+and ``stop_ack`` rises once every window result and the header of that
+crossing are written to the burst buffer and its write pointer is published.
+The read channel may stop ``clk_smp`` only while ``stop_ack`` is 1 and must not
+lower ``stop_req`` before ``stop_ack`` has risen. ``stop_ack`` falls on the
+third rising edge of ``clk_smp`` after ``stop_req`` falls.
+
+While the sample domain is in reset, ``stop_ack`` is 1, and after the reset it
+stays 1 until the synchronizer has seen ``stop_req`` at 0. A sample reset
+during a stop therefore never withdraws the acknowledge, and each request is
+acknowledged exactly once. A stop disarms the front end, because spirals pass
+unseen while the clock is stopped: the next spiral index must be applied
+before crossings are read again.
+
+Records
+-------
+
+The core writes one record for each complete crossing. ``rec_valid`` is 1 for
+exactly one ``clk_core`` cycle, as seen by a receiver on the ungated clock,
+while ``rec_data`` holds the record. ``rec_data`` holds its value until the
+next record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:56
+     - spiral
+     - spiral index of the crossing
+   * - 55:40
+     - position
+     - phase difference across the crossing, signed, 2\ :sup:`16` per turn
+   * - 39:24
+     - timing
+     - corrected common phase, signed, 2\ :sup:`16` per turn
+   * - 23:8
+     - amplitude
+     - smallest window magnitude over 256, saturated at 65,535
+   * - 7:0
+     - crossing
+     - crossing number, low 8 bits
+
+Records leave in crossing order. An aborted crossing gives no record and does
+not change the tables or the loop filter.
+
+With ``LOOP`` set, each record also updates the loop filter, and
+``freq_valid`` is 1 for one cycle exactly two ``clk_core`` cycles after that
+record's ``rec_valid``, with the new ``freq_word``. ``freq_word`` holds its
+value between updates and is 0 after a core reset.
+
+While ``clk_core`` is gated, the outputs hold their values, and ``rec_valid``
+and ``freq_valid`` are 0 from the second ungated edge after the gate closes.
+A record is seen once, even when the gate closes in the cycle that presents
+it.
+
+Register ring
+-------------
+
+The ring carries frames of eight bytes. A frame is eight consecutive cycles of
+``ring_in_valid`` at 1. If ``ring_in_valid`` falls before the eighth byte, the
+bytes received so far are discarded. Every complete frame leaves on
+``ring_out_valid`` and ``ring_out_data`` as eight consecutive bytes, byte 0
+first, exactly 10 ``clk_ring`` cycles after it arrived (byte ``k`` sampled at
+the input on edge ``e`` is driven on the output after edge ``e + 10``).
+Between frames ``ring_out_valid`` and ``ring_out_data`` are 0. Frames may
+follow each other without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - node address; this block answers ``0x53`` and passes every other frame unchanged
+   * - 1
+     - bit 0: 1 for a write; bits 3:1 are passed unchanged; bits 7:4: status, 0 in a request
+   * - 2, 3
+     - register address, low byte first
+   * - 4 to 7
+     - data, least significant byte first
+
+The node writes the status into bits 7:4 of byte 1 of every frame addressed
+to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 1 (done)
+     - the access is complete; a read carries the register value in bytes 4 to 7
+   * - 2 (busy)
+     - the access could not be completed now; send the same frame again
+   * - 3 (error)
+     - no such register, or a write to a read-only register
+
+A read answered busy or error carries zeros in bytes 4 to 7. A write passes its
+data bytes unchanged. The ring never waits on another clock: every frame gets
+its answer within the fixed latency.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. Bits that the table does not name read as 0 and
+are ignored on writes. Values are those after a ring reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x53530100 + W
+     - 31:16 0x5353, 15:8 version 1, 7:0 ``W``
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``SMP_ENABLE`` (sample set), 1 ``LEARN`` (core set), 2 ``LOOP`` (core set)
+   * - 0x0002
+     - ``APPLY``
+     - RW
+     - 0
+     - write 1 to bit 0 to apply the sample set, to bit 1 to apply the core set; reads show bit 0 and bit 1 at 1 while that apply is pending
+   * - 0x0003
+     - ``SYNC_PATTERN``
+     - RW
+     - 0
+     - 15:0, sample set
+   * - 0x0004
+     - ``SYNC_THRESHOLD``
+     - RW
+     - 0x1FF
+     - 9:0 signed, sample set
+   * - 0x0005
+     - ``SYNC_HOLDOFF``
+     - RW
+     - 2
+     - 7:0 words, values below 2 act as 2, sample set
+   * - 0x0006
+     - ``WINDOW_LENGTH``
+     - RW
+     - 64
+     - 11:0 samples, 0 acts as 1, sample set
+   * - 0x0007
+     - ``OSC_STEP``
+     - RW
+     - 0
+     - 23:0 reference phase step per sample, 2\ :sup:`24` per turn, sample set
+   * - 0x0008
+     - ``SPIRAL_NEXT``
+     - RW
+     - 0
+     - 7:0 spiral index of the next crossing read after the apply, sample set
+   * - 0x0009
+     - ``LOOP_GAIN``
+     - RW
+     - 0
+     - 3:0 proportional shift ``KP``, 7:4 integral shift ``KI``, core set
+   * - 0x000A
+     - ``FREQ_BASE``
+     - RW
+     - 0
+     - 31:0 nominal frequency word, core set
+   * - 0x0010
+     - ``SMP_STATUS``
+     - R
+     - 0
+     - 0 armed, 1 stop_ack, 2 crossing open, 3 core ready seen, 15:8 next spiral index, 31:16 admitted crossings
+   * - 0x0011
+     - ``SMP_DROPS``
+     - R
+     - 0
+     - 15:0 dropped crossings, 31:16 aborted crossings
+   * - 0x0012
+     - ``CORE_STATUS``
+     - R
+     - 0
+     - 0 ready, 1 clearing, 2 sample writer seen, 5:4 revolution, 15:8 last spiral, 31:16 records
+   * - 0x0013
+     - ``CORE_FREQ``
+     - R
+     - 0
+     - last frequency word
+   * - 0x0014
+     - ``SNAPSHOTS``
+     - R
+     - 0
+     - 15:0 sample snapshots taken, 31:16 core snapshots taken
+   * - 0x1000 to 0x1BFF
+     - tables
+     - RW
+     -
+     - see *Table access*
+
+The counters in ``SMP_STATUS``, ``SMP_DROPS`` and ``CORE_STATUS`` count from
+the last reset of their own domain and wrap.
+
+Configuration sets
+~~~~~~~~~~~~~~~~~~
+
+The configuration registers hold the ring's copy. The fast domains run on a
+copy of their own, which a write to ``APPLY`` transfers: bit 0 for the sample
+set, bit 1 for the core set. A set is taken only between crossings (the sample
+set) or between records (the core set), and only while that clock runs. Until
+the transfer is complete the apply is pending. While a set's apply is pending,
+a write to one of its registers, or to ``APPLY`` with that set's bit at 1, is
+answered busy and changes nothing.
+
+A reset of a fast domain returns its own copy to the reset values above. The
+sample domain is then disarmed and reads no crossing until a sample apply
+completes. The core domain runs with ``LEARN`` and ``LOOP`` at 0 until a core
+apply completes. A sample apply arms the front end and loads the spiral
+counter from ``SPIRAL_NEXT``.
+
+Status snapshots
+~~~~~~~~~~~~~~~~
+
+The status registers are snapshots that each fast domain hands to the ring
+over a request and acknowledge, one after the other, for as long as its clock
+runs. A read returns the last snapshot at once. While a clock is stopped or
+its domain is in reset, its snapshot keeps its last value, and its count in
+``SNAPSHOTS`` stops.
+
+Table access
+~~~~~~~~~~~~
+
+The address ``0x1000 + 0x200 * T + 2 * S + H`` selects half ``H`` (0 for bits
+31:0, 1 for bits 63:32) of entry ``S`` of table ``T``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - Table
+     - Width
+   * - 0 to 3
+     - ``u_hist0`` to ``u_hist3``
+     - 64
+   * - 4
+     - ``u_rpt``
+     - 64
+   * - 5
+     - ``u_applied``
+     - 32 (``H`` = 1 answers error)
+
+A read of either half reads the whole entry in the core and returns that half.
+A write of the low half of a 64-bit table only stages the data in the ring
+node and is done at once. A write of the high half writes the whole entry,
+with the staged low half. A write to ``u_applied`` writes the entry.
+
+Every read, every high-half write and every ``u_applied`` write is a core
+access. The node starts it, answers busy, and completes it over a request and
+acknowledge with the core. Send the same frame again until it answers done.
+While an access is outstanding, every other table frame is answered busy. When
+the result is in, a frame equal to the one that started the access (same
+address, direction and data) is answered done, with the data of a read. A
+different table frame then discards the result and starts its own access. A
+write that was started is performed by the core even when its frame is never
+sent again or its result is discarded.
+
+The core serves an access only while its clock runs, it is out of reset and
+its tables are not being cleared, and only in a cycle in which a record does
+not use the tables. A core reset does not cancel an access: the core serves it
+after the tables are cleared.
+
+Burst buffer words
+------------------
+
+The burst buffer is internal, but its words appear in the testbench's view of
+the design through the records and are listed here because a test that reads
+the tables or counts drops needs them. Each window of an admitted crossing
+writes one word when it closes, and each crossing, complete or aborted, ends
+with one header word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - I half (``u_ram_i``)
+     - Q half (``u_ram_q``)
+   * - window
+     - 31: 0, 30:0: I accumulator bits 30:0
+     - 31:0: Q accumulator
+   * - header
+     - 31: 1, 30: aborted, 29:22: crossings dropped since the previous header (saturating), 21:16: window words written, 15:0: crossing number
+     - 31:8: 0, 7:0: spiral index
+
+Cases where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ring write and record update of the same table entry
+     - each is done whole, one after the other; the one served later stands, and the order between them is free
+   * - ring access while clk_core is gated, in reset or clearing its tables
+     - answered busy; served once the core runs and the clear is done
+   * - clk_core gated after a table access has started
+     - the access stays outstanding and every table frame is answered busy until it completes; no other access takes its result
+   * - crossing start with fewer than ``W + 1`` free words, or while the core is not ready
+     - dropped whole, counted in the next header and in ``SMP_DROPS``; its spiral index is used up
+   * - stop request during a crossing
+     - the crossing is aborted and its header written before ``stop_ack`` rises
+   * - stop request between crossings
+     - ``stop_ack`` rises once the write pipeline is empty
+   * - configuration write while its set's apply is pending
+     - answered busy, nothing changes
+   * - apply while the target clock is stopped
+     - stays pending until the clock runs
+   * - crossing start and sample apply in the same cycle
+     - the order is free: the start is read under either set, and a disarmed front end may read it once the apply arms it
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it discards
+     - What the other domains see
+     - First cycle after it ends
+   * - ``rst_smp_n`` alone
+     - the open crossing and every word in the burst buffer that the core has not read; counters, detector history and the sample set
+     - the core drops a crossing it has partly read and keeps its tables; the ring keeps working and the sample snapshot stops; ``stop_ack`` is 1 during the reset
+     - no word is taken until a sample apply has armed the front end; a ring frame in that cycle is served as usual
+   * - ``rst_core_n`` alone
+     - records in progress, the buffered crossings before the last header boundary, the tables (cleared in 256 cycles), the loop filter, the core set
+     - the front end drops crossings until the core is ready again; the ring answers table frames busy until the clear is done
+     - the core is clearing its tables; a table frame in that cycle is answered busy
+   * - ``rst_ring_n`` alone
+     - a frame in the node, the ring's register copies, the staged low half and the result of an outstanding access
+     - the fast domains keep running on their applied sets; a table write already started may or may not be performed
+     - a frame arriving in that cycle is served as usual

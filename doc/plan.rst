@@ -1,0 +1,502 @@
+Gallego-SSW plan
+================
+
+Gallego-SSW is the spiral self-servo-write demodulator of a hard disk drive
+controller. During self-servo-write the drive reads 256 pre-written spirals per
+revolution. For each spiral crossing the block takes eight 6-bit samples per
+``clk_smp`` cycle from the read channel, finds the sync marks that split the
+crossing into ``W`` burst windows, correlates each window against a reference
+oscillator, and turns the crossing into a 64-bit position and timing record on
+the east edge. A loop filter drives the frequency word of the write-clock
+synthesizer from the timing error. The block is one flat level,
+``gallego_ssw``, on IHP SG13G2 at 133 MHz, with eight SRAM macros, full scan
+and clock gating.
+
+This document is the specification. The ports, registers and the outcome of
+every case where requests meet are in the interface document. The reference
+model under ``model/`` follows this document bit for bit.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``ssw_frontend``
+     - smp
+     - input registers, sync mark detector, crossing and window sequencing, admission, stop handshake
+   * - ``ssw_correlator``, ``ssw_corr_lane``
+     - smp
+     - reference oscillator, sixteen multipliers, prefix sums, ``W`` window lanes, result writes
+   * - ``ssw_burst_fifo``
+     - smp and core
+     - two two-port SRAMs as one 256 x 64 asynchronous FIFO with Gray pointers and a header boundary pointer
+   * - ``ssw_cordic``
+     - core
+     - pipelined vectoring CORDIC, one window per cycle
+   * - ``ssw_postime``
+     - core
+     - crossing assembly, position, timing, tables, learning, table clear, ring table accesses, record port
+   * - ``ssw_loop_filter``
+     - core
+     - proportional and integral filter from the timing error to the frequency word
+   * - ``ssw_ring_node``, ``ssw_regs``
+     - ring
+     - register ring node, registers, configuration and status transfers, table access client
+   * - ``ssw_clocks``
+     - all
+     - reset synchronizers, clk_core root gate and its enable synchronizer, output qualification
+
+SRAMs, clock gates and synchronizers stand behind wrappers (``ssw_sram_*``,
+``ssw_clock_gate``, ``ssw_sync``, ``ssw_flag_sync``, ``ssw_reset_sync``).
+
+The number of windows ``W`` is the top-level parameter ``NUM_WINDOWS``. The
+architecture allows 6 to 12, and the value is chosen from the first synthesis
+so that the logic cells come nearest 31,000 among the values for which the
+latency budget holds (see the run records).
+
+Sample front end
+----------------
+
+Samples are numbered in the order they arrive: sample ``j`` of a taken word is
+in bits ``6j+5:6j``, and ``x(n)`` is the ``n``-th sample of all taken words
+since the last sample reset, as a signed value from -32 to 31.
+
+Sync marks
+~~~~~~~~~~
+
+The detector computes, for every sample position ``n``, the metric
+
+``M(n) = sum over k = 0..15 of c(k) * x(n - 15 + k)``
+
+where ``c(k)`` is +1 where bit ``k`` of ``SYNC_PATTERN`` is 1 and -1 where it
+is 0 (bit 0 pairs with the oldest sample). Samples before the first word after
+a reset count as 0. A mark is found at ``n`` when ``M(n) >= SYNC_THRESHOLD``
+(signed). Each word offers eight positions, ``n = 8m + j`` for ``j = 0..7``; a
+word yields at most one mark, at the lowest ``j`` that meets the threshold.
+
+A mark opens a window only while an admitted crossing is open, fewer than
+``W`` windows of it have been opened, and the word lies outside the holdoff of
+the crossing's previous mark: after a mark in taken word ``m``, the words
+``m + 1`` to ``m + H`` are skipped, with ``H = max(SYNC_HOLDOFF, 2)``. The
+crossing's start word is searched like any other.
+
+Windows
+~~~~~~~
+
+The window opened by a mark at sample ``n`` covers the samples ``n + 1`` to
+``n + L`` with ``L = max(WINDOW_LENGTH, 1)``. Windows are numbered 0 to
+``W - 1`` in the order of their marks and may overlap. A window closes with
+the word that holds its last sample. With ``H`` of at least 2, two windows of
+one crossing never close in the same word.
+
+A crossing is complete when window ``W - 1`` closes. It is aborted if, before
+that, a taken word has ``smp_gate`` at 0, or a stop request is seen. Windows
+still open at an abort are discarded.
+
+Admission
+~~~~~~~~~
+
+At its start a crossing takes the spiral index ``s`` from the spiral counter,
+which then counts up by one modulo 256. It is admitted if the core is ready
+(its flag is seen in the sample domain) and the burst buffer has at least
+``W + 1`` free words beyond the words still owed by earlier crossings.
+Otherwise it is dropped whole: it writes nothing, and it is counted in the next
+header and in ``SMP_DROPS``. Admitted crossings are numbered from 0 after a
+sample reset.
+
+Correlator
+----------
+
+The reference oscillator is a 24-bit phase accumulator. Sample ``j`` of the
+``t``-th taken word of a crossing (the start word has ``t = 0``) has the phase
+
+``phi = (8 t + j) * OSC_STEP mod 2^24``
+
+and the table index ``k = phi >> 16``. The reference values are
+
+``COS(k) = round(127 * cos(2 pi k / 256))`` and ``SIN(k) = round(127 * sin(2 pi k / 256))``,
+
+rounded to the nearest integer. Each sample gives the products
+``x * COS(k)`` and ``-x * SIN(k)``, so that a window holds
+
+``I = sum of x * COS(k)`` and ``Q = - sum of x * SIN(k)``
+
+over its samples, in 32-bit two's complement. With ``L`` at most 4,095 the
+accumulators stay within 25 bits.
+
+The products are formed once per word: sixteen multipliers and, for I and for
+Q, eight prefix sums ``P(j)`` of the products of samples 0 to ``j``. A lane
+adds ``P(hi) - P(lo - 1)`` (with ``P(-1) = 0``) for the samples ``lo`` to
+``hi`` of its window in the word.
+
+When a window closes, its word is written to the burst buffer. When a crossing
+completes or aborts, its header follows its last window word. The word formats
+are in the interface document, section *Burst buffer words*.
+
+Core processing
+---------------
+
+The core reads the burst buffer one word a cycle whenever it holds words and
+both sides are ready. Windows go through the CORDIC in order, and each header
+follows the windows of its crossing.
+
+CORDIC
+~~~~~~
+
+A window's ``I`` (bits 30:0 of the word, sign-extended) and ``Q`` enter as
+28-bit signed ``X`` and ``Y``. If ``X < 0``, then ``X = -X``, ``Y = -Y`` and
+``Z = 0x8000``, else ``Z = 0``. Then for ``i = 0..15``:
+
+- if ``Y >= 0``: ``X' = X + (Y >>> i)``, ``Y' = Y - (X >>> i)``, ``Z' = Z + A(i)``
+- else: ``X' = X - (Y >>> i)``, ``Y' = Y + (X >>> i)``, ``Z' = Z - A(i)``
+
+with ``>>>`` an arithmetic shift (rounding toward minus infinity),
+``A(i) = round(65536 * atan(2^-i) / (2 pi))`` and ``Z`` modulo 2\ :sup:`16`.
+The window phase is ``p = Z`` and its magnitude ``r = X``, which carries the
+CORDIC gain of about 1.647.
+
+Position and timing
+~~~~~~~~~~~~~~~~~~~
+
+For the phases ``p(0)`` to ``p(W-1)`` of a complete crossing, with
+``wrap(v)`` the value of ``v`` modulo 2\ :sup:`16` taken as signed:
+
+- ``d(i) = wrap(p(i) - p(0))``, and ``D`` the sum of all ``d(i)``
+- position ``= d(W - 1)``
+- common phase ``c = (p(0) + ((D * R) >>> 16)) mod 2^16``, with ``R = round(65536 / W)``
+- amplitude ``= min(r_min >> 8, 65535)``, with ``r_min`` the smallest ``r``
+
+A header closes a crossing. The crossing gives a record only if the header is
+not flagged aborted, its window count is ``W`` and the core received exactly
+``W`` windows since the previous header. Otherwise its windows are discarded.
+
+Learning
+~~~~~~~~
+
+The core keeps a revolution count ``v`` (2 bits) and the last spiral index
+``l``, reset to 0 and 255. For each record of spiral ``s``, ``v`` first counts
+up by one if ``s <= l``, and ``l`` becomes ``s``. The history table written in
+revolution ``v`` is ``u_hist(v)``, and ``u_hist(v + 3 mod 4)`` holds the
+previous revolution.
+
+For spiral ``s`` the core reads entry ``s`` of all six tables, then:
+
+- ``prev`` = bits 31:0 of ``u_hist(v + 3)[s]``, signed
+- unwrapped phase ``u = prev + wrap(c - prev)``, 32 bits
+- new sum = ``u`` plus bits 31:0 (signed) of ``u_hist(v + 1)[s]``, ``u_hist(v + 2)[s]`` and ``u_hist(v + 3)[s]``, in 64 bits
+- with ``LEARN`` at 1: applied ``a`` = bits 31:0 of ``(u_rpt[s] >>> 2)``, using the sum read before this update, and ``u_applied[s]`` is written with ``a``; with ``LEARN`` at 0: ``a = u_applied[s]``
+- timing ``= wrap(c - a)``
+- ``u_hist(v)[s]`` is written with amplitude (63:48), position (47:32) and ``u`` (31:0), and ``u_rpt[s]`` with the new sum
+
+Reloading ``u_applied[s]`` when spiral ``s`` is next processed gives the same
+records as reloading the whole table at the end of each revolution, because
+``u_rpt[s]`` changes only when spiral ``s`` is processed. ``u_rpt`` is never
+read back to form a sum, so a wrong entry ages out within four revolutions. A
+constant repeatable offset is learnt in full after four revolutions.
+
+After a core reset the core writes zero to every entry of the six tables,
+one entry of each table per cycle, in 256 cycles, before it reads the burst
+buffer.
+
+Loop filter
+~~~~~~~~~~~
+
+With ``LOOP`` at 1, each record's timing ``e`` (signed 16 bits) updates the
+integrator and the frequency word, in 32-bit two's complement:
+
+- ``integ = sat(integ + (e << KI))``, saturating at the 32-bit limits
+- ``freq_word = FREQ_BASE + (e << KP) + integ``, modulo 2\ :sup:`32`
+
+A core reset clears ``integ`` and ``freq_word``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Enters
+     - Functional period
+     - Contents
+   * - ``clk_smp``
+     - west
+     - 7.518 ns (80 to 133 MHz by zone)
+     - input registers, front end, oscillator, lanes, burst buffer write ports
+   * - ``clk_core``
+     - north
+     - 7.518 ns
+     - burst buffer read ports, CORDIC, position and timing, tables, loop filter, record port
+   * - ``clk_ring``
+     - north
+     - 40 ns
+     - ring node, registers, ring side of every transfer
+
+There are two modes. In ``func`` the clocks run at the periods above and
+``scan_en`` and ``test_mode`` are 0. In ``shift`` every clock is 40 ns,
+``scan_en`` and ``test_mode`` are 1 and the resets are inactive. Setup
+uncertainty is 3% of each period (0.226 ns and 1.2 ns) and hold uncertainty
+0.05 ns. No clock is generated inside the block.
+
+``clk_core`` passes one root clock gate (``ssw_clock_gate``) at the north pin,
+ahead of every core flip-flop. Its enable comes from ``core_clk_en`` through a
+two-flop synchronizer and an enable register on the ungated root. A second
+register on the ungated root holds the enable of the last edge, and
+``rec_valid`` and ``freq_valid`` are qualified by it, so that a receiver on the
+ungated clock sees each record once. The core reset synchronizer also runs on
+the ungated root, so a reset can be released while the gate is closed. The
+gate's test enable is driven by ``scan_en``. Synthesis adds enable clock gates
+below the root.
+
+Each reset asserts asynchronously and releases through a two-flop synchronizer
+at its own clock root. In ``test_mode`` the synchronizer is bypassed and the
+port drives the reset tree. The synchronized reset is distributed by a
+balanced buffer tree so that every flip-flop of a domain is released in the
+same cycle, with a spread under 1.0 ns. The ring is reset by ``rst_ring_n``
+alone.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - write pointer (Gray)
+     - core
+     - two-flop synchronizer and one more register, max delay 7.5 ns
+   * - read pointer (Gray)
+     - smp
+     - two-flop synchronizer and one more register, max delay 7.5 ns
+   * - header boundary pointer
+     - core
+     - two-flop synchronizer; taken after two equal samples in a row, max delay 7.5 ns
+   * - writer ready, reader ready
+     - core, smp
+     - three-flop synchronizer whose first stage the sending domain's reset also clears
+   * - configuration sets
+     - smp, core
+     - held registers taken by a synchronized request and acknowledge
+   * - status snapshots
+     - ring
+     - held registers taken by a synchronized request and acknowledge
+   * - table accesses
+     - core, ring
+     - held request registers and a held result, with a synchronized request and acknowledge
+   * - ``stop_req``, ``core_clk_en``
+     - smp, core root
+     - two-flop synchronizers
+
+Burst buffer handover
+~~~~~~~~~~~~~~~~~~~~~
+
+Each pointer is reset only by its own domain. Each side holds a ready flag,
+and the other side sees it through a three-flop synchronizer whose first stage
+is also cleared by the sending domain's reset. A reset therefore drops the
+other side's flag even while that side's clock is stopped or gated, and only
+the synchronized output is used, so no running logic sees the reset directly.
+Each pointer copy passes one register more than the flag, so that after a
+reset the flag falls before the copy changes.
+
+A domain leaving reset waits eight edges, so that its copy of the other side's
+pointer holds the other side's last value. The sample side then loads its
+write pointer and its boundary pointer from its copy of the read pointer, which
+empties the buffer. The core side waits until it sees the writer ready, takes
+the boundary pointer once two consecutive synchronized samples are equal, and
+clears its tables. Four edges after its load, a side raises its ready flag.
+Four periods of either clock (30 ns or more) are longer than two periods of
+the other at any specified frequency, so the flag rises on the other side
+after the pointer copy has settled there.
+
+The boundary pointer changes once per crossing, by up to ``W + 1`` words, so
+Gray code does not protect it. Its bits reach the core's first stage within
+7.5 ns, less than one core period, so of two equal samples in a row neither
+can mix old and new bits.
+
+While a side's flag is low, the other side neither reads (core) nor admits a
+crossing (front end). The core discards a crossing it has only partly read
+when the writer's flag falls.
+
+Stop and restart
+~~~~~~~~~~~~~~~~
+
+The stop handshake is specified in the interface document. A stopped
+``clk_core`` holds its state. After either fast clock restarts, the buffer
+resynchronizes through its pointer synchronizers without resetting the other
+domain.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Domain
+     - Use
+   * - ``u_burst/u_ram_i``, ``u_burst/u_ram_q``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - write smp, read core
+     - burst words, I and Q halves at one address
+   * - ``u_tables/u_hist0`` to ``u_hist3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - core
+     - phase records of the last four revolutions
+   * - ``u_tables/u_rpt``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - core
+     - sum of the last four unwrapped phases
+   * - ``u_tables/u_applied``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - core
+     - applied timing corrections
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs to 0 and the bit
+masks to 1. Every read data bus goes straight into a register at the macro's
+pins, because read access at the slow corner takes up to 5.57 ns of the
+7.518 ns period.
+
+Pipeline and latency
+--------------------
+
+The latency bound is 10 ``clk_smp`` cycles plus ``5 W`` ``clk_core`` cycles,
+from the last sample word of a crossing at the west pins to its record at the
+east pins. Each part is held on its own, so that the bound holds at every
+``clk_smp`` frequency from 80 to 133 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register
+     - 1 smp
+   * - reference lookup, multiply, two prefix-sum stages
+     - 4 smp
+   * - lane select, accumulate, result
+     - 3 smp
+   * - header write and pointer publication
+     - 2 smp
+   * - pointer synchronizer, extra register and read issue
+     - 4 core
+   * - SRAM read and data register
+     - 2 core
+   * - CORDIC (pre-rotation and 16 iterations)
+     - 17 core
+   * - header behind the last window
+     - 1 core
+   * - position, timing, tables and record register
+     - 5 core
+
+The sample part is 10 cycles and the core part 29, against ``5 W`` = 40 at
+``W = 8`` and 30 at ``W = 6``.
+
+Timing budgets
+--------------
+
+At the slow corner a register-to-register path has 7.518 ns, less 0.226 ns of
+uncertainty, about 0.55 ns of clock-to-output, 0.35 ns of scan flip-flop setup,
+about 0.5 ns of skew and clock derate, and 5% derate on the data path. That
+leaves about 5.6 ns, or 12 to 13 gates, for logic and wire. The accumulators
+and the prefix sums are therefore split across pipeline stages.
+
+An SRAM read uses up to 5.57 ns, or 5.85 ns with derate, which leaves about
+0.9 ns for the wire to the first register. The SRAM clock pins are clocked at
+the mean arrival of their domain. Hold at the SRAM inputs at the slow corner
+is up to 1.38 ns (address) and 1.22 ns (data), so each of the roughly 520 live
+SRAM inputs needs 0.7 to 1.0 ns of delay cells, about 1,000 cells in all.
+
+Clock insertion delay is at most 2.7 ns and skew at most 0.6 ns in each
+domain. The farthest ``clk_core`` sink lies about 2.2 mm (Manhattan) from its
+pin and the farthest ``clk_smp`` sink about 1.8 mm, so the pins are placed to
+balance those distances. The static IR drop limit is 3% (36 mV at 1.2 V) for
+this one level.
+
+Floorplan
+---------
+
+The core is sized from the first synthesis at 53% utilization, counting
+standard cells and macros over the core area, in a 1.4:1 rectangle. With about
+0.62 mm\ :sup:`2` of cells (hold delay cells included) and 0.708 mm\ :sup:`2`
+of macros, the core is about 1,870 x 1,335 um. The floorplan script computes
+every position below from the core box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Place
+     - Pins face
+   * - ``u_ram_i``
+     - MX
+     - flush with the south and west core edges
+     - north
+   * - ``u_ram_q``
+     - MX
+     - on the south edge, 40 um east of ``u_ram_i``
+     - north
+   * - ``u_applied``
+     - R0
+     - flush with the north and west edges
+     - south
+   * - ``u_hist0``
+     - R0
+     - flush with the north and east edges
+     - south (channel A)
+   * - ``u_hist1``
+     - MX
+     - on the east edge, below channel A
+     - north (channel A)
+   * - ``u_hist2``
+     - R0
+     - on the east edge, 5 um below ``u_hist1``
+     - south (channel B)
+   * - ``u_hist3``
+     - MX
+     - on the east edge, below channel B
+     - north (channel B)
+   * - ``u_rpt``
+     - R0
+     - on the east edge, 5 um below ``u_hist3``
+     - south (channel C)
+
+The east stack is five 118.78 um macros and two 5 um gaps above the
+136.97 um ``u_ram_q`` row, which leaves three channels of about 195 um.
+Back-to-back macros keep a 5 um gap because their Metal4 supply pins run to
+the macro edges.
+
+The front end sits on the west edge beside the sample pins, and the lanes fill
+the west region above the burst buffers, whose pins face them. The CORDIC lies
+east of the lanes, between the burst buffer read pins and the channels. Each
+channel of the east stack faces two pin edges and holds the table logic. The
+record port and the loop filter sit in channel B, and the east pins are on the
+edge of that channel. The north pins sit in the gap between ``u_applied`` and
+the stack, with ``clk_core`` at about 55% of the core width and the root gate,
+the ring node and the reset synchronizers of ``clk_core`` and ``clk_ring``
+beneath them. ``clk_smp``, ``rst_smp_n`` and the sample bus sit at about 30%
+of the core height on the west edge.
+
+The power grid uses Metal1 rails, TopMetal1 vertical straps, TopMetal2
+horizontal straps and a core ring on TopMetal1 and TopMetal2. A macro grid of
+Metal5 straps crosses each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+pins and joins TopMetal1. The supply pins of the block are on TopMetal2.
+Signals route on Metal1 to Metal5.
+
+Scan
+----
+
+Scan flip-flops replace every register after the floorplan, and the chains are
+stitched by location after global placement. There are eight chains, each in
+one clock domain, so no lock-up latch is needed: four in ``clk_smp``
+(``scan_in[3:0]``), three in ``clk_core`` (``scan_in[6:4]``) and one in
+``clk_ring`` (``scan_in[7]``), with chains of one domain within 10% of each
+other in length. No chain ends on a synchronizer's first stage. The scan ports
+are declared in the RTL with the outputs tied low.
