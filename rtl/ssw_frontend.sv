@@ -1,0 +1,589 @@
+// Sample front end
+
+module ssw_frontend #(
+  parameter int NUM_WINDOWS = 8
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic [47:0]                    smp_data,
+  input  logic                           smp_gate,
+  input  logic                           smp_valid,
+  input  logic                           stop_req,
+  output logic                           stop_ack,
+
+  input  logic                           cfg_enable,
+  input  logic [15:0]                    cfg_sync_pattern,
+  input  logic [9:0]                     cfg_sync_threshold,
+  input  logic [7:0]                     cfg_sync_holdoff,
+  input  logic [11:0]                    cfg_window_length,
+  input  logic [7:0]                     cfg_spiral_next,
+  input  logic                           cfg_taken,
+  output logic                           cfg_take_allowed,
+
+  input  logic [8:0]                     fifo_free,
+  input  logic                           reader_ready,
+  input  logic                           fifo_write,
+
+  output logic [63:0]                    smp_status,
+
+  output logic                           word_valid,
+  output logic [47:0]                    word_data,
+  output logic                           phase_restart,
+
+  output logic                           win_word,
+  output logic                           win_open,
+  output logic [$clog2(NUM_WINDOWS)-1:0] win_open_lane,
+  output logic [2:0]                     win_open_mark,
+  output logic [2:0]                     win_open_last,
+  output logic                           win_close,
+  output logic [$clog2(NUM_WINDOWS)-1:0] win_close_lane,
+  output logic [2:0]                     win_close_last,
+  output logic                           win_abort,
+
+  output logic                           header_write,
+  output logic [31:0]                    header_i,
+  output logic [7:0]                     header_q
+);
+
+  localparam int LANE_BITS = $clog2(NUM_WINDOWS);
+  localparam int COUNT_BITS = $clog2(NUM_WINDOWS + 1);
+  localparam int OWED_BITS = $clog2(2 * NUM_WINDOWS + 3);
+  localparam logic [COUNT_BITS-1:0] ALL_WINDOWS = COUNT_BITS'(NUM_WINDOWS);
+  localparam logic [COUNT_BITS-1:0] LAST_WINDOW = COUNT_BITS'(NUM_WINDOWS - 1);
+  localparam logic [OWED_BITS-1:0] CROSSING_WORDS = OWED_BITS'(NUM_WINDOWS + 1);
+
+  // The last word taken before a stop writes its header 8 cycles after the
+  // stop is seen, and the burst buffer publishes it one edge later.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+
+  // Stop request
+  logic       stop_seen;
+  logic [3:0] stop_cycles;
+  logic       stop_start;
+
+  // Input stage
+  logic [47:0] in_data;
+  logic        in_gate;
+  logic        in_valid;
+  logic        in_stop;
+
+  // Gate history and arming
+  logic prev_gate;
+  logic last_gate;
+  logic pin_rise;
+  logic armed;
+  logic read_start;
+
+  // Mark detector
+  logic [47:0]        previous_word;
+  logic [41:0]        earlier_word;
+  logic [137:0]       span;
+  logic signed [7:0]  quad_sum [8][4];
+  logic signed [10:0] threshold_adjusted;
+  logic [4:0]         pattern_ones;
+  logic [7:0]         over;
+  logic               mark_found;
+  logic [2:0]         mark_position;
+
+  // Slot flags along the detector
+  logic d1_valid, d1_gate, d1_read, d1_stop;
+  logic d2_valid, d2_gate, d2_read, d2_stop;
+  logic d3_valid, d3_gate, d3_read, d3_stop;
+
+  // Crossing state
+  logic                  crossing_open;
+  logic                  space_ok;
+  logic [OWED_BITS-1:0]  owed;
+  logic [COUNT_BITS-1:0] opened;
+  logic [COUNT_BITS-1:0] closed;
+  logic [7:0]            holdoff;
+  logic [9:0]            word_count;
+  logic [9:0]            stamp [NUM_WINDOWS];
+  logic [2:0]            last_sample [NUM_WINDOWS];
+  logic [7:0]            spiral;
+
+  // Control decisions
+  logic        admit;
+  logic        drop;
+  logic        live;
+  logic        abort;
+  logic        accept;
+  logic [11:0] length;
+  logic [7:0]  hold_words;
+  logic [3:0]  mark_tail;
+  logic [9:0]  words_ahead;
+  logic        same_word;
+  logic [9:0]  head_stamp;
+  logic [2:0]  head_last;
+  logic        head_close;
+  logic        close_now;
+  logic [2:0]  close_last;
+  logic        complete;
+  logic        end_now;
+  logic [OWED_BITS-1:0] owed_release;
+
+  // Crossing end and header
+  logic                  end_valid;
+  logic                  end_aborted;
+  logic [COUNT_BITS-1:0] end_windows;
+  logic                  header_abort_due;
+  logic                  header_complete_due;
+  logic                  header_complete_wait;
+
+  // Counters
+  logic [15:0] admitted_count;
+  logic [15:0] dropped_count;
+  logic [15:0] aborted_count;
+  logic [7:0]  drops_since;
+
+  // Synchronize the stop request
+  ssw_sync #(
+    .WIDTH       (1),
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_stop_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (stop_req),
+    .q     (stop_seen)
+  );
+
+  // Count the cycles since the stop was seen
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_cycles <= DRAIN_CYCLES;
+    end else if (!stop_seen) begin
+      stop_cycles <= 4'd0;
+    end else if (stop_cycles != DRAIN_CYCLES) begin
+      stop_cycles <= stop_cycles + 4'd1;
+    end
+  end
+
+  assign stop_start = stop_seen && (stop_cycles == 4'd0);
+
+  // Acknowledge once the write pipeline has drained
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_ack <= 1'b1;
+    end else begin
+      stop_ack <= stop_seen && (stop_cycles == DRAIN_CYCLES);
+    end
+  end
+
+  // Register the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data <= '0;
+      in_gate <= 1'b0;
+      in_valid <= 1'b0;
+      in_stop <= 1'b0;
+    end else begin
+      in_data <= smp_data;
+      in_gate <= smp_gate;
+      in_valid <= smp_valid && !stop_seen;
+      in_stop <= stop_start;
+    end
+  end
+
+  // Track the gate of the last taken word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_gate <= 1'b0;
+    end else if (in_valid) begin
+      prev_gate <= in_gate;
+    end
+  end
+
+  assign last_gate = in_valid ? in_gate : prev_gate;
+  assign read_start = in_valid && in_gate && !prev_gate && armed && cfg_enable;
+  assign phase_restart = !last_gate;
+
+  // A start at the pins would read the set one cycle before it enters the
+  // input register, through the oscillator, so keep the set still for it.
+  assign pin_rise = smp_valid && smp_gate && !last_gate;
+  assign cfg_take_allowed = !(crossing_open || pin_rise || read_start || d1_read || d2_read || d3_read);
+
+  // Arm on an apply, disarm on a stop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (stop_start) begin
+      armed <= 1'b0;
+    end else if (cfg_taken) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign word_valid = in_valid;
+  assign word_data = in_data;
+
+  // Keep the two previous taken words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_word <= '0;
+      earlier_word <= '0;
+    end else if (in_valid) begin
+      previous_word <= in_data;
+      earlier_word <= previous_word[47:6];
+    end
+  end
+
+  // Sample i of the three-word view, for i = 1 to 23, is span[6*(i-1) +: 6]
+  assign span = {in_data, previous_word, earlier_word};
+
+  // Add four taps of one offset, with the pattern applied
+  function automatic logic signed [7:0] tap_sum(input logic [23:0] samples, input logic [3:0] pattern);
+    logic signed [7:0] sum;
+    logic [5:0]        term;
+    sum = '0;
+    for (int t = 0; t < 4; t++) begin
+      // Invert a sample where the pattern bit is 0; the missing +1 per
+      // inverted tap is taken out of the threshold instead.
+      term = samples[6*t +: 6] ^ {6{~pattern[t]}};
+      sum = sum + 8'(signed'(term));
+    end
+    return sum;
+  endfunction
+
+  // Detector stage 1: sums of four taps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int g = 0; g < 4; g++) begin
+          quad_sum[j][g] <= '0;
+        end
+      end
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        for (int g = 0; g < 4; g++) begin
+          quad_sum[j][g] <= tap_sum(span[6*(j+4*g) +: 24], cfg_sync_pattern[4*g +: 4]);
+        end
+      end
+    end
+  end
+
+  // Move the inverted taps into the threshold
+  always_comb begin
+    pattern_ones = '0;
+    for (int k = 0; k < 16; k++) begin
+      pattern_ones = pattern_ones + 5'(cfg_sync_pattern[k]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_adjusted <= '0;
+    end else begin
+      threshold_adjusted <= 11'(signed'(cfg_sync_threshold)) - 11'sd16 + 11'(pattern_ones);
+    end
+  end
+
+  // Detector stage 2: compare the metric of each offset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      over <= '0;
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        over[j] <= 11'(quad_sum[j][0]) + 11'(quad_sum[j][1]) + 11'(quad_sum[j][2]) + 11'(quad_sum[j][3])
+                   >= threshold_adjusted;
+      end
+    end
+  end
+
+  // Detector stage 3: the lowest offset over the threshold
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_found <= 1'b0;
+      mark_position <= '0;
+    end else begin
+      mark_found <= |over;
+      mark_position <= 3'd7;
+      for (int j = 6; j >= 0; j--) begin
+        if (over[j]) begin
+          mark_position <= 3'(j);
+        end
+      end
+    end
+  end
+
+  // Carry the slot flags alongside the detector
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d1_gate <= 1'b0;
+      d1_read <= 1'b0;
+      d1_stop <= 1'b0;
+      d2_valid <= 1'b0;
+      d2_gate <= 1'b0;
+      d2_read <= 1'b0;
+      d2_stop <= 1'b0;
+      d3_valid <= 1'b0;
+      d3_gate <= 1'b0;
+      d3_read <= 1'b0;
+      d3_stop <= 1'b0;
+    end else begin
+      d1_valid <= in_valid;
+      d1_gate <= in_gate;
+      d1_read <= read_start;
+      d1_stop <= in_stop;
+      d2_valid <= d1_valid;
+      d2_gate <= d1_gate;
+      d2_read <= d1_read;
+      d2_stop <= d1_stop;
+      d3_valid <= d2_valid;
+      d3_gate <= d2_gate;
+      d3_read <= d2_read;
+      d3_stop <= d2_stop;
+    end
+  end
+
+  // Decide admission and abort
+  assign admit = d3_read && reader_ready && space_ok;
+  assign drop = d3_read && !admit;
+  assign live = crossing_open && d3_valid && d3_gate;
+  assign abort = crossing_open && ((d3_valid && !d3_gate) || d3_stop);
+
+  // Accept a mark outside the holdoff
+  assign accept = (live || admit) && mark_found && (holdoff == 8'd0) && (opened != ALL_WINDOWS);
+
+  // Find where the new window ends
+  assign length = {cfg_window_length[11:1], cfg_window_length[0] || (cfg_window_length == 12'd0)};
+  assign hold_words = (cfg_sync_holdoff[7:1] == 7'd0) ? 8'd2 : cfg_sync_holdoff;
+  assign mark_tail = {1'b0, mark_position} + {1'b0, length[2:0]};
+  assign words_ahead = {1'b0, length[11:3]} + 10'(mark_tail[3]);
+  assign same_word = (length[11:3] == 9'd0) && !mark_tail[3];
+
+  // Look up the oldest open window; windows close in the order they open
+  always_comb begin
+    head_stamp = '0;
+    head_last = '0;
+    for (int k = 0; k < NUM_WINDOWS; k++) begin
+      if (closed == COUNT_BITS'(k)) begin
+        head_stamp = stamp[k];
+        head_last = last_sample[k];
+      end
+    end
+  end
+
+  assign head_close = live && (closed != opened) && (head_stamp == word_count);
+  assign close_now = head_close || (accept && same_word);
+  assign close_last = head_close ? head_last : mark_tail[2:0];
+  assign complete = close_now && (closed == LAST_WINDOW);
+  assign end_now = abort || complete;
+  assign owed_release = abort ? OWED_BITS'(ALL_WINDOWS - closed) : '0;
+
+  // Open and close windows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing_open <= 1'b0;
+    end else if (admit) begin
+      crossing_open <= 1'b1;
+    end else if (end_now) begin
+      crossing_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opened <= '0;
+    end else if (end_now) begin
+      opened <= '0;
+    end else if (accept) begin
+      opened <= opened + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed <= '0;
+    end else if (end_now) begin
+      closed <= '0;
+    end else if (close_now) begin
+      closed <= closed + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= '0;
+    end else if (end_now) begin
+      holdoff <= '0;
+    end else if (accept) begin
+      holdoff <= hold_words;
+    end else if (live && (holdoff != 8'd0)) begin
+      holdoff <= holdoff - 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (d3_valid) begin
+      word_count <= word_count + 10'd1;
+    end
+  end
+
+  for (genvar k = 0; k < NUM_WINDOWS; k++) begin : g_window
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stamp[k] <= '0;
+        last_sample[k] <= '0;
+      end else if (accept && (opened == COUNT_BITS'(k))) begin
+        stamp[k] <= word_count + words_ahead;
+        last_sample[k] <= mark_tail[2:0];
+      end
+    end
+  end
+
+  // Command the lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_word <= 1'b0;
+      win_open <= 1'b0;
+      win_close <= 1'b0;
+      win_abort <= 1'b0;
+    end else begin
+      win_word <= live;
+      win_open <= accept;
+      win_close <= close_now;
+      win_abort <= abort;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_open_lane <= '0;
+      win_open_mark <= '0;
+      win_open_last <= '0;
+    end else if (accept) begin
+      win_open_lane <= opened[LANE_BITS-1:0];
+      win_open_mark <= mark_position;
+      win_open_last <= same_word ? mark_tail[2:0] : 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_close_lane <= '0;
+      win_close_last <= '0;
+    end else if (close_now) begin
+      win_close_lane <= closed[LANE_BITS-1:0];
+      win_close_last <= close_last;
+    end
+  end
+
+  // Reserve burst buffer words for admitted crossings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      owed <= owed + (admit ? CROSSING_WORDS : '0) - owed_release - OWED_BITS'(fifo_write);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      space_ok <= 1'b0;
+    end else begin
+      space_ok <= fifo_free >= 9'(owed) + 9'(CROSSING_WORDS);
+    end
+  end
+
+  // Count spiral indices
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spiral <= '0;
+    end else if (cfg_taken) begin
+      spiral <= cfg_spiral_next;
+    end else if (d3_read) begin
+      spiral <= spiral + 8'd1;
+    end
+  end
+
+  // Close the crossing one cycle later so that the next crossing may start
+  // while the header fields are taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_valid <= 1'b0;
+    end else begin
+      end_valid <= end_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_aborted <= 1'b0;
+      end_windows <= '0;
+    end else if (end_now) begin
+      end_aborted <= abort;
+      end_windows <= abort ? closed : ALL_WINDOWS;
+    end
+  end
+
+  // Count crossings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admitted_count <= '0;
+    end else if (admit) begin
+      admitted_count <= admitted_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count <= '0;
+    end else if (drop) begin
+      dropped_count <= dropped_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aborted_count <= '0;
+    end else if (end_valid && end_aborted) begin
+      aborted_count <= aborted_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops_since <= '0;
+    end else if (end_valid) begin
+      drops_since <= {7'd0, drop};
+    end else if (drop && (drops_since != 8'hff)) begin
+      drops_since <= drops_since + 8'd1;
+    end
+  end
+
+  // Build the header
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_i <= '0;
+      header_q <= '0;
+    end else if (end_valid) begin
+      header_i <= {1'b1, end_aborted, drops_since, 6'(end_windows), admitted_count - 16'd1};
+      header_q <= spiral - 8'd1;
+    end
+  end
+
+  // Write an aborted header in its own slot and a complete one after the
+  // last window word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_abort_due <= 1'b0;
+      header_complete_due <= 1'b0;
+      header_complete_wait <= 1'b0;
+      header_write <= 1'b0;
+    end else begin
+      header_abort_due <= end_valid && end_aborted;
+      header_complete_due <= end_valid && !end_aborted;
+      header_complete_wait <= header_complete_due;
+      header_write <= header_abort_due || header_complete_wait;
+    end
+  end
+
+  assign smp_status = {aborted_count, dropped_count, admitted_count, spiral, 4'd0,
+                       reader_ready, crossing_open, stop_ack, armed};
+
+endmodule

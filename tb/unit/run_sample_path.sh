@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Sample path unit tests
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${1:-/var/cache/gallego_build/sample}
+cases=$root/tests/cases/sample_path.json
+rtl="ssw_sync ssw_sine_rom ssw_prefix_sum ssw_corr_lane ssw_correlator ssw_frontend"
+failures=0
+runs=0
+
+run_width() {
+  local width=$1
+  shift
+  local obj=$build/obj_w$width
+  local sources=()
+  for name in $rtl; do
+    sources+=("$root/rtl/$name.sv")
+  done
+  echo "building the testbench with NUM_WINDOWS=$width"
+  verilator --binary --timing --timescale 1ns/1ps -j 2 --build-jobs 2 \
+    -GNUM_WINDOWS="$width" --top-module sample_path_tb -Mdir "$obj" \
+    "${sources[@]}" "$root/tb/unit/sample_path_tb.sv" > "$build/build_w$width.log" 2>&1 \
+    || { echo "build failed, see $build/build_w$width.log"; exit 1; }
+  for name in "$@"; do
+    local dir=$build/cases/w${width}_$name
+    python3 "$root/tb/unit/sample_path_model.py" "$cases" "$name" "$width" "$dir"
+    runs=$((runs + 1))
+    if "$obj/Vsample_path_tb" +case="$dir" > "$dir/run.log" 2>&1; then
+      echo "PASS w$width $name: $(grep -E "^words" "$dir/run.log")"
+      grep -E "^cover" "$dir/run.log"
+    else
+      failures=$((failures + 1))
+      echo "FAIL w$width $name"
+      grep -E 'FAIL|passed' "$dir/run.log" | head -n 12 || tail -n 12 "$dir/run.log"
+    fi
+  done
+}
+
+mkdir -p "$build"
+run_width 8 basic short minimum long aborts stops full
+run_width 6 basic short aborts stops
+run_width 12 basic minimum long aborts
+
+# The testbench must reject a wrong expectation
+control=$build/cases/w8_control
+rm -rf "$control"
+cp -r "$build/cases/w8_basic" "$control"
+python3 - "$control/expected.txt" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+fields = lines[2].split()
+fields[0] = f"{int(fields[0], 16) ^ 1:08x}"
+lines[2] = " ".join(fields)
+open(sys.argv[1], "w").write("\n".join(lines) + "\n")
+PY
+runs=$((runs + 1))
+if "$build/obj_w8/Vsample_path_tb" +case="$control" > "$control/run.log" 2>&1; then
+  failures=$((failures + 1))
+  echo "FAIL control: a corrupted expected word was accepted"
+else
+  echo "PASS control: a corrupted expected word was rejected"
+fi
+
+echo "$((runs - failures)) passed, $failures failed"
+[ "$failures" -eq 0 ]
