@@ -1,0 +1,477 @@
+// Ring registers
+
+module ssw_regs #(
+  parameter int NUM_WINDOWS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        req_valid,
+  input  logic        req_write,
+  input  logic [15:0] req_address,
+  input  logic [31:0] req_wdata,
+  output logic [3:0]  resp_status,
+  output logic [31:0] resp_rdata,
+
+  output logic        smp_cfg_req,
+  output logic        smp_cfg_enable,
+  output logic [15:0] smp_cfg_sync_pattern,
+  output logic [9:0]  smp_cfg_sync_threshold,
+  output logic [7:0]  smp_cfg_sync_holdoff,
+  output logic [11:0] smp_cfg_window_length,
+  output logic [23:0] smp_cfg_osc_step,
+  output logic [7:0]  smp_cfg_spiral_next,
+  input  logic        smp_cfg_ack,
+
+  output logic        core_cfg_req,
+  output logic        core_cfg_learn,
+  output logic        core_cfg_loop,
+  output logic [3:0]  core_cfg_kp,
+  output logic [3:0]  core_cfg_ki,
+  output logic [31:0] core_cfg_freq_base,
+  input  logic        core_cfg_ack,
+
+  output logic        smp_snap_req,
+  input  logic        smp_snap_ack,
+  input  logic [63:0] smp_snap_data,
+
+  output logic        core_snap_req,
+  input  logic        core_snap_ack,
+  input  logic [63:0] core_snap_data,
+
+  output logic        tbl_req,
+  output logic        tbl_write,
+  output logic [2:0]  tbl_table,
+  output logic [7:0]  tbl_index,
+  output logic [63:0] tbl_wdata,
+  input  logic        tbl_ack,
+  input  logic [63:0] tbl_rdata
+);
+
+  localparam logic [3:0] STATUS_DONE  = 4'd1;
+  localparam logic [3:0] STATUS_BUSY  = 4'd2;
+  localparam logic [3:0] STATUS_ERROR = 4'd3;
+
+  localparam logic [15:0] ADDR_ID             = 16'h0000;
+  localparam logic [15:0] ADDR_CONTROL        = 16'h0001;
+  localparam logic [15:0] ADDR_APPLY          = 16'h0002;
+  localparam logic [15:0] ADDR_SYNC_PATTERN   = 16'h0003;
+  localparam logic [15:0] ADDR_SYNC_THRESHOLD = 16'h0004;
+  localparam logic [15:0] ADDR_SYNC_HOLDOFF   = 16'h0005;
+  localparam logic [15:0] ADDR_WINDOW_LENGTH  = 16'h0006;
+  localparam logic [15:0] ADDR_OSC_STEP       = 16'h0007;
+  localparam logic [15:0] ADDR_SPIRAL_NEXT    = 16'h0008;
+  localparam logic [15:0] ADDR_LOOP_GAIN      = 16'h0009;
+  localparam logic [15:0] ADDR_FREQ_BASE      = 16'h000a;
+  localparam logic [15:0] ADDR_SMP_STATUS     = 16'h0010;
+  localparam logic [15:0] ADDR_SMP_DROPS      = 16'h0011;
+  localparam logic [15:0] ADDR_CORE_STATUS    = 16'h0012;
+  localparam logic [15:0] ADDR_CORE_FREQ      = 16'h0013;
+  localparam logic [15:0] ADDR_SNAPSHOTS      = 16'h0014;
+
+  localparam logic [31:0] ID_VALUE = 32'h5353_0100 + 32'(NUM_WINDOWS);
+
+  localparam logic [2:0] TABLE_APPLIED = 3'd5;
+
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_WAIT,
+    ACCESS_HELD
+  } access_state_t;
+
+  logic smp_cfg_ack_sync;
+  logic core_cfg_ack_sync;
+  logic smp_snap_ack_sync;
+  logic core_snap_ack_sync;
+  logic tbl_ack_sync;
+
+  logic smp_pending;
+  logic core_pending;
+  logic tbl_handshake_open;
+  logic [1:0] settle;
+
+  logic [63:0] smp_status;
+  logic [63:0] core_status;
+  logic [15:0] smp_snap_count;
+  logic [15:0] core_snap_count;
+
+  access_state_t access_state;
+  logic [15:0] held_address;
+  logic        held_write;
+  logic [31:0] held_wdata;
+  logic [31:0] held_result;
+  logic [31:0] staged_low;
+
+  logic        is_table;
+  logic [2:0]  table_id;
+  logic        table_half;
+  logic        table_error;
+  logic        table_stage;
+  logic        table_match;
+
+  logic [31:0] register_value;
+  logic        register_known;
+  logic        register_writable;
+  logic        smp_member;
+  logic        core_member;
+  logic        apply_conflict;
+
+  logic [3:0]  status;
+  logic [31:0] rdata;
+  logic        write_accepted;
+  logic        stage_accepted;
+  logic        result_taken;
+  logic        result_dropped;
+  logic        access_start;
+
+  // Synchronize acknowledges
+  ssw_sync u_smp_cfg_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (smp_cfg_ack),
+    .q     (smp_cfg_ack_sync)
+  );
+
+  ssw_sync u_core_cfg_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_cfg_ack),
+    .q     (core_cfg_ack_sync)
+  );
+
+  ssw_sync u_smp_snap_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (smp_snap_ack),
+    .q     (smp_snap_ack_sync)
+  );
+
+  ssw_sync u_core_snap_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_snap_ack),
+    .q     (core_snap_ack_sync)
+  );
+
+  ssw_sync u_tbl_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (tbl_ack),
+    .q     (tbl_ack_sync)
+  );
+
+  // Track open handshakes
+  // An acknowledge still high from before a ring reset keeps its handshake
+  // open, so no new request can mistake it for its own.
+  assign smp_pending        = smp_cfg_req | smp_cfg_ack_sync;
+  assign core_pending       = core_cfg_req | core_cfg_ack_sync;
+  assign tbl_handshake_open = tbl_req | tbl_ack_sync;
+
+  // Wait for the synchronizers to fill after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  // Decode register addresses
+  always_comb begin
+    register_value    = '0;
+    register_known    = 1'b1;
+    register_writable = 1'b1;
+    smp_member        = 1'b0;
+    core_member       = 1'b0;
+    case (req_address)
+      ADDR_ID: begin
+        register_value    = ID_VALUE;
+        register_writable = 1'b0;
+      end
+      // CONTROL holds fields of both sets, so either pending apply blocks it
+      ADDR_CONTROL: begin
+        register_value = {29'd0, core_cfg_loop, core_cfg_learn, smp_cfg_enable};
+        smp_member     = 1'b1;
+        core_member    = 1'b1;
+      end
+      ADDR_APPLY: begin
+        register_value = {30'd0, core_pending, smp_pending};
+      end
+      ADDR_SYNC_PATTERN: begin
+        register_value = {16'd0, smp_cfg_sync_pattern};
+        smp_member     = 1'b1;
+      end
+      ADDR_SYNC_THRESHOLD: begin
+        register_value = {22'd0, smp_cfg_sync_threshold};
+        smp_member     = 1'b1;
+      end
+      ADDR_SYNC_HOLDOFF: begin
+        register_value = {24'd0, smp_cfg_sync_holdoff};
+        smp_member     = 1'b1;
+      end
+      ADDR_WINDOW_LENGTH: begin
+        register_value = {20'd0, smp_cfg_window_length};
+        smp_member     = 1'b1;
+      end
+      ADDR_OSC_STEP: begin
+        register_value = {8'd0, smp_cfg_osc_step};
+        smp_member     = 1'b1;
+      end
+      ADDR_SPIRAL_NEXT: begin
+        register_value = {24'd0, smp_cfg_spiral_next};
+        smp_member     = 1'b1;
+      end
+      ADDR_LOOP_GAIN: begin
+        register_value = {24'd0, core_cfg_ki, core_cfg_kp};
+        core_member    = 1'b1;
+      end
+      ADDR_FREQ_BASE: begin
+        register_value = core_cfg_freq_base;
+        core_member    = 1'b1;
+      end
+      ADDR_SMP_STATUS: begin
+        register_value    = smp_status[31:0];
+        register_writable = 1'b0;
+      end
+      ADDR_SMP_DROPS: begin
+        register_value    = smp_status[63:32];
+        register_writable = 1'b0;
+      end
+      ADDR_CORE_STATUS: begin
+        register_value    = core_status[31:0];
+        register_writable = 1'b0;
+      end
+      ADDR_CORE_FREQ: begin
+        register_value    = core_status[63:32];
+        register_writable = 1'b0;
+      end
+      ADDR_SNAPSHOTS: begin
+        register_value    = {core_snap_count, smp_snap_count};
+        register_writable = 1'b0;
+      end
+      default: begin
+        register_known = 1'b0;
+      end
+    endcase
+  end
+
+  // Refuse an apply of a set that is still pending
+  assign apply_conflict = (req_address == ADDR_APPLY) &&
+                          ((req_wdata[0] && smp_pending) || (req_wdata[1] && core_pending));
+
+  // Decode table addresses
+  assign is_table    = (req_address[15:12] == 4'h1);
+  assign table_id    = req_address[11:9];
+  assign table_half  = req_address[0];
+  assign table_error = (table_id > TABLE_APPLIED) || ((table_id == TABLE_APPLIED) && table_half);
+  assign table_stage = req_write && !table_half && (table_id != TABLE_APPLIED);
+  assign table_match = (access_state == ACCESS_HELD) &&
+                       (req_address == held_address) &&
+                       (req_write == held_write) &&
+                       (req_wdata == held_wdata);
+
+  // Decide the answer
+  always_comb begin
+    status         = STATUS_ERROR;
+    rdata          = '0;
+    write_accepted = 1'b0;
+    stage_accepted = 1'b0;
+    result_taken   = 1'b0;
+    result_dropped = 1'b0;
+    access_start   = 1'b0;
+    if (is_table) begin
+      if (table_error) begin
+        status = STATUS_ERROR;
+      end else if (access_state == ACCESS_WAIT) begin
+        status = STATUS_BUSY;
+      end else if (table_stage) begin
+        status         = STATUS_DONE;
+        stage_accepted = 1'b1;
+        result_dropped = 1'b1;
+      end else if (table_match) begin
+        status       = STATUS_DONE;
+        rdata        = held_write ? 32'd0 : held_result;
+        result_taken = 1'b1;
+      end else if (tbl_handshake_open) begin
+        status = STATUS_BUSY;
+      end else begin
+        status       = STATUS_BUSY;
+        access_start = 1'b1;
+      end
+    end else if (!register_known || (req_write && !register_writable)) begin
+      status = STATUS_ERROR;
+    end else if (req_write && ((smp_member && smp_pending) ||
+                               (core_member && core_pending) ||
+                               apply_conflict)) begin
+      status = STATUS_BUSY;
+    end else begin
+      status         = STATUS_DONE;
+      rdata          = req_write ? 32'd0 : register_value;
+      write_accepted = req_write;
+    end
+  end
+
+  // Register the answer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_status <= '0;
+      resp_rdata  <= '0;
+    end else if (req_valid) begin
+      resp_status <= status;
+      resp_rdata  <= rdata;
+    end
+  end
+
+  // Write the configuration copies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_cfg_enable         <= 1'b0;
+      smp_cfg_sync_pattern   <= '0;
+      smp_cfg_sync_threshold <= 10'h1ff;
+      smp_cfg_sync_holdoff   <= 8'd2;
+      smp_cfg_window_length  <= 12'd64;
+      smp_cfg_osc_step       <= '0;
+      smp_cfg_spiral_next    <= '0;
+      core_cfg_learn         <= 1'b0;
+      core_cfg_loop          <= 1'b0;
+      core_cfg_kp            <= '0;
+      core_cfg_ki            <= '0;
+      core_cfg_freq_base     <= '0;
+    end else if (req_valid && write_accepted) begin
+      case (req_address)
+        ADDR_CONTROL: begin
+          smp_cfg_enable <= req_wdata[0];
+          core_cfg_learn <= req_wdata[1];
+          core_cfg_loop  <= req_wdata[2];
+        end
+        ADDR_SYNC_PATTERN:   smp_cfg_sync_pattern   <= req_wdata[15:0];
+        ADDR_SYNC_THRESHOLD: smp_cfg_sync_threshold <= req_wdata[9:0];
+        ADDR_SYNC_HOLDOFF:   smp_cfg_sync_holdoff   <= req_wdata[7:0];
+        ADDR_WINDOW_LENGTH:  smp_cfg_window_length  <= req_wdata[11:0];
+        ADDR_OSC_STEP:       smp_cfg_osc_step       <= req_wdata[23:0];
+        ADDR_SPIRAL_NEXT:    smp_cfg_spiral_next    <= req_wdata[7:0];
+        ADDR_LOOP_GAIN: begin
+          core_cfg_kp <= req_wdata[3:0];
+          core_cfg_ki <= req_wdata[7:4];
+        end
+        ADDR_FREQ_BASE:      core_cfg_freq_base     <= req_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+  // Run the apply handshakes
+  // The copies above are the held values, and they cannot change while the
+  // apply is pending because every write to them is answered busy.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_cfg_req  <= 1'b0;
+      core_cfg_req <= 1'b0;
+    end else begin
+      if (req_valid && write_accepted && (req_address == ADDR_APPLY) && req_wdata[0]) begin
+        smp_cfg_req <= 1'b1;
+      end else if (smp_cfg_ack_sync) begin
+        smp_cfg_req <= 1'b0;
+      end
+
+      if (req_valid && write_accepted && (req_address == ADDR_APPLY) && req_wdata[1]) begin
+        core_cfg_req <= 1'b1;
+      end else if (core_cfg_ack_sync) begin
+        core_cfg_req <= 1'b0;
+      end
+    end
+  end
+
+  // Refresh the sample snapshot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_snap_req   <= 1'b0;
+      smp_status     <= '0;
+      smp_snap_count <= '0;
+    end else if (!smp_snap_req) begin
+      if (settle[1] && !smp_snap_ack_sync) begin
+        smp_snap_req <= 1'b1;
+      end
+    end else if (smp_snap_ack_sync) begin
+      smp_snap_req   <= 1'b0;
+      smp_status     <= smp_snap_data;
+      smp_snap_count <= smp_snap_count + 16'd1;
+    end
+  end
+
+  // Refresh the core snapshot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_snap_req   <= 1'b0;
+      core_status     <= '0;
+      core_snap_count <= '0;
+    end else if (!core_snap_req) begin
+      if (settle[1] && !core_snap_ack_sync) begin
+        core_snap_req <= 1'b1;
+      end
+    end else if (core_snap_ack_sync) begin
+      core_snap_req   <= 1'b0;
+      core_status     <= core_snap_data;
+      core_snap_count <= core_snap_count + 16'd1;
+    end
+  end
+
+  // Stage the low half of a 64-bit entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_low <= '0;
+    end else if (req_valid && stage_accepted) begin
+      staged_low <= req_wdata;
+    end
+  end
+
+  // Run the table access
+  // A new access starts only after the previous handshake has closed, so a
+  // late acknowledge can never be taken as the answer to a newer request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_state <= ACCESS_IDLE;
+      held_address <= '0;
+      held_write   <= 1'b0;
+      held_wdata   <= '0;
+      held_result  <= '0;
+      tbl_req      <= 1'b0;
+      tbl_write    <= 1'b0;
+      tbl_table    <= '0;
+      tbl_index    <= '0;
+      tbl_wdata    <= '0;
+    end else begin
+      case (access_state)
+        ACCESS_WAIT: begin
+          if (tbl_ack_sync) begin
+            access_state <= ACCESS_HELD;
+            held_result  <= held_address[0] ? tbl_rdata[63:32] : tbl_rdata[31:0];
+            tbl_req      <= 1'b0;
+          end
+        end
+        default: begin
+          if (req_valid && access_start) begin
+            access_state <= ACCESS_WAIT;
+            held_address <= req_address;
+            held_write   <= req_write;
+            held_wdata   <= req_wdata;
+            tbl_req      <= 1'b1;
+            tbl_write    <= req_write;
+            tbl_table    <= table_id;
+            tbl_index    <= req_address[8:1];
+            if (!req_write) begin
+              tbl_wdata <= '0;
+            end else if (table_id == TABLE_APPLIED) begin
+              tbl_wdata <= {32'd0, req_wdata};
+            end else begin
+              tbl_wdata <= {req_wdata, staged_low};
+            end
+          end else if (req_valid && (result_taken || result_dropped)) begin
+            access_state <= ACCESS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

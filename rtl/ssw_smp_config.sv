@@ -1,0 +1,75 @@
+// Sample configuration set
+
+module ssw_smp_config (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        apply_req,
+  output logic        apply_ack,
+  input  logic        held_enable,
+  input  logic [15:0] held_sync_pattern,
+  input  logic [9:0]  held_sync_threshold,
+  input  logic [7:0]  held_sync_holdoff,
+  input  logic [11:0] held_window_length,
+  input  logic [23:0] held_osc_step,
+  input  logic [7:0]  held_spiral_next,
+
+  input  logic        cfg_take_allowed,
+  output logic        cfg_taken,
+  output logic        cfg_enable,
+  output logic [15:0] cfg_sync_pattern,
+  output logic [9:0]  cfg_sync_threshold,
+  output logic [7:0]  cfg_sync_holdoff,
+  output logic [11:0] cfg_window_length,
+  output logic [23:0] cfg_osc_step,
+  output logic [7:0]  cfg_spiral_next
+);
+
+  logic req_sync;
+  logic take;
+
+  ssw_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apply_req),
+    .q     (req_sync)
+  );
+
+  // Take the held set once per request, between crossings
+  assign take = req_sync && !apply_ack && cfg_take_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_ack <= 1'b0;
+    end else if (take) begin
+      apply_ack <= 1'b1;
+    end else if (!req_sync) begin
+      apply_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_taken          <= 1'b0;
+      cfg_enable         <= 1'b0;
+      cfg_sync_pattern   <= '0;
+      cfg_sync_threshold <= 10'h1ff;
+      cfg_sync_holdoff   <= 8'd2;
+      cfg_window_length  <= 12'd64;
+      cfg_osc_step       <= '0;
+      cfg_spiral_next    <= '0;
+    end else begin
+      cfg_taken <= take;
+      if (take) begin
+        cfg_enable         <= held_enable;
+        cfg_sync_pattern   <= held_sync_pattern;
+        cfg_sync_threshold <= held_sync_threshold;
+        cfg_sync_holdoff   <= held_sync_holdoff;
+        cfg_window_length  <= held_window_length;
+        cfg_osc_step       <= held_osc_step;
+        cfg_spiral_next    <= held_spiral_next;
+      end
+    end
+  end
+
+endmodule
