@@ -1,0 +1,51 @@
+# Layout settings of gallego_ssw
+
+export FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_CONFIG_DIR)/..)
+include $(FLOW_CONFIG_DIR)/design.mk
+
+export DESIGN_NAME = $(TOP)
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = $(THREADS)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(TOP).v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Corners and macro views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(MACRO_LEF_FILES)
+export ADDITIONAL_GDS = $(MACRO_GDS_FILES)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT = 1.4
+export FLOORPLAN_MARGIN = 20.16 22.68
+export BURST_RAM_GAP = 40
+export STACK_GAP = 5
+export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
+export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_CONFIG_DIR)/fastroute.tcl
+export PRE_PDN_TCL = $(FLOW_CONFIG_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/check_grid.tcl
+
+# Placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/check_place.tcl
+export SCAN_CHAINS = clk_smp:0,1,2,3 clk_core:4,5,6 clk_ring:7
+
+# Clock tree and routing
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,4 @@
+# Database to DEF
+
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
