@@ -33,3 +33,22 @@ define EQUIV_RUN
 	    -e 's|,\]|]|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(EQUIV_DIR)/run.log; exit $$status
 endef
+
+# Equivalence of the placed netlist, scan chains stitched, with the RTL. Scan
+# is compared in functional mode: scan_en is held at 0 and the scan outputs,
+# which the RTL ties low, are taken off both designs.
+PLACED_EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
+define PLACED_EQUIV_RUN
+	rm -rf $(PLACED_EQUIV_DIR) && mkdir -p $(PLACED_EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out \
+	    --findings $(PLACED_EQUIV_DIR)/in/ref.found -o $(PLACED_EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(PLACED_EQUIV_DIR)/ref.log 2>&1
+	STAGE_ODB=$(STAGES_DIR)/3_place.odb STAGE_NETLIST=$(PLACED_EQUIV_DIR)/placed_full.v \
+	    $(PNR_CMD) flow/write_netlist.tcl > $(PLACED_EQUIV_DIR)/netlist.log 2>&1
+	$(PYTHON) scripts/drop_ports.py --port scan_out $(PLACED_EQUIV_DIR)/placed_full.v $(PLACED_EQUIV_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/hints $(PLACED_EQUIV_DIR)/in/hints
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS),'"'"'$(lib)'"'"',)|' \
+	    -e 's|,\]|]|' tools/equiv.yaml > $(PLACED_EQUIV_DIR)/job.yaml
+	echo "constants: {scan_en: 0}" >> $(PLACED_EQUIV_DIR)/job.yaml
+	cd $(PLACED_EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(PLACED_EQUIV_DIR)/run.log; exit $$status
+endef
