@@ -28,7 +28,7 @@ PLACE_INPUTS := $(STAGES_DIR)/2_floorplan.odb $(STAGES_DIR)/2_floorplan.sdc flow
 
 IMAGE_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEF_FILES)
 
-.PHONY: all synth synth-windows synth-variant equiv floorplan place early check-floorplan test-check-floorplan image clean FORCE
+.PHONY: all test equiv-placed synth synth-windows synth-variant equiv floorplan place early check-floorplan test-check-floorplan image clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs or settings changes,
@@ -145,3 +145,11 @@ clean:
 	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/*
 
 FORCE:
+
+# Equivalence of the placed netlist with the RTL
+equiv-placed: $(FLOW_DIR)/place.done tools/equiv.yaml scripts/drop_ports.py
+	$(PLACED_EQUIV_RUN)
+
+# The test command of the README
+test:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
