@@ -93,7 +93,7 @@ Every port is a plain digital pin. Resets are asynchronous and active low.
      - in
      - 1
      -
-     - core clock, 133 MHz
+     - core clock, 133 MHz; it must keep running, and the core is stopped through ``core_clk_en``
    * - north
      - ``rst_core_n``
      - in
@@ -163,8 +163,9 @@ Sample bus
 ----------
 
 A word is taken when ``smp_valid`` is 1, the sample domain is out of reset and
-no stop is in progress. Words with ``smp_valid`` at 0 carry no samples and do
-not advance any count. The bus is never stalled, so the block must take one
+no stop is in progress, whether or not the front end is armed. Taken words
+feed the sync-mark detector's history and the gate history. Words with
+``smp_valid`` at 0 carry no samples and do not advance any count. The bus is never stalled, so the block must take one
 word every cycle, which is 1,064 MS/s at 133 MHz.
 
 A crossing starts on a taken word with ``smp_gate`` at 1 when the previous
@@ -394,7 +395,9 @@ set, bit 1 for the core set. A set is taken only between crossings (the sample
 set) or between records (the core set), and only while that clock runs. Until
 the transfer is complete the apply is pending. While a set's apply is pending,
 a write to one of its registers, or to ``APPLY`` with that set's bit at 1, is
-answered busy and changes nothing.
+answered busy and changes nothing. ``CONTROL`` holds fields of both sets, so a
+write to it is busy while either apply is pending. A write to ``APPLY`` with
+neither bit set is done and changes nothing.
 
 A reset of a fast domain returns its own copy to the reset values above. The
 sample domain is then disarmed and reads no crossing until a sample apply
@@ -441,12 +444,15 @@ with the staged low half. A write to ``u_applied`` writes the entry.
 Every read, every high-half write and every ``u_applied`` write is a core
 access. The node starts it, answers busy, and completes it over a request and
 acknowledge with the core. Send the same frame again until it answers done.
-While an access is outstanding, every other table frame is answered busy. When
-the result is in, a frame equal to the one that started the access (same
-address, direction and data) is answered done, with the data of a read. A
-different table frame then discards the result and starts its own access. A
-write that was started is performed by the core even when its frame is never
-sent again or its result is discarded.
+Until the core has acknowledged, every table frame is answered busy. Once the
+result is in, a frame equal to the one that started the access (same address,
+direction and data) is answered done, with the data of a read, and the result
+is used up. A different table frame, a low-half staging write included,
+discards the result. It is answered busy while the handshake with the core is
+still closing, and otherwise starts its own access (or, for a staging write,
+is done). A write that was started is performed by the core even when its
+frame is never sent again or its result is discarded. An address error takes
+precedence over busy.
 
 The core serves an access only while its clock runs, it is out of reset and
 its tables are not being cleared, and only in a cycle in which a record does
@@ -515,7 +521,7 @@ Resets of one domain
    * - ``rst_smp_n`` alone
      - the open crossing and every word in the burst buffer that the core has not read; counters, detector history and the sample set
      - the core drops a crossing it has partly read and keeps its tables; the ring keeps working and the sample snapshot stops; ``stop_ack`` is 1 during the reset
-     - no word is taken until a sample apply has armed the front end; a ring frame in that cycle is served as usual
+     - words are taken but no crossing is read until a sample apply has armed the front end; a ring frame in that cycle is served as usual
    * - ``rst_core_n`` alone
      - records in progress, the buffered crossings before the last header boundary, the tables (cleared in 256 cycles), the loop filter, the core set
      - the front end drops crossings until the core is ready again; the ring answers table frames busy until the clear is done

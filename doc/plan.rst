@@ -125,8 +125,9 @@ rounded to the nearest integer. Each sample gives the products
 
 ``I = sum of x * COS(k)`` and ``Q = - sum of x * SIN(k)``
 
-over its samples, in 32-bit two's complement. With ``L`` at most 4,095 the
-accumulators stay within 25 bits.
+over its samples. With ``L`` at most 4,095 every window sum lies within
+25-bit two's complement, so the accumulators are 25 bits wide and the burst
+word holds their value sign-extended.
 
 The products are formed once per word: sixteen multipliers and, for I and for
 Q, eight prefix sums ``P(j)`` of the products of samples 0 to ``j``. A lane
@@ -199,8 +200,8 @@ read back to form a sum, so a wrong entry ages out within four revolutions. A
 constant repeatable offset is learnt in full after four revolutions.
 
 After a core reset the core writes zero to every entry of the six tables,
-one entry of each table per cycle, in 256 cycles, before it reads the burst
-buffer.
+one entry of each table per cycle, in 256 cycles starting at the first edge
+after the reset, and reads the burst buffer only after that.
 
 Loop filter
 ~~~~~~~~~~~
@@ -242,7 +243,10 @@ There are two modes. In ``func`` the clocks run at the periods above and
 uncertainty is 3% of each period (0.226 ns and 1.2 ns) and hold uncertainty
 0.05 ns. No clock is generated inside the block.
 
-``clk_core`` passes one root clock gate (``ssw_clock_gate``) at the north pin,
+``clk_core`` itself must keep running. The core is stopped through
+``core_clk_en``, because the burst buffer uses the ungated root to see a gap
+in the gated clock and to hold off reads on stale pointer copies for two
+edges after it. ``clk_core`` passes one root clock gate (``ssw_clock_gate``) at the north pin,
 ahead of every core flip-flop. Its enable comes from ``core_clk_en`` through a
 two-flop synchronizer and an enable register on the ungated root. A second
 register on the ungated root holds the enable of the last edge, and
@@ -392,11 +396,14 @@ east pins. Each part is held on its own, so that the bound holds at every
      - 17 core
    * - header behind the last window
      - 1 core
-   * - position, timing, tables and record register
-     - 5 core
+   * - position, timing and record register
+     - 4 core
 
-The sample part is 10 cycles and the core part 29, against ``5 W`` = 40 at
-``W = 8`` and 30 at ``W = 6``.
+The sample part is 10 cycles and the core part 28, against ``5 W`` = 40 at
+``W = 8`` and 30 at ``W = 6``. The tables are read when the header leaves
+the CORDIC, not earlier, so that a crossing's read never overtakes the
+previous record's write to the same entry. The record leaves before the
+table writes, which take one more cycle.
 
 Timing budgets
 --------------

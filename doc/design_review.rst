@@ -1,0 +1,146 @@
+Gallego-SSW design review
+=========================
+
+The plan was reviewed before design work by readers who had no part in it and
+worked only from the requirements and the plan. Each finding below came with
+a failing case. The plan was fixed without easing any requirement, and each
+finding names the test or run that covers it. The testbench runs are those of
+``tb/gallego_ssw_tb.sv``, selected by ``+test=NAME``. A second review of the
+plan added the cases R2-1 to R2-4.
+
+The column *Result* gives the state at the commit that last changed this
+table. A run named there but marked *not built yet* does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - DR-1
+     - The core holds rd = 37 with a synchronized wr = 42 and is gated; a
+       sample reset reloads wr = 37. At reopening the core reads word 37, then
+       sees wr = 37 with rd = 38 and takes 511 words as valid.
+     - high
+     - A reset clears the other side's ready flag at the first stage of its
+       synchronizer; the reset side loads its pointer eight edges after
+       release and raises ready four edges later; the flag returns through
+       three stages.
+     - ``handover`` run: each reset while the other clock is stopped or gated
+       and while it runs, records checked against the model
+   * - DR-2
+     - After a core reset in mid-crossing the core took the remaining windows
+       and the header as a new crossing; with the core gated a crossing that
+       found four free words lost a window.
+     - high
+     - Header boundary pointer loaded by the core after its reset; a crossing
+       is admitted only with ``W + 1`` free words, otherwise dropped whole and
+       counted.
+     - ``reset_core`` run (core reset at each window index) and ``overflow``
+       run (dropped count checked)
+   * - DR-3
+     - The moving sum kept power-up contents for good, and ``u_applied`` was
+       unknown for the first record; loading the tables over the ring takes
+       longer than the acceptance run.
+     - high
+     - The core clears the six tables in 256 cycles after its reset;
+       ``u_rpt`` is written with the sum of the surviving history and the new
+       phase, never read back for a sum.
+     - ``learning`` run, four-state from power-up, and randomized tables with
+       learning on for five revolutions
+   * - DR-4
+     - With corrected phases in the history, a constant offset of 1,000 LSB
+       settled at 500.
+     - high
+     - The history stores the uncorrected common phase.
+     - ``learning`` run: constant per-spiral offsets for eight revolutions,
+       residual within noise after revolution four
+   * - DR-5
+     - A spiral at 180 +/- 1 degrees averaged to 0.
+     - medium
+     - Each phase is unwrapped against the spiral's previous entry before it
+       is stored and summed.
+     - ``learning`` run: one spiral at 180 +/- 2 degrees, applied within
+       2 degrees of 180
+   * - DR-6
+     - Masked sums per lane drove W to 6, where the latency exceeded the
+       bound at 80 MHz.
+     - high
+     - Shared prefix sums; each part of the bound held on its own; the core
+       part planned at 29 cycles.
+     - trial synthesis with cells per lane (run record); ``workload`` and
+       ``zones`` runs at 133 and 80 MHz
+   * - DR-7
+     - A sample reset during a stop cleared ``stop_ack``, so one request was
+       acknowledged twice.
+     - medium
+     - ``stop_ack`` is 1 in reset and until the synchronizer has seen the
+       request low.
+     - ``stop_restart`` run: ``rst_smp_n`` pulsed while clk_smp is stopped,
+       one acknowledge per request
+   * - DR-8
+     - A reset asserted 0.2 ns before a write edge can disturb an SRAM write
+       of an unread crossing.
+     - medium
+     - A sample reset empties the buffer and a core reset clears the tables,
+       so a disturbed write reaches only discarded words or cleared tables.
+     - netlist run with delays and reset swept across write edges: not built
+       yet
+   * - DR-9
+     - The macro stack ran outside the core, and back-to-back macros stood
+       0.22 um apart.
+     - high
+     - Positions computed from the core box; 5 um between back-to-back
+       macros; three channels of about 195 um.
+     - floorplan check in CI; DRC on the first routed GDS (not run yet)
+   * - DR-10
+     - An early SRAM clock tap used up the skew limit and the register budget.
+     - medium
+     - SRAM clock pins at the mean arrival; skew and derate budgeted.
+     - skew and insertion script per domain after the clock tree: not built yet
+   * - DR-11
+     - clk_core insertion delay about 2.4 ns against 2.7 ns.
+     - medium
+     - clk_core pin at about 55% of the core width, clk_smp at 30% of the
+       height.
+     - insertion-delay script at the slow corner after the tree: not built yet
+   * - DR-12
+     - Pin counts per edge, SRAM read time, reset recovery and IR drop
+       budgets checked; no fault.
+     - none
+     - none needed
+     - pin sides in the floorplan check; the rest at sign-off
+   * - R2-1
+     - The boundary pointer moves by up to ``W + 1`` words at once, so a
+       sample taken during the change can mix old and new bits and point into
+       the middle of a crossing.
+     - high
+     - The core takes the boundary pointer only after two equal consecutive
+       synchronized samples; a 7.5 ns maximum delay keeps the bit skew under
+       one core period.
+     - ``reset_core`` run with core resets while headers are written
+   * - R2-2
+     - A reset of one domain changed a flag that running logic in the other
+       domain read, so one edge could see admitted and dropped at once.
+     - high
+     - The remote reset clears only the first stage of a synchronizer whose
+       output is used; each pointer copy has one stage more than the flag.
+     - ``handover`` run with each reset at many phases of the other clock
+   * - R2-3
+     - After spirals pass during a clk_smp stop or a sample reset, the
+       crossing count gave the wrong spiral index.
+     - high
+     - A stop or a sample reset disarms the front end; a sample apply loads
+       ``SPIRAL_NEXT`` before crossings are read again.
+     - ``stop_restart`` run: records carry the applied index after each stop
+   * - R2-4
+     - A table access answered busy left its request raised, and the next
+       access took its result.
+     - high
+     - An outstanding access holds its request; every table frame is busy
+       until its handshake has closed; a different frame discards the result.
+     - ``ring`` run: read answered busy, clk_core gated before the acknowledge,
+       then a read of another entry
