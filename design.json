@@ -76,8 +76,18 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stop_restart"
-    ]
+      "+test=stop_restart",
+      "+test=reset_smp",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=zones",
+      "+test=overflow",
+      "+test=learning",
+      "+test=tables",
+      "+test=config"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/ssw_model.py",
