@@ -29,8 +29,9 @@ table. A run named there but marked *not built yet* does not exist yet.
        synchronizer; the reset side loads its pointer eight edges after
        release and raises ready four edges later; the flag returns through
        three stages.
-     - ``handover`` run: each reset while the other clock is stopped or gated
-       and while it runs, records checked against the model
+     - ``reset_smp``, ``reset_core`` and ``reset_ring`` runs: each reset
+       while the other clock is stopped or gated and while it runs, records
+       checked against the model; pass
    * - DR-2
      - After a core reset in mid-crossing the core took the remaining windows
        and the header as a new crossing; with the core gated a crossing that
@@ -40,7 +41,7 @@ table. A run named there but marked *not built yet* does not exist yet.
        is admitted only with ``W + 1`` free words, otherwise dropped whole and
        counted.
      - ``reset_core`` run (core reset at each window index) and ``overflow``
-       run (dropped count checked)
+       run (dropped count checked); pass
    * - DR-3
      - The moving sum kept power-up contents for good, and ``u_applied`` was
        unknown for the first record; loading the tables over the ring takes
@@ -49,38 +50,39 @@ table. A run named there but marked *not built yet* does not exist yet.
      - The core clears the six tables in 256 cycles after its reset;
        ``u_rpt`` is written with the sum of the surviving history and the new
        phase, never read back for a sum.
-     - ``learning`` run, four-state from power-up, and randomized tables with
-       learning on for five revolutions
+     - ``learning`` run from power-up without preload, also in the four-state
+       simulator, and ``tables`` run with randomized tables and learning on
+       for five revolutions; pass
    * - DR-4
      - With corrected phases in the history, a constant offset of 1,000 LSB
        settled at 500.
      - high
      - The history stores the uncorrected common phase.
      - ``learning`` run: constant per-spiral offsets for eight revolutions,
-       residual within noise after revolution four
+       residual within noise after revolution four; pass
    * - DR-5
      - A spiral at 180 +/- 1 degrees averaged to 0.
      - medium
      - Each phase is unwrapped against the spiral's previous entry before it
        is stored and summed.
      - ``learning`` run: one spiral at 180 +/- 2 degrees, applied within
-       2 degrees of 180
+       2 degrees of 180 (0.65 degree off); pass
    * - DR-6
      - Masked sums per lane drove W to 6, where the latency exceeded the
        bound at 80 MHz.
      - high
      - Shared prefix sums; each part of the bound held on its own; the core
        part planned at 29 cycles.
-     - trial synthesis with cells per lane (run record); ``workload`` and
-       ``zones`` runs at 133 and 80 MHz
+     - trial synthesis with cells per lane (run record *Synthesis 01*);
+       ``workload`` and ``zones`` runs at 133 and 80 MHz; pass at W = 8
    * - DR-7
      - A sample reset during a stop cleared ``stop_ack``, so one request was
        acknowledged twice.
      - medium
      - ``stop_ack`` is 1 in reset and until the synchronizer has seen the
        request low.
-     - ``stop_restart`` run: ``rst_smp_n`` pulsed while clk_smp is stopped,
-       one acknowledge per request
+     - ``stop_restart`` and ``reset_smp`` runs: ``rst_smp_n`` pulsed while
+       clk_smp is stopped, one acknowledge per request; pass at W = 8
    * - DR-8
      - A reset asserted 0.2 ns before a write edge can disturb an SRAM write
        of an unread crossing.
@@ -95,7 +97,8 @@ table. A run named there but marked *not built yet* does not exist yet.
      - high
      - Positions computed from the core box; 5 um between back-to-back
        macros; three channels of about 195 um.
-     - floorplan check in CI; DRC on the first routed GDS (not run yet)
+     - floorplan check in CI (pass on the placed design); DRC on the first
+       routed GDS: not run yet
    * - DR-10
      - An early SRAM clock tap used up the skew limit and the register budget.
      - medium
@@ -121,26 +124,30 @@ table. A run named there but marked *not built yet* does not exist yet.
      - The core takes the boundary pointer only after two equal consecutive
        synchronized samples; a 7.5 ns maximum delay keeps the bit skew under
        one core period.
-     - ``reset_core`` run with core resets while headers are written
+     - ``reset_core`` run with 16 core reset releases swept across a header
+       write; pass
    * - R2-2
      - A reset of one domain changed a flag that running logic in the other
        domain read, so one edge could see admitted and dropped at once.
      - high
      - The remote reset clears only the first stage of a synchronizer whose
        output is used; each pointer copy has one stage more than the flag.
-     - ``handover`` run with each reset at many phases of the other clock
+     - ``reset_smp`` run with the sample reset at 20 phases of clk_core;
+       pass. Simulation without delays cannot show a metastable first
+       stage, so the structure is held by the crossing check.
    * - R2-3
      - After spirals pass during a clk_smp stop or a sample reset, the
        crossing count gave the wrong spiral index.
      - high
      - A stop or a sample reset disarms the front end; a sample apply loads
        ``SPIRAL_NEXT`` before crossings are read again.
-     - ``stop_restart`` run: records carry the applied index after each stop
+     - ``stop_restart`` and ``reset_smp`` runs: records carry the applied
+       index after each stop and reset; pass at W = 8
    * - R2-4
      - A table access answered busy left its request raised, and the next
        access took its result.
      - high
      - An outstanding access holds its request; every table frame is busy
        until its handshake has closed; a different frame discards the result.
-     - ``ring`` run: read answered busy, clk_core gated before the acknowledge,
-       then a read of another entry
+     - ``ring`` run: read answered busy, clk_core gated before the
+       acknowledge, then a read of another entry; pass

@@ -449,9 +449,11 @@ def run_stop_restart(num, out):
         skip = sc.rng.randint(1, 40)
         if stops % 25 == 12:
             # Sample reset pulsed while clk_smp is stopped: one acknowledge. The core
-            # must be ungated first, or the reset discards words it has not read.
-            sc.sync('core', 'smp')
+            # must be ungated before the reset, or the reset discards words it has not
+            # read. Wait for it after the crossing, because a gate closed after a
+            # record (GATEREC) may be waiting for this crossing's record.
             sc.crossing(desc, expect=1)
+            sc.sync('core', 'smp')
             sc.idle(30)
             sc.stop_between(stopped + 300, reset_ns=sc.rng.randint(20, 200))
         elif sc.rng.random() < 0.5:

@@ -1,7 +1,7 @@
 // Gallego-SSW top level
 
 module gallego_ssw #(
-  parameter int NUM_WINDOWS = 8
+  parameter int NUM_WINDOWS = 6
 ) (
   // west
   input  logic        clk_smp,
