@@ -52,3 +52,19 @@ define PLACED_EQUIV_RUN
 	echo "constants: {scan_en: 0}" >> $(PLACED_EQUIV_DIR)/job.yaml
 	cd $(PLACED_EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(PLACED_EQUIV_DIR)/run.log; exit $$status
 endef
+
+# Four-state simulation of the testbench runs from the given folder. Each run
+# must end on its pass line; the testbench fails a run on any unknown control
+# output after reset and after every restart.
+FOURSTATE_RUNS := workload stop_restart reset_smp reset_core reset_ring ring zones overflow learning tables config
+FOURSTATE_SEEDS := 1 2
+define FOURSTATE_RUN
+	@mkdir -p $(2)
+	@failed=0; for run in $(FOURSTATE_RUNS); do for seed in $(FOURSTATE_SEEDS); do \
+	    (cd $(1) && poppy sim -f tb/fourstate.f --top gallego_ssw_tb --seed $$seed +test=$$run +period_ns=7.518) \
+	        > $(2)/$$run.$$seed.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $(2)/$$run.$$seed.log)" = "BENCH PASS" ]; then \
+	        echo "four-state $$run seed $$seed: pass"; \
+	    else echo "four-state $$run seed $$seed: FAIL (exit $$status, $(2)/$$run.$$seed.log)"; failed=1; fi; \
+	done; done; exit $$failed
+endef
