@@ -2,6 +2,7 @@
 
 include flow/design.mk
 include tools/tools.mk
+include tools/layout.mk
 
 BUILD := build
 SYNTH_DIR ?= $(BUILD)/synth
@@ -28,7 +29,7 @@ PLACE_INPUTS := $(STAGES_DIR)/2_floorplan.odb $(STAGES_DIR)/2_floorplan.sdc flow
 
 IMAGE_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEF_FILES)
 
-.PHONY: all test equiv-placed synth synth-windows synth-variant equiv floorplan place early check-floorplan test-check-floorplan image clean FORCE
+.PHONY: all test equiv-placed fourstate test-fourstate fourstate-bad synth synth-windows synth-variant equiv floorplan place early check-floorplan test-check-floorplan image clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs or settings changes,
@@ -153,3 +154,176 @@ equiv-placed: $(FLOW_DIR)/place.done tools/equiv.yaml scripts/drop_ports.py
 # The test command of the README
 test:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+
+# Stages after placement
+
+.PHONY: cts grt route gds views targets test-targets image-routed
+SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
+FAST_LIBS := $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)
+TIMING_ENV = PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow)
+CTS_INPUTS := $(STAGES_DIR)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/fanout_tree.tcl flow/repair.sdc \
+    $(LAYOUT_TOOL_INPUTS) $(CONSTRAINTS) constraints/shift.sdc
+
+# Run a script on a stage database at one corner: $(1) script, $(2) corner, $(3) mode, $(4) database, $(5) wires
+define at_corner
+CORNER=$(2) CORNER_LIBS="$$(if [ $(2) = slow ]; then echo '$(SLOW_LIBS)'; else echo '$(FAST_LIBS)'; fi)" \
+    FLOW_SDC=constraints/$(3).sdc STAGE_ODB=$(4) PARASITICS=$(5) $(TIMING_ENV) $(PNR_CMD) $(1)
+endef
+
+# Time a stage in both modes at both corners: $(1) stage, $(2) database, $(3) wires
+define stage_timing
+	@for run in func:slow func:fast shift:slow shift:fast; do \
+	    mode=$${run%:*}; corner=$${run#*:}; report=$(FLOW_DIR)/$(1)_timing_$${mode}_$$corner.txt; \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    CORNER=$$corner CORNER_LIBS="$$libs" FLOW_SDC=constraints/$$mode.sdc STAGE_ODB=$(2) PARASITICS=$(3) \
+	        $(TIMING_ENV) $(PNR_CMD) flow/report_stage.tcl > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
+	    echo "$(1) $$mode $$corner $$(grep -E '^(setup|hold)_' $$report | tr '\n' ' ')"; \
+	done
+endef
+
+# Clock tree, reset trees, and setup and hold repair at both corners
+cts: $(FLOW_DIR)/cts.done
+
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.done FORCE
+	$(call stamp,$(CTS_INPUTS),$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/cts.done: $(FLOW_DIR)/cts.sha
+	@rm -f $@
+	$(FLOW_CMD) do-cts > $(FLOW_DIR)/cts.log 2>&1 || { tail -40 $(FLOW_DIR)/cts.log; exit 1; }
+	@STAGE_ODB=$(STAGES_DIR)/4_cts.odb STAGE_DEF=$(STAGES_DIR)/4_cts.def \
+	    $(PNR_CMD) flow/write_def.tcl > $(LOGS_DIR)/4_cts.def.log 2>&1
+	@grep -h "^Clock tree:\|^Tree:" $(LOGS_DIR)/4_1_cts.log
+	$(call stage_timing,cts,$(STAGES_DIR)/4_cts.odb,placement)
+	@for corner in slow fast; do \
+	    $(call at_corner,scripts/clock_report.tcl,$$corner,func,$(STAGES_DIR)/4_cts.odb,placement) > $(FLOW_DIR)/cts_clocks_$$corner.txt 2>&1; \
+	    $(call at_corner,scripts/reset_report.tcl,$$corner,func,$(STAGES_DIR)/4_cts.odb,placement) > $(FLOW_DIR)/cts_resets_$$corner.txt 2>&1; \
+	    grep -h "^Clocks: [PF]A\|^Resets: [PF]A" $(FLOW_DIR)/cts_clocks_$$corner.txt $(FLOW_DIR)/cts_resets_$$corner.txt; \
+	done
+	touch $@
+
+# Global routing, with the repairs on its wires and antenna repair. The gate
+# stops before detailed routing on any overflow or a setup miss over 0.1 ns.
+grt: $(FLOW_DIR)/grt.done
+
+$(FLOW_DIR)/grt.sha: $(FLOW_DIR)/cts.done FORCE
+	$(call stamp,$(STAGES_DIR)/4_cts.odb $(STAGES_DIR)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/check_grt.py,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/grt.done: $(FLOW_DIR)/grt.sha
+	@rm -f $@
+	$(FLOW_CMD) do-5_1_grt > $(FLOW_DIR)/grt.log 2>&1 || { tail -40 $(FLOW_DIR)/grt.log; exit 1; }
+	@STAGE_ODB=$(STAGES_DIR)/5_1_grt.odb STAGE_DEF=$(STAGES_DIR)/5_1_grt.def \
+	    $(PNR_CMD) flow/write_def.tcl > $(LOGS_DIR)/5_1_grt.def.log 2>&1
+	$(PYTHON) flow/check_grt.py $(LOGS_DIR)/5_1_grt.log $(REPORTS_DIR)/5_global_route.rpt --max-overflow 0 --min-setup-slack -0.1
+	touch $@
+
+# Detailed routing and fill
+route: $(FLOW_DIR)/route.done
+
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.done FORCE
+	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/post_route.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/route.done: $(FLOW_DIR)/route.sha
+	@rm -f $@
+	$(FLOW_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_DIR)/route.log 2>&1 \
+	    || { tail -40 $(FLOW_DIR)/route.log; exit 1; }
+	@STAGE_ODB=$(STAGES_DIR)/5_route.odb STAGE_DEF=$(STAGES_DIR)/5_route.def \
+	    $(PNR_CMD) flow/write_def.tcl > $(LOGS_DIR)/5_route.def.log 2>&1
+	@grep -h "Number of violations\|antenna violations" $(LOGS_DIR)/5_2_route.log | tail -3
+	@echo "Router DRC: $$(grep -c . $(REPORTS_DIR)/5_route_drc.rpt) report lines in $(REPORTS_DIR)/5_route_drc.rpt"
+	touch $@
+
+# Final database, DEF, netlist and GDS
+gds: $(FLOW_DIR)/gds.done
+
+$(FLOW_DIR)/gds.sha: $(FLOW_DIR)/route.done FORCE
+	$(call stamp,$(STAGES_DIR)/5_route.odb $(STAGES_DIR)/5_route.sdc flow/config.mk,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/gds.done: $(FLOW_DIR)/gds.sha
+	@rm -f $@
+	$(FLOW_CMD) do-finish do-gds > $(FLOW_DIR)/gds.log 2>&1 || { tail -40 $(FLOW_DIR)/gds.log; exit 1; }
+	cp $(STAGES_DIR)/6_final.odb $(FLOW_DIR)/final.odb
+	cp $(STAGES_DIR)/6_final.def $(FLOW_DIR)/final.def
+	cp $(STAGES_DIR)/6_final.v $(FLOW_DIR)/final.v
+	cp $(STAGES_DIR)/6_final.gds $(FLOW_DIR)/final.gds
+	$(call stage_timing,final,$(STAGES_DIR)/6_final.odb,extract)
+	touch $@
+
+# Own targets on the final layout: clock trees and reset release at both
+# corners on extracted wires, and the utilization of the floorplan
+targets: $(FLOW_DIR)/gds.done
+	@status=0; for corner in slow fast; do \
+	    $(call at_corner,scripts/clock_report.tcl,$$corner,func,$(STAGES_DIR)/6_final.odb,extract) \
+	        > $(FLOW_DIR)/clocks_$$corner.txt 2>&1 || status=1; \
+	    grep "^Clocks:" $(FLOW_DIR)/clocks_$$corner.txt || { tail -5 $(FLOW_DIR)/clocks_$$corner.txt; status=1; }; \
+	    $(call at_corner,scripts/reset_report.tcl,$$corner,func,$(STAGES_DIR)/6_final.odb,extract) \
+	        > $(FLOW_DIR)/resets_$$corner.txt 2>&1 || status=1; \
+	    grep "^Resets:" $(FLOW_DIR)/resets_$$corner.txt || { tail -5 $(FLOW_DIR)/resets_$$corner.txt; status=1; }; \
+	done; \
+	$(PYTHON) scripts/utilization.py --config flow/config.mk --lef $(IMAGE_LEFS) \
+	    --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(STAGES_DIR)/2_1_floorplan.def || status=1; \
+	exit $$status
+
+# Each target check must refuse a bad input made from the clock tree stage or the floorplan
+test-targets: $(FLOW_DIR)/cts.done
+	@mkdir -p $(FLOW_DIR)/cases
+	@STAGE_ODB=$(STAGES_DIR)/4_cts.odb CASE_ODB=$(FLOW_DIR)/cases/early_tap.odb \
+	    $(PNR_CMD) tests/cases/clock/early_tap.tcl > $(FLOW_DIR)/cases/early_tap.log 2>&1
+	@if $(call at_corner,scripts/clock_report.tcl,slow,func,$(FLOW_DIR)/cases/early_tap.odb,placement) \
+	        > $(FLOW_DIR)/cases/clocks.txt 2>&1; then \
+	    echo "FAIL: the clock report passed an early SRAM tap"; exit 1; \
+	else grep "^Clocks: FAIL" $(FLOW_DIR)/cases/clocks.txt; echo "PASS: the clock report refused the early SRAM tap"; fi
+	@STAGE_ODB=$(STAGES_DIR)/4_cts.odb CASE_ODB=$(FLOW_DIR)/cases/late_branch.odb \
+	    $(PNR_CMD) tests/cases/reset/late_branch.tcl > $(FLOW_DIR)/cases/late_branch.log 2>&1
+	@if $(call at_corner,scripts/reset_report.tcl,slow,func,$(FLOW_DIR)/cases/late_branch.odb,placement) \
+	        > $(FLOW_DIR)/cases/resets.txt 2>&1; then \
+	    echo "FAIL: the reset report passed a late reset branch"; exit 1; \
+	else grep "^Resets: FAIL" $(FLOW_DIR)/cases/resets.txt; echo "PASS: the reset report refused the late reset branch"; fi
+	@$(PYTHON) tests/cases/utilization/shrink_core.py $(STAGES_DIR)/2_1_floorplan.def $(FLOW_DIR)/cases/shrunk.def
+	@if $(PYTHON) scripts/utilization.py --config flow/config.mk --lef $(IMAGE_LEFS) \
+	        --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(FLOW_DIR)/cases/shrunk.def; then \
+	    echo "FAIL: the utilization check passed a shrunk core"; exit 1; \
+	else echo "PASS: the utilization check refused the shrunk core"; fi
+
+# Hand-off views: GDS, LEF, Liberty and SPEF of each corner, netlist and the
+# SDC of both modes. Each corner is written in a session of its own, from a
+# copy of the constraints without set_driving_cell.
+VIEWS_DIR := $(BUILD)/views
+views: $(FLOW_DIR)/gds.done flow/write_views.tcl
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
+	cp $(CONSTRAINTS) constraints/shift.sdc $(VIEWS_DIR)/constraints/
+	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/constraints/interface.sdc
+	@for run in slow:func:spef,lib,sdc,lef fast:func:spef,lib slow:shift:sdc; do \
+	    corner=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; parts=$${rest#*:}; \
+	    DESIGN_NAME=$(TOP) VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode VIEWS_PARTS="$$(echo $$parts | tr , ' ')" \
+	        $(call at_corner,flow/write_views.tcl,$$corner,$$mode,$(STAGES_DIR)/6_final.odb,extract) \
+	        > $(VIEWS_DIR)/views_$${corner}_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$${corner}_$$mode.log; exit 1; }; \
+	    grep "^Views:" $(VIEWS_DIR)/views_$${corner}_$$mode.log; \
+	done
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
+	@ls -l $(VIEWS_DIR)
+
+# Picture of the routed design
+image-routed: $(FLOW_DIR)/routed.png
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/gds.done flow/image.tcl flow/image_routed_view.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=$@ \
+	    IMAGE_VIEW=image_routed_view.tcl FLOW_CONFIG_DIR=$(abspath flow) openroad -exit -no_init flow/image.tcl \
+	    > $(FLOW_DIR)/image_routed.log 2>&1
+
+# Four-state runs: no unknown control output after reset or a restart
+FOURSTATE_DIR := $(BUILD)/fourstate
+fourstate:
+	$(call FOURSTATE_RUN,.,$(abspath $(FOURSTATE_DIR)/clean))
+
+# The four-state runs must fail on a copy whose stop_ack is unknown in reset
+test-fourstate:
+	rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad
+	cp -r rtl tb tests $(FOURSTATE_DIR)/bad/
+	patch -s -d $(FOURSTATE_DIR)/bad -p1 < tests/cases/fourstate/stop_ack_unknown.patch
+	@if $(MAKE) --no-print-directory fourstate-bad > $(FOURSTATE_DIR)/bad.log 2>&1; then \
+	    echo "FAIL: the four-state runs passed a design with an unknown stop_ack"; exit 1; \
+	else grep FAIL $(FOURSTATE_DIR)/bad.log | head -3; echo "PASS: the four-state runs refused the unknown stop_ack"; fi
+
+fourstate-bad:
+	$(call FOURSTATE_RUN,$(FOURSTATE_DIR)/bad,$(abspath $(FOURSTATE_DIR)/bad/logs))
