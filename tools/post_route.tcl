@@ -1,0 +1,8 @@
+# Timing repair on the routed design
+
+# Repair setup and hold on extracted wires and route the changes. Hold on the
+# scan and SRAM inputs loses about 0.1 to 0.15 ns from global to extracted
+# wires, so the margin of the earlier repairs (HOLD_SLACK_MARGIN, which this
+# stage does not see) is asked for again here.
+repair_routed_timing -hold_margin 0.1 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
