@@ -25,7 +25,8 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) tools/tools.mk flow/des
     flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
     flow/pdn.tcl flow/check_grid.tcl flow/write_def.tcl
 PLACE_INPUTS := $(STAGES_DIR)/2_floorplan.odb $(STAGES_DIR)/2_floorplan.sdc flow/config.mk \
-    flow/scan_stitch.tcl flow/check_place.tcl flow/check_grid.tcl flow/report_timing.tcl $(CONSTRAINTS) constraints/shift.sdc
+    flow/scan_stitch.tcl flow/check_place.tcl flow/check_grid.tcl flow/report_timing.tcl $(CONSTRAINTS) constraints/shift.sdc \
+    flow/pre_resize.tcl $(LAYOUT_TOOL_INPUTS)
 
 IMAGE_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEF_FILES)
 
@@ -143,7 +144,7 @@ early: $(FLOW_DIR)/place.done
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/placed.def
 
 clean:
-	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/*
+	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(VIEWS_DIR)
 
 FORCE:
 
@@ -220,7 +221,7 @@ $(FLOW_DIR)/grt.done: $(FLOW_DIR)/grt.sha
 route: $(FLOW_DIR)/route.done
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.done FORCE
-	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/post_route.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/layout.mk tools/post_route.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/route.done: $(FLOW_DIR)/route.sha
 	@rm -f $@
@@ -271,18 +272,23 @@ test-targets: $(FLOW_DIR)/cts.done
 	@if $(call at_corner,scripts/clock_report.tcl,slow,func,$(FLOW_DIR)/cases/early_tap.odb,placement) \
 	        > $(FLOW_DIR)/cases/clocks.txt 2>&1; then \
 	    echo "FAIL: the clock report passed an early SRAM tap"; exit 1; \
-	else grep "^Clocks: FAIL" $(FLOW_DIR)/cases/clocks.txt; echo "PASS: the clock report refused the early SRAM tap"; fi
+	elif grep "^Clocks: FAIL" $(FLOW_DIR)/cases/clocks.txt; then echo "PASS: the clock report refused the early SRAM tap"; \
+	else tail -5 $(FLOW_DIR)/cases/clocks.txt; echo "FAIL: the clock report stopped without a verdict"; exit 1; fi
 	@STAGE_ODB=$(STAGES_DIR)/4_cts.odb CASE_ODB=$(FLOW_DIR)/cases/late_branch.odb \
 	    $(PNR_CMD) tests/cases/reset/late_branch.tcl > $(FLOW_DIR)/cases/late_branch.log 2>&1
 	@if $(call at_corner,scripts/reset_report.tcl,slow,func,$(FLOW_DIR)/cases/late_branch.odb,placement) \
 	        > $(FLOW_DIR)/cases/resets.txt 2>&1; then \
 	    echo "FAIL: the reset report passed a late reset branch"; exit 1; \
-	else grep "^Resets: FAIL" $(FLOW_DIR)/cases/resets.txt; echo "PASS: the reset report refused the late reset branch"; fi
+	elif grep "^Resets: FAIL" $(FLOW_DIR)/cases/resets.txt; then echo "PASS: the reset report refused the late reset branch"; \
+	else tail -5 $(FLOW_DIR)/cases/resets.txt; echo "FAIL: the reset report stopped without a verdict"; exit 1; fi
 	@$(PYTHON) tests/cases/utilization/shrink_core.py $(STAGES_DIR)/2_1_floorplan.def $(FLOW_DIR)/cases/shrunk.def
 	@if $(PYTHON) scripts/utilization.py --config flow/config.mk --lef $(IMAGE_LEFS) \
-	        --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(FLOW_DIR)/cases/shrunk.def; then \
+	        --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(FLOW_DIR)/cases/shrunk.def \
+	        > $(FLOW_DIR)/cases/utilization.txt 2>&1; then \
 	    echo "FAIL: the utilization check passed a shrunk core"; exit 1; \
-	else echo "PASS: the utilization check refused the shrunk core"; fi
+	elif grep "^Utilization: FAIL" $(FLOW_DIR)/cases/utilization.txt; then \
+	    echo "PASS: the utilization check refused the shrunk core"; \
+	else cat $(FLOW_DIR)/cases/utilization.txt; echo "FAIL: the utilization check stopped without a verdict"; exit 1; fi
 
 # Hand-off views: GDS, LEF, Liberty and SPEF of each corner, netlist and the
 # SDC of both modes. Each corner is written in a session of its own, from a

@@ -38,14 +38,24 @@ export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/check_grid.tcl
 
 # Placement
 export PLACE_DENSITY = 0.65
+export PRE_RESIZE_TCL = $(FLOW_CONFIG_DIR)/pre_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/check_place.tcl
 export SCAN_CHAINS = clk_smp:0,1,2,3 clk_core:4,5,6 clk_ring:7
 
-# Clock tree and routing
+# Clock tree, reset trees and repair after them
+export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
+export REPAIR_SDC = $(FLOW_CONFIG_DIR)/repair.sdc
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill without decaps, which break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

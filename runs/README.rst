@@ -1,11 +1,13 @@
 Run records
 ===========
 
-Each decisive run of the layout flow has a page here. The figures come from
-``make place``: setup and hold are timed at each corner in a session of its
-own, with only that corner's Liberty loaded, on the placed database with
-estimated wires and ideal clocks, so they are pre-clock-tree figures. Router
-DRC is not counted yet because no run has reached routing.
+Each decisive run of the layout flow has a page here. Setup and hold are
+timed in the functional mode at each corner in a session of its own, with only
+that corner's Liberty loaded. The ``place`` runs are timed on estimated wires
+with ideal clocks, the ``cts`` runs on estimated wires with the built tree,
+and the ``route`` runs on extracted wires of the final database. The shift
+mode is given on each run's page. DRC is the router's count of violations at
+the end of detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +39,55 @@ DRC is not counted yet because no run has reached routing.
      - 0.099
      - not routed
      - 1,472,318
+   * - `cts_01 <cts_01.rst>`_
+     - clock tree, repaired
+     - +1.103 / 0.000
+     - +3.138
+     - +0.132 / 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - not recorded
+   * - `cts_02 <cts_02.rst>`_
+     - clock tree, repaired
+     - +0.861 / 0.000
+     - +2.735
+     - +0.180 / 0.000
+     - +0.101
+     - not routed
+     - not routed
+     - not recorded
+   * - `route_01 <route_01.rst>`_
+     - GDS
+     - +0.686 / 0.000
+     - +2.789
+     - +0.138 / 0.000
+     - +0.012
+     - 0
+     - 0
+     - 1,499,832
+   * - `route_02 <route_02.rst>`_
+     - GDS, views
+     - +0.686 / 0.000
+     - +2.789
+     - +0.223 / 0.000
+     - +0.101
+     - 0
+     - 0
+     - 1,499,832
+   * - `route_03 <route_03.rst>`_
+     - GDS, views
+     - +0.867 / 0.000
+     - +3.063
+     - +0.220 / 0.000
+     - +0.102
+     - 0
+     - 0
+     - 1,498,999
 
-Area is the placed area of cells and macros in a core of 1889.28 x 1349.46 um.
-Overflow is the final overflow of global placement.
+Area is the area of cells and macros without fill, in a core of 1889.28 x
+1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
+1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs). Overflow is
+the final overflow of global placement for the ``place`` runs, and the number
+of tracks over the real capacity at the end of global routing for the
+``route`` runs.

@@ -15,6 +15,7 @@ if {$target eq ""} {
     error "Case: no sample input register in $::env(STAGE_ODB)"
 }
 set net [$target getNet]
+$net setDoNotTouch 0
 lassign [$target getAvgXY] found x y
 for {set index 0} {$index < 4} {incr index} {
     set delay [odb::dbInst_create $block $master case_reset_delay_$index]
