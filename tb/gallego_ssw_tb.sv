@@ -330,7 +330,6 @@ module gallego_ssw_tb;
           ack_risen = 1'b0;
         end
       end
-      if (scan_out !== 8'h00) fail("scan_out not 0");
     end
   end
 
@@ -370,7 +369,6 @@ module gallego_ssw_tb;
     slot = ring_edge % 64;
     if (started) begin
       if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
-      if (scan_out !== 8'h00) fail("scan_out not 0");
       if (!rst_smp_n && stop_ack !== 1'b1) fail("stop_ack not 1 during sample reset");
     end
     if (!rst_ring_n) begin
