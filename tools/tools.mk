@@ -68,3 +68,33 @@ define FOURSTATE_RUN
 	    else echo "four-state $$run seed $$seed: FAIL (exit $$status, $(2)/$$run.$$seed.log)"; failed=1; fi; \
 	done; done; exit $$failed
 endef
+
+# Netlist simulation: the kit's cell and SRAM models without their timing,
+# every register starting unknown
+NETLIST_SIM = poppy sim -nospecify --threads 4
+
+# Scan shift through every chain of a netlist: $(1) netlist, $(2) plusargs with
+# the chain lengths, $(3) log. The run must end on its pass line.
+define SCAN_SHIFT_RUN
+	$(NETLIST_SIM) -f tb/scan/scan_shift.f $(1) --top scan_shift_tb -f $(2) > $(3) 2>&1; status=$$?; \
+	grep "^SCAN" $(3); \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(3))" = "SCAN PASS" ] || { echo "scan shift: FAIL (exit $$status, $(3))"; exit 1; }
+endef
+
+# Four-state runs of the testbench on a netlist: $(1) netlist, $(2) folder of
+# logs. The netlist's top is renamed, and a wrapper with the RTL's ports takes
+# its place in the testbench.
+define FOURSTATE_NETLIST_RUN
+	@mkdir -p $(2)
+	sed 's/^module $(TOP) (/module $(TOP)_netlist (/' $(1) > $(2)/netlist.v
+	@grep -q "^module $(TOP)_netlist (" $(2)/netlist.v || { echo "four-state netlist: no module $(TOP) in $(1)"; exit 1; }
+	@failed=0; for run in $(FOURSTATE_RUNS); do for seed in $(FOURSTATE_SEEDS); do \
+	    start=$$(date +%s); \
+	    $(NETLIST_SIM) -f tb/netlist/fourstate.f $(2)/netlist.v --top gallego_ssw_tb --seed $$seed \
+	        +test=$$run +period_ns=7.518 > $(2)/$$run.$$seed.log 2>&1; status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $(2)/$$run.$$seed.log)" = "BENCH PASS" ]; then \
+	        echo "four-state netlist $$run seed $$seed: pass ($$seconds s)"; \
+	    else echo "four-state netlist $$run seed $$seed: FAIL (exit $$status, $$seconds s, $(2)/$$run.$$seed.log)"; failed=1; fi; \
+	done; done; exit $$failed
+endef
