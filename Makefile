@@ -333,3 +333,53 @@ test-fourstate:
 
 fourstate-bad:
 	$(call FOURSTATE_RUN,$(FOURSTATE_DIR)/bad,$(abspath $(FOURSTATE_DIR)/bad/logs))
+
+# Small picture of the routed design for the README
+image-readme: $(FLOW_DIR)/gds.done flow/image.tcl flow/image_routed_view.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=$(abspath doc/layout.png) \
+	    IMAGE_VIEW=image_routed_view.tcl IMAGE_RESOLUTION=4 FLOW_CONFIG_DIR=$(abspath flow) openroad -exit -no_init flow/image.tcl \
+	    > $(FLOW_DIR)/image_readme.log 2>&1
+
+# Scan shift and four-state runs on the final netlist. They read the netlist
+# that make gds wrote and never start the flow.
+SCAN_DIR := $(BUILD)/scan
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
+.PHONY: scan-shift test-scan-shift fourstate-netlist test-fourstate-netlist fourstate-netlist-bad netlist-present
+
+netlist-present:
+	@test -f $(FINAL_NETLIST) || { echo "Missing $(FINAL_NETLIST): run make gds"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+
+# Each chain traced from scan_out to scan_in, then a pattern shifted through all eight
+scan-shift: netlist-present
+	$(PYTHON) scripts/scan_chains.py --report $(SCAN_REPORT) --plusargs $(SCAN_DIR)/chains.f $(FINAL_NETLIST)
+	@$(call SCAN_SHIFT_RUN,$(FINAL_NETLIST),$(SCAN_DIR)/chains.f,$(SCAN_DIR)/shift.log)
+
+# The shift must fail on a copy with one scan input of chain 5 tied low
+test-scan-shift: netlist-present
+	$(PYTHON) scripts/scan_chains.py --plusargs $(SCAN_DIR)/chains.f $(FINAL_NETLIST) > $(SCAN_DIR)/chains.log
+	$(PYTHON) tests/cases/scan/tie_scan_input.py $(FINAL_NETLIST) $(SCAN_DIR)/broken.v 5
+	@if ( $(call SCAN_SHIFT_RUN,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/chains.f,$(SCAN_DIR)/broken.log) ); then \
+	    echo "FAIL: the scan shift passed a broken chain"; exit 1; \
+	elif grep -q "^SCAN chain 5 .*FAIL" $(SCAN_DIR)/broken.log; then echo "PASS: the scan shift refused the broken chain"; \
+	else echo "FAIL: the scan shift stopped without a verdict on chain 5"; exit 1; fi
+
+# Four-state runs of the testbench on the final netlist
+fourstate-netlist: netlist-present
+	$(call FOURSTATE_NETLIST_RUN,$(FINAL_NETLIST),$(SCAN_DIR)/fourstate)
+
+# The four-state runs must fail on a copy whose stop_ack flop has its reset pin open
+test-fourstate-netlist: netlist-present
+	$(PYTHON) tests/cases/fourstate/open_stop_ack_reset.py $(FINAL_NETLIST) $(SCAN_DIR)/open_reset.v
+	@if $(MAKE) --no-print-directory fourstate-netlist-bad > $(SCAN_DIR)/open_reset.log 2>&1; then \
+	    echo "FAIL: the four-state runs passed a netlist with an open stop_ack reset"; exit 1; \
+	elif grep -q "^BENCH FAIL .*stop_ack" $(SCAN_DIR)/fourstate_bad/*.log; then \
+	    grep "FAIL" $(SCAN_DIR)/open_reset.log | head -3; \
+	    echo "First miss of each run:"; \
+	    grep -h -m1 "BENCH FAIL" $(SCAN_DIR)/fourstate_bad/*.log | sed -E 's/BENCH FAIL [0-9]+ //' | sort | uniq -c; \
+	    echo "PASS: the four-state runs refused the open stop_ack reset"; \
+	else tail -5 $(SCAN_DIR)/open_reset.log; echo "FAIL: the four-state runs stopped without a verdict"; exit 1; fi
+
+fourstate-netlist-bad:
+	$(call FOURSTATE_NETLIST_RUN,$(SCAN_DIR)/open_reset.v,$(SCAN_DIR)/fourstate_bad)

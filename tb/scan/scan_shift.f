@@ -1,0 +1,2 @@
+-f tb/netlist/cells.f
+tb/scan/scan_shift_tb.sv
