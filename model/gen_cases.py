@@ -203,6 +203,7 @@ class Scenario:
                         self.freqs.append(freq)
         if stop is not None:
             for word in self.fe.stop():
+                self.words_written += 1
                 self.core.take_word(word)
         if sample_reset:
             self.fe.reset()
@@ -243,6 +244,7 @@ class Scenario:
         self.op('smp', 'STOP_BEGIN', a=1 if reset_ns else 0, b=reset_ns, c=stopped_ns)
         self.op('smp', 'STOP_END')
         for word in self.fe.stop():
+            self.words_written += 1
             self.core.take_word(word)
         if reset_ns:
             self.fe.reset()
@@ -435,6 +437,25 @@ def stopped_sample_clock(sc, stopped_ns=100):
     return stopped, resume
 
 
+LONG_SPACING = 88
+
+
+def stop_word(sc, desc, closed):
+    """First word at which a stop leaves exactly closed windows written."""
+    length = max(sc.fe.config.window_length, 1)
+    ends = [(mark + length) // 8 for mark in desc.mark_positions()]
+    first = ends[closed - 1] + 1 if closed else 1
+    assert closed < len(ends) and first <= min(ends[closed], ends[-1] - 8), (closed, ends)
+    return first
+
+
+def rearm(sc, skip=1):
+    """Apply the next spiral index after a stop."""
+    sc.sync('smp', 'ring')
+    sc.write(SPIRAL_NEXT, (sc.fe.spiral + skip) & 0xFF)
+    sc.apply(1)
+
+
 def run_stop_restart(num, out):
     sc = Scenario('stop_restart', num, 202)
     setup(sc, kp=1, ki=2, spiral=10)
@@ -481,6 +502,16 @@ def run_stop_restart(num, out):
             sc.idle(20)
             sc.check_status()
             sc.sync('ring', 'smp')
+
+    # Stops right after the fourth or the fifth window has closed
+    for closed in (4, 5, 4, 5):
+        s = sc.fe.spiral
+        desc = make_desc(sc, theta_for(offsets[s] + sc.rng.randint(-150, 150)),
+                         spacing=LONG_SPACING)
+        word = stop_word(sc, desc, closed)
+        sc.crossing(desc, stop=sc.rng.randint(30, 400), event_word=word, expect=0)
+        rearm(sc, sc.rng.randint(1, 40))
+        stream(sc, 1, offsets)
     stream(sc, 4, offsets)
     sc.idle(30)
     sc.check_status()
@@ -1046,6 +1077,58 @@ def run_overflow(num, out):
         sc.sync('ring', 'smp')
         stream(sc, 5, offsets)
 
+    # Crossings aborted after four and after five windows, then a full buffer.
+    # An aborted crossing owes only the windows it wrote and its header, so the
+    # admission count is exact: the last crossing admitted finds W + 1 free
+    # words beyond those owed, and the next one finds W.
+    for aborts in (((4, 'gate'), (5, 'stop')), ((5, 'gate'), (4, 'stop'), (4, 'gate'))):
+        sc.idle(40)
+        sc.sync('smp', 'core')
+        sc.op('core', 'GATE', b=0)
+        sc.delay('core', 100)
+        sc.sync('core', 'smp')
+        base = sc.words_written
+        seen = []
+
+        def admit():
+            free = capacity - (sc.words_written - base)
+            seen.append(free)
+            return free >= num + 1
+
+        # Header-only and short aborts bring the free words to a multiple of W + 1
+        written = sum(closed + 1 for closed, _ in aborts)
+        pad = (capacity - written) % (num + 1)
+        fillers = [4] * (pad // 4) + ([pad % 4] if pad % 4 else [])
+        plan = list(aborts) + [(words - 1, 'gate') for words in fillers]
+        complete = (capacity - written - pad) // (num + 1) - 1
+        plan += [(num, 'gate')] * complete + [(0, 'gate')] + [(num, 'gate')] * 2
+        for closed, mode in plan:
+            s = sc.fe.spiral
+            theta = theta_for(offsets[s] + sc.rng.randint(-100, 100))
+            if mode == 'stop':
+                desc = make_desc(sc, theta, gap=12, spacing=LONG_SPACING)
+                word = stop_word(sc, desc, closed)
+                sc.crossing(desc, stop=sc.rng.randint(50, 300), event_word=word, admit=admit,
+                            expect=0)
+                rearm(sc)
+            else:
+                desc = make_desc(sc, theta, gap=12, marks=closed)
+                sc.crossing(desc, check_marks=closed == num, admit=admit)
+        assert seen[-3:] == [num + 1, num, num] and min(seen) == num, seen
+
+        # Counts while the buffer is still full
+        sc.idle(10)
+        sc.sync('smp', 'ring')
+        sc.op('ring', 'DELAY', c=3000)
+        sc.read(SMP_STATUS, sc.fe.armed | (1 << 3) | (sc.fe.spiral << 8) | (sc.fe.admitted << 16))
+        sc.read(SMP_DROPS, sc.fe.dropped | (sc.fe.aborted_count << 16))
+        sc.sync('ring', 'core')
+        sc.op('core', 'GATE', b=1)
+        sc.idle(200)
+        sc.check_status()
+        sc.sync('ring', 'smp')
+        stream(sc, 3, offsets)
+
     # Crossings that start while the core clears its tables are dropped
     sc.idle(60)
     event = sc.new_event()
@@ -1191,6 +1274,10 @@ def run_config(num, out):
     configure(SYNC_HOLDOFF=HOLDOFF)
     crossings(3, marks=num + 3, check=False)
     crossings(2, marks=num - 1, check=False)
+
+    # Crossings that end after four and after five windows
+    crossings(2, marks=4, check=False)
+    crossings(1, marks=5, check=False)
 
     # Thresholds at both ends and patterns
     configure(SYNC_THRESHOLD=0x200)
