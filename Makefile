@@ -30,7 +30,7 @@ PLACE_INPUTS := $(STAGES_DIR)/2_floorplan.odb $(STAGES_DIR)/2_floorplan.sdc flow
 
 IMAGE_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEF_FILES)
 
-.PHONY: all test equiv-placed fourstate test-fourstate fourstate-bad synth synth-windows synth-variant equiv floorplan place early check-floorplan test-check-floorplan image clean FORCE
+.PHONY: all test signoff equiv-placed fourstate test-fourstate fourstate-bad synth synth-windows synth-variant equiv floorplan place early check-floorplan test-check-floorplan image clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs or settings changes,
@@ -383,3 +383,14 @@ test-fourstate-netlist: netlist-present
 
 fourstate-netlist-bad:
 	$(call FOURSTATE_NETLIST_RUN,$(SCAN_DIR)/open_reset.v,$(SCAN_DIR)/fourstate_bad)
+
+# Full sign-off: rebuild to GDS, run the sign-off command, then the project's
+# own checks of the targets that the command does not measure. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_OWN_CHECKS := targets scan-shift fourstate fourstate-netlist
+signoff: gds views
+	@failed=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; failed=1; }; \
+	done; exit $$failed

@@ -13,4 +13,4 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Pin Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
-save_image -resolution 2 $::env(IMAGE_PNG)
+save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2}] $::env(IMAGE_PNG)
