@@ -147,7 +147,7 @@ Every port is a plain digital pin. Resets are asynchronous and active low.
      - in, out
      - 8 each
      - chain clock
-     - scan chains, see the plan, section *Scan*
+     - scan chains, see the plan, section *Scan*; in functional operation ``scan_out`` carries the last flip-flop of each chain and its value is free
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~

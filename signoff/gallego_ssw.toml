@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/gallego_ssw.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -77,3 +77,10 @@ reason = "status snapshots, held while the acknowledge is up and copied by the r
 scheme = "qualified"
 from = ["u_regs.tbl_write", "u_regs.tbl_table", "u_regs.tbl_index", "u_regs.tbl_wdata", "u_postime.tbl_rdata"]
 reason = "table access fields, held by the ring while its request is up, and the result, held by the core while its acknowledge is up; each side samples them only after the synchronized level"
+
+[decks]
+extra_rules = false
+
+[[retimed]]
+registers = ["u_correlator.*"]
+reason = "synthesis joins equal bits of the product and reference-sign registers and names the elements of the unpacked phase arrays in its own order, so these registers find no partner by name; the equivalence tool proves the placed netlist equal to the RTL with registers free (make equiv-placed)"
