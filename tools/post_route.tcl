@@ -6,3 +6,6 @@
 # stage does not see) is asked for again here.
 repair_routed_timing -hold_margin 0.1 \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Check the port buffers after the last repair
+source [file join $::env(FLOW_CONFIG_DIR) check_ports.tcl]
