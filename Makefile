@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) tools/tools.mk flow/des
     flow/pdn.tcl flow/check_grid.tcl flow/write_def.tcl
 PLACE_INPUTS := $(STAGES_DIR)/2_floorplan.odb $(STAGES_DIR)/2_floorplan.sdc flow/config.mk \
     flow/scan_stitch.tcl flow/check_place.tcl flow/check_grid.tcl flow/report_timing.tcl $(CONSTRAINTS) constraints/shift.sdc \
-    flow/pre_resize.tcl $(LAYOUT_TOOL_INPUTS)
+    flow/pre_resize.tcl flow/port_buffers.tcl flow/check_ports.tcl $(LAYOUT_TOOL_INPUTS)
 
 IMAGE_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEF_FILES)
 
@@ -115,7 +115,7 @@ $(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sha
 	        $(PNR_CMD) flow/report_timing.tcl > $(FLOW_DIR)/timing_$${mode}_$$corner.txt 2>&1 || exit 1; \
 	    echo "mode $$mode"; grep -E "^(corner|setup_|hold_)|^Warning" $(FLOW_DIR)/timing_$${mode}_$$corner.txt; \
 	done
-	@grep "^Scan:\|^Check:\|^Supply:" $(LOGS_DIR)/3_*.log
+	@grep "^Scan:\|^Check:\|^Supply:\|^Ports:" $(LOGS_DIR)/3_*.log
 	touch $@
 
 # Picture of the placed design
@@ -158,12 +158,12 @@ test:
 
 # Stages after placement
 
-.PHONY: cts grt route gds views targets test-targets image-routed
+.PHONY: cts grt route gds views targets test-targets test-check-ports image-routed
 SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
 FAST_LIBS := $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)
 TIMING_ENV = PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow)
 CTS_INPUTS := $(STAGES_DIR)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/fanout_tree.tcl flow/repair.sdc \
-    $(LAYOUT_TOOL_INPUTS) $(CONSTRAINTS) constraints/shift.sdc
+    flow/port_buffers.tcl flow/check_ports.tcl $(LAYOUT_TOOL_INPUTS) $(CONSTRAINTS) constraints/shift.sdc
 
 # Run a script on a stage database at one corner: $(1) script, $(2) corner, $(3) mode, $(4) database, $(5) wires
 define at_corner
@@ -193,7 +193,7 @@ $(FLOW_DIR)/cts.done: $(FLOW_DIR)/cts.sha
 	$(FLOW_CMD) do-cts > $(FLOW_DIR)/cts.log 2>&1 || { tail -40 $(FLOW_DIR)/cts.log; exit 1; }
 	@STAGE_ODB=$(STAGES_DIR)/4_cts.odb STAGE_DEF=$(STAGES_DIR)/4_cts.def \
 	    $(PNR_CMD) flow/write_def.tcl > $(LOGS_DIR)/4_cts.def.log 2>&1
-	@grep -h "^Clock tree:\|^Tree:" $(LOGS_DIR)/4_1_cts.log
+	@grep -h "^Clock tree:\|^Tree:\|^Ports:" $(LOGS_DIR)/4_1_cts.log
 	$(call stage_timing,cts,$(STAGES_DIR)/4_cts.odb,placement)
 	@for corner in slow fast; do \
 	    $(call at_corner,scripts/clock_report.tcl,$$corner,func,$(STAGES_DIR)/4_cts.odb,placement) > $(FLOW_DIR)/cts_clocks_$$corner.txt 2>&1; \
@@ -207,13 +207,14 @@ $(FLOW_DIR)/cts.done: $(FLOW_DIR)/cts.sha
 grt: $(FLOW_DIR)/grt.done
 
 $(FLOW_DIR)/grt.sha: $(FLOW_DIR)/cts.done FORCE
-	$(call stamp,$(STAGES_DIR)/4_cts.odb $(STAGES_DIR)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/check_grt.py,$(TOOL_VERSIONS))
+	$(call stamp,$(STAGES_DIR)/4_cts.odb $(STAGES_DIR)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/check_grt.py flow/check_ports.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/grt.done: $(FLOW_DIR)/grt.sha
 	@rm -f $@
 	$(FLOW_CMD) do-5_1_grt > $(FLOW_DIR)/grt.log 2>&1 || { tail -40 $(FLOW_DIR)/grt.log; exit 1; }
 	@STAGE_ODB=$(STAGES_DIR)/5_1_grt.odb STAGE_DEF=$(STAGES_DIR)/5_1_grt.def \
 	    $(PNR_CMD) flow/write_def.tcl > $(LOGS_DIR)/5_1_grt.def.log 2>&1
+	@grep -h "^Ports:" $(LOGS_DIR)/5_1_grt.log
 	$(PYTHON) flow/check_grt.py $(LOGS_DIR)/5_1_grt.log $(REPORTS_DIR)/5_global_route.rpt --max-overflow 0 --min-setup-slack -0.1
 	touch $@
 
@@ -221,7 +222,7 @@ $(FLOW_DIR)/grt.done: $(FLOW_DIR)/grt.sha
 route: $(FLOW_DIR)/route.done
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.done FORCE
-	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/layout.mk tools/post_route.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/layout.mk tools/post_route.tcl flow/check_ports.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/route.done: $(FLOW_DIR)/route.sha
 	@rm -f $@
@@ -230,6 +231,7 @@ $(FLOW_DIR)/route.done: $(FLOW_DIR)/route.sha
 	@STAGE_ODB=$(STAGES_DIR)/5_route.odb STAGE_DEF=$(STAGES_DIR)/5_route.def \
 	    $(PNR_CMD) flow/write_def.tcl > $(LOGS_DIR)/5_route.def.log 2>&1
 	@grep -h "Number of violations\|antenna violations" $(LOGS_DIR)/5_2_route.log | tail -3
+	@grep -h "^Ports:" $(LOGS_DIR)/5_2_route.log
 	@echo "Router DRC: $$(grep -c . $(REPORTS_DIR)/5_route_drc.rpt) report lines in $(REPORTS_DIR)/5_route_drc.rpt"
 	touch $@
 
@@ -237,7 +239,7 @@ $(FLOW_DIR)/route.done: $(FLOW_DIR)/route.sha
 gds: $(FLOW_DIR)/gds.done
 
 $(FLOW_DIR)/gds.sha: $(FLOW_DIR)/route.done FORCE
-	$(call stamp,$(STAGES_DIR)/5_route.odb $(STAGES_DIR)/5_route.sdc flow/config.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(STAGES_DIR)/5_route.odb $(STAGES_DIR)/5_route.sdc flow/config.mk flow/check_ports.tcl flow/load_timing.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/gds.done: $(FLOW_DIR)/gds.sha
 	@rm -f $@
@@ -246,8 +248,22 @@ $(FLOW_DIR)/gds.done: $(FLOW_DIR)/gds.sha
 	cp $(STAGES_DIR)/6_final.def $(FLOW_DIR)/final.def
 	cp $(STAGES_DIR)/6_final.v $(FLOW_DIR)/final.v
 	cp $(STAGES_DIR)/6_final.gds $(FLOW_DIR)/final.gds
+	@$(call at_corner,flow/check_ports.tcl,slow,func,$(STAGES_DIR)/6_final.odb,placement) > $(FLOW_DIR)/ports.txt 2>&1; \
+	    status=$$?; grep "^Ports:" $(FLOW_DIR)/ports.txt || tail -5 $(FLOW_DIR)/ports.txt; exit $$status
 	$(call stage_timing,final,$(STAGES_DIR)/6_final.odb,extract)
 	touch $@
+
+# The port buffer check must refuse a final layout with a bare input and a bare output
+test-check-ports: $(FLOW_DIR)/gds.done
+	@mkdir -p $(FLOW_DIR)/cases
+	@STAGE_ODB=$(STAGES_DIR)/6_final.odb CASE_ODB=$(FLOW_DIR)/cases/bare_ports.odb \
+	    $(PNR_CMD) tests/cases/ports/bare_ports.tcl > $(FLOW_DIR)/cases/bare_ports.log 2>&1
+	@if $(call at_corner,flow/check_ports.tcl,slow,func,$(FLOW_DIR)/cases/bare_ports.odb,placement) \
+	        > $(FLOW_DIR)/cases/ports.txt 2>&1; then \
+	    echo "FAIL: the port check passed bare ports"; exit 1; \
+	elif grep "^Ports: FAIL input smp_gate" $(FLOW_DIR)/cases/ports.txt && grep "^Ports: FAIL output scan_out\[0\]" $(FLOW_DIR)/cases/ports.txt; then \
+	    echo "PASS: the port check refused the bare ports"; \
+	else tail -5 $(FLOW_DIR)/cases/ports.txt; echo "FAIL: the port check stopped without a verdict"; exit 1; fi
 
 # Own targets on the final layout: clock trees and reset release at both
 # corners on extracted wires, and the utilization of the floorplan

@@ -430,10 +430,29 @@ Floorplan
 ---------
 
 The core is sized from the first synthesis at 53% utilization, counting
-standard cells and macros over the core area, in a 1.4:1 rectangle. With about
-0.62 mm\ :sup:`2` of cells (hold delay cells included) and 0.708 mm\ :sup:`2`
-of macros, the core is about 1,870 x 1,335 um. The floorplan script computes
-every position below from the core box.
+standard cells and macros over the core area, in a 1.4:1 rectangle. The
+synthesized cells at ``W = 6`` take 0.632 mm\ :sup:`2` and the macros
+0.708 mm\ :sup:`2`, which gives the outline fixed at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Width (um)
+     - Height (um)
+     - Area (um\ :sup:`2`)
+   * - die
+     - 1,924.32
+     - 1,391.04
+     - 2,676,806
+   * - core
+     - 1,884.00
+     - 1,345.68
+     - 2,535,261
+
+The starting utilization is 52.86% and the core is 1.40 times as wide as it
+is tall. The floorplan script computes every position below from the core
+box.
 
 .. list-table::
    :header-rows: 1

@@ -80,3 +80,6 @@ if {[llength $failures] > 0} {
     error "Check: [llength $failures] checks failed after placement"
 }
 puts "Check: supplies, macros, placement, constraints and crossings are clean"
+
+# Check the port buffers
+source [file join $::env(FLOW_CONFIG_DIR) check_ports.tcl]

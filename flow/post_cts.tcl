@@ -87,9 +87,12 @@ puts "Clock tree: $added delay cells in front of SRAM clock pins"
 global_connect
 detailed_placement
 
-# Repair setup and hold at both corners, then place the new cells
+# Repair setup and hold at both corners, buffer any port left bare, then
+# place the new cells
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
+source $::env(FLOW_CONFIG_DIR)/port_buffers.tcl
 detailed_placement
 check_placement -verbose
+source $::env(FLOW_CONFIG_DIR)/check_ports.tcl

@@ -208,3 +208,7 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Buffer the ports again: the chains now drive scan_out straight from flops
+# and scan_in into them, and the repair of global placement removes input buffers
+source [file join $::env(FLOW_CONFIG_DIR) port_buffers.tcl]

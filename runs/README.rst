@@ -84,6 +84,15 @@ the end of detailed routing.
      - 0
      - 0
      - 1,498,999
+   * - `route_04 <route_04.rst>`_
+     - GDS, views
+     - +0.834 / 0.000
+     - +2.976
+     - +0.224 / 0.000
+     - +0.101
+     - 0
+     - 0
+     - 1,500,376
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
