@@ -22,7 +22,7 @@ RTL_FILES := $(shell test -f $(FILE_LIST) && sed -e 's@//.*@@' -e 's@\#.*@@' $(F
 CONSTRAINTS := constraints/func.sdc constraints/interface.sdc constraints/crossings.sdc
 SYNTH_INPUTS := $(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/design.mk flow/unit_cells.py $(CONSTRAINTS)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) tools/tools.mk flow/design.mk flow/config.mk \
-    flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
+    flow/floorplan.tcl flow/tapcell.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
     flow/pdn.tcl flow/check_grid.tcl flow/write_def.tcl
 PLACE_INPUTS := $(STAGES_DIR)/2_floorplan.odb $(STAGES_DIR)/2_floorplan.sdc flow/config.mk \
     flow/scan_stitch.tcl flow/check_place.tcl flow/check_grid.tcl flow/report_timing.tcl $(CONSTRAINTS) constraints/shift.sdc \
@@ -154,7 +154,7 @@ equiv-placed: $(FLOW_DIR)/place.done tools/equiv.yaml scripts/drop_ports.py
 
 # The test command of the README
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # Stages after placement
 
