@@ -98,18 +98,24 @@ table. A run named there but marked *not built yet* does not exist yet.
      - Positions computed from the core box; 5 um between back-to-back
        macros; three channels of about 195 um.
      - floorplan check in CI (pass on the placed design); DRC on the first
-       routed GDS: not run yet
+       routed GDS found 23 markers where standard cells stand against
+       ``u_ram_q`` and ``u_hist2`` (run record *Sign-off 01*), none between
+       macros
    * - DR-10
      - An early SRAM clock tap used up the skew limit and the register budget.
      - medium
      - SRAM clock pins at the mean arrival; skew and derate budgeted.
-     - skew and insertion script per domain after the clock tree: not built yet
+     - ``make targets`` (skew and insertion per domain, SRAM clock pins
+       included): every SRAM clock pin within 0.13 ns of its domain's mean,
+       clk_core skew 0.230 ns at the slow corner (run route_04); hold met at
+       the SRAM pins at both corners
    * - DR-11
      - clk_core insertion delay about 2.4 ns against 2.7 ns.
      - medium
      - clk_core pin at about 55% of the core width, clk_smp at 30% of the
        height.
-     - insertion-delay script at the slow corner after the tree: not built yet
+     - ``make targets``: clk_core insertion delay 1.475 ns at the slow corner
+       (run route_04)
    * - DR-12
      - Pin counts per edge, SRAM read time, reset recovery and IR drop
        budgets checked; no fault.
