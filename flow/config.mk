@@ -28,8 +28,15 @@ export FLOORPLAN_ASPECT = 1.4
 export FLOORPLAN_MARGIN = 20.16 22.68
 export BURST_RAM_GAP = 40
 export STACK_GAP = 5
+# Rows keep 2.5 um off every SRAM edge. NW.b1 asks 1.8 um of PWell between the
+# SRAMs' NWell and the cells', which reach 0.225 and 0.39 um past their edges.
+export MACRO_ROWS_HALO_X = 2.5
+export MACRO_ROWS_HALO_Y = 2.5
+# Metal1 keep-out round every SRAM (floorplan.tcl)
+export MACRO_METAL1_HALO = 0.5
 export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_CONFIG_DIR)/tapcell.tcl
 export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_CONFIG_DIR)/fastroute.tcl
 export PRE_PDN_TCL = $(FLOW_CONFIG_DIR)/scan_replace.tcl

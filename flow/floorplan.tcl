@@ -126,3 +126,17 @@ foreach {upper lower} [list $hist1 $hist2 $hist3 $rpt] {
     set bottom [[$lower getBBox] yMax]
     odb::dbBlockage_create $block [[$upper getBBox] xMin] $bottom [[$upper getBBox] xMax] $top
 }
+
+# Keep Metal1 wires off every SRAM. The router spaces them from an SRAM's
+# Metal1 obstruction by the 0.18 um minimum, but the SRAMs' Metal1 at their
+# edges is wide and wants 0.22 um (M1.e) to 0.6 um (M1.f).
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+set keepout [ord::microns_to_dbu $::env(MACRO_METAL1_HALO)]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal1 \
+            [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+            [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
+    }
+}

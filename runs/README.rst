@@ -93,6 +93,15 @@ the end of detailed routing.
      - 0
      - 0
      - 1,500,376
+   * - `route_05 <route_05.rst>`_
+     - GDS, views, kit DRC passed
+     - +0.764 / 0.000
+     - +2.772
+     - +0.216 / 0.000
+     - +0.102
+     - 0
+     - 0
+     - 1,500,723
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
