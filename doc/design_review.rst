@@ -74,7 +74,7 @@ table. A run named there but marked *not built yet* does not exist yet.
      - Shared prefix sums; each part of the bound held on its own; the core
        part planned at 29 cycles.
      - trial synthesis with cells per lane (run record *Synthesis 01*);
-       ``workload`` and ``zones`` runs at 133 and 80 MHz; pass at W = 8
+       ``workload`` and ``zones`` runs at 133 and 80 MHz; pass at W = 6
    * - DR-7
      - A sample reset during a stop cleared ``stop_ack``, so one request was
        acknowledged twice.
@@ -82,7 +82,7 @@ table. A run named there but marked *not built yet* does not exist yet.
      - ``stop_ack`` is 1 in reset and until the synchronizer has seen the
        request low.
      - ``stop_restart`` and ``reset_smp`` runs: ``rst_smp_n`` pulsed while
-       clk_smp is stopped, one acknowledge per request; pass at W = 8
+       clk_smp is stopped, one acknowledge per request; pass
    * - DR-8
      - A reset asserted 0.2 ns before a write edge can disturb an SRAM write
        of an unread crossing.
@@ -98,9 +98,10 @@ table. A run named there but marked *not built yet* does not exist yet.
      - Positions computed from the core box; 5 um between back-to-back
        macros; three channels of about 195 um.
      - floorplan check in CI (pass on the placed design); DRC on the first
-       routed GDS found 23 markers where standard cells stand against
-       ``u_ram_q`` and ``u_hist2`` (run record *Sign-off 01*), none between
-       macros
+       routed GDS found 23 markers where rows and wires came too near
+       ``u_ram_q``, ``u_rpt`` and ``u_hist2``, none between macros (run
+       record *Sign-off 01*); with rows and Metal1 kept off the macros the
+       deck passes (*Sign-off 02*)
    * - DR-10
      - An early SRAM clock tap used up the skew limit and the register budget.
      - medium
@@ -148,7 +149,7 @@ table. A run named there but marked *not built yet* does not exist yet.
      - A stop or a sample reset disarms the front end; a sample apply loads
        ``SPIRAL_NEXT`` before crossings are read again.
      - ``stop_restart`` and ``reset_smp`` runs: records carry the applied
-       index after each stop and reset; pass at W = 8
+       index after each stop and reset; pass
    * - R2-4
      - A table access answered busy left its request raised, and the next
        access took its result.
