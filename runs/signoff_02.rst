@@ -69,3 +69,11 @@ netlist with extracted parasitics at the typical corner.
 
 Not run: the kit's extra DRC rules (``decks.extra_rules = false``, as at a
 release of a design over 10,000 cells) and its density rules.
+
+The whole build was repeated from a clean checkout of commit ``298593f`` with
+``make signoff`` (36 minutes on 8 threads, from synthesis to GDS, the views,
+the sign-off command and the own checks). The sign-off command ended in
+SIGNOFF OPEN with 29 checks passed, the record check among them, so every
+main figure came back within 2% of this run. ``make targets``,
+``make scan-shift``, ``make fourstate`` and ``make fourstate-netlist`` all
+passed on that build.
