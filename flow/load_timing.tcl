@@ -14,7 +14,8 @@ switch -glob -- $::env(PARASITICS) {
         estimate_parasitics -placement
     }
     extract {
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+        source [file join $::env(FLOW_CONFIG_DIR) corner_rc.tcl]
+        read_corner_parasitics $::env(CORNER)
     }
     *.spef {
         read_spef $::env(PARASITICS)
