@@ -3,8 +3,10 @@
 # Repair setup and hold on extracted wires and route the changes. Hold on the
 # scan and SRAM inputs loses about 0.1 to 0.15 ns from global to extracted
 # wires, so the margin of the earlier repairs (HOLD_SLACK_MARGIN, which this
-# stage does not see) is asked for again here.
-repair_routed_timing -hold_margin 0.1 \
+# stage does not see) is asked for again here. The repair extracts nominal
+# capacitance, and the fast corner's 12% less cost the SRAM inputs another
+# 0.036 ns of hold on route_05, so 0.04 ns more is asked for.
+repair_routed_timing -hold_margin 0.14 \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Check the port buffers after the last repair
