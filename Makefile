@@ -350,11 +350,45 @@ test-fourstate:
 fourstate-bad:
 	$(call FOURSTATE_RUN,$(FOURSTATE_DIR)/bad,$(abspath $(FOURSTATE_DIR)/bad/logs))
 
-# Small picture of the routed design for the README
-image-readme: $(FLOW_DIR)/gds.done flow/image.tcl flow/image_routed_view.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=$(abspath doc/layout.png) \
-	    IMAGE_VIEW=image_routed_view.tcl IMAGE_RESOLUTION=4 FLOW_CONFIG_DIR=$(abspath flow) openroad -exit -no_init flow/image.tcl \
-	    > $(FLOW_DIR)/image_readme.log 2>&1
+# Resets swept across SRAM write edges, with SRAM models that spoil a write
+# disturbed inside its timing window
+SRAM_RESET_DIR := $(BUILD)/sram_reset
+.PHONY: sram-reset test-sram-reset
+sram-reset:
+	@mkdir -p $(SRAM_RESET_DIR)
+	@$(call SRAM_RESET_RUN,.,$(abspath $(SRAM_RESET_DIR))/sram_reset.log)
+
+# The sweep must fail on a copy whose table clear stops one entry short, and
+# on a build with the clock gate model without delay, which stops the edge
+# that a reset disturbs so that no write falls inside the window
+test-sram-reset:
+	@rm -rf $(SRAM_RESET_DIR)/bad && mkdir -p $(SRAM_RESET_DIR)/bad
+	@cp -r rtl tb tests $(SRAM_RESET_DIR)/bad/
+	patch -s -d $(SRAM_RESET_DIR)/bad -p1 < tests/cases/sram_reset/short_clear.patch
+	@if ( $(call SRAM_RESET_RUN,$(SRAM_RESET_DIR)/bad,$(abspath $(SRAM_RESET_DIR))/bad.log) ) \
+	        > $(SRAM_RESET_DIR)/bad_progress.log 2>&1; then \
+	    echo "FAIL: the SRAM reset sweep passed a table clear that stops one entry short"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(SRAM_RESET_DIR)/bad.log; then \
+	    grep -m4 "^BENCH FAIL" $(SRAM_RESET_DIR)/bad.log; \
+	    echo "PASS: the SRAM reset sweep refused the short table clear"; \
+	else tail -5 $(SRAM_RESET_DIR)/bad.log; echo "FAIL: the SRAM reset sweep stopped without a verdict"; exit 1; fi
+	@rm -rf $(SRAM_RESET_DIR)/gate && mkdir -p $(SRAM_RESET_DIR)/gate
+	@cp -r rtl tb tests $(SRAM_RESET_DIR)/gate/
+	sed -i 's@tb/models/clock_gate_late.v@tb/models/sg13g2_slgcp_1.v@' $(SRAM_RESET_DIR)/gate/tb/sram_reset.f
+	@if ( $(call SRAM_RESET_RUN,$(SRAM_RESET_DIR)/gate,$(abspath $(SRAM_RESET_DIR))/gate.log) ) \
+	        > $(SRAM_RESET_DIR)/gate_progress.log 2>&1; then \
+	    echo "FAIL: the SRAM reset sweep passed with no table write inside the window"; exit 1; \
+	elif grep -q "^BENCH FAIL .*not flagged by the SRAM model" $(SRAM_RESET_DIR)/gate.log; then \
+	    grep -m2 "^BENCH FAIL" $(SRAM_RESET_DIR)/gate.log; \
+	    echo "PASS: the SRAM reset sweep refused the resets that missed the table writes"; \
+	else tail -5 $(SRAM_RESET_DIR)/gate.log; echo "FAIL: the SRAM reset sweep stopped without a verdict"; exit 1; fi
+
+# Floorplan picture of the routed design for the README. It reads the DEF
+# that make gds wrote and never starts the flow.
+.PHONY: image-readme
+image-readme:
+	@test -f $(FLOW_DIR)/final.def || { echo "Missing $(FLOW_DIR)/final.def: run make gds"; exit 1; }
+	$(PYTHON) flow/readme_picture.py --def $(FLOW_DIR)/final.def --lef $(IMAGE_LEFS) --out doc/layout.png
 
 # Scan shift and four-state runs on the final netlist. They read the netlist
 # that make gds wrote and never start the flow.

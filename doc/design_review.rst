@@ -89,8 +89,15 @@ table. A run named there but marked *not built yet* does not exist yet.
      - medium
      - A sample reset empties the buffer and a core reset clears the tables,
        so a disturbed write reaches only discarded words or cleared tables.
-     - netlist run with delays and reset swept across write edges: not built
-       yet
+     - ``sram_reset`` run (``make sram-reset``): each reset asserted at 114
+       offsets from -1.2 to +1.6 ns around a burst buffer write
+       (``rst_smp_n``) or a record's writes of ``u_hist0`` to ``u_hist3``,
+       ``u_rpt`` and ``u_applied`` (``rst_core_n``), with SRAM models that
+       fill both addresses of a disturbed write with X; 190 of the 228 writes
+       disturbed, then 751 records, 637 frequency words and 2,497 table reads
+       checked; pass (run record *SRAM reset 01*). The run is on the RTL with
+       the root clock gate delayed by the clock tree. A netlist run with
+       delays was not built, because the testbench's reset checks assume none.
    * - DR-9
      - The macro stack ran outside the core, and back-to-back macros stood
        0.22 um apart.

@@ -530,3 +530,11 @@ Resets of one domain
      - a frame in the node, the ring's register copies, the staged low half and the result of an outstanding access
      - the fast domains keep running on their applied sets; a table write already started may or may not be performed
      - a frame arriving in that cycle is served as usual
+
+A reset may be asserted at any time, also just before or after an SRAM write
+edge, and may then spoil the word being written and the word at the address
+that the reset selects. Both lie in what the table above discards: unread
+burst buffer words for ``rst_smp_n``, and the tables, which the clear then
+overwrites, for ``rst_core_n``. A record already presented before
+``rst_core_n`` is asserted stands, but its frequency word is lost if the
+reset comes before ``freq_valid``.
