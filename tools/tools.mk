@@ -98,3 +98,16 @@ define FOURSTATE_NETLIST_RUN
 	    else echo "four-state netlist $$run seed $$seed: FAIL (exit $$status, $$seconds s, $(2)/$$run.$$seed.log)"; failed=1; fi; \
 	done; done; exit $$failed
 endef
+
+# SRAM reset sweep in four states, from the given folder: $(1) folder, $(2) log.
+# The bench is built with the SRAM models of tb/sram_reset.f in place of the
+# kit's. Progress lines are shown as the run goes; the run must end on its
+# pass line.
+define SRAM_RESET_RUN
+{ (cd $(1) && poppy sim -f tb/sram_reset.f --top gallego_ssw_tb --seed 1 +test=sram_reset \
+    +period_ns=7.518); echo $$? > $(2).status; } 2>&1 | tee $(2) \
+    | grep --line-buffered -E "sram_reset [0-9]+:|^FIGURE|^BENCH FAIL|^BENCH PASS|records, "; \
+status=$$(cat $(2).status); \
+if [ "$$status" = 0 ] && [ "$$(tail -1 $(2))" = "BENCH PASS" ]; then echo "sram reset sweep: pass"; \
+else echo "sram reset sweep: FAIL (exit $$status, $(2))"; exit 1; fi
+endef
