@@ -128,7 +128,9 @@ detailed routing can fill.
 
 The picture shows the signal routing on Metal1 to Metal5, without fill cells
 or supply nets. It was drawn from ``build/flow/final.def`` by
-``make image-routed``; ``doc/layout.png`` comes from the same run.
+``make image-routed``. The floorplan picture of the README, ``doc/layout.png``,
+is generated from the same DEF by ``flow/readme_picture.py`` (``make
+image-readme``).
 
 Not checked
 -----------
