@@ -38,10 +38,6 @@ module ssw_correlator #(
   logic [23:0] step_inverse;
   logic [16:0] start_low [8];
   logic [7:0]  start_high [8];
-  logic [16:0] next_low [8];
-  logic [15:0] phase_low [8];
-  logic [7:0]  phase_high [8];
-  logic        phase_carry [8];
   logic [7:0]  phase_index [8];
 
   // Reference lookup
@@ -50,10 +46,10 @@ module ssw_correlator #(
   logic [6:0]  sin_mag [8];
   logic        sin_neg [8];
   logic [47:0] sample;
-  logic [6:0]  ref_cos_mag [8];
-  logic        ref_cos_neg [8];
-  logic [6:0]  ref_sin_mag [8];
-  logic        ref_sin_pos [8];
+  logic [55:0] ref_cos_mag;
+  logic [7:0]  ref_cos_neg;
+  logic [55:0] ref_sin_mag;
+  logic [7:0]  ref_sin_pos;
 
   // Products and prefix sums
   logic [103:0] product_i;
@@ -82,8 +78,8 @@ module ssw_correlator #(
   logic                   window_done;
 
   // Form the start phases j * OSC_STEP of the eight samples. Each phase is
-  // kept as a 16-bit low part, an 8-bit high part and the carry still owed
-  // to the high part, so that no carry runs over all 24 bits in one cycle.
+  // kept as a low part, an 8-bit high part and the carry still owed to the
+  // high part, so that no carry runs over all 24 bits in one cycle.
   assign step2 = {cfg_osc_step[22:0], 1'b0};
   assign step4 = {cfg_osc_step[21:0], 2'b0};
   assign step8 = {cfg_osc_step[20:0], 3'b0};
@@ -107,39 +103,34 @@ module ssw_correlator #(
   assign start_high[7] = step8[23:16] + step_inverse[23:16];
 
   // Hold the phases at the crossing start while the gate is low, so that
-  // the start word finds them ready, and advance by eight steps per word
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      next_low[j] = 17'(phase_low[j]) + 17'(step8[15:0]);
-    end
-  end
+  // the start word finds them ready, and advance by eight steps per word.
+  // The step is a multiple of eight, so the low three bits of a phase never
+  // change and never carry: only bits 15:3 of the low part are kept.
+  for (genvar j = 0; j < 8; j++) begin : g_phase
+    logic [13:0] next_low;
+    logic [12:0] phase_low;
+    logic [7:0]  phase_high;
+    logic        phase_carry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 8; j++) begin
-        phase_low[j] <= '0;
-        phase_high[j] <= '0;
-        phase_carry[j] <= 1'b0;
-      end
-    end else if (phase_restart) begin
-      for (int j = 0; j < 8; j++) begin
-        phase_low[j] <= start_low[j][15:0];
-        phase_high[j] <= start_high[j];
-        phase_carry[j] <= start_low[j][16];
-      end
-    end else if (word_valid) begin
-      for (int j = 0; j < 8; j++) begin
-        phase_low[j] <= next_low[j][15:0];
-        phase_high[j] <= phase_high[j] + step8[23:16] + 8'(phase_carry[j]);
-        phase_carry[j] <= next_low[j][16];
-      end
-    end
-  end
+    assign next_low = 14'(phase_low) + 14'(step8[15:3]);
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      phase_index[j] = phase_high[j] + 8'(phase_carry[j]);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_low <= '0;
+        phase_high <= '0;
+        phase_carry <= 1'b0;
+      end else if (phase_restart) begin
+        phase_low <= start_low[j][15:3];
+        phase_high <= start_high[j];
+        phase_carry <= start_low[j][16];
+      end else if (word_valid) begin
+        phase_low <= next_low[12:0];
+        phase_high <= phase_high + step8[23:16] + 8'(phase_carry);
+        phase_carry <= next_low[13];
+      end
     end
+
+    assign phase_index[j] = phase_high + 8'(phase_carry);
   end
 
   // Look up the reference
@@ -156,18 +147,16 @@ module ssw_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample <= '0;
-      for (int j = 0; j < 8; j++) begin
-        ref_cos_mag[j] <= '0;
-        ref_cos_neg[j] <= 1'b0;
-        ref_sin_mag[j] <= '0;
-        ref_sin_pos[j] <= 1'b0;
-      end
+      ref_cos_mag <= '0;
+      ref_cos_neg <= '0;
+      ref_sin_mag <= '0;
+      ref_sin_pos <= '0;
     end else begin
       sample <= word_data;
       for (int j = 0; j < 8; j++) begin
-        ref_cos_mag[j] <= cos_mag[j];
+        ref_cos_mag[7*j +: 7] <= cos_mag[j];
         ref_cos_neg[j] <= cos_neg[j];
-        ref_sin_mag[j] <= sin_mag[j];
+        ref_sin_mag[7*j +: 7] <= sin_mag[j];
         ref_sin_pos[j] <= !sin_neg[j];
       end
     end
@@ -190,8 +179,8 @@ module ssw_correlator #(
       product_q <= '0;
     end else begin
       for (int j = 0; j < 8; j++) begin
-        product_i[13*j +: 13] <= scale(sample[6*j +: 6], ref_cos_mag[j], ref_cos_neg[j]);
-        product_q[13*j +: 13] <= scale(sample[6*j +: 6], ref_sin_mag[j], ref_sin_pos[j]);
+        product_i[13*j +: 13] <= scale(sample[6*j +: 6], ref_cos_mag[7*j +: 7], ref_cos_neg[j]);
+        product_q[13*j +: 13] <= scale(sample[6*j +: 6], ref_sin_mag[7*j +: 7], ref_sin_pos[j]);
       end
     end
   end
