@@ -161,14 +161,15 @@ test:
 .PHONY: cts grt route gds views targets test-targets test-check-ports image-routed
 SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
 FAST_LIBS := $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)
+TYP_LIBS := $(TYP_CELL_LIB) $(TYP_MACRO_LIBS)
 TIMING_ENV = PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow)
 CTS_INPUTS := $(STAGES_DIR)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/fanout_tree.tcl flow/repair.sdc \
     flow/port_buffers.tcl flow/check_ports.tcl $(LAYOUT_TOOL_INPUTS) $(CONSTRAINTS) constraints/shift.sdc
 
 # Run a script on a stage database at one corner: $(1) script, $(2) corner, $(3) mode, $(4) database, $(5) wires
 define at_corner
-CORNER=$(2) CORNER_LIBS="$$(if [ $(2) = slow ]; then echo '$(SLOW_LIBS)'; else echo '$(FAST_LIBS)'; fi)" \
-    FLOW_SDC=constraints/$(3).sdc STAGE_ODB=$(4) PARASITICS=$(5) $(TIMING_ENV) $(PNR_CMD) $(1)
+CORNER=$(2) CORNER_LIBS="$$(if [ $(2) = slow ]; then echo '$(SLOW_LIBS)'; elif [ $(2) = typ ]; then echo '$(TYP_LIBS)'; \
+    else echo '$(FAST_LIBS)'; fi)" FLOW_SDC=constraints/$(3).sdc STAGE_ODB=$(4) PARASITICS=$(5) $(TIMING_ENV) $(PNR_CMD) $(1)
 endef
 
 # Time a stage in both modes at both corners: $(1) stage, $(2) database, $(3) wires
@@ -306,15 +307,15 @@ test-targets: $(FLOW_DIR)/cts.done
 	    echo "PASS: the utilization check refused the shrunk core"; \
 	else cat $(FLOW_DIR)/cases/utilization.txt; echo "FAIL: the utilization check stopped without a verdict"; exit 1; fi
 
-# Hand-off views: GDS, LEF, Liberty and SPEF of each corner, netlist and the
-# SDC of both modes. Each corner is written in a session of its own, from a
-# copy of the constraints without set_driving_cell.
+# Hand-off views: GDS, LEF, Liberty and SPEF of the slow, fast and typical
+# corners, netlist and the SDC of both modes. Each corner is written in a
+# session of its own, from a copy of the constraints without set_driving_cell.
 VIEWS_DIR := $(BUILD)/views
 views: $(FLOW_DIR)/gds.done flow/write_views.tcl
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
 	cp $(CONSTRAINTS) constraints/shift.sdc $(VIEWS_DIR)/constraints/
 	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/constraints/interface.sdc
-	@for run in slow:func:spef,lib,sdc,lef fast:func:spef,lib slow:shift:sdc; do \
+	@for run in slow:func:spef,lib,sdc,lef,netlist fast:func:spef,lib typ:func:spef,lib slow:shift:sdc; do \
 	    corner=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; parts=$${rest#*:}; \
 	    DESIGN_NAME=$(TOP) VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode VIEWS_PARTS="$$(echo $$parts | tr , ' ')" \
 	        $(call at_corner,flow/write_views.tcl,$$corner,$$mode,$(STAGES_DIR)/6_final.odb,extract) \
@@ -322,8 +323,52 @@ views: $(FLOW_DIR)/gds.done flow/write_views.tcl
 	    grep "^Views:" $(VIEWS_DIR)/views_$${corner}_$$mode.log; \
 	done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
 	@ls -l $(VIEWS_DIR)
+
+# Read-back of the views, as an integrator reads them: the flat netlist with
+# the SPEF and SDC of each corner and mode, then the LEF and Liberty in a
+# wrapper, whose port figures must agree with the flat ones
+.PHONY: check-views test-check-views
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_CHECK_ENV = DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF_FILE) CELL_LEF=$(CELL_LEF_FILE) \
+    WRAPPER=tests/cases/views/$(TOP)_wrapper.v
+# Check one corner: $(1) views folder, $(2) output folder, $(3) corner, $(4) modes of the flat netlist
+define VIEWS_CHECK_RUN
+	if [ $(3) = slow ]; then libs="$(SLOW_LIBS)"; elif [ $(3) = typ ]; then libs="$(TYP_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	mkdir -p $(2); \
+	for mode in $(4); do \
+	    $(VIEWS_CHECK_ENV) VIEWS_DIR=$(1) CHECK_DIR=$(2) CORNER=$(3) MODE=$$mode CORNER_LIBS="$$libs" VIEWS_CHECK=flat \
+	        sta -exit -no_init -threads 4 scripts/check_views.tcl > $(2)/flat_$${mode}_$(3).log 2>&1 || status=1; \
+	    grep -h "^Views: \(PASS\|FAIL\|flat\)" $(2)/flat_$${mode}_$(3).log || { tail -5 $(2)/flat_$${mode}_$(3).log; status=1; }; \
+	done; \
+	$(VIEWS_CHECK_ENV) VIEWS_DIR=$(1) CHECK_DIR=$(2) CORNER=$(3) CORNER_LIBS="$$libs" VIEWS_CHECK=block \
+	    openroad -exit -no_init -threads 4 scripts/check_views.tcl > $(2)/block_$(3).log 2>&1 || status=1; \
+	grep -h "^Views: \(PASS\|FAIL\|block\|table\|note .*pessimistic\)" $(2)/block_$(3).log || { tail -5 $(2)/block_$(3).log; status=1; }
+endef
+
+check-views:
+	@status=0; for corner in slow fast typ; do \
+	    $(call VIEWS_CHECK_RUN,$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$$corner,func shift); \
+	done; exit $$status
+
+# The check must refuse a Liberty view without stop_ack, and an SDC that names
+# a register that is not in the netlist
+test-check-views:
+	@rm -rf $(VIEWS_CHECK_DIR)/cases && mkdir -p $(VIEWS_CHECK_DIR)/cases/views
+	@for view in $(VIEWS_DIR)/$(TOP)*; do ln -s $(abspath $$view) $(VIEWS_CHECK_DIR)/cases/views/; done
+	@rm $(VIEWS_CHECK_DIR)/cases/views/$(TOP)_slow.lib $(VIEWS_CHECK_DIR)/cases/views/$(TOP)_shift.sdc
+	$(PYTHON) tests/cases/views/drop_liberty_pin.py $(VIEWS_DIR)/$(TOP)_slow.lib stop_ack $(VIEWS_CHECK_DIR)/cases/views/$(TOP)_slow.lib
+	sed 's/u_frontend\.u_stop_sync\.stage\[0\]/u_frontend.u_stop_sync.stage[9]/' $(VIEWS_DIR)/$(TOP)_shift.sdc \
+	    > $(VIEWS_CHECK_DIR)/cases/views/$(TOP)_shift.sdc
+	@status=0; { $(call VIEWS_CHECK_RUN,$(VIEWS_CHECK_DIR)/cases/views,$(VIEWS_CHECK_DIR)/cases/slow,slow,func shift); } \
+	    > $(VIEWS_CHECK_DIR)/cases/check.log 2>&1; \
+	if [ $$status = 0 ]; then echo "FAIL: the view check passed both bad views"; exit 1; fi; \
+	grep "^Views: FAIL" $(VIEWS_CHECK_DIR)/cases/check.log; \
+	if ! grep -q "^Views: FAIL Liberty of the slow corner .*stop_ack" $(VIEWS_CHECK_DIR)/cases/check.log; then \
+	    echo "FAIL: the view check did not refuse the Liberty view without stop_ack"; exit 1; fi; \
+	if ! grep -q "^Views: FAIL SDC of the shift mode .*u_stop_sync.stage\[9\]" $(VIEWS_CHECK_DIR)/cases/check.log; then \
+	    echo "FAIL: the view check did not refuse the SDC with a missing register"; exit 1; fi; \
+	echo "PASS: the view check refused the Liberty view without stop_ack and the SDC with a missing register"
 
 # Picture of the routed design
 image-routed: $(FLOW_DIR)/routed.png

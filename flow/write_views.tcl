@@ -11,13 +11,13 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set parts $::env(VIEWS_PARTS)
 
-# Extract the routed wires and time with them
+# Extract the routed wires at the corner's capacitance and time with them
+source [file join $::env(FLOW_CONFIG_DIR) corner_rc.tcl]
 if {"spef" in $parts} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $views/${design}_$corner.spef
+    write_corner_spef $corner $views/${design}_$corner.spef
     read_spef $views/${design}_$corner.spef
 } else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    read_corner_parasitics $corner
 }
 
 # Read the constraints without the driving cells of the inputs, which would be
@@ -35,4 +35,20 @@ if {"sdc" in $parts} {
 }
 if {"lef" in $parts} {
     write_abstract_lef $views/$design.lef
+}
+
+# Write the netlist with the antenna diodes, which the SPEF and the GDS hold,
+# and without the fill cells, which have no signal pin
+if {"netlist" in $parts} {
+    set fill {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signals [lsearch -all -inline -not -regexp [lmap term [$master getMTerms] {$term getSigType}] {POWER|GROUND}]
+            if {![llength $signals] && ![$master isBlock]} {
+                lappend fill [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $fill $views/$design.v
+    puts "Views: netlist without [llength $fill] fill masters: [lsort $fill]"
 }
