@@ -80,7 +80,3 @@ reason = "table access fields, held by the ring while its request is up, and the
 
 [decks]
 extra_rules = false
-
-[[retimed]]
-registers = ["u_correlator.*"]
-reason = "synthesis joins equal bits of the product and reference-sign registers and names the elements of the unpacked phase arrays in its own order, so these registers find no partner by name; the equivalence tool proves the placed netlist equal to the RTL with registers free (make equiv-placed)"
