@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Logic cells of a flat netlist by design unit."""
+"""Logic cells of a flat netlist by design unit, or by register group within one unit."""
 
 import argparse
 import collections
@@ -36,12 +36,19 @@ def unit_of(name):
     return name.split(".", 1)[0] if "." in name else "top"
 
 
+def group_of(name):
+    name = name.lstrip("\\").split("$", 1)[0].strip()
+    name = re.sub(r"(\[\d+\])+$", "", name)
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--lef", nargs="+", default=[
         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                      "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")])
+    parser.add_argument("--unit", help="list the logic cells of this unit by register group")
     args = parser.parse_args()
 
     outputs = read_directions(args.lef)
@@ -66,12 +73,12 @@ def main():
     if not cells:
         sys.exit("No cells found in " + args.netlist)
 
-    # Give each gate the unit of the nearest register or macro that it feeds
-    unit = {}
+    # Give each gate the nearest register or macro that it feeds
+    owner = {}
     queue = collections.deque()
     for name, (master, connections) in cells.items():
         if "." in name:
-            unit[name] = unit_of(name)
+            owner[name] = name
             queue.append(name)
     while queue:
         name = queue.popleft()
@@ -80,41 +87,57 @@ def main():
             if pin in outputs.get(master, ()):
                 continue
             source = driver.get(net)
-            if source and source not in unit:
-                unit[source] = unit[name]
+            if source and source not in owner:
+                owner[source] = owner[name]
                 queue.append(source)
+    unit = {name: unit_of(seed) for name, seed in owner.items()}
+    group = {name: group_of(seed) for name, seed in owner.items()}
 
-    # Give what is left, such as inferred clock gates, the unit of most of its loads
+    # Give what is left, such as inferred clock gates, the unit and group of most of its loads
     for name, (master, connections) in cells.items():
         if name in unit:
             continue
         found = collections.Counter()
         for pin, net in connections.items():
             if pin in outputs.get(master, ()):
-                found.update(unit[load] for load in loads[net] if load in unit)
-        unit[name] = found.most_common(1)[0][0] if found else "top"
+                found.update(owner[load] for load in loads[net] if load in owner)
+        units = collections.Counter()
+        for seed, count in found.items():
+            units[unit_of(seed)] += count
+        unit[name] = units.most_common(1)[0][0] if units else "top"
+        seeds = [seed for seed, _ in found.most_common() if unit_of(seed) == unit[name]]
+        group[name] = group_of(seeds[0]) if seeds else unit[name]
 
+    # Count by unit, or by register group within one unit
+    label = unit
+    if args.unit:
+        label = {name: group[name] for name in cells if unit[name] == args.unit}
+        if not label:
+            sys.exit("No cells of unit " + args.unit + " in " + args.netlist)
     counts = collections.defaultdict(collections.Counter)
     for name, (master, _) in cells.items():
+        if name not in label:
+            continue
         if MACRO.match(master):
             kind = "macros"
         elif BUFFER.match(master):
             kind = "buffers"
         elif SEQUENTIAL.match(master):
             kind = "registers" if "lgcp" not in master else "clock_gates"
-            counts[unit[name]]["logic"] += 1
+            counts[label[name]]["logic"] += 1
         else:
             kind = "gates"
-            counts[unit[name]]["logic"] += 1
-        counts[unit[name]][kind] += 1
+            counts[label[name]]["logic"] += 1
+        counts[label[name]][kind] += 1
 
     columns = ["logic", "registers", "clock_gates", "gates", "buffers", "macros"]
-    print("%-20s" % "unit" + "".join("%12s" % column for column in columns))
+    width = max(20, max(len(name) for name in counts) + 2)
+    print("%-*s" % (width, "group" if args.unit else "unit") + "".join("%12s" % column for column in columns))
     total = collections.Counter()
     for name in sorted(counts):
         total.update(counts[name])
-        print("%-20s" % name + "".join("%12d" % counts[name][column] for column in columns))
-    print("%-20s" % "total" + "".join("%12d" % total[column] for column in columns))
+        print("%-*s" % (width, name) + "".join("%12d" % counts[name][column] for column in columns))
+    print("%-*s" % (width, "total") + "".join("%12d" % total[column] for column in columns))
 
 
 if __name__ == "__main__":
