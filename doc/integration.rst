@@ -3,14 +3,16 @@ Gallego-SSW integration notes
 
 These notes tell you how to place ``gallego_ssw`` in the controller and how
 to bring it up, stop it and restart it. The ports and registers are specified
-in the interface document and the function in the plan.
+in the interface document and the function in the plan. The constraints of
+both modes, the port budgets and the reason for every timing exception are in
+the constraints document (`Gallego-SSW constraints <constraints.rst>`_).
 
 Hand-off views
 --------------
 
-``make views`` writes every view under ``build/views/``. The SPEF files of
-the two corners are alike, because the flow's extraction has one set of RC
-rules; the sign-off command extracts each corner itself.
+``make views`` writes every view under ``build/views/``. The figures below
+are those of the views of run ``route_06``, read back in run record
+*views_01*.
 
 .. list-table::
    :header-rows: 1
@@ -18,32 +20,183 @@ rules; the sign-off command extracts each corner itself.
    * - View
      - Use
    * - GDS
-     - the block's layout, with fill, for the chip merge
+     - the block's layout, with filler cells and without metal fill, for the chip merge
    * - LEF
-     - the abstract: outline 1,924.32 x 1,391.04 um, signal pins on Metal1 to Metal5, supply pins on TopMetal2
-   * - Liberty, slow and fast
+     - the abstract: outline 1,919.04 x 1,387.26 um, signal pins on Metal2 and Metal3, supply pins on TopMetal2, obstructions on Metal1 to TopMetal2
+   * - Liberty, slow, fast and typical
      - timing of the block at its ports, each corner written in a session of its own
    * - netlist
-     - the routed netlist, scan chains included
-   * - SPEF, slow and fast
+     - the routed netlist, scan chains and antenna diodes included, filler cells left out
+   * - SPEF, slow, fast and typical
      - parasitics of the routed block
    * - SDC, ``func`` and ``shift``
      - the block's own constraints, with a written reason above every exception
 
-Supplies and pins
------------------
+The kit gives the router's extractor one set of RC rules, the platform's
+nominal ``rcx_patterns.rules``. Every SPEF is therefore one nominal
+extraction with its capacitance scaled as the sign-off timing scales it, and
+the Liberty views are timed on these wires. Resistance is nominal at every
+corner. The SPEF and Liberty views are estimates. The typical Liberty is
+meant for chip power analysis only, so time the chip against the slow and
+fast views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells and SRAMs
+     - Wire capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.12 x nominal
+   * - fast
+     - 1.32 V, -40 C (SRAMs -55 C)
+     - 0.88 x nominal
+   * - typical
+     - 1.20 V, 25 C
+     - nominal
+
+When you time the chip with the block's LEF and Liberty, set up the block's
+instance as follows. With these settings, run record *views_01* found the
+block's port figures of ``route_06`` between 0.028 ns worse and 0.005 ns
+better than flat timing of the block, at every corner. Without the derates
+the core outputs of ``route_05`` had read about 0.15 ns optimistic.
+
+- Apply the block's derates to its instance, 0.95 early and 1.05 late. The
+  model's arcs carry none.
+- Set ``sg13g2_buf_4`` as the driving cell of every input of the block, as
+  the block's own timing does. The views' SDC leaves out its driving cells,
+  so that they are not counted into the model's arcs.
+- Move the budgets of the ring ports and of the core outputs by the clock
+  arrival at their reference register, late for setup and early for hold.
+  The block's SDC counts these budgets from that register's clock pin
+  (``-reference_pin``), which the Liberty view does not have.
+- Carry the block's 7.5 ns ``set_max_delay -ignore_clock_latency`` bounds on
+  the asynchronous inputs (``stop_req``, ``core_clk_en`` and the three
+  resets), the scan ports and ``stop_ack`` onto the block's pins, with
+  ``set_false_path -hold`` from the asynchronous inputs. The Liberty view
+  keeps none of these exceptions.
+- Read the SPEF with the views' netlist. It holds the block's antenna diodes
+  (``sg13g2_antennanp``, eleven in ``route_06``), which the SPEF and the GDS
+  hold too. The flow's own ``final.v`` leaves them out.
+- The LEF marks ``clk_smp``, ``clk_core`` and ``clk_ring`` as ``USE SIGNAL``,
+  so define the chip's clocks on these pins in your constraints and clock
+  tree setup rather than relying on the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference register
+     - Early / late arrival, slow (ns)
+     - Fast (ns)
+     - Typical (ns)
+   * - ring inputs and outputs (``clk_ring``)
+     - ``u_ring.tx_data[45]``
+     - 0.723 / 0.799
+     - 0.293 / 0.324
+     - 0.449 / 0.496
+   * - ``rec_data``, ``rec_valid``, ``freq_word``, ``freq_valid`` (``clk_core``)
+     - ``u_cordic.z[0][13]``
+     - 1.342 / 1.484
+     - 0.560 / 0.619
+     - 0.846 / 0.935
+
+The arrivals are those of flat timing of ``route_06`` with its scaled SPEF
+(run record *views_01*).
+
+Pins
+----
+
+Every signal pin is on the west, east or north edge, and the south edge has
+none. Side pins are on Metal3, every fourth track, and north pins on Metal2,
+every tenth track. Each pin is 0.2 um wide and reaches 1.0 um into the block.
+Positions are pin centres from the lower left corner of the block, in the
+layout of run ``route_05``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch
+     - Span (um)
+     - Ports, in order from the lowest or westmost pin
+   * - west
+     - Metal3
+     - 1.68 um
+     - y 382.62 to 480.06
+     - ``smp_valid``, ``smp_gate``, ``smp_data[0]`` to ``smp_data[23]``,
+       ``clk_smp``, ``rst_smp_n``, ``smp_data[24]`` to ``smp_data[47]``, and
+       10.08 um higher ``stop_req`` and ``stop_ack``
+   * - east
+     - Metal3
+     - 1.68 um
+     - y 623.28 to 786.24
+     - ``rec_valid``, ``rec_data[0]`` to ``rec_data[63]``, ``freq_valid``,
+       ``freq_word[0]`` to ``freq_word[31]``
+   * - north
+     - Metal2
+     - 4.8 um
+     - x 874.08 to 1,066.08
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``, ``ring_in_valid``,
+       ``ring_in_data[0]`` to ``ring_in_data[7]``, ``clk_ring``,
+       ``rst_ring_n``, ``ring_out_valid``, ``ring_out_data[0]`` to
+       ``ring_out_data[7]``, ``clk_core``, ``rst_core_n``, ``core_clk_en``
+
+The west pins are centred on ``clk_smp`` at 30% of the core height, beside the
+front end. The east pins face the channel between ``u_hist3`` and ``u_hist2``,
+which holds the record port, and the north pins sit in the gap between
+``u_applied`` and the east stack of SRAMs, with ``clk_core`` at 55% of the
+core width. Drive every input with a cell no stronger than ``sg13g2_buf_4``,
+as the block's timing assumes, and load each output with about 10 fF.
+
+Supply
+------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
-the horizontal TopMetal2 straps that cross the whole block; connect them from
-the chip grid above. The static IR drop inside the block is 0.008% with the supply fed
-at these pins (run record *Sign-off 02*), so almost all of the 3% limit is
-left to the chip grid.
+horizontal TopMetal2 straps that cross the whole block, from x 3.66 to
+1,920.66 um (the ring straps of ``VSS`` from x 10.66 to 1,913.66 um), as the
+abstract of run ``route_05`` gives them.
 
-The sample bus, ``clk_smp``, ``rst_smp_n``, ``stop_req`` and ``stop_ack`` are
-on the west edge, the record port and the frequency word on the east edge, and
-the ring, the other clocks and resets and the scan ports on the north edge.
-Drive every input with a cell no stronger than ``sg13g2_buf_4``, as the
-block's timing assumes, and load each output with about 10 fF.
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Lowest strap, y (um)
+     - Ring straps, 5 um wide, y (um)
+   * - ``VDD``
+     - 18, 2.2 um wide, 75.6 um pitch
+     - 72.98 to 75.18
+     - 6.18 to 11.18 and 1,379.86 to 1,384.86
+   * - ``VSS``
+     - 18, 2.2 um wide, 75.6 um pitch
+     - 35.18 to 37.38
+     - 13.18 to 18.18 and 1,372.86 to 1,377.86
+
+Below the pins the block's grid has Metal1 rails along the rows, TopMetal1
+vertical straps 2.2 um wide at 75.6 um pitch and a core ring on TopMetal1 and
+TopMetal2. Metal5 straps 2.0 um wide at 10 um pitch cross the Metal4 supply
+pins of every SRAM and join TopMetal1. Signals use Metal1 to Metal5 only.
+
+TopMetal2 is the top metal of the kit, so the chip's grid meets the pins on
+TopMetal2 itself. Continue the chip's TopMetal2 straps onto the ends of the
+block's straps at the west and east edges, at the same heights, and feed
+every strap of both nets, at both ends where you can. The abstract obstructs
+TopMetal1 and TopMetal2 over the whole block apart from the pins, so run no
+other chip wiring on them there.
+
+The static IR drop inside the block is 0.098 mV on ``VDD`` and 0.095 mV on
+``VSS`` (0.008% of 1.2 V) at the typical workload power of 3.69 mW (run
+record *Sign-off 02*). That analysis holds every TopMetal2 pin at the supply
+over its whole length, so the block uses 0.27% of the 3% limit (36 mV) and
+leaves 35.9 mV to the chip. The chip's share includes the drop along the
+TopMetal2 straps from the points where you feed them. A strap is about
+12.6 ohm from end to end (0.0145 ohm per square), which at the typical
+workload power gives about 0.3 mV with both ends fed and about 1 mV with
+one. These two figures are estimates by hand, not sign-off results.
 
 Clocks
 ------
@@ -64,9 +217,79 @@ Clocks
      - 40 ns
      - never stopped
 
+The table gives each clock's insertion delay from its pin to the register and
+SRAM clock pins, on extracted wires of the layout of run ``route_05``
+(``make targets``). It also gives the mean arrival over the registers, each
+taken midway between its early and late arrival, that the sign-off timing of
+run record *Sign-off 02* used for the port budgets. Balance the chip's clock
+tree against these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, slow (ns)
+     - Insertion, fast (ns)
+     - Mean arrival, slow / fast (ns)
+   * - ``clk_core``
+     - 1.073 to 1.261
+     - 0.486 to 0.570
+     - 1.177 / 0.542
+   * - ``clk_smp``
+     - 0.878 to 0.950
+     - 0.384 to 0.413
+     - 0.928 / 0.402
+   * - ``clk_ring``
+     - 0.802 to 0.839
+     - 0.341 to 0.355
+     - 0.831 / 0.341
+
+The budgets of the record port, the frequency word and the ring ports count
+from the mean clock arrival of their domain. The constraints give each of
+these port delays against the register whose clock arrives nearest that mean,
+so the 3.0 ns that the receiver of ``rec_data`` and ``freq_word`` needs
+before the next ``clk_core`` edge, and the 20 ns each way on the ring, hold
+only if the flops on the chip side see the clock edge as late as the block's
+mean arrival after the block's clock pin. Balance those flops to the block's
+pin plus the mean arrival, or take the difference out of the budgets. The
+sample bus is timed against ``clk_smp`` at the block's pin instead, because
+the read channel forwards the clock with the samples. Route ``clk_smp``
+beside the bus, so that the samples change between 0.4 and 3.4 ns after the
+clock edge at the west pins. ``stop_req`` and ``core_clk_en`` are
+synchronized inside the block and may change at any time.
+
 In the ``shift`` mode every clock runs at 40 ns, with ``scan_en`` and
-``test_mode`` at 1 and the resets high. The eight chains are listed in the
-plan, section *Scan*.
+``test_mode`` at 1 and the resets high. The chains are listed under *Left to
+the chip* below.
+
+Power
+-----
+
+The sign-off run of run record *Sign-off 02* computed the power of the final
+netlist with extracted parasitics at the typical corner (1.20 V, 25 C), with
+the activity of the 3.0 ms ``workload`` run at 133 MHz. The figures are estimates. They
+rest on the kit's typical Liberty alone, the activity comes from a
+simulation without cell delays, so glitch power is left out, and the SRAM
+figure rests on the macros' fixed energy per access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - clock network (clock tree buffers and clock gates)
+     - 0.719
+   * - registers, with their clock pins
+     - 2.295
+   * - combinational logic
+     - 0.667
+   * - SRAMs
+     - 0.010
+   * - total
+     - 3.692
+
+Of the total, 2.710 mW is internal power, 0.971 mW switching power and
+0.011 mW leakage.
 
 Power-up
 --------
@@ -109,6 +332,25 @@ writing the burst buffer, and drops whole crossings once it is full; the
 drops are counted in ``SMP_DROPS``. Raise ``core_clk_en`` again to resume.
 Ring frames to a table are answered busy while the core is gated; repeat them.
 
+Keep ``clk_core`` itself running and stop the core only through
+``core_clk_en``. The enable of the root gate, and a register that holds the
+enable of the last edge, run on the ungated root. From that register the
+burst buffer sees each gap in the gated clock. After the gate reopens it holds
+off its reads and its take of the boundary pointer for two edges, while its
+synchronizers still hold values from before the gap. A stopped root shows no
+gap. A stop of ``clk_core`` alone loses nothing, because an old copy of the
+write pointer only understates the words in the buffer. The hazard is a
+sample reset during the stop. If ``rst_smp_n`` is asserted and released while
+``clk_core`` is stopped, and the buffer held unread words when it stopped,
+the core issues up to two reads on its old copy of the write pointer in the
+first two edges after the restart. Their data is dropped, but the read
+pointer ends up to two words ahead of the write pointer, which the sample
+side reloaded from the core's read pointer as it was at the stop. The first
+one or two words written after the reset are then never read, and the
+crossing they belong to gives no record. Later crossings are not affected.
+The burst buffer unit testbench (``tb/unit/run_burst_fifo_tb.sh``) runs this
+case twice and skips two words in each trial.
+
 Resets of one domain
 --------------------
 
@@ -118,3 +360,61 @@ sample set again, with ``SPIRAL_NEXT``, before crossings are read. After a
 core reset, apply the core set again. A ring reset returns the ring's copy of
 both sets to their reset values, while the fast domains keep running on the
 sets they last took.
+
+Left to the chip
+----------------
+
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow places filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no
+decaps) in the rows but fills no metal. Its density fill step is off, and the
+DRC of run record *Sign-off 02* found no fill shapes on Activ, GatPoly,
+Metal1 to Metal5, TopMetal1 or TopMetal2. The kit's density rules and its
+extra rules were not run on the block. Fill the block's area with the rest of
+the chip and run the density rules on the merged layout.
+
+Seal ring and pads
+~~~~~~~~~~~~~~~~~~
+
+The block has no seal ring and no pads. Both come with the chip.
+
+Scan
+~~~~
+
+The block holds eight scan chains, each in one clock domain, stitched by
+location. The chip's test controller drives them through the north pins.
+The lengths are those of the final netlist of run ``route_05``, on which
+``make scan-shift`` passed a pattern through all eight chains at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flip-flops
+   * - 0 to 3
+     - ``clk_smp``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 607, 608, 608, 608
+   * - 4 to 6
+     - ``clk_core``
+     - ``scan_in[6:4]``, ``scan_out[6:4]``
+     - 899, 899, 900
+   * - 7
+     - ``clk_ring``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 727
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and the three resets high,
+and run all three clocks at 40 ns. ``scan_in`` may change up to 20 ns after
+the edge of its chain's clock, and ``scan_out`` settles 20 ns before the next
+edge, both counted from the mean clock arrival as for the functional ports.
+``scan_en`` also drives the test enable of the ``clk_core`` root gate, so the
+core chains shift whatever ``core_clk_en`` is.
+
+With ``test_mode`` at 1 the reset ports drive the reset trees directly, past
+their synchronizers, and neither mode times that path. Change a reset port in
+test only while the clocks are stopped. In functional operation hold
+``scan_en`` and ``test_mode`` at 0. The value on ``scan_out`` is then free.

@@ -58,6 +58,116 @@ architecture allows 6 to 12, and the value is chosen from the first synthesis
 so that the logic cells come nearest 31,000 among the values for which the
 latency budget holds (see the run records).
 
+Size
+~~~~
+
+The requirements estimated about 31,000 logic cells. The synthesized netlist
+at ``NUM_WINDOWS`` = 6 holds 39,749, which is 28% more, and the table gives
+the measured count beside each estimate. Logic cells are gates, registers and
+clock gates. Buffers, ties and the SRAM macros are not counted, and each gate
+is counted with the nearest register or macro that it feeds
+(``flow/unit_cells.py``, which lists one unit by register group with
+``--unit``). The counts come from the synthesis of the RTL at commit
+``ad5570f`` (``make synth``). No logic was added or removed to bring a unit
+nearer its estimate. The table corrects the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Units
+     - Estimate
+     - Logic cells
+     - Registers
+     - Difference
+   * - correlator
+     - ``u_correlator``
+     - 9,000
+     - 12,952
+     - 1,527
+     - +3,952
+   * - CORDIC
+     - ``u_cordic``
+     - 6,000
+     - 9,285
+     - 1,215
+     - +3,285
+   * - position, timing and tables
+     - ``u_postime``, ``u_loop``, ``u_tables``
+     - 6,000
+     - 7,080
+     - 1,215
+     - +1,080
+   * - front end
+     - ``u_frontend``
+     - 4,000
+     - 6,585
+     - 681
+     - +2,585
+   * - register ring, crossings and control
+     - ``u_ring``, ``u_regs``, ``u_burst``, ``u_smp_config``,
+       ``u_core_config``, ``u_smp_snapshot``, ``u_core_snapshot``,
+       ``u_clocks`` and the top level
+     - 6,000
+     - 3,847
+     - 1,218
+     - -2,153
+   * - total
+     -
+     - 31,000
+     - 39,749
+     - 5,856
+     - +8,749
+
+The correlator takes eight samples in every ``clk_smp`` cycle, so each item
+that works on one sample is built eight times. The oscillator keeps one phase
+per sample position, each as a 13-bit low part, an 8-bit high part and a
+carry (1,553 cells). The low part holds bits 15:3 only, because the step per
+word is a multiple of eight, so bits 2:0 never change. Eight cosine and eight
+sine values are looked up and registered per word (1,767). The sixteen
+multipliers and their 13-bit product registers take 3,686 cells. The two
+prefix sums are split over pipeline stages to fit the period and take 1,834
+cells with 470 registers, and the opening, closing and full-word shares take
+857. The six lanes, each with two 25-bit accumulators, take 2,783 cells, and
+the sample and burst word registers 472.
+
+The CORDIC is fixed by this specification at 28-bit ``X`` and ``Y``, a
+16-bit ``Z`` and 16 iterations at one window per cycle. It therefore holds 17
+stages of registers and, in each iteration, two 28-bit adder-subtractors and a
+16-bit one. ``X`` takes 3,590 cells with 476 registers, ``Y`` 3,931 with 433
+(synthesis removes the 43 ``Y`` bits that no later stage reads), ``Z`` 1,720
+with 272 and the tags 44 with 34.
+
+Position, timing and tables are mostly registers that this specification
+asks for. Every SRAM read data bus goes straight into a register, 352 bits
+for the six tables (1,078 cells with the table select), and the write data of
+the tables is registered too, 160 bits (1,089 cells with the logic that forms
+them). The learning step's 64-bit sum of four values is split over two stages
+(1,412 cells). Position, unwrapping, timing and amplitude take 1,070 cells,
+the record register and its queue 488, the 64-bit table result that is held
+for the ring's handshake 465, and the control 247. The loop filter is counted
+in this group. It holds five 32-bit registers (base, proportional and
+integral terms, integrator and frequency word) and the saturating add, in
+1,219 cells.
+
+The front end evaluates the 16-tap sync mark metric at all eight positions of
+every word, which is 128 taps per cycle. The taps are summed four at a time
+into 32 registered 8-bit partial sums (3,896 cells), and these into eight
+11-bit metrics that are compared with the threshold (1,240 cells with the
+threshold correction). With the two earlier words that the metrics reach
+back into, the detector takes 5,434 cells, 83% of the unit. The input
+register, crossing and window control, counters and the header take the
+other 1,151.
+
+The register ring, crossings and control come out below their estimate. The
+burst buffer keeps its words in two SRAM macros, which are not logic cells,
+so its own logic is the pointers, their Gray code and the synchronizers (469
+cells). The configuration and status transfers take 783 cells, mostly the
+fast domains' held copies. The ring node takes 547 cells. The register block
+(``u_regs``) takes 2,034, of which 642 hold the table access fields, 495 the
+status copies, 466 the read response and 429 the ring's copy of the
+configuration.
+
 Sample front end
 ----------------
 
