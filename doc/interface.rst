@@ -189,11 +189,12 @@ lower ``stop_req`` before ``stop_ack`` has risen. ``stop_ack`` falls on the
 third rising edge of ``clk_smp`` after ``stop_req`` falls.
 
 While the sample domain is in reset, ``stop_ack`` is 1, and after the reset it
-stays 1 until the synchronizer has seen ``stop_req`` at 0. A sample reset
-during a stop therefore never withdraws the acknowledge, and each request is
-acknowledged exactly once. A stop disarms the front end, because spirals pass
-unseen while the clock is stopped: the next spiral index must be applied
-before crossings are read again.
+stays 1 until the synchronizer has seen ``stop_req`` at 0. With ``stop_req`` at
+0, it falls on edge 5 after the reset (see *First edges after a reset*). A
+sample reset during a stop therefore never withdraws the acknowledge, and each
+request is acknowledged exactly once. A stop disarms the front end, because
+spirals pass unseen while the clock is stopped: the next spiral index must be
+applied before crossings are read again.
 
 Records
 -------
@@ -287,7 +288,8 @@ Registers
 ~~~~~~~~~
 
 Registers are 32 bits wide. Bits that the table does not name read as 0 and
-are ignored on writes. Values are those after a ring reset.
+are ignored on writes. A read changes no register. Values are those after a
+ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +401,14 @@ answered busy and changes nothing. ``CONTROL`` holds fields of both sets, so a
 write to it is busy while either apply is pending. A write to ``APPLY`` with
 neither bit set is done and changes nothing.
 
+The ring raises an apply request on the ``clk_ring`` edge after the one that
+takes byte 7 of the ``APPLY`` write, and the fast domain sees it on the second
+edge of its own clock after that. The sample set is then taken at the end of
+the first cycle in which the front end is not reading a crossing start. The
+set is kept still in the cycle in which a word with ``smp_gate`` rising is at
+the pins and, if that start is read, for the four cycles after the word is
+taken and for as long as the crossing is open.
+
 A reset of a fast domain returns its own copy to the reset values above. The
 sample domain is then disarmed and reads no crossing until a sample apply
 completes. The core domain runs with ``LEARN`` and ``LOOP`` at 0 until a core
@@ -410,9 +420,13 @@ Status snapshots
 
 The status registers are snapshots that each fast domain hands to the ring
 over a request and acknowledge, one after the other, for as long as its clock
-runs. A read returns the last snapshot at once. While a clock is stopped or
-its domain is in reset, its snapshot keeps its last value, and its count in
-``SNAPSHOTS`` stops.
+runs. A snapshot holds the status of the cycle in which the fast domain first
+sees the synchronized request, and the domain holds it until the handshake
+closes. The ring copies it on the third ``clk_ring`` edge after that cycle. A
+read returns the last snapshot at once, so it never shows a change made less
+than two ``clk_ring`` periods before the edge that takes byte 7 of the read.
+While a clock is stopped or its domain is in reset, its snapshot keeps its
+last value, and its count in ``SNAPSHOTS`` stops.
 
 Table access
 ~~~~~~~~~~~~
@@ -452,7 +466,8 @@ discards the result. It is answered busy while the handshake with the core is
 still closing, and otherwise starts its own access (or, for a staging write,
 is done). A write that was started is performed by the core even when its
 frame is never sent again or its result is discarded. An address error takes
-precedence over busy.
+precedence over busy. A frame to a register address never starts a table
+access or discards its result.
 
 The core serves an access only while its clock runs, it is out of reset and
 its tables are not being cleared, and only in a cycle in which a record does
@@ -506,7 +521,7 @@ Cases where requests meet
    * - apply while the target clock is stopped
      - stays pending until the clock runs
    * - crossing start and sample apply in the same cycle
-     - the order is free: the start is read under either set, and a disarmed front end may read it once the apply arms it
+     - the start is read under the new set only if the set is taken before the start word is at the pins (see *Configuration sets*); a disarmed front end may read it once the apply arms it
 
 Resets of one domain
 --------------------
@@ -538,3 +553,35 @@ burst buffer words for ``rst_smp_n``, and the tables, which the clear then
 overwrites, for ``rst_core_n``. A record already presented before
 ``rst_core_n`` is asserted stands, but its frequency word is lost if the
 reset comes before ``freq_valid``.
+
+First edges after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted on the domain's own clock. Edge 1 is the first rising edge
+that takes the reset port at 1. With ``test_mode`` at 1 the reset ports act
+directly, and every count in the table is two edges smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Edge
+     - What happens
+   * - ``rst_smp_n``
+     - 5
+     - the word at the pins is the first word taken, and ``stop_ack`` falls if ``stop_req`` is 0
+   * - ``rst_core_n``
+     - 6 to 261
+     - the tables are cleared, one entry per edge, with ``core_clk_en`` at 1
+   * - ``rst_core_n``
+     - 262
+     - the core is ready and serves table accesses
+   * - ``rst_ring_n``
+     - 3
+     - the first byte of a frame is taken
+
+The sample domain sees the ready core on the third ``clk_smp`` edge after the
+``clk_core`` edge on which the core became ready. A crossing start is admitted
+only if the ready core has been seen by the third ``clk_smp`` edge after the
+edge that takes the start word. The counts for ``rst_core_n`` hold with
+``core_clk_en`` at 1 from the reset on, and a closed gate delays the clear.

@@ -13,6 +13,7 @@ module gallego_ssw_tb;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_EVENTS  = 4096;
   localparam real RING_PERIOD = 40.0;
+  localparam int  CORE_READY_EDGE = 262;
 
   // Clocks and pins
   logic        clk_smp = 1'b0;
@@ -92,6 +93,7 @@ module gallego_ssw_tb;
   bit core_run = 1'b1;
   int threads_done = 0;
   bit started = 1'b0;
+  bit smp_held = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -146,6 +148,11 @@ module gallego_ssw_tb;
   int          latency_count = 0;
   real         zone_latency [int];
   bit          latency_on = 1'b0;
+  int          rec_compared = 0;
+  int          rec_skipped = 0;
+  int          rec_repeated = 0;
+  logic [63:0] rec_previous = '0;
+  bit          rec_previous_known = 1'b0;
 
   always @(posedge clk_core) begin
     if (started) begin
@@ -182,6 +189,7 @@ module gallego_ssw_tb;
                  && rec_data !== exp_rec[rec_index][63:0]) begin
             $display("BENCH %0t optional record %0d did not come", $time, rec_index);
             rec_index++;
+            rec_skipped++;
             if (latency_stamp.size() > 0) begin
               void'(latency_stamp.pop_front());
               void'(latency_bound.pop_front());
@@ -190,6 +198,7 @@ module gallego_ssw_tb;
           if (rec_index >= rec_expected) begin
             fail($sformatf("extra record %016x", rec_data));
           end else begin
+            rec_compared++;
             if (rec_data !== exp_rec[rec_index][63:0]) begin
               fail($sformatf("record %0d: got %016x expected %016x", rec_index, rec_data,
                              exp_rec[rec_index][63:0]));
@@ -219,6 +228,9 @@ module gallego_ssw_tb;
               end
             end
           end
+          if (rec_previous_known && rec_data === rec_previous) rec_repeated++;
+          rec_previous = rec_data;
+          rec_previous_known = 1'b1;
           rec_last = rec_data;
           rec_last_known = 1'b1;
           if (rec_index % 256 == 0) begin
@@ -333,6 +345,66 @@ module gallego_ssw_tb;
     end
   end
 
+  // Stop acknowledge after a sample reset. Edge 1 is the first clk_smp edge
+  // that takes rst_smp_n high; with stop_req low, stop_ack falls on edge 5, or
+  // on edge 3 in test mode. A release that lands on a clk_smp edge is skipped,
+  // because the bench and the design may take it on different edges.
+  int  release_edges = 100;
+  bit  release_quiet = 1'b0;
+  real release_time = 0.0;
+  real smp_edge_time = -100.0;
+
+  always @(posedge rst_smp_n) begin
+    release_time = $realtime;
+    release_edges = 0;
+    release_quiet = 1'b1;
+  end
+
+  always @(posedge clk_smp) begin
+    if (started) begin
+      if (!rst_smp_n) begin
+        release_edges = 0;
+        release_quiet = 1'b1;
+      end else if (release_edges < 100) begin
+        release_edges++;
+        if (stop_req) release_quiet = 1'b0;
+        if (release_edges == 1 && ($realtime - release_time < 0.01
+                                   || release_time - smp_edge_time < 0.01)) begin
+          release_quiet = 1'b0;
+        end
+        if (release_quiet && release_edges <= (test_mode ? 4 : 6)
+            && stop_ack !== (release_edges <= (test_mode ? 3 : 5))) begin
+          fail($sformatf("stop_ack %b before edge %0d after the sample reset", stop_ack,
+                         release_edges));
+        end
+      end
+    end
+    smp_edge_time = $realtime;
+  end
+
+  // Run figures
+  longint core_cycles = 0;
+  int     smp_stops = 0;
+  int     core_gates = 0;
+  longint stops_cycle [int];
+  longint gates_cycle [int];
+
+  always @(posedge clk_core) if (started && !bench_done) core_cycles++;
+
+  always @(negedge core_clk_en) begin
+    if (started) begin
+      core_gates++;
+      gates_cycle[core_gates] = core_cycles;
+    end
+  end
+
+  always @(smp_run) begin
+    if (started && !smp_run) begin
+      smp_stops++;
+      stops_cycle[smp_stops] = core_cycles;
+    end
+  end
+
   always @(negedge rst_core_n) begin
     core_reset_edges = 0;
     #1;
@@ -345,6 +417,7 @@ module gallego_ssw_tb;
   end
 
   always @(negedge rst_smp_n) begin
+    smp_edges_since_reset = 0;
     #1;
     if (started && stop_ack !== 1'b1) fail("stop_ack not 1 after sample reset asserted");
   end
@@ -766,7 +839,10 @@ module gallego_ssw_tb;
       endcase
     end
     threads_done++;
-    forever drive_idle();
+    forever begin
+      if (smp_held) @(posedge clk_smp);
+      else drive_idle();
+    end
   endtask
 
   task automatic run_core();
@@ -983,6 +1059,314 @@ module gallego_ssw_tb;
     end
   endtask
 
+  // Checks at the pins after the case traffic
+
+  task automatic expect_access(input logic [15:0] address, input bit write, input logic [31:0] data,
+                               input logic [7:0] flags, input logic [31:0] expect_value);
+    logic [31:0] result;
+    ring_access(address, write, data, flags, result);
+    if (!write && result !== expect_value) begin
+      fail($sformatf("read %04x: got %08x expected %08x", address, result, expect_value));
+    end
+  endtask
+
+  task automatic wait_applied();
+    logic [31:0] result;
+    do begin
+      ring_access(16'h0002, 1'b0, 32'h0, 8'h01, result);
+    end while (result[1:0] != 2'b00);
+  endtask
+
+  // Move clk_smp a quarter period against clk_core so that no edges of the two coincide
+  task automatic offset_smp_clock();
+    real period;
+    period = smp_period;
+    @(posedge clk_smp);
+    #1 smp_period = 1.5 * period;
+    #(period) smp_period = period;
+    repeat (2) @(posedge clk_smp);
+  endtask
+
+  // Release the core reset phase_ps after a clk_core edge and start a crossing with a
+  // single gate word, taken on the clk_smp edge that follows clk_core edge take_edge
+  // (edge 1 takes rst_core_n high). An admitted start aborts on the next word. A short
+  // pulse lies between two edges, for test mode.
+  task automatic core_release_trial(input int take_edge, input int phase_ps, input bit short_pulse,
+                                    output bit admitted);
+    logic [31:0] drops_start, drops_end;
+    int base, edges;
+    ring_access(16'h0011, 1'b0, 32'h0, 8'h01, drops_start);
+    smp_held = 1'b1;
+    repeat (2) @(posedge clk_smp);
+    @(posedge clk_core);
+    #0.5 rst_core_n = 1'b0;
+    if (short_pulse) begin
+      #(real'(phase_ps) * 0.001 - 0.5) rst_core_n = 1'b1;
+    end else begin
+      repeat (4) @(posedge clk_core);
+      #(real'(phase_ps) * 0.001) rst_core_n = 1'b1;
+    end
+    base = int'(core_cycles);
+    do begin
+      @(posedge clk_smp);
+      edges = int'(core_cycles) - base;
+      #1;
+      smp_data = random_word();
+      smp_valid = 1'b1;
+      smp_gate = (edges + 1 == take_edge);
+    end while (edges < take_edge + 8);
+    smp_held = 1'b0;
+    repeat (60) @(posedge clk_ring);
+    ring_access(16'h0011, 1'b0, 32'h0, 8'h01, drops_end);
+    admitted = (drops_end[31:16] - drops_start[31:16] == 16'd1);
+    if (drops_end - drops_start != (admitted ? 32'h0001_0000 : 32'h0000_0001)) begin
+      fail($sformatf("start on core edge %0d: SMP_DROPS %08x to %08x", take_edge, drops_start,
+                     drops_end));
+    end
+  endtask
+
+  task automatic check_core_release();
+    bit admitted;
+    $display("BENCH %0t core release: first admitted start", $time);
+    expect_access(16'h0001, 1'b1, 32'h1, 8'h01, 32'h0);
+    expect_access(16'h0002, 1'b1, 32'h1, 8'h01, 32'h0);
+    wait_applied();
+    offset_smp_clock();
+    // Test mode takes the synchronizers out, so the core is ready two edges sooner
+    for (int trial = 0; trial < 10; trial++) begin
+      int ready_edge;
+      int take_edge;
+      int phase_ps;
+      bit direct;
+      string mode;
+      string outcome;
+      direct = trial >= 6;
+      ready_edge = direct ? CORE_READY_EDGE - 2 : CORE_READY_EDGE;
+      take_edge = ready_edge - 2 + trial % 2;
+      phase_ps = 1100 + 2600 * ((trial % 6) / 2);
+      test_mode = direct;
+      core_release_trial(take_edge, phase_ps, direct, admitted);
+      test_mode = 1'b0;
+      mode = "";
+      if (direct) mode = " in test mode";
+      outcome = "dropped";
+      if (admitted) outcome = "admitted";
+      $display("BENCH %0t start on core edge %0d, release at +%0d ps%s: %s", $time, take_edge,
+               phase_ps, mode, outcome);
+      if (admitted && take_edge < ready_edge - 1) begin
+        fail($sformatf("start on core edge %0d admitted before the core was ready", take_edge));
+      end
+      if (!admitted && take_edge >= ready_edge - 1) begin
+        fail($sformatf("start on core edge %0d dropped after the core was ready", take_edge));
+      end
+    end
+  endtask
+
+  // Read SMP_STATUS in one frame while stop_ack changes lead_ns before the frame's
+  // last byte is taken. A change less than two clk_ring periods before that edge
+  // must not show.
+  task automatic snapshot_trial(input bit raise, input real lead_ns, inout int close_checks);
+    logic [7:0] bytes [8];
+    frame_t response;
+    real last_byte, changed, age;
+    int waited;
+    bytes = '{8'h53, 8'h00, 8'h10, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    resp_q.delete();
+    @(posedge clk_ring);
+    last_byte = $realtime + 9.0 * RING_PERIOD;
+    fork
+      ring_send(bytes, 8, 1'b1);
+      begin
+        #(last_byte - $realtime - lead_ns - (raise ? 80.0 : 18.0));
+        stop_req = raise;
+        @(stop_ack);
+        changed = $realtime;
+      end
+    join
+    waited = 0;
+    while (resp_q.size() == 0 && waited < 20) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (resp_q.size() == 0) begin
+      fail("no answer to the SMP_STATUS read");
+      return;
+    end
+    response = resp_q.pop_front();
+    age = last_byte - changed;
+    if (response.bytes[1][7:4] != ST_DONE) begin
+      fail($sformatf("SMP_STATUS read answered %0d", response.bytes[1][7:4]));
+    end else if (age < 2.0 * RING_PERIOD - 0.1 && response.bytes[4][1] !== !raise) begin
+      fail($sformatf("SMP_STATUS shows stop_ack %b changed %0.3f ns before the last byte",
+                     response.bytes[4][1], age));
+    end
+    if (age > 0.0 && age < 2.0 * RING_PERIOD - 0.1) close_checks++;
+  endtask
+
+  task automatic check_snapshot_age();
+    int close_checks;
+    close_checks = 0;
+    $display("BENCH %0t snapshot age: stop_ack against SMP_STATUS", $time);
+    for (int trial = 0; trial < 24; trial++) begin
+      real lead_ns;
+      lead_ns = 20.0 + real'((trial * 23) % 56);
+      snapshot_trial(1'b1, lead_ns, close_checks);
+      repeat (trial % 5) @(posedge clk_ring);
+      snapshot_trial(1'b0, lead_ns, close_checks);
+      repeat (trial % 3) @(posedge clk_ring);
+    end
+    $display("BENCH %0t snapshot age: %0d reads within two clk_ring periods of the change", $time,
+             close_checks);
+    if (close_checks < 24) fail($sformatf("only %0d snapshot reads near a change", close_checks));
+  endtask
+
+  // Sample reset in test mode: a pulse between two edges acts at once and
+  // stop_ack falls on edge 3
+  task automatic check_test_mode_reset();
+    $display("BENCH %0t sample reset in test mode", $time);
+    @(posedge clk_smp);
+    #1 test_mode = 1'b1;
+    repeat (2) @(posedge clk_smp);
+    #2 rst_smp_n = 1'b0;
+    #2 rst_smp_n = 1'b1;
+    repeat (8) @(posedge clk_smp);
+    #1 test_mode = 1'b0;
+    repeat (2) @(posedge clk_smp);
+  endtask
+
+  // Register frames have no effect on the tables or on other registers
+  task automatic check_register_side_effects();
+    logic [31:0] result;
+    logic [3:0] status;
+    logic [15:0] odd_registers [6];
+    odd_registers = '{16'h0001, 16'h0003, 16'h0005, 16'h0007, 16'h0009, 16'h0011};
+    $display("BENCH %0t register frames against table entries", $time);
+
+    // Load entries 0 to 8 of u_hist0
+    for (int entry = 0; entry < 9; entry++) begin
+      expect_access(16'h1000 + 16'(2 * entry), 1'b1, 32'h5A00_0000 + 32'(entry), 8'h01, 32'h0);
+      expect_access(16'h1001 + 16'(2 * entry), 1'b1, 32'hC300_0000 + 32'(entry), 8'h31, 32'h0);
+    end
+
+    // Write back each register at an odd address
+    foreach (odd_registers[k]) begin
+      ring_access(odd_registers[k], 1'b0, 32'h0, 8'h01, result);
+      expect_access(odd_registers[k], 1'b1, result,
+                    odd_registers[k] == 16'h0011 ? 8'h03 : 8'h01, 32'h0);
+    end
+
+    // A read of SPIRAL_NEXT leaves it unchanged
+    expect_access(16'h0008, 1'b1, 32'h0000_00A7, 8'h01, 32'h0);
+    expect_access(16'h0008, 1'b0, 32'h0, 8'h01, 32'h0000_00A7);
+    expect_access(16'h0008, 1'b0, 32'h0, 8'h01, 32'h0000_00A7);
+
+    // The entries still hold what the table writes left
+    for (int entry = 0; entry < 9; entry++) begin
+      expect_access(16'h1000 + 16'(2 * entry), 1'b0, 32'h0, 8'h11, 32'h5A00_0000 + 32'(entry));
+      expect_access(16'h1001 + 16'(2 * entry), 1'b0, 32'h0, 8'h11, 32'hC300_0000 + 32'(entry));
+    end
+
+    // A register read between a table read and its repeat keeps the result
+    ring_frame(8'h53, 16'h1006, 1'b0, 3'b000, 32'h0, status, result);
+    if (status != ST_BUSY) fail($sformatf("table read answered %0d, not busy", status));
+    repeat (40) @(posedge clk_ring);
+    expect_access(16'h0000, 1'b0, 32'h0, 8'h01, 32'h5353_0100 + 32'(num_windows));
+    ring_frame(8'h53, 16'h1006, 1'b0, 3'b000, 32'h0, status, result);
+    if (status != ST_DONE || result !== 32'h5A00_0003) begin
+      fail($sformatf("table read after a register read answered %0d with %08x", status, result));
+    end
+  endtask
+
+  // Send an APPLY of the sample set and a single gate word that is taken on clk_smp
+  // edge word_edge after the ring raises the request (edge 1 is the first clk_smp
+  // edge after the clk_ring edge that follows byte 7). Returns the next spiral index.
+  task automatic apply_start_trial(input int word_edge, output logic [7:0] next_spiral);
+    logic [7:0] bytes [8];
+    logic [31:0] result;
+    real request_time, margin;
+    int edges;
+    int waited;
+    bytes = '{8'h53, 8'h01, 8'h02, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00};
+    smp_held = 1'b1;
+    repeat (2) @(posedge clk_smp);
+
+    // Keep the request a nanosecond or more away from a clk_smp edge
+    do begin
+      @(posedge clk_ring);
+      request_time = $realtime + 10.0 * RING_PERIOD;
+      margin = request_time - smp_edge_time;
+      margin = margin - smp_period * $floor(margin / smp_period);
+    end while (margin < 1.0 || margin > smp_period - 1.0);
+
+    resp_q.delete();
+    fork
+      ring_send(bytes, 8, 1'b1);
+      begin
+        edges = 0;
+        do begin
+          int taken;
+          @(posedge clk_smp);
+          if ($realtime > request_time) edges++;
+          taken = edges + int'($realtime + smp_period > request_time);
+          #1;
+          smp_data = random_word();
+          smp_valid = 1'b1;
+          smp_gate = (taken == word_edge);
+        end while (edges < word_edge + 12);
+      end
+    join
+    smp_held = 1'b0;
+    waited = 0;
+    while (resp_q.size() == 0 && waited < 20) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (resp_q.size() == 0 || resp_q[0].bytes[1][7:4] != ST_DONE) fail("APPLY write not done");
+    wait_applied();
+    repeat (60) @(posedge clk_ring);
+    ring_access(16'h0010, 1'b0, 32'h0, 8'h01, result);
+    next_spiral = result[15:8];
+  endtask
+
+  // A sample apply seen after a start word is at the pins waits for that crossing
+  task automatic check_apply_at_start();
+    logic [31:0] control;
+    logic [7:0] next_spiral;
+    $display("BENCH %0t sample apply against a crossing start", $time);
+    ring_access(16'h0001, 1'b0, 32'h0, 8'h01, control);
+    expect_access(16'h0001, 1'b1, control | 32'h1, 8'h01, 32'h0);
+    for (int word_edge = 1; word_edge <= 5; word_edge++) begin
+      logic [7:0] spiral;
+      spiral = 8'(8'h40 + 8 * word_edge);
+      expect_access(16'h0008, 1'b1, 32'(spiral), 8'h01, 32'h0);
+      apply_start_trial(word_edge, next_spiral);
+      $display("BENCH %0t start word on edge %0d of the apply: next spiral %0d of %0d", $time,
+               word_edge, next_spiral, spiral);
+      if (next_spiral !== spiral + 8'(word_edge >= 4)) begin
+        fail($sformatf("start word on edge %0d of the apply: next spiral %0d, expected %0d",
+                       word_edge, next_spiral, spiral + 8'(word_edge >= 4)));
+      end
+    end
+  endtask
+
+  // Checks that each run adds after its case traffic
+  task automatic run_pin_checks();
+    case (test_name)
+      "reset_core": check_core_release();
+      "reset_smp": begin
+        check_test_mode_reset();
+        check_snapshot_age();
+      end
+      "config": begin
+        check_register_side_effects();
+        check_apply_at_start();
+      end
+      default: ;
+    endcase
+  endtask
+
+  `include "sram_reset_run.svh"
+
   // Clear the bench state, which a random start may fill
   initial begin
     num_windows = 8;
@@ -1067,7 +1451,7 @@ module gallego_ssw_tb;
     end
 
     fork
-      run_core();
+      if (test_name == "sram_reset") sram_reset_core(); else run_core();
       run_ring();
     join_none
 
@@ -1080,6 +1464,7 @@ module gallego_ssw_tb;
         @(posedge clk_ring);
       end
     end
+    run_pin_checks();
     repeat (50) @(posedge clk_ring);
     if (rec_index != rec_expected) fail($sformatf("%0d records of %0d", rec_index, rec_expected));
     if (freq_index != freq_expected) begin
@@ -1091,6 +1476,17 @@ module gallego_ssw_tb;
       foreach (zone_latency[bound]) begin
         $display("BENCH latency with bound %0d ns: max %0.3f ns", bound, zone_latency[bound]);
       end
+    end
+    $display("FIGURE cycles %0d", core_cycles);
+    if (smp_stops > 0) $display("FIGURE smp_stops %0d", smp_stops);
+    if (core_gates > 0) $display("FIGURE core_gates %0d", core_gates);
+    $display("FIGURE records %0d", rec_compared);
+    $display("FIGURE records_lost %0d",
+             rec_expected - rec_skipped > rec_compared ? rec_expected - rec_skipped - rec_compared : 0);
+    $display("FIGURE records_repeated %0d", rec_repeated);
+    if (smp_stops >= 200 && core_gates >= 50) begin
+      $display("BENCH clk_smp stop 200 at cycle %0d, clk_core gate 50 at cycle %0d", stops_cycle[200],
+               gates_cycle[50]);
     end
     if (test_name == "workload") begin
       $display("FIGURE smp_msps %0.1f",
