@@ -22,9 +22,12 @@ export ADDITIONAL_LEFS = $(MACRO_LEF_FILES)
 export ADDITIONAL_GDS = $(MACRO_GDS_FILES)
 export LOAD_ADDITIONAL_FILES = 0
 
-# Floorplan
+# Floorplan. The core was sized at RTL freeze from the first synthesis at
+# W = 6 (53% utilization, 1.4:1) and is fixed from then on, so that a new
+# netlist never moves the outline.
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT = 1.4
+export FLOORPLAN_CORE_SIZE = 1884.00 1345.68
 export FLOORPLAN_MARGIN = 20.16 22.68
 export BURST_RAM_GAP = 40
 export STACK_GAP = 5
@@ -45,6 +48,10 @@ export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/check_grid.tcl
 
 # Placement
 export PLACE_DENSITY = 0.65
+# Sign-off reads 12% more wire capacitance at the slow corner than the flow's
+# nominal extraction, and routing adds more than the placement estimate: two
+# SRAM write-data nets of route_06 reached 314 fF against the 300 fF limit.
+export CAP_MARGIN = 20
 export PRE_RESIZE_TCL = $(FLOW_CONFIG_DIR)/pre_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/check_place.tcl

@@ -34,12 +34,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# Size the core at the target utilization and aspect ratio, on whole sites and rows
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect}] $site_width]
+# Take the core fixed at RTL freeze, which must lie on whole sites and rows
+lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
+if {abs([snap $core_width $site_width] - $core_width) > 1e-6 || abs([snap $core_height $row_height] - $core_height) > 1e-6} {
+    error "Floorplan: core $core_width x $core_height um is not on whole sites and rows"
+}
 
 # Keep the margins on whole sites, rows and tracks, which the row grid counts from the die origin
 lassign $::env(FLOORPLAN_MARGIN) margin_x margin_y

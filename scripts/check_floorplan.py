@@ -168,6 +168,9 @@ def check_floorplan(synthesized, floorplan, placed, settings, sizes, failures):
     failures.expect(abs(utilization - target) <= 0.5, f"utilization {utilization:.2f}% is not {target}% within 0.5")
     aspect = float(settings["FLOORPLAN_ASPECT"])
     failures.expect(abs(width / height - aspect) <= 0.01, f"aspect {width / height:.3f} is not {aspect}")
+    fixed_width, fixed_height = (float(value) for value in settings["FLOORPLAN_CORE_SIZE"].split())
+    failures.expect(near(width, fixed_width) and near(height, fixed_height),
+                    f"core {width:.2f} x {height:.2f} um is not the outline fixed at {fixed_width:.2f} x {fixed_height:.2f} um")
     margin_x, margin_y = (float(value) for value in settings["FLOORPLAN_MARGIN"].split())
     die = placed["die"]
     failures.expect(near(x0 - die[0], margin_x) and near(y0 - die[1], margin_y) and near(die[2] - x1, margin_x)
@@ -374,7 +377,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_config(args.config)
-    for key in ("FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT", "FLOORPLAN_MARGIN", "BURST_RAM_GAP", "STACK_GAP",
+    for key in ("FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT", "FLOORPLAN_CORE_SIZE", "FLOORPLAN_MARGIN", "BURST_RAM_GAP", "STACK_GAP",
                 "SCAN_CHAINS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         if key not in settings:
             raise SystemExit(f"{args.config} does not set {key}")
