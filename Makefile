@@ -479,10 +479,28 @@ test-fourstate-netlist: netlist-present
 fourstate-netlist-bad:
 	$(call FOURSTATE_NETLIST_RUN,$(SCAN_DIR)/open_reset.v,$(SCAN_DIR)/fourstate_bad)
 
+# Acceptance figures of the final netlist, read from the four-state netlist
+# runs: the stop-restart run and the latency check against the requirements
+ACCEPTANCE_LOGS = --workload $(wildcard $(SCAN_DIR)/fourstate/workload.*.log) \
+    --stop-restart $(wildcard $(SCAN_DIR)/fourstate/stop_restart.*.log) --zones $(wildcard $(SCAN_DIR)/fourstate/zones.*.log)
+.PHONY: acceptance test-acceptance
+acceptance:
+	@test -n "$(wildcard $(SCAN_DIR)/fourstate/stop_restart.*.log)" || { echo "Missing the netlist runs: run make fourstate-netlist"; exit 1; }
+	$(PYTHON) scripts/acceptance.py $(ACCEPTANCE_LOGS)
+
+# The acceptance check must refuse a stop-restart run with too few stops
+test-acceptance:
+	@if $(PYTHON) scripts/acceptance.py --workload tests/cases/acceptance/workload.log \
+	        --stop-restart tests/cases/acceptance/stop_restart_short.log > $(BUILD)/acceptance_bad.log 2>&1; then \
+	    echo "FAIL: the acceptance check passed a run with 199 stops"; exit 1; \
+	elif grep -q "FAIL smp_stops 199 below 200" $(BUILD)/acceptance_bad.log; then \
+	    grep "FAIL" $(BUILD)/acceptance_bad.log; echo "PASS: the acceptance check refused the short stop-restart run"; \
+	else cat $(BUILD)/acceptance_bad.log; echo "FAIL: the acceptance check stopped without a verdict"; exit 1; fi
+
 # Full sign-off: rebuild to GDS, run the sign-off command, then the project's
 # own checks of the targets that the command does not measure. Every step
 # runs, and the target fails if any of them failed.
-SIGNOFF_OWN_CHECKS := targets scan-shift fourstate fourstate-netlist
+SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views
 signoff: gds views
 	@failed=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=1; \
