@@ -165,3 +165,30 @@ table. A run named there but marked *not built yet* does not exist yet.
        until its handshake has closed; a different frame discards the result.
      - ``ring`` run: read answered busy, clk_core gated before the
        acknowledge, then a read of another entry; pass
+
+Open findings of verification
+-----------------------------
+
+Reading the RTL for the mutation check (run record *Mutants 01*) found one
+case that no review listed. It has no fix and no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V-1
+     - ``rst_ring_n`` is pulsed while ``clk_core`` is gated and the core has
+       already seen a table request. When the gate opens, the core serves that
+       request with the reset access fields and raises its acknowledge. If the
+       ring starts a new table access within about two ``clk_core`` cycles of
+       the gate opening, the ring takes that result as the answer to the new
+       access.
+     - low
+     - none yet. Until then, start no table access in the first four
+       ``clk_core`` cycles after the core gate opens following a ring reset.
+     - not simulated; found by reading ``u_regs`` and ``u_postime``
