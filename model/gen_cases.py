@@ -456,49 +456,124 @@ def rearm(sc, skip=1):
     sc.apply(1)
 
 
-def run_stop_restart(num, out):
+STOP_RESTART_STOPS = 200
+STOP_RESTART_GATES = 50
+
+
+def run_stop_restart(num, out, stop_count=STOP_RESTART_STOPS):
     sc = Scenario('stop_restart', num, 202)
     setup(sc, kp=1, ki=2, spiral=10)
     offsets = revolution_offsets(sc, scale=4000)
     gates = 0
     stops = 0
-    while stops < 200:
-        stream(sc, sc.rng.randint(0, 2), offsets)
+    episodes = 0
+    kinds = {'inside': 0, 'drain': 0, 'between': 0, 'near': 0, 'inside unread': 0, 'reset': 0}
+
+    def crossing_desc(**kwargs):
         s = sc.fe.spiral
-        desc = make_desc(sc, theta_for(offsets[s] + sc.rng.randint(-150, 150)))
-        stopped = sc.rng.randint(30, 400)
-        skip = sc.rng.randint(1, 40)
-        if stops % 25 == 12:
+        return make_desc(sc, theta_for(offsets[s] + sc.rng.randint(-150, 150)), **kwargs)
+
+    def stopped_ns():
+        return sc.rng.choice((sc.rng.randint(10, 60), sc.rng.randint(30, 400)))
+
+    def stop(where, signal=None):
+        """One stop at a random point of the traffic; signal is set as stop_req rises."""
+        kinds[where if sc.fe.armed or where != 'inside' else 'inside unread'] += 1
+        if signal is not None and where != 'inside':
+            sc.op('smp', 'SIG', b=signal)
+        if where == 'inside':
+            desc = crossing_desc()
+            close = (desc.mark_positions()[-1] + LENGTH) // 8
+            sc.crossing(desc, stop=stopped_ns(), event=signal,
+                        event_word=sc.rng.randint(1, close - 8), expect=0)
+            return
+        if where == 'between':
+            sc.idle(sc.rng.randint(1, 20))
+        elif where == 'near':
+            sc.idle(sc.rng.randint(0, 6))
+        sc.stop_between(stopped_ns())
+
+    while stops < stop_count:
+        episodes += 1
+        reset_episode = episodes % 14 == 7
+        gate_due = (gates < STOP_RESTART_GATES and stops >= 4 * gates and not reset_episode
+                    and episodes % 14 != 6)
+
+        # Write the next spiral index while the crossings run. Retry a busy answer,
+        # which comes while the last apply is still pending.
+        sc.sync('smp', 'ring')
+        reads = sc.rng.randint(1, 4)
+        sc.write(SPIRAL_NEXT, (sc.fe.spiral + reads + sc.rng.randint(1, 40)) & 0xFF, retry=True)
+
+        # Send crossings that are read, and start a gate before one of them
+        gate_at = sc.rng.randint(0, reads - 1) if gate_due else -1
+        where = None
+        for k in range(reads):
+            if k == gate_at:
+                gates += 1
+                sc.sync('smp', 'core')
+                if gates % 2:
+                    sc.delay('core', sc.rng.randint(0, 200))
+                    gate(sc, 'core', sc.rng.randint(20, 900), align=2,
+                         phase_ps=sc.rng.randint(0, 7000))
+                else:
+                    # Close the gate a swept number of edges after a record
+                    sc.op('core', 'GATEREC', a=24 + gates % 26, c=sc.rng.randint(30, 300))
+            last = k == reads - 1
+            if last and reset_episode:
+                sc.crossing(crossing_desc(), expect=1)
+            elif last and sc.rng.random() < 0.3:
+                # Stop while the last windows and the header drain
+                sc.crossing(crossing_desc(extra_words=0), expect=1)
+                where = 'drain'
+            else:
+                sc.crossing(crossing_desc(), expect=1)
+
+        if reset_episode:
             # Sample reset pulsed while clk_smp is stopped: one acknowledge. The core
             # must be ungated before the reset, or the reset discards words it has not
             # read. Wait for it after the crossing, because a gate closed after a
-            # record (GATEREC) may be waiting for this crossing's record.
-            sc.crossing(desc, expect=1)
+            # record (GATEREC) may be waiting for this crossing's record. No gate starts
+            # in this episode or the one before, so none can wait for a later record.
             sc.sync('core', 'smp')
             sc.idle(30)
-            sc.stop_between(stopped + 300, reset_ns=sc.rng.randint(20, 200))
-        elif sc.rng.random() < 0.5:
-            close = (desc.mark_positions()[-1] + LENGTH) // 8
-            word = sc.rng.randint(1, close - 10)
-            sc.crossing(desc, stop=stopped, event_word=word, expect=0)
-        else:
-            sc.crossing(desc, expect=1)
-            sc.stop_between(stopped)
+            sc.stop_between(stopped_ns() + 300, reset_ns=sc.rng.randint(20, 200))
+            stops += 1
+            kinds['reset'] += 1
+            sc.sync('smp', 'ring')
+            sc.apply(1)
+            continue
+
+        # Place the first stop inside a crossing, after the last one or between them,
+        # and any further ones near the restart while the front end is disarmed
+        plan = [where or sc.rng.choice(('inside', 'inside', 'between'))]
         stops += 1
-        sc.sync('smp', 'ring')
-        sc.write(SPIRAL_NEXT, (s + skip) & 0xFF)
-        sc.apply(1)
-        if gates < 50 and stops % 4 == 1:
-            gates += 1
-            sc.sync('smp', 'core')
-            if gates % 2:
-                sc.delay('core', sc.rng.randint(0, 200))
-                gate(sc, 'core', sc.rng.randint(20, 900), align=2,
-                     phase_ps=sc.rng.randint(0, 7000))
+        for _ in range(sc.rng.choice((0, 1, 1, 2))):
+            if sc.rng.random() < 0.2:
+                plan.append('unread')
+            plan.append(sc.rng.choice(('near', 'near', 'inside')))
+            stops += 1
+
+        # Write the apply once the last stop is requested. The stop disarms the front
+        # end as it is seen, and the apply, pending while clk_smp is stopped, arms it
+        # again. Once clk_smp has run through the restart and the write is answered,
+        # the set is taken, so the sample stream waits for the answer and not for a
+        # read of APPLY.
+        applied = sc.new_event()
+        requested = sc.new_event()
+        for index, step in enumerate(plan):
+            signal = requested if index == len(plan) - 1 else None
+            if step == 'unread':
+                sc.crossing(crossing_desc(), expect=0, check_marks=False)
             else:
-                # Close the gate a swept number of edges after a record
-                sc.op('core', 'GATEREC', a=24 + gates % 26, c=sc.rng.randint(30, 300))
-        if stops % 50 == 0:
+                stop(step, signal)
+        sc.op('ring', 'WAIT', b=requested)
+        sc.op('ring', 'WR', a=DONE, b=APPLY, c=1)
+        sc.fe.apply(sc.sample_config())
+        sc.op('ring', 'SIG', b=applied)
+        sc.op('smp', 'WAIT', b=applied)
+
+        if episodes % 30 == 0:
             sc.idle(20)
             sc.check_status()
             sc.sync('ring', 'smp')
@@ -510,11 +585,15 @@ def run_stop_restart(num, out):
                          spacing=LONG_SPACING)
         word = stop_word(sc, desc, closed)
         sc.crossing(desc, stop=sc.rng.randint(30, 400), event_word=word, expect=0)
+        stops += 1
         rearm(sc, sc.rng.randint(1, 40))
         stream(sc, 1, offsets)
     stream(sc, 4, offsets)
     sc.idle(30)
     sc.check_status()
+    print('  stop_restart: %d stops (%s, 4 after a window), %d gates in %d episodes' % (
+        stops, ', '.join('%d %s' % (count, kind) for kind, count in kinds.items()), gates,
+        episodes))
     sc.finish(out)
 
 
@@ -1351,13 +1430,18 @@ def main():
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       '..', 'tests', 'cases'))
     parser.add_argument('--only', default=None)
+    parser.add_argument('--stops', type=int, default=STOP_RESTART_STOPS,
+                        help='clk_smp stops of the stop_restart run before its last four')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     write_tables(args.out)
     for name, func in RUNS:
         if args.only and name != args.only:
             continue
-        func(args.windows, args.out)
+        if name == 'stop_restart':
+            func(args.windows, args.out, stop_count=args.stops)
+        else:
+            func(args.windows, args.out)
 
 
 def write_tables(out):

@@ -15,6 +15,11 @@ module gallego_ssw_tb;
   localparam real RING_PERIOD = 40.0;
   localparam int  CORE_READY_EDGE = 262;
 
+  // Stop-restart run: least stops and gates, most clk_core cycles
+  localparam int  STOP_RESTART_STOPS = 200;
+  localparam int  STOP_RESTART_GATES = 50;
+  localparam int  STOP_RESTART_CYCLES = 50000;
+
   // Clocks and pins
   logic        clk_smp = 1'b0;
   logic        clk_core = 1'b0;
@@ -151,6 +156,7 @@ module gallego_ssw_tb;
   int          rec_compared = 0;
   int          rec_skipped = 0;
   int          rec_repeated = 0;
+  int          rec_lost = 0;
   logic [63:0] rec_previous = '0;
   bit          rec_previous_known = 1'b0;
 
@@ -1477,16 +1483,33 @@ module gallego_ssw_tb;
         $display("BENCH latency with bound %0d ns: max %0.3f ns", bound, zone_latency[bound]);
       end
     end
+    rec_lost = rec_expected - rec_skipped > rec_compared ? rec_expected - rec_skipped - rec_compared : 0;
     $display("FIGURE cycles %0d", core_cycles);
     if (smp_stops > 0) $display("FIGURE smp_stops %0d", smp_stops);
     if (core_gates > 0) $display("FIGURE core_gates %0d", core_gates);
     $display("FIGURE records %0d", rec_compared);
-    $display("FIGURE records_lost %0d",
-             rec_expected - rec_skipped > rec_compared ? rec_expected - rec_skipped - rec_compared : 0);
+    $display("FIGURE records_lost %0d", rec_lost);
     $display("FIGURE records_repeated %0d", rec_repeated);
-    if (smp_stops >= 200 && core_gates >= 50) begin
-      $display("BENCH clk_smp stop 200 at cycle %0d, clk_core gate 50 at cycle %0d", stops_cycle[200],
-               gates_cycle[50]);
+    if (smp_stops >= STOP_RESTART_STOPS && core_gates >= STOP_RESTART_GATES) begin
+      $display("BENCH clk_smp stop %0d at cycle %0d, clk_core gate %0d at cycle %0d",
+               STOP_RESTART_STOPS, stops_cycle[STOP_RESTART_STOPS], STOP_RESTART_GATES,
+               gates_cycle[STOP_RESTART_GATES]);
+    end
+
+    // Hold the stop-restart run to its stops, gates and cycles
+    if (test_name == "stop_restart") begin
+      if (smp_stops < STOP_RESTART_STOPS) begin
+        fail($sformatf("%0d clk_smp stops, %0d required", smp_stops, STOP_RESTART_STOPS));
+      end
+      if (core_gates < STOP_RESTART_GATES) begin
+        fail($sformatf("%0d clk_core gates, %0d required", core_gates, STOP_RESTART_GATES));
+      end
+      if (core_cycles > STOP_RESTART_CYCLES) begin
+        fail($sformatf("%0d clk_core cycles, %0d allowed", core_cycles, STOP_RESTART_CYCLES));
+      end
+      if (rec_lost != 0 || rec_repeated != 0) begin
+        fail($sformatf("%0d records lost, %0d repeated", rec_lost, rec_repeated));
+      end
     end
     if (test_name == "workload") begin
       $display("FIGURE smp_msps %0.1f",
