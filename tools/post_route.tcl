@@ -5,8 +5,10 @@
 # wires, so the margin of the earlier repairs (HOLD_SLACK_MARGIN, which this
 # stage does not see) is asked for again here. The repair extracts nominal
 # capacitance, and the fast corner's 12% less cost the SRAM inputs another
-# 0.036 ns of hold on route_05, so 0.04 ns more is asked for.
-repair_routed_timing -hold_margin 0.14 \
+# 0.036 ns of hold on route_05, so 0.04 ns more is asked for. Setup is
+# asked for 0.8 ns on nominal wires, which keeps the slow corner's slack at sign-off above the
+# +0.687 ns of route_05 (route_07 read +0.666 ns, on an SRAM read path).
+repair_routed_timing -hold_margin 0.14 -setup_margin 0.8 \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Check the port buffers after the last repair
