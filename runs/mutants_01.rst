@@ -145,14 +145,15 @@ to any run, because the mutation check already repeats every run from all
 ones. The lost resets 12 and 100 show only when a reset pulse has no clock
 edge inside it, which is why the test-mode pulses were added.
 
-Not met, and not changed here
------------------------------
+Found by the new figures
+------------------------
 
-The ``stop_restart`` run stops ``clk_smp`` 204 times and gates ``clk_core`` 50
-times over 97,356 ``clk_core`` cycles. The 200th stop comes at cycle 93,018
-and the 50th gate at cycle 92,104, so the run does not reach the required
-200 stops and 50 gates within 50,000 cycles. The run's stimulus comes from
-the case generator, which was not changed.
+When these tests were added, the ``stop_restart`` run stopped ``clk_smp`` 204
+times and gated ``clk_core`` 50 times over 97,356 ``clk_core`` cycles, so it
+did not reach the required 200 stops and 50 gates within 50,000 cycles. Run
+record *Stop-restart 01* gives the new stimulus, which meets the requirement
+in 35,898 cycles, and the mutation check repeated on it (28 of 30 and 18 of
+20, the same survivors).
 
 Some counts in *First edges after a reset* were taken from the RTL and have no
 test of their own: the first word taken on edge 5 of a sample reset, the clear
