@@ -206,7 +206,10 @@ Port exceptions of one mode
        than the cycle check it replaces.
      - The equivalence check of the placed netlist with the RTL, with
        ``scan_en`` held at 0 (``make equiv-placed``, equivalent on the
-       placement of run ``route_05``). The RTL does not read ``scan_in``.
+       placement of run ``route_05``), and sign-off's equivalence check of
+       the final netlist of run ``route_08`` with the synthesized netlist,
+       with ``scan_en`` and ``test_mode`` held at 0 (run record
+       *Sign-off 03*). The RTL does not read ``scan_in``.
    * - func
      - ``set_max_delay`` to ``scan_out[*]``
      - chain clock
@@ -406,7 +409,7 @@ constants, so they time nothing there.
 A simulation without delays cannot show a metastable first stage, so the
 testbench runs above show the function only for the orders of events that
 they drive. The synchronizer structure behind each row is checked by the
-sign-off's crossing check, which passed in run record *Sign-off 02*. That
+sign-off's crossing check, which passed in run record *Sign-off 03*. That
 check does not see the crossing inside the two-port SRAMs of the burst
 buffer, whose ports take unrelated clocks.
 
@@ -416,7 +419,7 @@ Resets in the shift mode
 In ``func`` every reset pin of a flip-flop is timed for recovery and removal
 against its own clock, from the second stage of its domain's synchronizer
 through the reset tree, and both are met at both corners in run record
-*Sign-off 02*. The path from the reset port into the synchronizer is
+*Sign-off 03*. The path from the reset port into the synchronizer is
 bounded at 7.5 ns and its removal is not checked, because the port may be
 released at any time and the synchronizer takes the release.
 

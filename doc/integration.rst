@@ -11,7 +11,7 @@ Hand-off views
 --------------
 
 ``make views`` writes every view under ``build/views/``. The figures below
-are those of the views of run ``route_06``, read back in run record
+are those of the views of run ``route_08``, read back in run record
 *views_01*.
 
 .. list-table::
@@ -22,7 +22,7 @@ are those of the views of run ``route_06``, read back in run record
    * - GDS
      - the block's layout, with filler cells and without metal fill, for the chip merge
    * - LEF
-     - the abstract: outline 1,919.04 x 1,387.26 um, signal pins on Metal2 and Metal3, supply pins on TopMetal2, obstructions on Metal1 to TopMetal2
+     - the abstract: outline 1,924.32 x 1,391.04 um, signal pins on Metal2 and Metal3, supply pins on TopMetal2, obstructions on Metal1 to TopMetal2
    * - Liberty, slow, fast and typical
      - timing of the block at its ports, each corner written in a session of its own
    * - netlist
@@ -58,9 +58,10 @@ fast views.
 
 When you time the chip with the block's LEF and Liberty, set up the block's
 instance as follows. With these settings, run record *views_01* found the
-block's port figures of ``route_06`` between 0.028 ns worse and 0.005 ns
+block's port figures of ``route_08`` between 0.007 ns worse and 0.003 ns
 better than flat timing of the block, at every corner. Without the derates
-the core outputs of ``route_05`` had read about 0.15 ns optimistic.
+the core outputs of ``route_08`` read 0.17 ns optimistic for setup at the
+slow corner.
 
 - Apply the block's derates to its instance, 0.95 early and 1.05 late. The
   model's arcs carry none.
@@ -77,7 +78,7 @@ the core outputs of ``route_05`` had read about 0.15 ns optimistic.
   ``set_false_path -hold`` from the asynchronous inputs. The Liberty view
   keeps none of these exceptions.
 - Read the SPEF with the views' netlist. It holds the block's antenna diodes
-  (``sg13g2_antennanp``, eleven in ``route_06``), which the SPEF and the GDS
+  (``sg13g2_antennanp``, eleven in ``route_08``), which the SPEF and the GDS
   hold too. The flow's own ``final.v`` leaves them out.
 - The LEF marks ``clk_smp``, ``clk_core`` and ``clk_ring`` as ``USE SIGNAL``,
   so define the chip's clocks on these pins in your constraints and clock
@@ -92,17 +93,17 @@ the core outputs of ``route_05`` had read about 0.15 ns optimistic.
      - Fast (ns)
      - Typical (ns)
    * - ring inputs and outputs (``clk_ring``)
-     - ``u_ring.tx_data[45]``
-     - 0.723 / 0.799
-     - 0.293 / 0.324
-     - 0.449 / 0.496
+     - ``u_regs.core_status[15]``
+     - 0.969 / 1.071
+     - 0.390 / 0.431
+     - 0.597 / 0.660
    * - ``rec_data``, ``rec_valid``, ``freq_word``, ``freq_valid`` (``clk_core``)
-     - ``u_cordic.z[0][13]``
-     - 1.342 / 1.484
-     - 0.560 / 0.619
-     - 0.846 / 0.935
+     - ``u_cordic.y[9][9]``
+     - 1.132 / 1.251
+     - 0.475 / 0.525
+     - 0.713 / 0.788
 
-The arrivals are those of flat timing of ``route_06`` with its scaled SPEF
+The arrivals are those of flat timing of ``route_08`` with its scaled SPEF
 (run record *views_01*).
 
 Pins
@@ -112,7 +113,7 @@ Every signal pin is on the west, east or north edge, and the south edge has
 none. Side pins are on Metal3, every fourth track, and north pins on Metal2,
 every tenth track. Each pin is 0.2 um wide and reaches 1.0 um into the block.
 Positions are pin centres from the lower left corner of the block, in the
-layout of run ``route_05``.
+layout of run ``route_08``.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +159,7 @@ Supply
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 horizontal TopMetal2 straps that cross the whole block, from x 3.66 to
 1,920.66 um (the ring straps of ``VSS`` from x 10.66 to 1,913.66 um), as the
-abstract of run ``route_05`` gives them.
+abstract of run ``route_08`` gives them.
 
 .. list-table::
    :header-rows: 1
@@ -188,15 +189,15 @@ every strap of both nets, at both ends where you can. The abstract obstructs
 TopMetal1 and TopMetal2 over the whole block apart from the pins, so run no
 other chip wiring on them there.
 
-The static IR drop inside the block is 0.098 mV on ``VDD`` and 0.095 mV on
-``VSS`` (0.008% of 1.2 V) at the typical workload power of 3.69 mW (run
-record *Sign-off 02*). That analysis holds every TopMetal2 pin at the supply
-over its whole length, so the block uses 0.27% of the 3% limit (36 mV) and
-leaves 35.9 mV to the chip. The chip's share includes the drop along the
-TopMetal2 straps from the points where you feed them. A strap is about
-12.6 ohm from end to end (0.0145 ohm per square), which at the typical
-workload power gives about 0.3 mV with both ends fed and about 1 mV with
-one. These two figures are estimates by hand, not sign-off results.
+The static IR drop inside the block of run ``route_08`` is 0.098 mV on ``VDD``
+and 0.098 mV on ``VSS`` (0.008% of 1.2 V) at the typical workload power of
+3.69 mW (run record *Sign-off 03*). That analysis holds every TopMetal2 pin at
+the supply over its whole length, so the block uses 0.27% of the 3% limit
+(36 mV) and leaves 35.9 mV to the chip. The chip's share includes the drop
+along the TopMetal2 straps from the points where you feed them. A strap is
+about 12.6 ohm from end to end (0.0145 ohm per square), which at the typical
+workload power gives about 0.3 mV with both ends fed and about 1 mV with one.
+These two figures are estimates by hand, not sign-off results.
 
 Clocks
 ------
@@ -218,10 +219,10 @@ Clocks
      - never stopped
 
 The table gives each clock's insertion delay from its pin to the register and
-SRAM clock pins, on extracted wires of the layout of run ``route_05``
+SRAM clock pins, on extracted wires of the layout of run ``route_08``
 (``make targets``). It also gives the mean arrival over the registers, each
 taken midway between its early and late arrival, that the sign-off timing of
-run record *Sign-off 02* used for the port budgets. Balance the chip's clock
+run record *Sign-off 03* used for the port budgets. Balance the chip's clock
 tree against these figures.
 
 .. list-table::
@@ -232,17 +233,17 @@ tree against these figures.
      - Insertion, fast (ns)
      - Mean arrival, slow / fast (ns)
    * - ``clk_core``
-     - 1.073 to 1.261
-     - 0.486 to 0.570
-     - 1.177 / 0.542
+     - 1.172 to 1.346
+     - 0.500 to 0.567
+     - 1.231 / 0.551
    * - ``clk_smp``
-     - 0.878 to 0.950
-     - 0.384 to 0.413
-     - 0.928 / 0.402
+     - 0.846 to 0.900
+     - 0.357 to 0.386
+     - 0.875 / 0.400
    * - ``clk_ring``
-     - 0.802 to 0.839
-     - 0.341 to 0.355
-     - 0.831 / 0.341
+     - 1.020 to 1.119
+     - 0.408 to 0.437
+     - 1.055 / 0.452
 
 The budgets of the record port, the frequency word and the ring ports count
 from the mean clock arrival of their domain. The constraints give each of
@@ -265,12 +266,12 @@ the chip* below.
 Power
 -----
 
-The sign-off run of run record *Sign-off 02* computed the power of the final
-netlist with extracted parasitics at the typical corner (1.20 V, 25 C), with
-the activity of the 3.0 ms ``workload`` run at 133 MHz. The figures are estimates. They
-rest on the kit's typical Liberty alone, the activity comes from a
-simulation without cell delays, so glitch power is left out, and the SRAM
-figure rests on the macros' fixed energy per access.
+The sign-off run of run record *Sign-off 03* computed the power of the final
+netlist of ``route_08`` with extracted parasitics at the typical corner
+(1.20 V, 25 C), with the activity of the 3.0 ms ``workload`` run at 133 MHz.
+The figures are estimates. They rest on the kit's typical Liberty alone, the
+activity comes from a simulation without cell delays, so glitch power is left
+out, and the SRAM figure rests on the macros' fixed energy per access.
 
 .. list-table::
    :header-rows: 1
@@ -278,17 +279,17 @@ figure rests on the macros' fixed energy per access.
    * - Group
      - Power (mW)
    * - clock network (clock tree buffers and clock gates)
-     - 0.719
+     - 0.720
    * - registers, with their clock pins
      - 2.295
    * - combinational logic
-     - 0.667
+     - 0.666
    * - SRAMs
      - 0.010
    * - total
-     - 3.692
+     - 3.691
 
-Of the total, 2.710 mW is internal power, 0.971 mW switching power and
+Of the total, 2.693 mW is internal power, 0.987 mW switching power and
 0.011 mW leakage.
 
 Power-up
@@ -368,11 +369,18 @@ Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The flow places filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no
-decaps) in the rows but fills no metal. Its density fill step is off, and the
-DRC of run record *Sign-off 02* found no fill shapes on Activ, GatPoly,
-Metal1 to Metal5, TopMetal1 or TopMetal2. The kit's density rules and its
-extra rules were not run on the block. Fill the block's area with the rest of
-the chip and run the density rules on the merged layout.
+decaps) in the rows and nothing else. Its density fill stage passes the
+routed database on unchanged, and the GDS of run ``route_08`` holds no shape
+on the kit's fill layers (datatype 22) of Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 or TopMetal2. All active, poly and metal fill of the block's area is
+therefore left to the chip, and so are the density rules.
+
+The block's DRC was run in run record *Sign-off 03*, where the sign-off
+command applied the kit's DRC deck to the GDS of ``route_08`` (590 rules, no
+marker, the kit's SRAMs as black boxes). That run left out the kit's extra
+rules and its density rules. A separate run of the extra rules is recorded in
+run record *DRC extra rules 01*. Fill the block's area with the rest of the
+chip, and run the density rules on the merged layout.
 
 Seal ring and pads
 ~~~~~~~~~~~~~~~~~~
@@ -384,7 +392,7 @@ Scan
 
 The block holds eight scan chains, each in one clock domain, stitched by
 location. The chip's test controller drives them through the north pins.
-The lengths are those of the final netlist of run ``route_05``, on which
+The lengths are those of the final netlist of run ``route_08``, on which
 ``make scan-shift`` passed a pattern through all eight chains at 40 ns.
 
 .. list-table::

@@ -102,10 +102,67 @@ the end of detailed routing.
      - 0
      - 0
      - 1,500,723
+   * - `route_06 <route_06.rst>`_
+     - GDS; outline moved, not used
+     - +0.814 / 0.000
+     - +3.035
+     - +0.352 / 0.000
+     - +0.102
+     - 0
+     - 0
+     - not recorded
+   * - `route_07 <route_07.rst>`_
+     - GDS, views, sign-off but mutants
+     - +0.642 / 0.000
+     - +3.075
+     - +0.332 / 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1,502,871
+   * - `route_08 <route_08.rst>`_
+     - GDS, views, sign-off
+     - +0.741 / 0.000
+     - +3.075
+     - +0.331 / 0.000
+     - +0.100
+     - 0
+     - 0
+     - 1,502,897
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
-1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs). Overflow is
+1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs, but
+``route_06``, whose core moved to 1878.72 x 1341.90 um). Overflow is
 the final overflow of global placement for the ``place`` runs, and the number
 of tracks over the real capacity at the end of global routing for the
-``route`` runs.
+``route`` runs. From ``route_06`` on, the flow times the slow and fast corners
+on capacitance scaled by 1.12 and 0.88, as sign-off does; the runs before
+timed both on nominal capacitance.
+
+Other records
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Subject
+   * - `synth_01 <synth_01.rst>`_
+     - choice of the number of windows
+   * - `synth_02 <synth_02.rst>`_
+     - correlator registers paired by name in the rtl check
+   * - `signoff_01 <signoff_01.rst>`_, `signoff_02 <signoff_02.rst>`_, `signoff_03 <signoff_03.rst>`_
+     - whole runs of the sign-off command
+   * - `mutants_01 <mutants_01.rst>`_
+     - tests for the surviving mutants
+   * - `stop_restart_01 <stop_restart_01.rst>`_
+     - 200 stops and 50 gates within 50,000 cycles
+   * - `sram_reset_01 <sram_reset_01.rst>`_
+     - resets across SRAM write edges (design review item DR-8)
+   * - `views_01 <views_01.rst>`_
+     - hand-off views read back
+   * - `drc_extra_01 <drc_extra_01.rst>`_
+     - the kit's extra DRC rules
+   * - `release_1_0 <release_1_0.rst>`_
+     - release 1.0

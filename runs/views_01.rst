@@ -1,14 +1,14 @@
-views_01: hand-off views of route_06, read back
+views_01: hand-off views of route_08, read back
 ===============================================
 
 The views were written by ``make views`` from the final database of run
-``route_06``, the layout of the RTL at commit ``ad5570f``. They were read
+``route_08``, the layout of the RTL at commit ``ad5570f``. They were read
 back by ``make check-views``, which times the flat netlist with its SPEF and
-SDC in ``sta`` and the block by its LEF and Liberty in ``openroad``. The
-layout was not run again: ``make views`` was called with
-``-o build/flow/gds.done``, so that make leaves the flow's stages as they
-are. All three targets ran with 4 threads, ``make views`` in 43 s,
-``make check-views`` in 2 min 5 s and ``make test-check-views`` in 27 s.
+SDC in ``sta`` and the block by its LEF and Liberty in ``openroad``. Both
+targets ran among the layout's own checks, after ``make gds``, with 4
+threads. Going by the times of the files they wrote, ``make views`` took
+about 55 s and ``make check-views`` less than 3 minutes.
+``make test-check-views`` ran on the same views in 28 s.
 
 Views
 -----
@@ -43,9 +43,11 @@ SRAMs (``sg13g2_stdcell_typ_1p20V_25C`` and ``*_typ_1p20V_25C``), as the
 platform's configuration names them. It is meant for chip power analysis.
 
 The netlist is written in the views step. The flow's ``final.v`` leaves out
-the ``sg13g2_antennanp`` diodes (eleven in ``route_06``), which the SPEF and
-the GDS hold. On ``route_05`` the SPEF read on ``final.v`` gave "instance
-ANTENNA_n:A not found" warnings and left the diodes' pins out of the timing.
+the ``sg13g2_antennanp`` diodes (eleven in ``route_08``, ``ANTENNA_1`` to
+``ANTENNA_11``), which the SPEF and the GDS hold. Read on ``final.v``, the
+SPEF would name instances that the netlist does not have, and the diodes'
+pins would be left out of the timing. The views' netlist also leaves out the
+filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``).
 
 Wires of each corner
 --------------------
@@ -66,10 +68,10 @@ own timing reports read their wires the same way.
    Corner RC: typ capacitance x1.0 of nominal, rules /opt/orfs/flow/platforms/ihp-sg13g2/rcx_patterns.rules
 
 Apart from the ``*C_UNIT`` line, the three SPEF files differ from one another
-only by the extractor's rounding and the order of a few entries (1,357 lines
-of 2,419,606 between slow and typical, 1,547 between slow and fast). The fast
-session's extraction counted 804,039 pieces of metal against 804,037 in the
-others.
+only by the extractor's rounding and the order of a few entries (1,248 lines
+of 2,445,625 between slow and typical, 1,523 between slow and fast). The
+sessions' extractions counted 817,489 (slow), 817,483 (fast) and 817,487
+(typical) pieces of metal.
 
 Flat timing on the views
 ------------------------
@@ -77,7 +79,10 @@ Flat timing on the views
 The flat netlist was read with each corner's SPEF and each mode's SDC, plus
 ``set_driving_cell sg13g2_buf_4`` on every input, which the views' SDC leaves
 out. No read gave a warning: every name in both SDC files, every SPEF net and
-every netlist cell matched.
+every netlist cell matched. Each read reports 71 drivers without parasitics.
+Seventy of them are SRAM outputs that drive no net (the ``A_DOUT`` pins of
+both burst buffers and six unused ``B_DOUT`` bits) and one is an inverter,
+``_42180_``, whose output drives nothing.
 
 .. list-table::
    :header-rows: 1
@@ -86,20 +91,21 @@ every netlist cell matched.
      - Setup WNS slow / fast / typ (ns)
      - Hold WNS slow / fast / typ (ns)
    * - ``func``
-     - +0.814 / +3.035 / +2.554
-     - +0.352 / +0.102 / +0.218
+     - +0.741 / +3.075 / +2.571
+     - +0.331 / +0.100 / +0.207
    * - ``shift``
-     - +0.814 / +5.214 / +3.670
-     - +0.352 / +0.102 / +0.217
+     - +0.953 / +5.099 / +3.674
+     - +0.331 / +0.100 / +0.208
 
 The slow and fast figures agree within 0.001 ns with the flow's final timing
-of ``route_06`` (``build/flow/final_timing_*.txt``: ``func`` +0.814 / +3.035
-setup and +0.352 / +0.102 hold, ``shift`` +0.813 / +5.214 setup), which
-scales the wires in the same way. The views of ``route_05``, with nominal
-wires at every corner, had read +0.765 ns ``func`` setup at the slow corner
-and +0.102 ns hold at the fast corner. The layout change and the scaling were
-not separated. No sign-off run on ``route_06`` was read here. The views'
-figures are estimates.
+of ``route_08`` (``build/flow/final_timing_*.txt``: ``func`` +0.741 / +3.075
+setup and +0.331 / +0.100 hold, ``shift`` +0.952 / +5.099 setup and
++0.332 / +0.100 hold), which scales the wires in the same way. The sign-off
+timing of the same layout, in run record *Sign-off 03*, reads ``func``
++0.699 / +3.117 ns setup and +0.327 / +0.100 ns hold at the slow and fast
+corners. Its setup figures differ from those of the views by 0.042 ns, at the
+slow corner lower and at the fast corner higher. The cause was not traced. The
+views' figures are estimates.
 
 Block views against the flat netlist
 ------------------------------------
@@ -107,7 +113,7 @@ Block views against the flat netlist
 The wrapper ``tests/cases/views/gallego_ssw_wrapper.v`` instantiates the
 block. With the kit's technology and cell LEF, the LEF and each corner's
 Liberty agree on 193 signal pins and the supplies ``VDD`` and ``VSS``, and the
-outline is 1,919.04 x 1,387.26 um.
+outline is 1,924.32 x 1,391.04 um.
 
 The environment takes the clocks, port budgets, loads and derates of the
 block's own SDC, with ``sg13g2_buf_4`` driving every input. The ring ports
@@ -124,15 +130,15 @@ register's arrival in the flat timing, late for setup and early for hold:
      - Fast (ns)
      - Typical (ns)
    * - ``clk_ring``
-     - ``u_ring.tx_data[45]``
-     - 0.723 / 0.799
-     - 0.293 / 0.324
-     - 0.449 / 0.496
+     - ``u_regs.core_status[15]``
+     - 0.969 / 1.071
+     - 0.390 / 0.431
+     - 0.597 / 0.660
    * - ``clk_core``
-     - ``u_cordic.z[0][13]``
-     - 1.342 / 1.484
-     - 0.560 / 0.619
-     - 0.846 / 0.935
+     - ``u_cordic.y[9][9]``
+     - 1.132 / 1.251
+     - 0.475 / 0.525
+     - 0.713 / 0.788
 
 Each port's worst setup and hold slack was taken from both sides. A port
 passes when the block is at most 0.010 ns better and at most 0.050 ns worse
@@ -147,60 +153,60 @@ worst per clock, port direction and check, block minus flat:
      - Fast flat / block (ns)
      - Typical flat / block (ns)
    * - ``clk_smp`` input to register, setup
-     - +1.690 / +1.690
-     - +3.035 / +3.036
-     - +2.554 / +2.555
+     - +1.682 / +1.682
+     - +3.075 / +3.075
+     - +2.571 / +2.570
    * - ``clk_smp`` input to register, hold
-     - +0.862 / +0.864
-     - +0.566 / +0.565
-     - +0.668 / +0.667
+     - +0.972 / +0.973
+     - +0.600 / +0.599
+     - +0.728 / +0.728
    * - ``clk_ring`` input to register, setup
-     - +16.732 / +16.737
-     - +17.973 / +17.977
-     - +17.538 / +17.542
+     - +15.166 / +15.167
+     - +17.304 / +17.304
+     - +16.550 / +16.550
    * - ``clk_ring`` input to register, hold
-     - +1.140 / +1.136
-     - +0.446 / +0.442
-     - +0.687 / +0.684
+     - +1.711 / +1.711
+     - +0.687 / +0.685
+     - +1.041 / +1.041
    * - ``clk_core`` register to output, setup
-     - +1.973 / +1.971
-     - +3.499 / +3.498
-     - +2.949 / +2.948
+     - +1.880 / +1.876
+     - +3.443 / +3.442
+     - +2.878 / +2.877
    * - ``clk_core`` register to output, hold
-     - +0.539 / +0.540
-     - +0.170 / +0.171
-     - +0.303 / +0.303
+     - +0.471 / +0.472
+     - +0.165 / +0.165
+     - +0.275 / +0.275
    * - ``clk_ring`` register to output, setup
-     - +18.129 / +18.122
-     - +18.534 / +18.529
-     - +18.391 / +18.385
+     - +18.138 / +18.135
+     - +18.538 / +18.537
+     - +18.395 / +18.394
    * - ``clk_ring`` register to output, hold
-     - +0.485 / +0.490
-     - +0.158 / +0.163
-     - +0.274 / +0.278
+     - +0.500 / +0.501
+     - +0.161 / +0.162
+     - +0.283 / +0.283
 
 Over the 332 judged port figures of each corner, the block lies from
-0.028 ns worse to 0.005 ns better than the flat netlist. The one figure over
-0.010 ns is the hold of ``smp_valid``, where the model is pessimistic by
-0.028 (slow), 0.014 (fast) and 0.019 ns (typical). Its cause was not traced.
-The ``clk_smp`` data inputs have no register output, and the ``clk_core``
-domain has no data input.
+0.007 ns worse to 0.003 ns better than the flat netlist, and no figure is
+pessimistic by more than 0.010 ns. The worst are the hold of
+``ring_in_data[5]`` at the slow corner (0.007 ns) and of ``smp_valid`` at the
+fast corner (0.006 ns). The ``clk_smp`` data inputs have no register output,
+and the ``clk_core`` domain has no data input.
 
 .. code-block:: text
 
-   Views: note slow in smp_valid hold: flat 1.237 (clk_smp), block 1.208 (clk_smp), the block is pessimistic by 0.028 ns
    Views: PASS block slow, every budgeted port at most 0.01 ns better and 0.05 ns worse than the flat netlist
    Views: PASS block fast, every budgeted port at most 0.01 ns better and 0.05 ns worse than the flat netlist
    Views: PASS block typ, every budgeted port at most 0.01 ns better and 0.05 ns worse than the flat netlist
 
 Two settings were needed before the figures agreed:
 
-- The model's clock-to-output arcs carry no derate. Without the block's
-  ``set_timing_derate -early 0.95`` and ``-late 1.05`` at the top, the core
-  outputs of ``route_05`` read about 0.15 ns better for setup at the slow
-  corner than flat timing. That comparison was not repeated on ``route_06``.
-  With the derates, as in the block's SDC, the 196 core output figures of
-  ``route_06`` agree within 0.004 ns at every corner.
+- The model's clock-to-output arcs carry no derate. The block part of the
+  check was run once more at the slow corner, on a copy of the ``func`` SDC
+  without its two ``set_timing_derate`` lines. The core outputs then read
+  0.170 ns better for setup and 0.088 ns better for hold than flat timing,
+  and 214 port figures were outside the tolerance. With the derates at the
+  top (``set_timing_derate -early 0.95`` and ``-late 1.05``, as in the block's
+  SDC), the 196 core output figures agree within 0.005 ns at every corner.
 - OpenSTA takes the late arrival of a reference register for setup and the
   early one for hold, at both launch and capture. A virtual clock with an
   early and a late source latency splits them the other way, so the check
@@ -224,40 +230,46 @@ their figures are listed and not judged. At the slow corner:
      - Block (ns)
      - Reason
    * - ``rst_ring_n``, setup
-     - +7.080
-     - +39.110
+     - +7.077
+     - +39.339
      - flat bound 7.5 ns; model timed against the 40 ns period
    * - ``scan_in[6]``, setup
-     - +3.835
-     - +4.941
+     - +5.028
+     - +5.921
      - flat bound 7.5 ns without clock latency; model counts the capture latency
    * - ``scan_out[4]``, setup
-     - +6.192
-     - +4.432
+     - +5.985
+     - +4.521
      - flat bound 7.5 ns without clock latency; model counts the launch latency
    * - ``stop_ack``, setup
-     - +6.375
-     - +5.140
+     - +6.365
+     - +5.276
      - as ``scan_out[4]``
+   * - ``core_clk_en``, hold
+     - none
+     - -0.949
+     - flat has a false hold path; model checks hold against the capture latency
    * - ``rst_core_n``, hold
      - none
-     - -0.823
-     - flat has a false hold path; model checks hold against the capture latency
+     - -0.645
+     - as ``core_clk_en``
    * - ``stop_req``, hold
      - none
-     - -0.291
-     - as ``rst_core_n``
+     - -0.149
+     - as ``core_clk_en``
 
-The hold figures of the scan ports agree within 0.005 ns. At the top these
-ports need the block's own bounds and false hold paths on the block's pins.
+The hold figures of the scan ports and ``stop_ack`` agree within 0.003 ns. At
+the top these ports need the block's own bounds and false hold paths on the
+block's pins.
 
 Failure test
 ------------
 
 ``make test-check-views`` copies the views with two faults: the slow Liberty
 without the pin group of ``stop_ack``, and the ``shift`` SDC naming
-``u_frontend.u_stop_sync.stage[9]``, which is not in the netlist. The check
-refuses both:
+``u_frontend.u_stop_sync.stage[9]``, which is not in the netlist. It was run
+on the views of ``route_08`` with its output in a folder of its own
+(``VIEWS_CHECK_DIR``), and the check refuses both:
 
 .. code-block:: text
 
@@ -268,15 +280,16 @@ refuses both:
 Not checked
 -----------
 
-- The GDS was not read back; it is the flow's final GDS, copied.
+- The GDS was not read back. It was only found equal, byte for byte, to the
+  flow's final GDS, of which it is a copy.
 - The views' SPEF and Liberty rest on one nominal extraction whose
   capacitance is scaled per corner, with nominal resistance, and the typical
-  Liberty on typical cells with nominal wires. All are estimates. Whether
-  sign-off's timing of ``route_06`` reads the same figures was not checked,
-  because no sign-off run on ``route_06`` was read here.
+  Liberty on typical cells with nominal wires. All are estimates.
 - The block's figures were compared at its ports only. Paths inside the block
   are in the flat figures above, not in the model.
-- The cause of the 0.028 ns pessimism of ``smp_valid`` hold was not traced.
+- The comparison without derates was made at the slow corner only.
+- The 0.042 ns between the setup figures of the views and of sign-off's own
+  timing was not traced.
 - The ``shift`` mode has no timing model. Its SDC was only read back on the
   flat netlist.
 - The typical views were checked like the others. Sign-off times a typical
