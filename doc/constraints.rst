@@ -196,8 +196,11 @@ Port exceptions of one mode
        receiver budget, so only the wire from its register is bounded. The
        bound is looser than the cycle check it replaces, by about the insertion
        delay of ``clk_smp``.
-     - None. The stop acknowledge checks of the testbench test the edge at which
-       ``stop_ack`` rises and falls, not its delay to the pin.
+     - No assertion times the pin. The handshake is closed in a loop: the
+       read channel stops ``clk_smp`` only after it sees ``stop_ack`` at 1 and
+       raises no new request before it sees it at 0, so a later edge at the
+       pin only delays the stop or the next request. The testbench checks the
+       edge at which ``stop_ack`` rises and falls, not its delay to the pin.
    * - func
      - ``set_max_delay`` from ``scan_in[*]``
      - chain clock
@@ -217,8 +220,9 @@ Port exceptions of one mode
        wires from the chains' last flip-flops are bounded. The bound is looser
        than the cycle check it replaces, by about the insertion delay of the
        chain clock.
-     - None. The interface leaves the value of ``scan_out`` free in functional
-       operation, and the testbench and the equivalence check leave it out.
+     - Nothing to prove: the interface leaves the value of ``scan_out`` free
+       in functional operation, so no receiver reads it, and the testbench and
+       the equivalence check leave it out.
    * - shift
      - ``set_max_delay`` from ``smp_data``, ``smp_gate``, ``smp_valid``,
        ``ring_in_valid``, ``ring_in_data``
