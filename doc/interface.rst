@@ -186,7 +186,8 @@ and ``stop_ack`` rises once every window result and the header of that
 crossing are written to the burst buffer and its write pointer is published.
 The read channel may stop ``clk_smp`` only while ``stop_ack`` is 1 and must not
 lower ``stop_req`` before ``stop_ack`` has risen. ``stop_ack`` falls on the
-third rising edge of ``clk_smp`` after ``stop_req`` falls.
+third rising edge of ``clk_smp`` after ``stop_req`` falls, and the read
+channel raises ``stop_req`` again only after it has seen ``stop_ack`` at 0.
 
 While the sample domain is in reset, ``stop_ack`` is 1, and after the reset it
 stays 1 until the synchronizer has seen ``stop_req`` at 0. With ``stop_req`` at
