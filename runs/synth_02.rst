@@ -46,8 +46,9 @@ equal to the RTL (``make equiv-placed``):
    Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one),
    assuming inputs held at constants: scan_en=0 ...
 
-The rtl check, without any retimed entry, then passed on the placed netlist
-of the new synthesis (``build/flow/placed.def``, 312 s):
+The proof was repeated on the placement of run ``route_08``, with the fixed
+outline, with the same verdict. The rtl check, without any retimed entry,
+then passed on the placed netlist of the new synthesis (``build/flow/placed.def``, 312 s):
 
 .. code-block:: text
 
