@@ -154,6 +154,8 @@ Other records
      - correlator registers paired by name in the rtl check
    * - `signoff_01 <signoff_01.rst>`_, `signoff_02 <signoff_02.rst>`_, `signoff_03 <signoff_03.rst>`_
      - whole runs of the sign-off command
+   * - `signoff_04 <signoff_04.rst>`_
+     - ``make signoff`` from a clean checkout
    * - `mutants_01 <mutants_01.rst>`_
      - tests for the surviving mutants
    * - `stop_restart_01 <stop_restart_01.rst>`_
