@@ -46,7 +46,7 @@ The own checks that followed all passed:
      - PASS at the slow, fast and typical corners
 
 In this run 406 of the rtl check's 19,809 compare points rested on its random
-runs, against 98 in *Sign-off 03*: the proof engine reaches fewer points in
-the time it has when the machine is loaded, and those left over are compared
-over 20,000 random cycles in 64 runs. Not run: the kit's extra DRC rules and
+runs, against 98 in *Sign-off 03*, on the same netlist. The cause was not
+traced; this run shared the machine with other runs. The points left over
+are compared over 20,000 random cycles in 64 runs, with no difference. Not run: the kit's extra DRC rules and
 the density rules, as in *Sign-off 03*.
