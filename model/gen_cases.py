@@ -29,7 +29,7 @@ OP = dict(
     PERIOD=0x07, ARG=0x0F,
     DELAY=0x10, GATE=0x11, CLOCK=0x12, RESET=0x13, LATENCY=0x14, GATEREC=0x15,
     WR=0x20, RD=0x21, APPLY=0x22, POLL=0x23, WREC=0x24, FRAME=0x25, PARTIAL=0x26,
-    BURST=0x27, SNAPCHK=0x28, RDELAY=0x29, RFRAME=0x2A,
+    BURST=0x27, SNAPCHK=0x28, RDELAY=0x29, RFRAME=0x2A, RALIGN=0x2B, CASE=0x2C,
 )
 
 FLAG_RETRY = 0x10
@@ -925,6 +925,114 @@ def run_reset_ring(num, out):
     sc.finish(out)
 
 
+# Table access against a ring reset while clk_core is gated (times in ps)
+CORE_PS = 7518
+RING_PS = 40000
+PHASE_WINDOW = 600
+GATE_PHASES = (1200, 3759, 6300)
+
+# A frame sent from an aligned clk_ring edge has its byte 7 taken on edge 9, and
+# the node raises tbl_req on edge 10. core_clk_en passes a two-flop synchronizer
+# and a register, so the gate follows it on the third clk_core edge.
+REQUEST_EDGE = 10
+ENABLE_EDGES = 3
+
+
+def ring_align(sc, phase):
+    """Wait for the clk_ring edge from which a frame raises tbl_req phase ps after a
+    clk_core edge; return the clk_core edges from the next one up to that request."""
+    after_core = (phase - REQUEST_EDGE * RING_PS) % CORE_PS
+    assert PHASE_WINDOW // 2 < after_core < CORE_PS - PHASE_WINDOW // 2, phase
+    sc.op('ring', 'RALIGN', b=PHASE_WINDOW, c=after_core - PHASE_WINDOW // 2)
+    return (REQUEST_EDGE * RING_PS - CORE_PS + after_core) // CORE_PS + 1
+
+
+def run_table_gate(num, out):
+    sc = Scenario('table_gate', num, 1212)
+    sc.poll(CORE_STATUS, 0x1, 0x3)
+
+    # Give every entry that a stale answer can come from its own value
+    used = {0}
+
+    def fresh(bits):
+        while True:
+            value = sc.rng.getrandbits(bits)
+            halves = {value & 0xFFFFFFFF, value >> 32} if bits == 64 else {value}
+            if not halves & used and len(halves) == bits // 32:
+                used.update(halves)
+                return value
+
+    def width(table):
+        return 64 if table < 5 else 32
+
+    read_entries = (16, 17)
+    fills = [(0, 0)] + [(table, 240 + table) for table in range(6)]
+    fills += [(table, entry) for table in range(6) for entry in read_entries]
+    for table, entry in fills:
+        sc.table_write(table, entry, fresh(width(table)))
+
+    # Sweep the gate close and the next request, each read and write of each table
+    accesses = [(table, write) for table in range(6) for write in (0, 1)]
+    written = [0] * 6
+    number = 0
+    for offset in range(5):
+        for repeat in range(2):
+            for slot, (table, write) in enumerate(accesses):
+                number += 1
+                pattern = (repeat * len(accesses) + slot + 7 * offset) % 15
+                phase = GATE_PHASES[pattern % 3]
+                close = pattern // 3 + 1
+                if write:
+                    entry = 32 + written[table]
+                    written[table] += 1
+                    half = 1 if table < 5 else 0
+                else:
+                    entry = read_entries[repeat]
+                    half = (slot // 2 + offset) % 2 if table < 5 else 0
+                address = table_address(table, entry, half)
+                sc.op('ring', 'CASE', a=offset | (close << 3) | (write << 6), b=address,
+                      c=(number << 16) | phase)
+
+                # Start a first access and close the gate on edge close after its request
+                first = number % 6
+                first_half = number % 2 if first < 5 else 0
+                started, closed, reopen = sc.new_event(), sc.new_event(), sc.new_event()
+                edges = ring_align(sc, CORE_PS // 2)
+                sc.op('ring', 'SIG', b=started)
+                sc.op('core', 'WAIT', b=started)
+                sc.op('core', 'GATE', b=0,
+                      c=(2 << 28) | ((edges + close - ENABLE_EDGES - 1) * CORE_PS
+                                     + CORE_PS // 2))
+                sc.op('core', 'SIG', b=closed)
+                sc.frame(table_address(first, 240 + first, first_half), 0, 0, BUSY)
+
+                # Pulse the ring reset while the gate is closed
+                sc.op('ring', 'WAIT', b=closed)
+                pulse(sc, 'ring', 2, 100, align=3, phase_ps=10000)
+                sc.op('ring', 'RDELAY', c=3)
+
+                # Open the gate offset edges before the request of the second access
+                value = fresh(width(table)) if write else 0
+                if write and table < 5:
+                    sc.write(table_address(table, entry, 0), value & 0xFFFFFFFF)
+                edges = ring_align(sc, phase)
+                sc.op('ring', 'SIG', b=reopen)
+                sc.op('core', 'WAIT', b=reopen)
+                sc.op('core', 'GATE', b=1,
+                      c=(2 << 28) | ((edges - offset - ENABLE_EDGES - 1) * CORE_PS
+                                     + CORE_PS // 2))
+                if write:
+                    sc.write(address, value >> (32 * half), retry=True, first_busy=True)
+                    sc.core.table_write(table, entry, value)
+                    sc.table_read(table, entry)
+                else:
+                    sc.read(address, sc.core.table_read(table, entry) >> (32 * half),
+                            retry=True, first_busy=True)
+                sc.op('ring', 'CASE')
+    print('  table_gate: %d cases' % number)
+    sc.finish(out, watchdog_us=2000)
+
+
 def run_ring(num, out):
     sc = Scenario('ring', num, 606)
 
@@ -1421,6 +1529,7 @@ RUNS = [
     ('learning', run_learning),
     ('tables', run_tables),
     ('config', run_config),
+    ('table_gate', run_table_gate),
 ]
 
 
