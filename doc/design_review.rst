@@ -166,11 +166,11 @@ table. A run named there but marked *not built yet* does not exist yet.
      - ``ring`` run: read answered busy, clk_core gated before the
        acknowledge, then a read of another entry; pass
 
-Open findings of verification
------------------------------
+Findings of verification
+------------------------
 
 Reading the RTL for the mutation check (run record *Mutants 01*) found one
-case that no review listed. It has no fix and no run yet.
+case that no review listed. Release 1.0 has it; release 1.1 fixes it.
 
 .. list-table::
    :header-rows: 1
@@ -183,12 +183,18 @@ case that no review listed. It has no fix and no run yet.
      - Test or run
    * - V-1
      - ``rst_ring_n`` is pulsed while ``clk_core`` is gated and the core has
-       already seen a table request. When the gate opens, the core serves that
-       request with the reset access fields and raises its acknowledge. If the
-       ring starts a new table access within about two ``clk_core`` cycles of
-       the gate opening, the ring takes that result as the answer to the new
-       access.
-     - low
-     - none yet. Until then, start no table access in the first four
-       ``clk_core`` cycles after the core gate opens following a ring reset.
-     - not simulated; found by reading ``u_regs`` and ``u_postime``
+       already seen a table request, before its grant or part way through
+       the access. The request synchronizer ran on the gated clock and still
+       held the request when the gate opened, so the core served it (with the
+       reset access fields, or finished the access in flight) and raised its
+       acknowledge. A new access whose request rose 0 to 3 ``clk_core``
+       cycles after the gate opened took that result: a read returned the
+       wrong entry, and a write was answered done but never performed.
+     - medium
+     - Release 1.1: the request synchronizer runs on the ungated
+       ``clk_core`` root, an access whose request falls before its
+       acknowledge ends without one, and the ring's access fields have no
+       reset. See *Table access* in the interface specification.
+     - ``table_gate`` run, 120 cases: on the RTL of release 1.0 35 fail
+       (run record *ECO 01*); on the RTL and the final netlist of release
+       1.1 all pass

@@ -475,6 +475,28 @@ its tables are not being cleared, and only in a cycle in which a record does
 not use the tables. A core reset does not cancel an access: the core serves it
 after the tables are cleared.
 
+A ring reset cancels an outstanding access, whether ``clk_core`` runs or is
+gated. No later frame takes its result. A write that the core has already
+started may or may not be performed, and is performed whole if it is. This
+holds for every order of the gate, the reset and the next access, for these
+reasons:
+
+* The core follows the request on the ``clk_core`` root, which runs while
+  ``core_clk_en`` holds the gate closed. It sees a cancelled request fall
+  within two root edges of ``rst_ring_n`` falling, and never serves it after
+  that.
+* The access fields (direction, table, entry and write data) have no reset
+  and change only when the node starts an access. An access that the core
+  starts inside those two edges is therefore the whole cancelled access.
+* An access whose request falls before its last stage ends without an
+  acknowledge. Only one started in the last cycles before the reset can still
+  be acknowledged, and that acknowledge rises and falls within four
+  ``clk_core`` cycles of ``rst_ring_n`` falling.
+* The node takes no byte before the third ``clk_ring`` edge after
+  ``rst_ring_n`` rises and needs eight bytes for a frame, so the earliest new
+  access starts on the tenth edge, after any such acknowledge has fallen on
+  the ring side.
+
 Burst buffer words
 ------------------
 
@@ -511,6 +533,8 @@ Cases where requests meet
      - answered busy; served once the core runs and the clear is done
    * - clk_core gated after a table access has started
      - the access stays outstanding and every table frame is answered busy until it completes; no other access takes its result
+   * - ring reset while a table access is outstanding, with clk_core running or gated
+     - the access is cancelled and no later frame takes its result; a write already started may or may not be performed, whole (see *Table access*)
    * - crossing start with fewer than ``W + 1`` free words, or while the core is not ready
      - dropped whole, counted in the next header and in ``SMP_DROPS``; its spiral index is used up
    * - stop request during a crossing
