@@ -13,6 +13,40 @@ PYTHON ?= python3
 STAGES_DIR := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 LOGS_DIR := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/base
 REPORTS_DIR := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
+# Engineering change on release 1.0: the patched sources, their synthesis and
+# the changed layout, kept beside the flow's own stages
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_STAGES_DIR := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
+ECO_PATCHES := eco/table_gate_bench.patch eco/table_request.patch
+
+# Layout that the checks, views and pictures read: the change (eco, the
+# default and the hand-off) or release 1.0 as the flow builds it (release)
+LAYOUT ?= eco
+ifeq ($(LAYOUT),release)
+FINAL_DIR := $(STAGES_DIR)
+FINAL_DONE := $(FLOW_DIR)/gds.done
+FINAL_PREFIX := $(FLOW_DIR)/final
+SOURCE_DIR := .
+SOURCE_DONE :=
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
+FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/placed.def
+else ifeq ($(LAYOUT),eco)
+FINAL_DIR := $(ECO_STAGES_DIR)
+FINAL_DONE := $(ECO_DIR)/eco.done
+FINAL_PREFIX := $(FLOW_DIR)/eco_final
+SOURCE_DIR := $(ECO_SOURCE)
+SOURCE_DONE := eco-source
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+FOURSTATE_RUNS += table_gate
+SCAN_REPORT := $(ECO_DIR)/scan_chains.txt
+FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/eco_final.def
+else
+$(error LAYOUT is eco or release, not $(LAYOUT))
+endif
+
 FLOORPLAN_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
@@ -127,8 +161,9 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/place.done flow/image.tcl flow/image_view.tc
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/place.done
+	@test -f $(FLOORPLAN_CHECK_DEF) || { echo "Missing $(FLOORPLAN_CHECK_DEF)"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(IMAGE_LEFS) \
-	    --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(STAGES_DIR)/2_1_floorplan.def --placed-def $(FLOW_DIR)/placed.def
+	    --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(STAGES_DIR)/2_1_floorplan.def --placed-def $(FLOORPLAN_CHECK_DEF)
 
 # The check must fail on a placed design with one table rotated
 test-check-floorplan: $(FLOW_DIR)/place.done
@@ -153,8 +188,8 @@ equiv-placed: $(FLOW_DIR)/place.done tools/equiv.yaml scripts/drop_ports.py
 	$(PLACED_EQUIV_RUN)
 
 # The test command of the README
-test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+test: $(SOURCE_DONE)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Stages after placement
 
@@ -254,6 +289,90 @@ $(FLOW_DIR)/gds.done: $(FLOW_DIR)/gds.sha
 	$(call stage_timing,final,$(STAGES_DIR)/6_final.odb,extract)
 	touch $@
 
+# Engineering change on release 1.0. The patches of eco/ are applied to a copy
+# of the RTL and testbench, the copy is synthesized, and the difference between
+# the two syntheses is copied into the routed database of release 1.0, whose
+# own sources stay as they are so that make rebuilds it.
+.PHONY: eco-source eco-synth equiv-eco eco eco-reproduce
+ECO_LAYERS := $(shell sed -n 's/^export \(MIN\|MAX\)_ROUTING_LAYER = //p' flow/config.mk)
+ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+eco-source: $(ECO_DIR)/source.done
+
+$(ECO_DIR)/source.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(FILE_LIST) $(RTL_FILES) $(sort $(shell find tb tests -type f)) design.json scripts/eco_design.py,)
+
+$(ECO_DIR)/source.done: $(ECO_DIR)/source.sha
+	@rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb tests design.json $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "ECO: applying $$patch"; patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; \
+	done
+	sed -e 's@^rtl/@$(ECO_SOURCE)/rtl/@' $(ECO_SOURCE)/rtl/files.f > $(ECO_DIR)/files.f
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) $(ECO_SOURCE)/design.json $(ECO_DIR)/design.json
+	touch $@
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) FILE_LIST=$(ECO_DIR)/files.f
+
+equiv-eco: eco-synth
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) FILE_LIST=$(ECO_DIR)/files.f
+
+# The new run of the testbench must fail on the RTL of release 1.0
+eco-reproduce:
+	@rm -rf $(ECO_DIR)/reproduce && mkdir -p $(ECO_DIR)/reproduce
+	@cp -r rtl tb tests design.json $(ECO_DIR)/reproduce/
+	patch -s -d $(ECO_DIR)/reproduce -p1 < eco/table_gate_bench.patch
+	@if $(call FOURSTATE_SINGLE_RUN,$(ECO_DIR)/reproduce,table_gate,1,$(abspath $(ECO_DIR))/reproduce.log); then \
+	    echo "FAIL: the table_gate run passed on the RTL of release 1.0"; exit 1; \
+	elif grep -q "^BENCH FAIL .* in case " $(ECO_DIR)/reproduce.log; then \
+	    grep -m5 "^BENCH FAIL" $(ECO_DIR)/reproduce.log; \
+	    echo "PASS: the table_gate run fails on the RTL of release 1.0"; \
+	else tail -5 $(ECO_DIR)/reproduce.log; echo "FAIL: the table_gate run stopped without a verdict"; exit 1; fi
+
+ECO_INPUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(SYNTH_DIR)/$(TOP).v \
+    $(ECO_SYNTH_DIR)/$(TOP).v $(REPORTS_DIR)/scan_chains.txt eco/release_1_0.sha256 flow/eco_patch.py flow/eco.tcl \
+    flow/fastroute.tcl flow/corner_rc.tcl flow/config.mk flow/check_ports.tcl flow/load_timing.tcl $(CONSTRAINTS)
+ECO_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow) \
+    FLOW_SDC=constraints/func.sdc MIN_ROUTING_LAYER=$(word 1,$(ECO_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(ECO_LAYERS)) \
+    FILL_CELLS="$(ECO_FILL_CELLS)" ECO_HOLD_MARGIN=0.05
+eco: $(ECO_DIR)/eco.done
+
+$(ECO_DIR)/eco.sha: $(FLOW_DIR)/gds.done eco-synth FORCE
+	$(call stamp,$(ECO_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_DIR)/eco.done: $(ECO_DIR)/eco.sha
+	@rm -f $@
+	@sha256sum --check --quiet eco/release_1_0.sha256 || { echo "ECO: the start layout is not that of release 1.0"; exit 1; }
+	@echo "ECO: the start layout $(FLOW_DIR)/final.def is that of release 1.0"
+	$(PYTHON) flow/eco_patch.py --liberty $(SLOW_CELL_LIB) --old $(SYNTH_DIR)/$(TOP).v --new $(ECO_SYNTH_DIR)/$(TOP).v \
+	    --layout-netlist $(FLOW_DIR)/final.v --layout-def $(FLOW_DIR)/final.def \
+	    --scan-report $(REPORTS_DIR)/scan_chains.txt --scan-out $(ECO_DIR)/scan_chains.txt \
+	    --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt > $(ECO_DIR)/patch.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	@grep -v "function of RESET_B changed" $(ECO_DIR)/patch.log
+	@echo "ECO: $$(grep -c 'function of RESET_B changed' $(ECO_DIR)/patch.log) registers with a new reset"
+	@rm -rf $(ECO_STAGES_DIR) && mkdir -p $(ECO_DIR)/reports $(ECO_STAGES_DIR)
+	$(ECO_ENV) ECO_START_ODB=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_REPORTS=$(ECO_DIR)/reports \
+	    ECO_ODB=$(ECO_STAGES_DIR)/5_route.odb $(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@grep "^ECO: [^e]\|Number of violations\|antenna violations\|^\[ERROR" $(ECO_DIR)/eco.log
+	cp $(STAGES_DIR)/5_route.sdc $(ECO_STAGES_DIR)/5_route.sdc
+	$(FLOW_CMD) FLOW_VARIANT=eco do-finish do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -40 $(ECO_DIR)/gds.log; exit 1; }
+	@for suffix in odb def v gds; do cp $(ECO_STAGES_DIR)/6_final.$$suffix $(FLOW_DIR)/eco_final.$$suffix || exit 1; done
+	@$(call at_corner,flow/check_ports.tcl,slow,func,$(ECO_STAGES_DIR)/6_final.odb,placement) > $(ECO_DIR)/ports.txt 2>&1; \
+	    status=$$?; grep "^Ports:" $(ECO_DIR)/ports.txt || tail -5 $(ECO_DIR)/ports.txt; exit $$status
+	$(call stage_timing,eco,$(ECO_STAGES_DIR)/6_final.odb,extract)
+	touch $@
+
+# Picture of the area that the change touched, the changed cells highlighted
+.PHONY: image-eco
+image-eco: $(ECO_DIR)/eco.done flow/image.tcl flow/image_eco_view.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_DIR)/eco_final.def \
+	    IMAGE_PNG=$(ECO_DIR)/eco_area.png IMAGE_VIEW=image_eco_view.tcl IMAGE_RESOLUTION=0.7 \
+	    IMAGE_CELLS="eco1_* u_postime.u_tbl_req_sync* u_postime.tbl_req_lost*" IMAGE_NETS="eco1_net_*" \
+	    FLOW_CONFIG_DIR=$(abspath flow) openroad -exit -no_init flow/image.tcl > $(ECO_DIR)/image.log 2>&1
+	@grep "^Image:" $(ECO_DIR)/image.log
+
 # The port buffer check must refuse a final layout with a bare input and a bare output
 test-check-ports: $(FLOW_DIR)/gds.done
 	@mkdir -p $(FLOW_DIR)/cases
@@ -268,12 +387,12 @@ test-check-ports: $(FLOW_DIR)/gds.done
 
 # Own targets on the final layout: clock trees and reset release at both
 # corners on extracted wires, and the utilization of the floorplan
-targets: $(FLOW_DIR)/gds.done
+targets: $(FINAL_DONE)
 	@status=0; for corner in slow fast; do \
-	    $(call at_corner,scripts/clock_report.tcl,$$corner,func,$(STAGES_DIR)/6_final.odb,extract) \
+	    $(call at_corner,scripts/clock_report.tcl,$$corner,func,$(FINAL_DIR)/6_final.odb,extract) \
 	        > $(FLOW_DIR)/clocks_$$corner.txt 2>&1 || status=1; \
 	    grep "^Clocks:" $(FLOW_DIR)/clocks_$$corner.txt || { tail -5 $(FLOW_DIR)/clocks_$$corner.txt; status=1; }; \
-	    $(call at_corner,scripts/reset_report.tcl,$$corner,func,$(STAGES_DIR)/6_final.odb,extract) \
+	    $(call at_corner,scripts/reset_report.tcl,$$corner,func,$(FINAL_DIR)/6_final.odb,extract) \
 	        > $(FLOW_DIR)/resets_$$corner.txt 2>&1 || status=1; \
 	    grep "^Resets:" $(FLOW_DIR)/resets_$$corner.txt || { tail -5 $(FLOW_DIR)/resets_$$corner.txt; status=1; }; \
 	done; \
@@ -310,26 +429,26 @@ test-targets: $(FLOW_DIR)/cts.done
 # Hand-off views: GDS, LEF, Liberty and SPEF of the slow, fast and typical
 # corners, netlist and the SDC of both modes. Each corner is written in a
 # session of its own, from a copy of the constraints without set_driving_cell.
-VIEWS_DIR := $(BUILD)/views
-views: $(FLOW_DIR)/gds.done flow/write_views.tcl
+VIEWS_DIR := $(BUILD)/views_$(LAYOUT)
+views: $(FINAL_DONE) flow/write_views.tcl
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
 	cp $(CONSTRAINTS) constraints/shift.sdc $(VIEWS_DIR)/constraints/
 	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/constraints/interface.sdc
 	@for run in slow:func:spef,lib,sdc,lef,netlist fast:func:spef,lib typ:func:spef,lib slow:shift:sdc; do \
 	    corner=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; parts=$${rest#*:}; \
 	    DESIGN_NAME=$(TOP) VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode VIEWS_PARTS="$$(echo $$parts | tr , ' ')" \
-	        $(call at_corner,flow/write_views.tcl,$$corner,$$mode,$(STAGES_DIR)/6_final.odb,extract) \
+	        $(call at_corner,flow/write_views.tcl,$$corner,$$mode,$(FINAL_DIR)/6_final.odb,extract) \
 	        > $(VIEWS_DIR)/views_$${corner}_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$${corner}_$$mode.log; exit 1; }; \
 	    grep "^Views:" $(VIEWS_DIR)/views_$${corner}_$$mode.log; \
 	done
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FINAL_PREFIX).gds $(VIEWS_DIR)/$(TOP).gds
 	@ls -l $(VIEWS_DIR)
 
 # Read-back of the views, as an integrator reads them: the flat netlist with
 # the SPEF and SDC of each corner and mode, then the LEF and Liberty in a
 # wrapper, whose port figures must agree with the flat ones
 .PHONY: check-views test-check-views
-VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_CHECK_DIR := $(BUILD)/views_check_$(LAYOUT)
 VIEWS_CHECK_ENV = DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF_FILE) CELL_LEF=$(CELL_LEF_FILE) \
     WRAPPER=tests/cases/views/$(TOP)_wrapper.v
 # Check one corner: $(1) views folder, $(2) output folder, $(3) corner, $(4) modes of the flat netlist
@@ -373,20 +492,20 @@ test-check-views:
 # Picture of the routed design
 image-routed: $(FLOW_DIR)/routed.png
 
-$(FLOW_DIR)/routed.png: $(FLOW_DIR)/gds.done flow/image.tcl flow/image_routed_view.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=$@ \
+$(FLOW_DIR)/routed.png: $(FINAL_DONE) flow/image.tcl flow/image_routed_view.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FINAL_PREFIX).def IMAGE_PNG=$@ \
 	    IMAGE_VIEW=image_routed_view.tcl FLOW_CONFIG_DIR=$(abspath flow) openroad -exit -no_init flow/image.tcl \
 	    > $(FLOW_DIR)/image_routed.log 2>&1
 
 # Four-state runs: no unknown control output after reset or a restart
-FOURSTATE_DIR := $(BUILD)/fourstate
-fourstate:
-	$(call FOURSTATE_RUN,.,$(abspath $(FOURSTATE_DIR)/clean))
+FOURSTATE_DIR := $(BUILD)/fourstate_$(LAYOUT)
+fourstate: $(SOURCE_DONE)
+	$(call FOURSTATE_RUN,$(SOURCE_DIR),$(abspath $(FOURSTATE_DIR)/clean))
 
 # The four-state runs must fail on a copy whose stop_ack is unknown in reset
-test-fourstate:
+test-fourstate: $(SOURCE_DONE)
 	rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad
-	cp -r rtl tb tests $(FOURSTATE_DIR)/bad/
+	cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(SOURCE_DIR)/tests $(FOURSTATE_DIR)/bad/
 	patch -s -d $(FOURSTATE_DIR)/bad -p1 < tests/cases/fourstate/stop_ack_unknown.patch
 	@if $(MAKE) --no-print-directory fourstate-bad > $(FOURSTATE_DIR)/bad.log 2>&1; then \
 	    echo "FAIL: the four-state runs passed a design with an unknown stop_ack"; exit 1; \
@@ -397,18 +516,18 @@ fourstate-bad:
 
 # Resets swept across SRAM write edges, with SRAM models that spoil a write
 # disturbed inside its timing window
-SRAM_RESET_DIR := $(BUILD)/sram_reset
+SRAM_RESET_DIR := $(BUILD)/sram_reset_$(LAYOUT)
 .PHONY: sram-reset test-sram-reset
-sram-reset:
+sram-reset: $(SOURCE_DONE)
 	@mkdir -p $(SRAM_RESET_DIR)
-	@$(call SRAM_RESET_RUN,.,$(abspath $(SRAM_RESET_DIR))/sram_reset.log)
+	@$(call SRAM_RESET_RUN,$(SOURCE_DIR),$(abspath $(SRAM_RESET_DIR))/sram_reset.log)
 
 # The sweep must fail on a copy whose table clear stops one entry short, and
 # on a build with the clock gate model without delay, which stops the edge
 # that a reset disturbs so that no write falls inside the window
-test-sram-reset:
+test-sram-reset: $(SOURCE_DONE)
 	@rm -rf $(SRAM_RESET_DIR)/bad && mkdir -p $(SRAM_RESET_DIR)/bad
-	@cp -r rtl tb tests $(SRAM_RESET_DIR)/bad/
+	@cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(SOURCE_DIR)/tests $(SRAM_RESET_DIR)/bad/
 	patch -s -d $(SRAM_RESET_DIR)/bad -p1 < tests/cases/sram_reset/short_clear.patch
 	@if ( $(call SRAM_RESET_RUN,$(SRAM_RESET_DIR)/bad,$(abspath $(SRAM_RESET_DIR))/bad.log) ) \
 	        > $(SRAM_RESET_DIR)/bad_progress.log 2>&1; then \
@@ -418,7 +537,7 @@ test-sram-reset:
 	    echo "PASS: the SRAM reset sweep refused the short table clear"; \
 	else tail -5 $(SRAM_RESET_DIR)/bad.log; echo "FAIL: the SRAM reset sweep stopped without a verdict"; exit 1; fi
 	@rm -rf $(SRAM_RESET_DIR)/gate && mkdir -p $(SRAM_RESET_DIR)/gate
-	@cp -r rtl tb tests $(SRAM_RESET_DIR)/gate/
+	@cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(SOURCE_DIR)/tests $(SRAM_RESET_DIR)/gate/
 	sed -i 's@tb/models/clock_gate_late.v@tb/models/sg13g2_slgcp_1.v@' $(SRAM_RESET_DIR)/gate/tb/sram_reset.f
 	@if ( $(call SRAM_RESET_RUN,$(SRAM_RESET_DIR)/gate,$(abspath $(SRAM_RESET_DIR))/gate.log) ) \
 	        > $(SRAM_RESET_DIR)/gate_progress.log 2>&1; then \
@@ -432,18 +551,17 @@ test-sram-reset:
 # that make gds wrote and never starts the flow.
 .PHONY: image-readme
 image-readme:
-	@test -f $(FLOW_DIR)/final.def || { echo "Missing $(FLOW_DIR)/final.def: run make gds"; exit 1; }
-	$(PYTHON) flow/readme_picture.py --def $(FLOW_DIR)/final.def --lef $(IMAGE_LEFS) --out doc/layout.png
+	@test -f $(FINAL_PREFIX).def || { echo "Missing $(FINAL_PREFIX).def: run make $(notdir $(basename $(FINAL_DONE)))"; exit 1; }
+	$(PYTHON) flow/readme_picture.py --def $(FINAL_PREFIX).def --lef $(IMAGE_LEFS) --out doc/layout.png
 
 # Scan shift and four-state runs on the final netlist. They read the netlist
 # that make gds wrote and never start the flow.
-SCAN_DIR := $(BUILD)/scan
-FINAL_NETLIST := $(FLOW_DIR)/final.v
-SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
+SCAN_DIR := $(BUILD)/scan_$(LAYOUT)
+FINAL_NETLIST := $(FINAL_PREFIX).v
 .PHONY: scan-shift test-scan-shift fourstate-netlist test-fourstate-netlist fourstate-netlist-bad netlist-present
 
 netlist-present:
-	@test -f $(FINAL_NETLIST) || { echo "Missing $(FINAL_NETLIST): run make gds"; exit 1; }
+	@test -f $(FINAL_NETLIST) || { echo "Missing $(FINAL_NETLIST): run make $(notdir $(basename $(FINAL_DONE)))"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 
 # Each chain traced from scan_out to scan_in, then a pattern shifted through all eight
@@ -461,11 +579,11 @@ test-scan-shift: netlist-present
 	else echo "FAIL: the scan shift stopped without a verdict on chain 5"; exit 1; fi
 
 # Four-state runs of the testbench on the final netlist
-fourstate-netlist: netlist-present
-	$(call FOURSTATE_NETLIST_RUN,$(FINAL_NETLIST),$(SCAN_DIR)/fourstate)
+fourstate-netlist: netlist-present $(SOURCE_DONE)
+	$(call FOURSTATE_NETLIST_RUN,$(FINAL_NETLIST),$(SCAN_DIR)/fourstate,$(SOURCE_DIR))
 
 # The four-state runs must fail on a copy whose stop_ack flop has its reset pin open
-test-fourstate-netlist: netlist-present
+test-fourstate-netlist: netlist-present $(SOURCE_DONE)
 	$(PYTHON) tests/cases/fourstate/open_stop_ack_reset.py $(FINAL_NETLIST) $(SCAN_DIR)/open_reset.v
 	@if $(MAKE) --no-print-directory fourstate-netlist-bad > $(SCAN_DIR)/open_reset.log 2>&1; then \
 	    echo "FAIL: the four-state runs passed a netlist with an open stop_ack reset"; exit 1; \
@@ -477,7 +595,7 @@ test-fourstate-netlist: netlist-present
 	else tail -5 $(SCAN_DIR)/open_reset.log; echo "FAIL: the four-state runs stopped without a verdict"; exit 1; fi
 
 fourstate-netlist-bad:
-	$(call FOURSTATE_NETLIST_RUN,$(SCAN_DIR)/open_reset.v,$(SCAN_DIR)/fourstate_bad)
+	$(call FOURSTATE_NETLIST_RUN,$(SCAN_DIR)/open_reset.v,$(SCAN_DIR)/fourstate_bad,$(SOURCE_DIR))
 
 # Acceptance figures of the final netlist, read from the four-state netlist
 # runs: the stop-restart run and the latency check against the requirements
@@ -501,9 +619,9 @@ test-acceptance:
 # own checks of the targets that the command does not measure. Every step
 # runs, and the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views
-signoff: gds views
+signoff: $(FINAL_DONE) views
 	@failed=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; failed=1; }; \
 	done; exit $$failed

@@ -320,13 +320,13 @@ def check_chains(placed, settings, outputs, failures):
             planned[int(index)] = clock
 
     def through_buffers(net):
-        """Loads of a net and of the buffers that repeat it, with the ports they reach."""
+        """Loads of a net and of the buffers and inverters that repeat it, with the ports they reach."""
         found, ports, pending = [], [], [net]
         while pending:
             current = pending.pop()
             ports.extend(port_of_net.get(current, []))
             for owner, pin in loads[current]:
-                if re.match(r"sg13g2_(buf|dlygate)", master(owner)):
+                if re.match(r"sg13g2_(buf|dlygate|inv)", master(owner)):
                     output = next((n for p, n in pins_of[owner].items() if p in outputs.get(master(owner), ())), None)
                     if output:
                         pending.append(output)
