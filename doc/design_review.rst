@@ -195,6 +195,7 @@ case that no review listed. Release 1.0 has it; release 1.1 fixes it.
        ``clk_core`` root, an access whose request falls before its
        acknowledge ends without one, and the ring's access fields have no
        reset. See *Table access* in the interface specification.
-     - ``table_gate`` run, 120 cases: on the RTL of release 1.0 35 fail
-       (run record *ECO 01*); on the RTL and the final netlist of release
-       1.1 all pass
+     - ``table_gate`` run, 120 cases of this order and 6 with register
+       frames during a held access: on the RTL of release 1.0 35 of the 120
+       fail (run record *ECO 01*); on the RTL and the final netlist of
+       release 1.1 all pass

@@ -13,7 +13,7 @@ index 814b0f9..9f55c64 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/gallego_ssw_tb.sv b/tb/gallego_ssw_tb.sv
-index fe1025a..452aa49 100644
+index fe1025a..b060529 100644
 --- a/tb/gallego_ssw_tb.sv
 +++ b/tb/gallego_ssw_tb.sv
 @@ -100,10 +100,13 @@ module gallego_ssw_tb;
@@ -42,7 +42,7 @@ index fe1025a..452aa49 100644
    always @(negedge core_clk_en) begin
      if (started) begin
        core_gates++;
-@@ -1020,12 +1027,55 @@ module gallego_ssw_tb;
+@@ -1020,12 +1027,59 @@ module gallego_ssw_tb;
              fail($sformatf("snapshot count %0d moves while stopped", op[48]));
            end
          end
@@ -73,11 +73,15 @@ index fe1025a..452aa49 100644
 +            case_note = $sformatf(" in case %0d (%s of %s entry %0d half %0d, ", op[31:16],
 +                                  direction, table_name(address[11:9]), address[8:1],
 +                                  address[0]);
-+            case_note = {case_note, $sformatf("request %0d clk_core cycles after the gate opens ",
-+                                              op[50:48])};
-+            case_note = {case_note, $sformatf("and %0d ps after a clk_core edge, ", op[15:0])};
-+            case_note = {case_note, $sformatf("gate closed after edge %0d of the earlier request)",
-+                                              op[53:51])};
++            if (op[53:51] == 3'd0) begin
++              case_note = {case_note, "register frames while the gated core holds it)"};
++            end else begin
++              case_note = {case_note, $sformatf("request %0d clk_core cycles after the gate opens ",
++                                                op[50:48])};
++              case_note = {case_note, $sformatf("and %0d ps after a clk_core edge, ", op[15:0])};
++              case_note = {case_note, $sformatf("gate closed after edge %0d of the earlier request)",
++                                                op[53:51])};
++            end
 +            if (op[31:16] % 20 == 1) $display("BENCH %0t case %0d", $time, op[31:16]);
 +          end
 +        end

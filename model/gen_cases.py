@@ -1029,6 +1029,43 @@ def run_table_gate(num, out):
                     sc.read(address, sc.core.table_read(table, entry) >> (32 * half),
                             retry=True, first_busy=True)
                 sc.op('ring', 'CASE')
+
+    # Register frames while an access waits for the gated core leave its fields
+    for table, write in ((1, 0), (4, 1), (5, 1), (3, 0), (0, 1), (2, 0)):
+        number += 1
+        if write:
+            entry = 48 + table
+            half = 1 if table < 5 else 0
+            value = fresh(width(table))
+            data = value >> (32 * half)
+        else:
+            entry = read_entries[number % 2]
+            half = number % 2 if table < 5 else 0
+        address = table_address(table, entry, half)
+        sc.op('ring', 'CASE', a=write << 6, b=address, c=(number << 16) | 1)
+        sc.sync('ring', 'core')
+        sc.op('core', 'GATE', b=0)
+        sc.delay('core', 100)
+        sc.sync('core', 'ring')
+        if write:
+            if table < 5:
+                sc.write(table_address(table, entry, 0), value & 0xFFFFFFFF)
+            sc.frame(address, 1, data, BUSY)
+        else:
+            sc.frame(address, 0, 0, BUSY)
+        sc.frame(ID, 0, 0, DONE, expect=0x53530100 + num)
+        sc.frame(CONTROL, 0, 0, DONE, expect=0)
+        sc.frame(SYNC_THRESHOLD, 1, 0x155, DONE)
+        sc.sync('ring', 'core')
+        sc.delay('core', 200)
+        sc.op('core', 'GATE', b=1)
+        if write:
+            sc.write(address, data, retry=True)
+            sc.core.table_write(table, entry, value)
+            sc.table_read(table, entry)
+        else:
+            sc.read(address, sc.core.table_read(table, entry) >> (32 * half), retry=True)
+        sc.op('ring', 'CASE')
     print('  table_gate: %d cases' % number)
     sc.finish(out, watchdog_us=2000)
 
