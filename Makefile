@@ -187,6 +187,18 @@ FORCE:
 equiv-placed: $(FLOW_DIR)/place.done tools/equiv.yaml scripts/drop_ports.py
 	$(PLACED_EQUIV_RUN)
 
+# Equivalence of the routed netlist of the change with the patched RTL: the
+# same check as for the placed netlist, on the final database of the change
+.PHONY: equiv-eco-final equiv-placed-run
+equiv-eco-final: $(ECO_DIR)/eco.done tools/equiv.yaml scripts/drop_ports.py
+	@rm -rf $(ECO_DIR)/final_equiv && mkdir -p $(ECO_DIR)/final_equiv
+	ln -s $(abspath $(ECO_STAGES_DIR)/6_final.odb) $(ECO_DIR)/final_equiv/3_place.odb
+	$(MAKE) --no-print-directory equiv-placed-run STAGES_DIR=$(ECO_DIR)/final_equiv FLOW_DIR=$(ECO_DIR)/final_equiv \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) FILE_LIST=$(ECO_DIR)/files.f
+
+equiv-placed-run:
+	$(PLACED_EQUIV_RUN)
+
 # The test command of the README
 test: $(SOURCE_DONE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -619,6 +631,9 @@ test-acceptance:
 # own checks of the targets that the command does not measure. Every step
 # runs, and the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views
+ifeq ($(LAYOUT),eco)
+SIGNOFF_OWN_CHECKS += eco-reproduce equiv-eco-final
+endif
 signoff: $(FINAL_DONE) views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed=1; \

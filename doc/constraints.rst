@@ -401,7 +401,9 @@ constants, so they time nothing there.
      - ``clk_ring`` to ``clk_core``
      - synchronizer (request), qualified (fields)
      - The ring holds the request fields while the synchronized request is
-       open.
+       open. In release 1.1 the fields have no reset, so a ring reset, which
+       drops the request at once, leaves them as they are for the two
+       ``clk_core`` edges in which the core may still see the request.
      - between clocks
    * - ``u_postime.tbl_ack``, ``u_postime.tbl_rdata``
      - every ``clk_ring`` register

@@ -6,13 +6,39 @@ to bring it up, stop it and restart it. The ports and registers are specified
 in the interface document and the function in the plan. The constraints of
 both modes, the port budgets and the reason for every timing exception are in
 the constraints document (`Gallego-SSW constraints <constraints.rst>`_).
+The figures are those of release 1.1.
+
+Moving from release 1.0
+-----------------------
+
+Release 1.1 is release 1.0 with the fix of design review finding V-1, made
+as an engineering change on the routed layout (run record *ECO 01*). A chip
+that integrated release 1.0 changes nothing at the pins. The outline, the
+ports, every pin's shape, layer and place, the pin order, the supply pins
+and the clock tree are those of release 1.0, which sign-off's ``frozen``
+check holds, and the ``PIN`` sections of the two LEF views are byte for
+byte the same. What changes:
+
+- Replace every hand-off view. The LEF differs only in the obstructions of
+  the rerouted wires. The port figures of the Liberty views moved by
+  -0.066 to +0.106 ns against those of release 1.0, most of it because the
+  views are now extracted with the technology LEF's cut resistances, and
+  every port still meets its budget.
+- Regenerate the scan patterns. Chain 4 holds 900 flip-flops instead of 899,
+  and three registers now sit in other places of chains 4 to 6.
+- Drop the usage rule of finding V-1 (no table access in the first cycles
+  after the core gate opens following a ring reset). A ring reset now
+  cancels an outstanding access in every order of events, as the interface
+  document says under *Table access*.
+- Three registers more run on the ungated ``clk_core`` root, which the rule
+  that ``clk_core`` itself keeps running (see *Gating the core*) now also
+  serves: the core follows the ring's table request there.
 
 Hand-off views
 --------------
 
-``make views`` writes every view under ``build/views/``. The figures below
-are those of the views of run ``route_08``, read back in run record
-*views_01*.
+``make views`` writes every view under ``build/views_eco/``, and ``make
+check-views`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +83,11 @@ fast views.
      - nominal
 
 When you time the chip with the block's LEF and Liberty, set up the block's
-instance as follows. With these settings, run record *views_01* found the
-block's port figures of ``route_08`` between 0.007 ns worse and 0.003 ns
-better than flat timing of the block, at every corner. Without the derates
-the core outputs of ``route_08`` read 0.17 ns optimistic for setup at the
-slow corner.
+instance as follows. With these settings ``make check-views`` found every
+budgeted port figure of release 1.1 at most 0.01 ns better and 0.05 ns worse
+than flat timing of the block, at every corner. Without the derates the core
+outputs of ``route_08`` read 0.17 ns optimistic for setup at the slow corner
+(run record *views_01*).
 
 - Apply the block's derates to its instance, 0.95 early and 1.05 late. The
   model's arcs carry none.
@@ -78,7 +104,7 @@ slow corner.
   ``set_false_path -hold`` from the asynchronous inputs. The Liberty view
   keeps none of these exceptions.
 - Read the SPEF with the views' netlist. It holds the block's antenna diodes
-  (``sg13g2_antennanp``, eleven in ``route_08``), which the SPEF and the GDS
+  (``sg13g2_antennanp``, eleven in release 1.1 as in 1.0), which the SPEF and the GDS
   hold too. The flow's own ``final.v`` leaves them out.
 - The LEF marks ``clk_smp``, ``clk_core`` and ``clk_ring`` as ``USE SIGNAL``,
   so define the chip's clocks on these pins in your constraints and clock
@@ -93,18 +119,19 @@ slow corner.
      - Fast (ns)
      - Typical (ns)
    * - ring inputs and outputs (``clk_ring``)
-     - ``u_regs.core_status[15]``
-     - 0.969 / 1.071
-     - 0.390 / 0.431
-     - 0.597 / 0.660
+     - ``u_ring.tx_data[20]``
+     - 1.005 / 1.111
+     - 0.438 / 0.484
+     - 0.638 / 0.705
    * - ``rec_data``, ``rec_valid``, ``freq_word``, ``freq_valid`` (``clk_core``)
-     - ``u_cordic.y[9][9]``
-     - 1.132 / 1.251
-     - 0.475 / 0.525
-     - 0.713 / 0.788
+     - ``u_loop.freq_word[16]``
+     - 1.176 / 1.300
+     - 0.513 / 0.567
+     - 0.752 / 0.831
 
-The arrivals are those of flat timing of ``route_08`` with its scaled SPEF
-(run record *views_01*).
+The arrivals are those of flat timing of release 1.1 with its scaled SPEF
+(``make check-views``). The constraints pick the register whose clock
+arrives nearest the mean, which in release 1.0 were other registers.
 
 Pins
 ----
@@ -113,7 +140,7 @@ Every signal pin is on the west, east or north edge, and the south edge has
 none. Side pins are on Metal3, every fourth track, and north pins on Metal2,
 every tenth track. Each pin is 0.2 um wide and reaches 1.0 um into the block.
 Positions are pin centres from the lower left corner of the block, in the
-layout of run ``route_08``.
+layout of release 1.1, which keeps those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +186,7 @@ Supply
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 horizontal TopMetal2 straps that cross the whole block, from x 3.66 to
 1,920.66 um (the ring straps of ``VSS`` from x 10.66 to 1,913.66 um), as the
-abstract of run ``route_08`` gives them.
+abstract of release 1.1 gives them.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +216,9 @@ every strap of both nets, at both ends where you can. The abstract obstructs
 TopMetal1 and TopMetal2 over the whole block apart from the pins, so run no
 other chip wiring on them there.
 
-The static IR drop inside the block of run ``route_08`` is 0.098 mV on ``VDD``
+The static IR drop inside the block of release 1.1 is 0.098 mV on ``VDD``
 and 0.098 mV on ``VSS`` (0.008% of 1.2 V) at the typical workload power of
-3.69 mW (run record *Sign-off 03*). That analysis holds every TopMetal2 pin at
+3.69 mW (run record *ECO 01*). That analysis holds every TopMetal2 pin at
 the supply over its whole length, so the block uses 0.27% of the 3% limit
 (36 mV) and leaves 35.9 mV to the chip. The chip's share includes the drop
 along the TopMetal2 straps from the points where you feed them. A strap is
@@ -219,10 +246,10 @@ Clocks
      - never stopped
 
 The table gives each clock's insertion delay from its pin to the register and
-SRAM clock pins, on extracted wires of the layout of run ``route_08``
+SRAM clock pins, on extracted wires of the layout of release 1.1
 (``make targets``). It also gives the mean arrival over the registers, each
 taken midway between its early and late arrival, that the sign-off timing of
-run record *Sign-off 03* used for the port budgets. Balance the chip's clock
+run record *ECO 01* used for the port budgets. Balance the chip's clock
 tree against these figures.
 
 .. list-table::
@@ -233,17 +260,17 @@ tree against these figures.
      - Insertion, fast (ns)
      - Mean arrival, slow / fast (ns)
    * - ``clk_core``
-     - 1.172 to 1.346
-     - 0.500 to 0.567
-     - 1.231 / 0.551
+     - 1.216 to 1.381
+     - 0.542 to 0.633
+     - 1.230 / 0.550
    * - ``clk_smp``
-     - 0.846 to 0.900
-     - 0.357 to 0.386
+     - 0.886 to 0.949
+     - 0.401 to 0.440
      - 0.875 / 0.400
    * - ``clk_ring``
-     - 1.020 to 1.119
-     - 0.408 to 0.437
-     - 1.055 / 0.452
+     - 1.065 to 1.155
+     - 0.450 to 0.493
+     - 1.056 / 0.453
 
 The budgets of the record port, the frequency word and the ring ports count
 from the mean clock arrival of their domain. The constraints give each of
@@ -266,8 +293,8 @@ the chip* below.
 Power
 -----
 
-The sign-off run of run record *Sign-off 03* computed the power of the final
-netlist of ``route_08`` with extracted parasitics at the typical corner
+The sign-off run of run record *ECO 01* computed the power of the final
+netlist of release 1.1 with extracted parasitics at the typical corner
 (1.20 V, 25 C), with the activity of the 3.0 ms ``workload`` run at 133 MHz.
 The figures are estimates. They rest on the kit's typical Liberty alone, the
 activity comes from a simulation without cell delays, so glitch power is left
@@ -287,7 +314,7 @@ out, and the SRAM figure rests on the macros' fixed energy per access.
    * - SRAMs
      - 0.010
    * - total
-     - 3.691
+     - 3.692
 
 Of the total, 2.693 mW is internal power, 0.987 mW switching power and
 0.011 mW leakage.
@@ -370,16 +397,16 @@ Metal fill and density
 
 The flow places filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no
 decaps) in the rows and nothing else. Its density fill stage passes the
-routed database on unchanged, and the GDS of run ``route_08`` holds no shape
+routed database on unchanged, and the GDS of release 1.1 holds no shape
 on the kit's fill layers (datatype 22) of Activ, GatPoly, Metal1 to Metal5,
 TopMetal1 or TopMetal2. All active, poly and metal fill of the block's area is
 therefore left to the chip, and so are the density rules.
 
-The block's DRC was run in run record *Sign-off 03*, where the sign-off
-command applied the kit's DRC deck to the GDS of ``route_08`` (590 rules, no
-marker, the kit's SRAMs as black boxes). That run left out the kit's extra
-rules and its density rules. A separate run of the extra rules is recorded in
-run record *DRC extra rules 01*. Fill the block's area with the rest of the
+The block's DRC was run in run record *ECO 01*, where the sign-off
+command applied the kit's DRC deck to the GDS of release 1.1 (no marker, the
+kit's SRAMs as black boxes). That run left out the kit's extra rules and its
+density rules. Separate runs of the extra rules are recorded in run record
+*DRC extra rules 01*. Fill the block's area with the rest of the
 chip, and run the density rules on the merged layout.
 
 Seal ring and pads
@@ -392,7 +419,7 @@ Scan
 
 The block holds eight scan chains, each in one clock domain, stitched by
 location. The chip's test controller drives them through the north pins.
-The lengths are those of the final netlist of run ``route_08``, on which
+The lengths are those of the final netlist of release 1.1, on which
 ``make scan-shift`` passed a pattern through all eight chains at 40 ns.
 
 .. list-table::
@@ -409,7 +436,7 @@ The lengths are those of the final netlist of run ``route_08``, on which
    * - 4 to 6
      - ``clk_core``
      - ``scan_in[6:4]``, ``scan_out[6:4]``
-     - 899, 899, 900
+     - 900, 899, 900
    * - 7
      - ``clk_ring``
      - ``scan_in[7]``, ``scan_out[7]``

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``gallego_ssw`` is commit ``a47795c``, tagged ``v1.0``. The
+Release 1.0 of ``gallego_ssw`` is commit ``a47795c``. The
 sign-off command ran with its release bars (``signoff run
 signoff/gallego_ssw.toml --release --out build/release -j 10``, 28 minutes)
 on the build of a clean checkout: the build that ``make signoff`` made from a

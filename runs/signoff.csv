@@ -22,3 +22,26 @@ gallego_ssw,setup_slack_ns,0.6989
 gallego_ssw,synth_cells,41707
 gallego_ssw,timed_endpoints,28385
 gallego_ssw,wire_length_um,2.6575e+06
+gallego_ssw-eco,bench_core_gates,50
+gallego_ssw-eco,bench_cycles,23709
+gallego_ssw-eco,bench_latency_bound_ns,300.72
+gallego_ssw-eco,bench_latency_max_ns,278.166
+gallego_ssw-eco,bench_records,640
+gallego_ssw-eco,bench_records_lost,0
+gallego_ssw-eco,bench_records_repeated,0
+gallego_ssw-eco,bench_smp_msps,1064.1
+gallego_ssw-eco,bench_smp_stops,205
+gallego_ssw-eco,cell_area_um2,795106
+gallego_ssw-eco,core_area_um2,2.53526e+06
+gallego_ssw-eco,die_area_um2,2.67681e+06
+gallego_ssw-eco,excepted_endpoints,2588
+gallego_ssw-eco,exceptions,54
+gallego_ssw-eco,hold_slack_ns,0.100122
+gallego_ssw-eco,latency_margin_ns,22.554
+gallego_ssw-eco,max_delays_ns,7.5
+gallego_ssw-eco,period_ns,7.518
+gallego_ssw-eco,power_mw,3.69166
+gallego_ssw-eco,setup_slack_ns,0.69882
+gallego_ssw-eco,synth_cells,41806
+gallego_ssw-eco,timed_endpoints,28314
+gallego_ssw-eco,wire_length_um,2.66062e+06
