@@ -71,6 +71,14 @@ is counted with the nearest register or macro that it feeds
 ``ad5570f`` (``make synth``). No logic was added or removed to bring a unit
 nearer its estimate. The table corrects the estimate.
 
+Release 1.1 keeps the netlist of release 1.0 and changes it by the
+engineering change of run record *ECO 01*: one register and five gates in
+``u_postime`` added, two gates removed, and ten tie cells and one buffer
+added. The synthesis of the changed RTL, from which the change was derived,
+counts 39,768 logic cells and 5,857 registers; its other units differ from
+the table by up to 1%, because the mapping of unchanged logic varies from
+run to run.
+
 .. list-table::
    :header-rows: 1
 

@@ -129,6 +129,15 @@ the end of detailed routing.
      - 0
      - 0
      - 1,502,897
+   * - `eco_01 <eco_01.rst>`_
+     - change on route_08, GDS, views, sign-off
+     - +0.685 / 0.000
+     - +3.111
+     - +0.331 / 0.000
+     - +0.107
+     - 4 edges over the derated capacity, none over the real one
+     - 0
+     - 1,503,030
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
@@ -136,7 +145,8 @@ Area is the area of cells and macros without fill, in a core of 1889.28 x
 ``route_06``, whose core moved to 1878.72 x 1341.90 um). Overflow is
 the final overflow of global placement for the ``place`` runs, and the number
 of tracks over the real capacity at the end of global routing for the
-``route`` runs. From ``route_06`` on, the flow times the slow and fast corners
+``route`` runs. ``eco_01`` is timed with the technology LEF's cut resistances,
+which read about 0.05 ns lower for setup than the runs before it. From ``route_06`` on, the flow times the slow and fast corners
 on capacitance scaled by 1.12 and 0.88, as sign-off does; the runs before
 timed both on nominal capacitance.
 
@@ -158,6 +168,8 @@ Other records
      - ``make signoff`` from a clean checkout
    * - `mutants_01 <mutants_01.rst>`_
      - tests for the surviving mutants
+   * - `eco_01 <eco_01.rst>`_
+     - release 1.1: the fix of finding V-1 as a change on the routed layout of release 1.0
    * - `stop_restart_01 <stop_restart_01.rst>`_
      - 200 stops and 50 gates within 50,000 cycles
    * - `sram_reset_01 <sram_reset_01.rst>`_
