@@ -180,3 +180,5 @@ Other records
      - the kit's extra DRC rules
    * - `release_1_0 <release_1_0.rst>`_
      - release 1.0
+   * - `release_1_1 <release_1_1.rst>`_
+     - release 1.1: ``make signoff`` from a clean checkout and the release run
