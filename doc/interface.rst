@@ -489,13 +489,15 @@ reasons:
   and change only when the node starts an access. An access that the core
   starts inside those two edges is therefore the whole cancelled access.
 * An access whose request falls before its last stage ends without an
-  acknowledge. Only one started in the last cycles before the reset can still
-  be acknowledged, and that acknowledge rises and falls within four
-  ``clk_core`` cycles of ``rst_ring_n`` falling.
+  acknowledge. Only an access started in the last cycles before the reset
+  can still be acknowledged, within four ``clk_core`` edges of ``rst_ring_n``
+  falling, and that acknowledge falls on the next edge on which the core
+  runs.
 * The node takes no byte before the third ``clk_ring`` edge after
   ``rst_ring_n`` rises and needs eight bytes for a frame, so the earliest new
-  access starts on the tenth edge, after any such acknowledge has fallen on
-  the ring side.
+  access starts on the tenth edge. The node starts no access while it sees an
+  acknowledge, so one that is still up then, because the gate closed on it,
+  only delays the new access until the gate opens.
 
 Burst buffer words
 ------------------
