@@ -252,7 +252,10 @@ Not run
 -------
 
 The ECO's timing round extracts with the flow's extractor and the LEF's cut
-resistances, not with sign-off's SPEF itself. Delays of the changed paths
+resistances, not with sign-off's SPEF itself. The ``table_gate`` cases close
+the gate before the ring reset. Two orders of *Table access* rest on
+reasoning only: a ring reset within two ``clk_core`` edges of a grant, and a
+gate that closes on the acknowledge of an access that the reset cancelled. Delays of the changed paths
 were not simulated, as for the rest of the block: the ``table_gate`` run is
 a zero-delay simulation, and metastability of the request synchronizer is
 covered by the crossing check, not by a run.
