@@ -5,7 +5,8 @@ The sign-off command leaves the kit's extra DRC rules out of a design of over
 10,000 cells unless ``[decks] extra_rules`` is true, and a release run leaves
 them out in any case. They were run on their own, through the sign-off command
 with a copy of the configuration that differs only in ``extra_rules = true``
-(``signoff run ... --only drc``, its own ``--out``), on two GDS files:
+(``signoff run ... --only drc``, its own ``--out``), on two GDS files of
+release 1.0 and, below, on that of release 1.1:
 
 - the GDS of ``route_05`` (``--out build/probe_drc_extra``, 4 threads), which
   finished in 10,471 s;
@@ -36,7 +37,25 @@ marker too:
    extra4: LU.c, LU.c1, 0 errors
    extra5: 93 rules, 0 errors
 
-No marker was found, so nothing needed a fix. The density rules were not run:
+Release 1.1
+-----------
+
+The extra rules ran once more on the GDS of release 1.1, with a copy of
+``signoff/gallego_ssw_eco.toml`` that differs only in ``extra_rules = true``
+and names a copy of the working build's DEF and GDS (``--out
+build/drc_extra_eco11``, 4 threads). That GDS equals the one that the clean
+build of run record *Release 1.1* wrote, shape for shape (``strmcmp``), and
+its DEF is byte for byte the same. The deck ran 862 rules, the ordinary and
+the extra ones together, and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9846 s
+   ran 862 KLayout rules
+   front, back, wells, extra0 to extra5: 0 items in every report
+
+No marker was found in any of the three runs, so nothing needed a fix. The
+density rules were not run:
 the block places filler cells and no metal fill, and leaves fill and density
 to the chip (*Gallego-SSW integration notes*, *Metal fill and density*). The
 kit's SRAMs were checked as black boxes, as in every run of the deck.

@@ -114,6 +114,6 @@ run record *ECO 01* and of the clean checkout.
      - 17, 4, 0, 2; 80
 
 Not part of the release run: the kit's extra DRC rules, which a release
-leaves out and which ran on their own on the GDS of release 1.1 (run record
-*DRC extra rules 01*), and the density rules, since the block leaves metal
-fill to the chip.
+leaves out. They ran on their own on the GDS of release 1.1 and found no
+marker (run record *DRC extra rules 01*). The density rules were not run,
+since the block leaves metal fill to the chip.
