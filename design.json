@@ -85,7 +85,8 @@
       "+test=overflow",
       "+test=learning",
       "+test=tables",
-      "+test=config"
+      "+test=config",
+      "+test=table_gate"
     ],
     "timescale": "1ns/1ps"
   },

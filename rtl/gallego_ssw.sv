@@ -308,6 +308,7 @@ module gallego_ssw #(
     .NUM_WINDOWS (NUM_WINDOWS)
   ) u_postime (
     .clk                 (core_gclk),
+    .root_clk            (clk_core),
     .rst_n               (core_rst_n),
     .word_valid          (word_valid),
     .word_i              (word_i),

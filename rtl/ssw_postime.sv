@@ -4,6 +4,7 @@ module ssw_postime #(
   parameter int NUM_WINDOWS = 8
 ) (
   input  logic             clk,
+  input  logic             root_clk,
   input  logic             rst_n,
 
   // Burst buffer words
@@ -361,21 +362,37 @@ module ssw_postime #(
 
   // Serve ring table accesses
   logic       tbl_req_seen;
+  logic       tbl_req_lost;
   logic [5:0] ring_table;
   logic       ring_start;
   logic       ring_read_grant;
   logic       ring_write_grant;
   logic [2:0] ring_stage;
 
+  // Follow the request on the ungated root. A request that a ring reset drops
+  // while the gate is closed is then never seen as up once the gate opens.
   ssw_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_tbl_req_sync (
-    .clk   (clk),
+    .clk   (root_clk),
     .rst_n (rst_n),
     .d     (tbl_req),
     .q     (tbl_req_seen)
   );
+
+  // Mark an access whose request fell before its acknowledge
+  // Only a ring reset drops a request early. The access is then finished
+  // without an acknowledge, so a newer request never takes its result.
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_req_lost <= 1'b0;
+    end else if (ring_stage == 3'd0) begin
+      tbl_req_lost <= 1'b0;
+    end else if (!tbl_req_seen) begin
+      tbl_req_lost <= 1'b1;
+    end
+  end
 
   assign ring_table = 6'd1 << tbl_table;
   assign ring_start = tbl_req_seen && !tbl_ack && ring_stage == 3'd0 && tables_clear_done;
@@ -391,7 +408,7 @@ module ssw_postime #(
       tbl_ack <= 1'b0;
     end else begin
       ring_stage <= {ring_stage[1:0], ring_read_grant || ring_write_grant};
-      if (ring_stage[2]) begin
+      if (ring_stage[2] && !tbl_req_lost) begin
         tbl_ack <= 1'b1;
       end else if (!tbl_req_seen) begin
         tbl_ack <= 1'b0;

@@ -436,10 +436,6 @@ module ssw_regs #(
       held_wdata   <= '0;
       held_result  <= '0;
       tbl_req      <= 1'b0;
-      tbl_write    <= 1'b0;
-      tbl_table    <= '0;
-      tbl_index    <= '0;
-      tbl_wdata    <= '0;
     end else begin
       case (access_state)
         ACCESS_WAIT: begin
@@ -456,21 +452,30 @@ module ssw_regs #(
             held_write   <= req_write;
             held_wdata   <= req_wdata;
             tbl_req      <= 1'b1;
-            tbl_write    <= req_write;
-            tbl_table    <= table_id;
-            tbl_index    <= req_address[8:1];
-            if (!req_write) begin
-              tbl_wdata <= '0;
-            end else if (table_id == TABLE_APPLIED) begin
-              tbl_wdata <= {32'd0, req_wdata};
-            end else begin
-              tbl_wdata <= {req_wdata, staged_low};
-            end
           end else if (req_valid && (result_taken || result_dropped)) begin
             access_state <= ACCESS_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // Load the access fields
+  // The fields have no reset. A ring reset drops tbl_req at once, but the core
+  // sees that two of its edges later and may start the access in between, so
+  // the fields must keep their values until the next access starts.
+  always_ff @(posedge clk) begin
+    if (req_valid && access_start) begin
+      tbl_write <= req_write;
+      tbl_table <= table_id;
+      tbl_index <= req_address[8:1];
+      if (!req_write) begin
+        tbl_wdata <= '0;
+      end else if (table_id == TABLE_APPLIED) begin
+        tbl_wdata <= {32'd0, req_wdata};
+      end else begin
+        tbl_wdata <= {req_wdata, staged_low};
+      end
     end
   end
 

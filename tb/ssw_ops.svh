@@ -26,6 +26,8 @@ localparam logic [7:0] OP_BURST      = 8'h27;
 localparam logic [7:0] OP_SNAPCHK    = 8'h28;
 localparam logic [7:0] OP_RDELAY     = 8'h29;
 localparam logic [7:0] OP_RFRAME     = 8'h2A;
+localparam logic [7:0] OP_RALIGN     = 8'h2B;
+localparam logic [7:0] OP_CASE       = 8'h2C;
 
 localparam logic [3:0] ST_DONE  = 4'd1;
 localparam logic [3:0] ST_BUSY  = 4'd2;
