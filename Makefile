@@ -13,18 +13,7 @@ PYTHON ?= python3
 STAGES_DIR := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 LOGS_DIR := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/base
 REPORTS_DIR := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
-# Engineering change on release 1.0: the patched sources, their synthesis and
-# the changed layout, kept beside the flow's own stages
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_STAGES_DIR := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
-ECO_PATCHES := eco/table_gate_bench.patch eco/table_request.patch
-
-# Layout that the checks, views and pictures read: the change (eco, the
-# default and the hand-off) or release 1.0 as the flow builds it (release)
-LAYOUT ?= eco
-ifeq ($(LAYOUT),release)
+# Layout that the checks, views and pictures read: the flow's own final stage
 FINAL_DIR := $(STAGES_DIR)
 FINAL_DONE := $(FLOW_DIR)/gds.done
 FINAL_PREFIX := $(FLOW_DIR)/final
@@ -33,19 +22,7 @@ SOURCE_DONE :=
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
 FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/placed.def
-else ifeq ($(LAYOUT),eco)
-FINAL_DIR := $(ECO_STAGES_DIR)
-FINAL_DONE := $(ECO_DIR)/eco.done
-FINAL_PREFIX := $(FLOW_DIR)/eco_final
-SOURCE_DIR := $(ECO_SOURCE)
-SOURCE_DONE := eco-source
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 FOURSTATE_RUNS += table_gate
-SCAN_REPORT := $(ECO_DIR)/scan_chains.txt
-FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/eco_final.def
-else
-$(error LAYOUT is eco or release, not $(LAYOUT))
-endif
 
 FLOORPLAN_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -187,21 +164,19 @@ FORCE:
 equiv-placed: $(FLOW_DIR)/place.done tools/equiv.yaml scripts/drop_ports.py
 	$(PLACED_EQUIV_RUN)
 
-# Equivalence of the routed netlist of the change with the patched RTL: the
-# same check as for the placed netlist, on the final database of the change
-.PHONY: equiv-eco-final equiv-placed-run
-equiv-eco-final: $(ECO_DIR)/eco.done tools/equiv.yaml scripts/drop_ports.py
-	@rm -rf $(ECO_DIR)/final_equiv && mkdir -p $(ECO_DIR)/final_equiv
-	ln -s $(abspath $(ECO_STAGES_DIR)/6_final.odb) $(ECO_DIR)/final_equiv/3_place.odb
-	$(MAKE) --no-print-directory equiv-placed-run STAGES_DIR=$(ECO_DIR)/final_equiv FLOW_DIR=$(ECO_DIR)/final_equiv \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) FILE_LIST=$(ECO_DIR)/files.f
-
+.PHONY: equiv-placed-run
 equiv-placed-run:
 	$(PLACED_EQUIV_RUN)
 
-# The test command of the README
-test: $(SOURCE_DONE)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+# The test command of the README: the bench, coverage and mutants of both
+# speed grades, each grade on its own case set
+test:
+	@failed=0; \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test_133 \
+	    || failed=1; \
+	signoff run signoff/$(TOP)_150.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test_150 \
+	    || failed=1; \
+	exit $$failed
 
 # Stages after placement
 
@@ -270,7 +245,7 @@ $(FLOW_DIR)/grt.done: $(FLOW_DIR)/grt.sha
 route: $(FLOW_DIR)/route.done
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.done FORCE
-	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/layout.mk tools/post_route.tcl flow/check_ports.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/layout.mk tools/post_route.tcl flow/corner_rc.tcl flow/check_ports.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/route.done: $(FLOW_DIR)/route.sha
 	@rm -f $@
@@ -301,89 +276,54 @@ $(FLOW_DIR)/gds.done: $(FLOW_DIR)/gds.sha
 	$(call stage_timing,final,$(STAGES_DIR)/6_final.odb,extract)
 	touch $@
 
-# Engineering change on release 1.0. The patches of eco/ are applied to a copy
-# of the RTL and testbench, the copy is synthesized, and the difference between
-# the two syntheses is copied into the routed database of release 1.0, whose
-# own sources stay as they are so that make rebuilds it.
-.PHONY: eco-source eco-synth equiv-eco eco eco-reproduce
-ECO_LAYERS := $(shell sed -n 's/^export \(MIN\|MAX\)_ROUTING_LAYER = //p' flow/config.mk)
-ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
-eco-source: $(ECO_DIR)/source.done
+# Releases, each rebuilt from its own commit in a work tree under
+# build/releases, so that the tree's sources, constraints and flow can move on
+# without touching a released layout. The goal builds the release's hand-off
+# layout, whose DEF must equal the released one byte for byte.
+.PHONY: release release-tree releases
+RELEASE ?= 1.1
+RELEASE_COMMIT_1.0 := a47795c0e0089add423c28e56cac973f5f2729ff
+RELEASE_COMMIT_1.1 := fac1fbd6949c4deea436c15fc2db45da1cc76485
+RELEASE_GOAL_1.0 := gds
+RELEASE_GOAL_1.1 := eco
+RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
+RELEASE_DIR := $(BUILD)/releases/$(RELEASE)
 
-$(ECO_DIR)/source.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) $(FILE_LIST) $(RTL_FILES) $(sort $(shell find tb tests -type f)) design.json scripts/eco_design.py,)
+release-tree:
+	@test -n "$(RELEASE_COMMIT)" || { echo "Release: no release $(RELEASE); releases are 1.0 and 1.1"; exit 1; }
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "Release $(RELEASE): commit $(RELEASE_COMMIT) is not in this clone's history"; exit 1; }
+	@if [ -e $(RELEASE_DIR) ]; then \
+	    test "$$(git -C $(RELEASE_DIR) rev-parse HEAD)" = $(RELEASE_COMMIT) \
+	        || { echo "Release $(RELEASE): $(RELEASE_DIR) is not at $(RELEASE_COMMIT)"; exit 1; }; \
+	    test -z "$$(git -C $(RELEASE_DIR) status --porcelain --untracked-files=no)" \
+	        || { echo "Release $(RELEASE): $(RELEASE_DIR) has changed files"; exit 1; }; \
+	else mkdir -p $(dir $(RELEASE_DIR)) && git worktree add --detach $(RELEASE_DIR) $(RELEASE_COMMIT); fi
+	@echo "Release $(RELEASE): work tree $(RELEASE_DIR) at $(RELEASE_COMMIT)"
 
-$(ECO_DIR)/source.done: $(ECO_DIR)/source.sha
-	@rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb tests design.json $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	    echo "ECO: applying $$patch"; patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; \
-	done
-	sed -e 's@^rtl/@$(ECO_SOURCE)/rtl/@' $(ECO_SOURCE)/rtl/files.f > $(ECO_DIR)/files.f
-	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) $(ECO_SOURCE)/design.json $(ECO_DIR)/design.json
-	touch $@
+release: release-tree
+	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_GOAL_$(RELEASE))
+	cd $(RELEASE_DIR) && sha256sum --check $(abspath releases/release_$(RELEASE).sha256)
+	@echo "Release $(RELEASE): the DEF equals the released one"
 
-eco-synth: eco-source
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) FILE_LIST=$(ECO_DIR)/files.f
+releases:
+	$(MAKE) --no-print-directory release RELEASE=1.0
+	$(MAKE) --no-print-directory release RELEASE=1.1
 
-equiv-eco: eco-synth
-	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) FILE_LIST=$(ECO_DIR)/files.f
-
-# The new run of the testbench must fail on the RTL of release 1.0
+# The table_gate run must fail on the RTL of release 1.0, which is the tree's
+# RTL with the fix of finding V-1 taken back out
+V1_DIR := $(BUILD)/v1_reproduce
+.PHONY: eco-reproduce
 eco-reproduce:
-	@rm -rf $(ECO_DIR)/reproduce && mkdir -p $(ECO_DIR)/reproduce
-	@cp -r rtl tb tests design.json $(ECO_DIR)/reproduce/
-	patch -s -d $(ECO_DIR)/reproduce -p1 < eco/table_gate_bench.patch
-	@if $(call FOURSTATE_SINGLE_RUN,$(ECO_DIR)/reproduce,table_gate,1,$(abspath $(ECO_DIR))/reproduce.log); then \
+	@rm -rf $(V1_DIR) && mkdir -p $(V1_DIR)
+	@cp -r rtl tb tests design.json $(V1_DIR)/
+	patch -s -R -d $(V1_DIR) -p1 < eco/table_request.patch
+	@if $(call FOURSTATE_SINGLE_RUN,$(V1_DIR),table_gate,1,$(abspath $(V1_DIR))/table_gate.log); then \
 	    echo "FAIL: the table_gate run passed on the RTL of release 1.0"; exit 1; \
-	elif grep -q "^BENCH FAIL .* in case " $(ECO_DIR)/reproduce.log; then \
-	    grep -m5 "^BENCH FAIL" $(ECO_DIR)/reproduce.log; \
+	elif grep -q "^BENCH FAIL .* in case " $(V1_DIR)/table_gate.log; then \
+	    grep -m5 "^BENCH FAIL" $(V1_DIR)/table_gate.log; \
 	    echo "PASS: the table_gate run fails on the RTL of release 1.0"; \
-	else tail -5 $(ECO_DIR)/reproduce.log; echo "FAIL: the table_gate run stopped without a verdict"; exit 1; fi
-
-ECO_INPUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(SYNTH_DIR)/$(TOP).v \
-    $(ECO_SYNTH_DIR)/$(TOP).v $(REPORTS_DIR)/scan_chains.txt eco/release_1_0.sha256 flow/eco_patch.py flow/eco.tcl \
-    flow/fastroute.tcl flow/corner_rc.tcl flow/config.mk flow/check_ports.tcl flow/load_timing.tcl $(CONSTRAINTS)
-ECO_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow) \
-    FLOW_SDC=constraints/func.sdc MIN_ROUTING_LAYER=$(word 1,$(ECO_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(ECO_LAYERS)) \
-    FILL_CELLS="$(ECO_FILL_CELLS)" ECO_HOLD_MARGIN=0.05
-eco: $(ECO_DIR)/eco.done
-
-$(ECO_DIR)/eco.sha: $(FLOW_DIR)/gds.done eco-synth FORCE
-	$(call stamp,$(ECO_INPUTS),$(TOOL_VERSIONS))
-
-$(ECO_DIR)/eco.done: $(ECO_DIR)/eco.sha
-	@rm -f $@
-	@sha256sum --check --quiet eco/release_1_0.sha256 || { echo "ECO: the start layout is not that of release 1.0"; exit 1; }
-	@echo "ECO: the start layout $(FLOW_DIR)/final.def is that of release 1.0"
-	$(PYTHON) flow/eco_patch.py --liberty $(SLOW_CELL_LIB) --old $(SYNTH_DIR)/$(TOP).v --new $(ECO_SYNTH_DIR)/$(TOP).v \
-	    --layout-netlist $(FLOW_DIR)/final.v --layout-def $(FLOW_DIR)/final.def \
-	    --scan-report $(REPORTS_DIR)/scan_chains.txt --scan-out $(ECO_DIR)/scan_chains.txt \
-	    --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt > $(ECO_DIR)/patch.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
-	@grep -v "function of RESET_B changed" $(ECO_DIR)/patch.log
-	@echo "ECO: $$(grep -c 'function of RESET_B changed' $(ECO_DIR)/patch.log) registers with a new reset"
-	@rm -rf $(ECO_STAGES_DIR) && mkdir -p $(ECO_DIR)/reports $(ECO_STAGES_DIR)
-	$(ECO_ENV) ECO_START_ODB=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_REPORTS=$(ECO_DIR)/reports \
-	    ECO_ODB=$(ECO_STAGES_DIR)/5_route.odb $(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-	@grep "^ECO: [^e]\|Number of violations\|antenna violations\|^\[ERROR" $(ECO_DIR)/eco.log
-	cp $(STAGES_DIR)/5_route.sdc $(ECO_STAGES_DIR)/5_route.sdc
-	$(FLOW_CMD) FLOW_VARIANT=eco do-finish do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -40 $(ECO_DIR)/gds.log; exit 1; }
-	@for suffix in odb def v gds; do cp $(ECO_STAGES_DIR)/6_final.$$suffix $(FLOW_DIR)/eco_final.$$suffix || exit 1; done
-	@$(call at_corner,flow/check_ports.tcl,slow,func,$(ECO_STAGES_DIR)/6_final.odb,placement) > $(ECO_DIR)/ports.txt 2>&1; \
-	    status=$$?; grep "^Ports:" $(ECO_DIR)/ports.txt || tail -5 $(ECO_DIR)/ports.txt; exit $$status
-	$(call stage_timing,eco,$(ECO_STAGES_DIR)/6_final.odb,extract)
-	touch $@
-
-# Picture of the area that the change touched, the changed cells highlighted
-.PHONY: image-eco
-image-eco: $(ECO_DIR)/eco.done flow/image.tcl flow/image_eco_view.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_DIR)/eco_final.def \
-	    IMAGE_PNG=$(ECO_DIR)/eco_area.png IMAGE_VIEW=image_eco_view.tcl IMAGE_RESOLUTION=0.7 \
-	    IMAGE_CELLS="eco1_* u_postime.u_tbl_req_sync* u_postime.tbl_req_lost*" IMAGE_NETS="eco1_net_*" \
-	    FLOW_CONFIG_DIR=$(abspath flow) openroad -exit -no_init flow/image.tcl > $(ECO_DIR)/image.log 2>&1
-	@grep "^Image:" $(ECO_DIR)/image.log
+	else tail -5 $(V1_DIR)/table_gate.log; echo "FAIL: the table_gate run stopped without a verdict"; exit 1; fi
 
 # The port buffer check must refuse a final layout with a bare input and a bare output
 test-check-ports: $(FLOW_DIR)/gds.done
@@ -441,7 +381,7 @@ test-targets: $(FLOW_DIR)/cts.done
 # Hand-off views: GDS, LEF, Liberty and SPEF of the slow, fast and typical
 # corners, netlist and the SDC of both modes. Each corner is written in a
 # session of its own, from a copy of the constraints without set_driving_cell.
-VIEWS_DIR := $(BUILD)/views_$(LAYOUT)
+VIEWS_DIR := $(BUILD)/views
 views: $(FINAL_DONE) flow/write_views.tcl
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
 	cp $(CONSTRAINTS) constraints/shift.sdc $(VIEWS_DIR)/constraints/
@@ -460,7 +400,7 @@ views: $(FINAL_DONE) flow/write_views.tcl
 # the SPEF and SDC of each corner and mode, then the LEF and Liberty in a
 # wrapper, whose port figures must agree with the flat ones
 .PHONY: check-views test-check-views
-VIEWS_CHECK_DIR := $(BUILD)/views_check_$(LAYOUT)
+VIEWS_CHECK_DIR := $(BUILD)/views_check
 VIEWS_CHECK_ENV = DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF_FILE) CELL_LEF=$(CELL_LEF_FILE) \
     WRAPPER=tests/cases/views/$(TOP)_wrapper.v
 # Check one corner: $(1) views folder, $(2) output folder, $(3) corner, $(4) modes of the flat netlist
@@ -510,7 +450,7 @@ $(FLOW_DIR)/routed.png: $(FINAL_DONE) flow/image.tcl flow/image_routed_view.tcl
 	    > $(FLOW_DIR)/image_routed.log 2>&1
 
 # Four-state runs: no unknown control output after reset or a restart
-FOURSTATE_DIR := $(BUILD)/fourstate_$(LAYOUT)
+FOURSTATE_DIR := $(BUILD)/fourstate
 fourstate: $(SOURCE_DONE)
 	$(call FOURSTATE_RUN,$(SOURCE_DIR),$(abspath $(FOURSTATE_DIR)/clean))
 
@@ -528,7 +468,7 @@ fourstate-bad:
 
 # Resets swept across SRAM write edges, with SRAM models that spoil a write
 # disturbed inside its timing window
-SRAM_RESET_DIR := $(BUILD)/sram_reset_$(LAYOUT)
+SRAM_RESET_DIR := $(BUILD)/sram_reset
 .PHONY: sram-reset test-sram-reset
 sram-reset: $(SOURCE_DONE)
 	@mkdir -p $(SRAM_RESET_DIR)
@@ -568,7 +508,7 @@ image-readme:
 
 # Scan shift and four-state runs on the final netlist. They read the netlist
 # that make gds wrote and never start the flow.
-SCAN_DIR := $(BUILD)/scan_$(LAYOUT)
+SCAN_DIR := $(BUILD)/scan
 FINAL_NETLIST := $(FINAL_PREFIX).v
 .PHONY: scan-shift test-scan-shift fourstate-netlist test-fourstate-netlist fourstate-netlist-bad netlist-present
 
@@ -627,14 +567,23 @@ test-acceptance:
 	    grep "FAIL" $(BUILD)/acceptance_bad.log; echo "PASS: the acceptance check refused the short stop-restart run"; \
 	else cat $(BUILD)/acceptance_bad.log; echo "FAIL: the acceptance check stopped without a verdict"; exit 1; fi
 
-# Full sign-off: rebuild to GDS, run the sign-off command, then the project's
-# own checks of the targets that the command does not measure. Every step
-# runs, and the target fails if any of them failed.
+# Sign-off of a release: its work tree rebuilds it from a clean start to GDS
+# and runs the sign-off command and the release's own checks, the DEF is held
+# to the released one, and the tree's bench shows finding V-1 on the RTL of
+# release 1.0. Every step runs, and the target fails if any of them failed.
+signoff: release-tree
+	@failed=0; \
+	$(MAKE) -C $(RELEASE_DIR) signoff || failed=1; \
+	echo "=== release DEF"; (cd $(RELEASE_DIR) && sha256sum --check $(abspath releases/release_$(RELEASE).sha256)) || failed=1; \
+	echo "=== eco-reproduce"; $(MAKE) --no-print-directory eco-reproduce || { echo "=== eco-reproduce FAILED"; failed=1; }; \
+	exit $$failed
+
+# Sign-off of the tree's own layout, which is no release: the sign-off
+# command on the flow's final stage, then the own checks of the targets that
+# the command does not measure
 SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views
-ifeq ($(LAYOUT),eco)
-SIGNOFF_OWN_CHECKS += eco-reproduce equiv-eco-final
-endif
-signoff: $(FINAL_DONE) views
+.PHONY: signoff-tree
+signoff-tree: $(FINAL_DONE) views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \

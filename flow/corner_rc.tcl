@@ -1,5 +1,16 @@
 # Wire capacitance of a timing corner
 
+# Put back the tech LEF's cut resistances (20 ohm on Via1 to Via4, 4 and 2.2
+# ohm on TopVia1 and TopVia2), with which sign-off extracts. The platform's
+# setRC.tcl gives a tenth of them for wire estimates, and set_layer_rc writes
+# that into the database, which extraction reads. The values are in kohm, the
+# liberty's unit, as in setRC.tcl.
+proc set_lef_via_resistance {} {
+    foreach {layer resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
+        set_layer_rc -via $layer -resistance $resistance
+    }
+}
+
 # The rules file holds one nominal model. Sign-off times the slow corner with
 # 12% more and the fast corner with 12% less capacitance than nominal, so the
 # flow extracts once and scales the SPEF's capacitance unit the same way.
@@ -11,15 +22,7 @@ proc write_corner_spef {corner spef} {
     set scale [dict get $scales $corner]
     set nominal [file rootname $spef]_nominal_[pid].spef
 
-    # Put back the tech LEF's cut resistances (20 ohm on Via1 to Via4, 4 and
-    # 2.2 ohm on TopVia1 and TopVia2), with which sign-off extracts. The
-    # platform's setRC.tcl gives a tenth of them for wire estimates, and
-    # set_layer_rc writes that into the database, which extraction reads.
-    # The values are in kohm, the liberty's unit, as in setRC.tcl.
-    foreach {layer resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
-        set_layer_rc -via $layer -resistance $resistance
-    }
-
+    set_lef_via_resistance
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $nominal
 

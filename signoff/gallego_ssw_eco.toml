@@ -1,99 +1,0 @@
-include = "signoff/gallego_ssw.limits.toml"
-name = "gallego_ssw-eco"
-design = "build/eco/design.json"
-
-[files]
-synth = "build/eco/synth/gallego_ssw.v"
-def = "build/flow/eco_final.def"
-gds = "build/flow/eco_final.gds"
-
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is an engineering change on the routed layout of release 1.0, which make rebuilds from the unchanged sources"
-except = [
-  "_42180_", "_71837_",
-  "reset_ring_0_7912049", "reset_ring_0_8812058",
-  "u_postime.u_tbl_req_sync.stage[0]$_DFF_PP0_", "u_postime.u_tbl_req_sync.stage[1]$_DFF_PP0_",
-  "u_postime.tbl_req_lost$_DFFE_PP0P_",
-]
-# _42180_ and _71837_: gates of the old acknowledge logic, swept once the new cone drives tbl_ack.
-# reset_ring_0_79 and _88: reset tree buffers of clk_ring whose only loads were the access fields,
-# which have no reset any more, swept.
-# u_tbl_req_sync: the request synchronizer, moved from the gated core tree to the clk_core root
-# beside the root gate, and u_postime.tbl_req_lost, a new register on the same root.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops replace the registers after the floorplan and the chains are stitched after global placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["stop_req", "core_clk_en"]
-to = ["u_frontend.u_stop_sync.stage", "u_clocks.u_enable_sync.stage"]
-reason = "asynchronous inputs from the read channel and the chip clock controller, each taken by a two-flop synchronizer at its clock root"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_burst.write_gray", "u_burst.read_gray", "u_burst.boundary", "u_burst.writer_flag", "u_burst.reader_flag"]
-reason = "burst buffer pointers and ready flags: Gray write and read pointers, the boundary pointer taken only after two equal samples, and the ready flags whose first stage the sending domain's reset also clears"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.smp_cfg_req", "u_regs.core_cfg_req", "u_regs.smp_snap_req", "u_regs.core_snap_req", "u_regs.tbl_req", "u_smp_config.apply_ack", "u_core_config.apply_ack", "u_smp_snapshot.snap_ack", "u_core_snapshot.snap_ack", "u_postime.tbl_ack"]
-reason = "request and acknowledge levels of the configuration, snapshot and table access handshakes"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_smp_n", "rst_core_n", "rst_ring_n"]
-to = ["u_clocks.u_smp_reset.stage", "u_clocks.u_core_reset.stage", "u_clocks.u_ring_reset.stage"]
-modes = ["func"]
-reason = "each reset port asserts asynchronously and is released through the two-flop synchronizer at its own clock root"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clocks.u_core_reset.stage[1]", "u_clocks.u_smp_reset.stage[1]"]
-modes = ["func"]
-reason = "a domain's synchronized reset clears the first stage of the other domain's ready-flag synchronizer, so that the flag drops even while the other clock is stopped; only the synchronizer output is used"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.smp_cfg_enable", "u_regs.smp_cfg_sync_pattern", "u_regs.smp_cfg_sync_threshold", "u_regs.smp_cfg_sync_holdoff", "u_regs.smp_cfg_window_length", "u_regs.smp_cfg_osc_step", "u_regs.smp_cfg_spiral_next"]
-reason = "sample configuration set, held in the ring while its apply request is up and taken once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.core_cfg_learn", "u_regs.core_cfg_loop", "u_regs.core_cfg_kp", "u_regs.core_cfg_ki", "u_regs.core_cfg_freq_base"]
-reason = "core configuration set, held in the ring while its apply request is up and taken once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_smp_snapshot.snap_data", "u_core_snapshot.snap_data"]
-reason = "status snapshots, held while the acknowledge is up and copied by the ring once the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.tbl_write", "u_regs.tbl_table", "u_regs.tbl_index", "u_regs.tbl_wdata", "u_postime.tbl_rdata"]
-reason = "table access fields, held by the ring while its request is up, and the result, held by the core while its acknowledge is up; each side samples them only after the synchronized level"
-
-[decks]
-extra_rules = false
