@@ -8,6 +8,10 @@
 # 0.036 ns of hold on route_05, so 0.04 ns more is asked for. Setup is
 # asked for 0.8 ns on nominal wires, which keeps the slow corner's slack at sign-off above the
 # +0.687 ns of route_05 (route_07 read +0.666 ns, on an SRAM read path).
+# Extract with the tech LEF's cut resistances, as sign-off does, and not with
+# the tenth of them that the platform writes into the database.
+source [file join $::env(FLOW_CONFIG_DIR) corner_rc.tcl]
+set_lef_via_resistance
 repair_routed_timing -hold_margin 0.14 -setup_margin 0.8 \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
