@@ -1066,6 +1066,43 @@ module gallego_ssw_tb;
             if (op[31:16] % 20 == 1) $display("BENCH %0t case %0d", $time, op[31:16]);
           end
         end
+        OP_CANCEL: begin
+          cancel_frame(op[47:32], op[48], op[31:0], ops_ring[pc][31:0], int'(ops_ring[pc][47:32]));
+          pc++;
+        end
+        OP_EITHER: begin
+          logic [63:0] old_value, new_value;
+          old_value = {ops_ring[pc + 1][31:0], ops_ring[pc][31:0]};
+          new_value = {ops_ring[pc + 3][31:0], ops_ring[pc + 2][31:0]};
+          pc += 4;
+          check_either(op[47:32], op[55:48], old_value, new_value);
+        end
+        OP_RCASE: begin
+          logic [15:0] address;
+          int reset_edge;
+          string direction;
+          string text;
+          address = op[47:32];
+          reset_edge = int'(op[50:48]) - 4;
+          direction = "read";
+          if (op[54]) direction = "write";
+          text = $sformatf("%s of %s entry %0d half %0d, ring reset %0d ps after clk_core edge %s, ",
+                           direction, table_name(address[11:9]), address[8:1], address[0],
+                           op[15:0], grant_edge(reset_edge));
+          if (reset_edge < 0) begin
+            text = {text, $sformatf("grant G on edge %0d after it, ", -reset_edge)};
+          end else begin
+            text = {text, $sformatf("grant G on edge %0d before it, ", reset_edge + 1)};
+          end
+          if (op[53:51] == 3'd0) begin
+            text = {text, "core running"};
+          end else begin
+            text = {text, $sformatf("gate closed after edge %s", grant_edge(int'(op[53:51])))};
+            if (op[55]) text = {text, ", the acknowledge edge"};
+          end
+          case_note = $sformatf(" in case %0d (%s)", op[31:16], text);
+          $display("BENCH %0t case %0d: %s", $time, op[31:16], text);
+        end
         default: fail($sformatf("ring op %016x", op));
       endcase
     end
@@ -1079,6 +1116,69 @@ module gallego_ssw_tb;
       default: return $sformatf("u_hist%0d", table_id);
     endcase
   endfunction
+
+  function automatic string grant_edge(input int offset);
+    if (offset < 0) return $sformatf("G-%0d", -offset);
+    if (offset > 0) return $sformatf("G+%0d", offset);
+    return "G";
+  endfunction
+
+  // Send a table frame and pulse the ring reset under it. The node may lose the
+  // answer, cut it short or never send it, so the answer is dropped unchecked.
+  // The ring must then answer a read of ID.
+  task automatic cancel_frame(input logic [15:0] address, input bit write, input logic [31:0] data,
+                              input logic [31:0] reset_at, input int low_ns);
+    logic [7:0] bytes [8];
+    logic [3:0] status;
+    logic [31:0] result;
+    real sent;
+    real fell;
+    bytes = '{8'h53, {7'h00, write}, address[7:0], address[15:8], data[7:0], data[15:8],
+              data[23:16], data[31:24]};
+    resp_q.delete();
+    fork
+      begin
+        ring_send(bytes, 8, 1'b1);
+        sent = $realtime;
+      end
+      begin
+        do_reset(8'd2, 16'd0, reset_at);
+        fell = $realtime;
+        #(low_ns);
+        rst_ring_n = 1'b1;
+      end
+    join
+
+    // The node raises the request on the edge after the one that takes byte 7
+    if (fell < sent + RING_PERIOD / 2.0) begin
+      fail($sformatf("ring reset fell before the node started the access to %04x", address));
+    end
+
+    repeat (3) @(posedge clk_ring);
+    ring_frame(8'h53, 16'h0000, 1'b0, 3'b000, 32'h0, status, result);
+    if (status != ST_DONE || result !== 32'h5353_0100 + 32'(num_windows)) begin
+      fail($sformatf("ID read after the ring reset answered %0d with %08x", status, result));
+    end
+  endtask
+
+  // Read an entry that a cancelled write may have changed. Only the old value or
+  // the whole new one may stand.
+  task automatic check_either(input logic [15:0] address, input logic [7:0] flags,
+                              input logic [63:0] old_value, input logic [63:0] new_value);
+    logic [31:0] low;
+    logic [31:0] high;
+    ring_access(address, 1'b0, 32'h0, flags, low);
+    high = 32'h0;
+    if (address[11:9] != 3'd5) ring_access(address | 16'h0001, 1'b0, 32'h0, flags, high);
+    if ({high, low} === new_value) begin
+      $display("BENCH %0t entry %04x took the cancelled write%s", $time, address, case_note);
+    end else if ({high, low} === old_value) begin
+      $display("BENCH %0t entry %04x kept its old value%s", $time, address, case_note);
+    end else begin
+      fail($sformatf("entry %04x holds %016x, neither the old %016x nor the new %016x", address,
+                     {high, low}, old_value, new_value));
+    end
+  endtask
 
   // Send frames back to back and check every answer
   task automatic ring_burst(input int count);

@@ -28,6 +28,9 @@ localparam logic [7:0] OP_RDELAY     = 8'h29;
 localparam logic [7:0] OP_RFRAME     = 8'h2A;
 localparam logic [7:0] OP_RALIGN     = 8'h2B;
 localparam logic [7:0] OP_CASE       = 8'h2C;
+localparam logic [7:0] OP_CANCEL     = 8'h2D;
+localparam logic [7:0] OP_EITHER     = 8'h2E;
+localparam logic [7:0] OP_RCASE      = 8'h2F;
 
 localparam logic [3:0] ST_DONE  = 4'd1;
 localparam logic [3:0] ST_BUSY  = 4'd2;
