@@ -30,6 +30,7 @@ OP = dict(
     DELAY=0x10, GATE=0x11, CLOCK=0x12, RESET=0x13, LATENCY=0x14, GATEREC=0x15,
     WR=0x20, RD=0x21, APPLY=0x22, POLL=0x23, WREC=0x24, FRAME=0x25, PARTIAL=0x26,
     BURST=0x27, SNAPCHK=0x28, RDELAY=0x29, RFRAME=0x2A, RALIGN=0x2B, CASE=0x2C,
+    CANCEL=0x2D, EITHER=0x2E, RCASE=0x2F,
 )
 
 FLAG_RETRY = 0x10
@@ -1066,8 +1067,114 @@ def run_table_gate(num, out):
         else:
             sc.read(address, sc.core.table_read(table, entry) >> (32 * half), retry=True)
         sc.op('ring', 'CASE')
+    number = cancelled_access_cases(sc, number, fresh, width)
     print('  table_gate: %d cases' % number)
-    sc.finish(out, watchdog_us=2000)
+    sc.finish(out, watchdog_us=3000)
+
+
+# Ring reset against a table access. The core grants an access on the third
+# clk_core edge after tbl_req rises, when the request has passed its two
+# synchronizer stages, and acknowledges it on the third edge after the grant.
+GRANT_EDGES = 3
+ACK_EDGES = 3
+RESET_LOW_NS = 5 * RING_PS // 2000
+GATE_OPEN_NS = 5 * RING_PS // 1000
+CANCEL_ENTRIES = (112, 113)
+
+
+def cancelled_access(sc, number, fresh, width, table, write, reset_edge, phase, gate_edge=0):
+    """Start an access to table, pulse rst_ring_n phase ps after clk_core edge
+    G + reset_edge (G is the grant edge) and, with gate_edge, close the gate after
+    edge G + gate_edge. Then check with normal accesses that no stale result shows."""
+    # A reset in the cycle of the request itself must fall after the request
+    assert reset_edge > -GRANT_EDGES or phase > CORE_PS // 2 + PHASE_WINDOW // 2, phase
+
+    entry = CANCEL_ENTRIES[write]
+    if table == 5:
+        half = 0
+    elif write:
+        half = 1
+    else:
+        half = number % 2
+    address = table_address(table, entry, half)
+    sc.op('ring', 'RCASE', a=(reset_edge + 4) | (gate_edge << 3) | (write << 6)
+          | (0x80 if gate_edge == ACK_EDGES else 0), b=address, c=(number << 16) | phase)
+
+    # Stage the low half of a write
+    data = 0
+    if write:
+        old = sc.core.table_read(table, entry)
+        value = fresh(width(table))
+        data = value >> (32 * half)
+        if table < 5:
+            sc.write(table_address(table, entry, 0), value & 0xFFFFFFFF)
+
+    # Start the access, with the reset and the gate counted from the same clk_core edge
+    grant = ring_align(sc, CORE_PS // 2) + GRANT_EDGES
+    if gate_edge:
+        started, closed = sc.new_event(), sc.new_event()
+        sc.op('ring', 'SIG', b=started)
+        sc.op('core', 'WAIT', b=started)
+        sc.op('core', 'GATE', b=0,
+              c=(2 << 28) | ((grant + gate_edge - ENABLE_EDGES - 1) * CORE_PS + CORE_PS // 2))
+        sc.op('core', 'SIG', b=closed)
+    sc.op('ring', 'CANCEL', a=write, b=address, c=data)
+    sc.op('ring', 'ARG', b=RESET_LOW_NS, c=(2 << 28) | ((grant + reset_edge - 1) * CORE_PS + phase))
+
+    # Read another entry first, as the access most likely to take a stale result
+    other_table = (table + 3) % 6
+    other = table_address(other_table, CANCEL_ENTRIES[0], 0)
+    other_value = sc.core.table_read(other_table, CANCEL_ENTRIES[0]) & 0xFFFFFFFF
+    if gate_edge:
+        sc.op('ring', 'WAIT', b=closed)
+        sc.frame(other, 0, 0, BUSY)
+        sc.sync('ring', 'core')
+        sc.delay('core', GATE_OPEN_NS)
+        sc.op('core', 'GATE', b=1)
+        sc.read(other, other_value, retry=True)
+    else:
+        sc.read(other, other_value, retry=True, first_busy=True)
+
+    # Accept only the old or the whole new value of a cancelled write
+    if write:
+        sc.op('ring', 'EITHER', a=DONE | FLAG_RETRY | FLAG_FIRST_BUSY,
+              b=table_address(table, entry, 0))
+        for word in (old, old >> 32, value, value >> 32):
+            sc.op('ring', 'ARG', c=word & 0xFFFFFFFF)
+    else:
+        sc.table_read(table, entry)
+
+    # Write the entry again and read it back
+    sc.table_write(table, entry, fresh(width(table)))
+    sc.table_read(table, entry)
+    sc.op('ring', 'CASE')
+
+
+def cancelled_access_cases(sc, number, fresh, width):
+    """Ring reset 0 to 2 clk_core edges before and after the grant with the core
+    running, then the gate closing on the acknowledge edge of the cancelled access
+    and one edge either side of it."""
+    for table in range(6):
+        for entry in CANCEL_ENTRIES:
+            sc.table_write(table, entry, fresh(width(table)))
+
+    late_phases = [phase for phase in GATE_PHASES if phase > CORE_PS // 2 + PHASE_WINDOW // 2]
+    for reset_edge in range(-GRANT_EDGES, GRANT_EDGES):
+        phases = late_phases if reset_edge == -GRANT_EDGES else GATE_PHASES
+        for slot, (table, write) in enumerate((t, w) for t in range(6) for w in (0, 1)):
+            number += 1
+            phase = phases[(slot + reset_edge) % len(phases)]
+            cancelled_access(sc, number, fresh, width, table, write, reset_edge, phase)
+
+    for reset_edge in range(3):
+        for gate_edge in range(ACK_EDGES - 1, ACK_EDGES + 2):
+            for slot in range(4):
+                number += 1
+                table = (slot + 2 * reset_edge + gate_edge) % 6
+                phase = GATE_PHASES[(slot + reset_edge + gate_edge) % len(GATE_PHASES)]
+                cancelled_access(sc, number, fresh, width, table, slot % 2, reset_edge, phase,
+                                 gate_edge)
+    return number
 
 
 def run_ring(num, out):
