@@ -1121,10 +1121,14 @@ def cancelled_access(sc, number, fresh, width, table, write, reset_edge, phase, 
     sc.op('ring', 'CANCEL', a=write, b=address, c=data)
     sc.op('ring', 'ARG', b=RESET_LOW_NS, c=(2 << 28) | ((grant + reset_edge - 1) * CORE_PS + phase))
 
-    # Read another entry first, as the access most likely to take a stale result
-    other_table = (table + 3) % 6
-    other = table_address(other_table, CANCEL_ENTRIES[0], 0)
-    other_value = sc.core.table_read(other_table, CANCEL_ENTRIES[0]) & 0xFFFFFFFF
+    # Read another entry first, as the access most likely to take a stale result.
+    # After a write it is entry 0 of the same table, which a cleared index selects.
+    if write:
+        other_table, other_entry = table, 0
+    else:
+        other_table, other_entry = (table + 3) % 6, CANCEL_ENTRIES[0]
+    other = table_address(other_table, other_entry, 0)
+    other_value = sc.core.table_read(other_table, other_entry) & 0xFFFFFFFF
     if gate_edge:
         sc.op('ring', 'WAIT', b=closed)
         sc.frame(other, 0, 0, BUSY)
@@ -1155,7 +1159,7 @@ def cancelled_access_cases(sc, number, fresh, width):
     running, then the gate closing on the acknowledge edge of the cancelled access
     and one edge either side of it."""
     for table in range(6):
-        for entry in CANCEL_ENTRIES:
+        for entry in (0,) + CANCEL_ENTRIES:
             sc.table_write(table, entry, fresh(width(table)))
 
     late_phases = [phase for phase in GATE_PHASES if phase > CORE_PS // 2 + PHASE_WINDOW // 2]
