@@ -341,6 +341,25 @@ eco-reproduce:
 	    echo "PASS: the table_gate run fails on the RTL of release 1.0"; \
 	else tail -5 $(ECO_DIR)/reproduce.log; echo "FAIL: the table_gate run stopped without a verdict"; exit 1; fi
 
+# The table_gate run must fail, in a case with a ring reset under the access,
+# on a copy of the sources with each bad input of tests/cases/table_gate
+TABLE_GATE_BAD := $(wildcard tests/cases/table_gate/*.patch)
+TABLE_GATE_BAD_DIR := $(BUILD)/table_gate_bad
+.PHONY: test-table-gate
+test-table-gate:
+	@rm -rf $(TABLE_GATE_BAD_DIR) && mkdir -p $(TABLE_GATE_BAD_DIR)
+	@test -n "$(TABLE_GATE_BAD)" || { echo "FAIL: no bad input in tests/cases/table_gate"; exit 1; }
+	@failed=0; for patch in $(TABLE_GATE_BAD); do \
+	    name=$$(basename $$patch .patch); copy=$(TABLE_GATE_BAD_DIR)/$$name; log=$(abspath $(TABLE_GATE_BAD_DIR))/$$name.log; \
+	    mkdir -p $$copy && cp -r rtl tb tests design.json $$copy/; \
+	    if ! patch -s -d $$copy -p1 < $$patch; then echo "FAIL: $$patch does not apply"; failed=1; \
+	    elif $(call FOURSTATE_SINGLE_RUN,$$copy,table_gate,1,$$log); then \
+	        echo "FAIL: the table_gate run passed with $$patch"; failed=1; \
+	    elif grep -q "^BENCH FAIL .* in case [0-9]* (.*ring reset" $$log; then \
+	        grep -m2 "^BENCH FAIL" $$log; echo "PASS: the table_gate run refused $$patch"; \
+	    else tail -5 $$log; echo "FAIL: the table_gate run stopped without failing a ring reset case on $$patch"; failed=1; fi; \
+	done; exit $$failed
+
 ECO_INPUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(SYNTH_DIR)/$(TOP).v \
     $(ECO_SYNTH_DIR)/$(TOP).v $(REPORTS_DIR)/scan_chains.txt eco/release_1_0.sha256 flow/eco_patch.py flow/eco.tcl \
     flow/fastroute.tcl flow/corner_rc.tcl flow/config.mk flow/check_ports.tcl flow/load_timing.tcl $(CONSTRAINTS)
