@@ -1163,6 +1163,7 @@ def cancelled_access_cases(sc, number, fresh, width):
             sc.table_write(table, entry, fresh(width(table)))
 
     late_phases = [phase for phase in GATE_PHASES if phase > CORE_PS // 2 + PHASE_WINDOW // 2]
+    assert late_phases, 'no phase of GATE_PHASES falls after the request'
     for reset_edge in range(-GRANT_EDGES, GRANT_EDGES):
         phases = late_phases if reset_edge == -GRANT_EDGES else GATE_PHASES
         for slot, (table, write) in enumerate((t, w) for t in range(6) for w in (0, 1)):
