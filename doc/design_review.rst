@@ -198,4 +198,70 @@ case that no review listed. Release 1.0 has it; release 1.1 fixes it.
      - ``table_gate`` run, 120 cases of this order and 6 with register
        frames during a held access: on the RTL of release 1.0 35 of the 120
        fail (run record *ECO 01*); on the RTL and the final netlist of
-       release 1.1 all pass
+       release 1.1 all pass. Cases 127 to 234 drive the two orders that had
+       rested on reasoning: a ring reset from three ``clk_core`` edges before
+       the grant to two after it with the core running, and the gate closing
+       on the acknowledge of the cancelled access. All pass on the RTL of
+       release 1.1 (run record *Bench 02*). That the access fields have no
+       reset is not seen at the pins: a copy with their reset put back passes
+       every case, because the dropped acknowledge already hides the access.
+
+Review of the sources of release 1.1
+------------------------------------
+
+A reading of release 1.1 and its records, and one trial of its bench at
+6.666 ns, found these faults in how the release is kept and tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R-1
+     - ``rtl/``, ``tb/`` and ``design.json`` held release 1.0, and release
+       1.1 existed only as patches applied under ``build/``. Whoever took
+       ``rtl/`` for integration or a derivative took finding V-1 back.
+     - high
+     - The tree holds the sources of release 1.1, and ``eco/`` keeps the
+       change as a record. Each release is rebuilt from its own commit in a
+       work tree under ``build/releases``.
+     - ``make release`` for 1.0 and 1.1: both DEFs equal the released ones
+       by SHA-256; ``make signoff`` of release 1.1 (run record *Release
+       1.1*); ``make eco-reproduce`` on ``rtl/`` with the fix reversed
+   * - R-2
+     - The case generator fixed every time for 7.518 ns, and the bench took
+       its cases by the run's name alone. At 6.666 ns ``workload`` failed
+       (``ring thread late: record 363 seen before WREC 318``) and
+       ``table_gate`` found no ``clk_ring`` edge in its phase window.
+     - high
+     - The generator takes the grade's periods and zone periods, and each
+       grade has its own case set, chosen by ``+grade``.
+     - the twelve runs of both grades on the RTL of release 1.1, with the
+       bench, coverage and mutation checks (run record *Bench 02*)
+   * - R-3
+     - Two orders of *Table access* rested on reasoning, because the bench
+       had no frame whose answer the node may lose.
+     - medium
+     - A frame operation that lets the reset cut the answer, and cases for
+       both orders.
+     - ``table_gate`` cases 127 to 234; pass (run record *Bench 02*)
+   * - R-4
+     - The case generator defaulted to eight windows, while the design is
+       built with six.
+     - low
+     - The default is the design's ``NUM_WINDOWS``.
+     - the case sets regenerated with the defaults equal the committed ones
+       (run record *Bench 02*)
+   * - R-5
+     - The routed repair extracted with a tenth of the LEF's cut resistance,
+       which is right for rebuilding release 1.0 byte for byte and wrong for
+       any new layout.
+     - medium
+     - The repair sets the LEF's cut resistances first. The releases are
+       built from their own commits and keep theirs.
+     - ``make gds`` of the tree's sources, the flow's slack against
+       sign-off's (run record *Route 09*)

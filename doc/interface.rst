@@ -499,6 +499,13 @@ reasons:
   acknowledge, so one that is still up then, because the gate closed on it,
   only delays the new access until the gate opens.
 
+A test of these orders must let the node lose the answer to the frame that
+the reset cuts, and must accept both outcomes of a cancelled write, the old
+entry or the whole new one. The ``table_gate`` run of the testbench does so
+with the reset falling from three ``clk_core`` edges before the grant to two
+after it, with the core running, and with the gate closing before, on and
+after the edge that raises the acknowledge of the cancelled access.
+
 Burst buffer words
 ------------------
 
