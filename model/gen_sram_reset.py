@@ -115,7 +115,7 @@ def run_sram_reset(num, out):
 
 def main():
     parser = argparse.ArgumentParser(description='Write the testbench case of the SRAM reset sweep')
-    parser.add_argument('--windows', type=int, default=8)
+    parser.add_argument('--windows', type=int, default=g.design_windows())
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       '..', 'tests', 'cases'))
     args = parser.parse_args()
