@@ -75,6 +75,9 @@ module gallego_ssw_tb;
 
   // Run selection
   string test_name;
+  string grade;
+  string case_dir;
+  logic [31:0] set_periods [2];
   real   smp_period = 7.518;
   real   core_period = 7.518;
   real   period_arg;
@@ -130,9 +133,16 @@ module gallego_ssw_tb;
     if (bench_done) wait (1'b0);
   end
 
+  // A ring alignment may lengthen one low phase of clk_ring (ring_stretch ns)
+  real ring_stretch = 0.0;
+
   always begin
     #(RING_PERIOD / 2.0) clk_ring = 1'b1;
     #(RING_PERIOD / 2.0) clk_ring = 1'b0;
+    if (ring_stretch > 0.0) begin
+      #(ring_stretch);
+      ring_stretch = 0.0;
+    end
     if (bench_done) wait (1'b0);
   end
 
@@ -1029,8 +1039,22 @@ module gallego_ssw_tb;
         end
         OP_RALIGN: begin
           real phase;
+          real beat;
+          real target;
           int edges;
           edges = 0;
+
+          // Where clk_ring edges take a hundred or more to move through a clk_core
+          // cycle (40 ns is six periods of 6.666 ns and 4 ps), lengthen one clk_ring
+          // cycle so that its next edge falls in the middle of the window
+          beat = RING_PERIOD - core_period * $floor(RING_PERIOD / core_period);
+          if (core_period - beat < beat) beat = core_period - beat;
+          if (beat * 100.0 < core_period) begin
+            @(posedge clk_ring);
+            target = core_edge_time + (real'(op[31:0]) + real'(op[47:32]) / 2.0) * 0.001;
+            while (target < $realtime + RING_PERIOD) target += core_period;
+            ring_stretch = target - $realtime - RING_PERIOD;
+          end
           do begin
             @(posedge clk_ring);
             phase = ($realtime - core_edge_time) * 1000.0;
@@ -1063,7 +1087,7 @@ module gallego_ssw_tb;
               case_note = {case_note, $sformatf("gate closed after edge %0d of the earlier request)",
                                                 op[53:51])};
             end
-            if (op[31:16] % 20 == 1) $display("BENCH %0t case %0d", $time, op[31:16]);
+            $display("BENCH %0t start%s", $time, case_note);
           end
         end
         default: fail($sformatf("ring op %016x", op));
@@ -1443,24 +1467,40 @@ module gallego_ssw_tb;
     string file;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
-    if (!$value$plusargs("period_ns=%f", period_arg)) period_arg = 7.518;
+
+    // Take the case set of the speed grade, which carries its clock periods
+    if (!$value$plusargs("grade=%s", grade)) grade = "133";
+    case_dir = grade == "133" ? "tests/cases/" : {"tests/cases/grade_", grade, "/"};
+    set_periods = '{32'h0, 32'h0};
+    $readmemh({case_dir, "periods.hex"}, set_periods);
+    if (!$value$plusargs("period_ns=%f", period_arg)) period_arg = real'(set_periods[0]) * 0.001;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 2000;
     smp_period = period_arg;
     core_period = period_arg;
-    $display("BENCH run %s, clk_smp and clk_core %0.3f ns", test_name, period_arg);
+    $display("BENCH run %s, grade %s, clk_smp and clk_core %0.3f ns, cases in %s", test_name, grade,
+             period_arg, case_dir);
+    if (set_periods[0] == 32'h0 || set_periods[1] == 32'h0) begin
+      $display("BENCH FAIL no clock periods in %speriods.hex", case_dir);
+      $finish(0);
+    end else if (longint'($rtoi(period_arg * 1000.0 + 0.5)) != longint'(set_periods[0])
+                 || longint'($rtoi(period_arg * 1000.0 + 0.5)) != longint'(set_periods[1])) begin
+      $display("BENCH FAIL clocks at %0.3f ns, but the cases of grade %s are for clk_core %0d ps and clk_smp %0d ps",
+               period_arg, grade, set_periods[0], set_periods[1]);
+      $finish(0);
+    end
 
-    $readmemh("tests/cases/cos.hex", cos_table);
-    file = {"tests/cases/", test_name, "_smp.hex"};
+    $readmemh({case_dir, "cos.hex"}, cos_table);
+    file = {case_dir, test_name, "_smp.hex"};
     $readmemh(file, ops_smp);
-    file = {"tests/cases/", test_name, "_core.hex"};
+    file = {case_dir, test_name, "_core.hex"};
     $readmemh(file, ops_core);
-    file = {"tests/cases/", test_name, "_ring.hex"};
+    file = {case_dir, test_name, "_ring.hex"};
     $readmemh(file, ops_ring);
-    file = {"tests/cases/", test_name, "_desc.hex"};
+    file = {case_dir, test_name, "_desc.hex"};
     $readmemh(file, descs);
-    file = {"tests/cases/", test_name, "_rec.hex"};
+    file = {case_dir, test_name, "_rec.hex"};
     $readmemh(file, exp_rec);
-    file = {"tests/cases/", test_name, "_freq.hex"};
+    file = {case_dir, test_name, "_freq.hex"};
     $readmemh(file, exp_freq);
     rec_expected = int'(exp_rec[0][31:0]);
     case_windows = int'(exp_rec[0][63:48]);
@@ -1473,7 +1513,7 @@ module gallego_ssw_tb;
       exp_freq[i] = exp_freq[i + 1];
     end
     if (ops_smp[0] === 64'hx || $isunknown(ops_ring[0])) begin
-      $display("BENCH FAIL case files for %s missing", test_name);
+      $display("BENCH FAIL case files for %s missing in %s", test_name, case_dir);
       $finish(0);
     end
 
@@ -1505,8 +1545,8 @@ module gallego_ssw_tb;
       $display("BENCH ID %08x, W = %0d", id, num_windows);
       if (id[31:8] !== 24'h535301) fail($sformatf("ID %08x", id));
       if (num_windows != case_windows) begin
-        fail($sformatf("cases were generated for W = %0d; run python3 model/gen_cases.py --windows %0d",
-                       case_windows, num_windows));
+        fail($sformatf("cases in %s were generated for W = %0d, the design has W = %0d; regenerate them (make cases)",
+                       case_dir, case_windows, num_windows));
       end
     end
 
