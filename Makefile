@@ -203,6 +203,12 @@ equiv-placed-run:
 test: $(SOURCE_DONE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# Testbench cases of both speed grades, from the reference model
+.PHONY: cases
+cases:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
+
 # Stages after placement
 
 .PHONY: cts grt route gds views targets test-targets test-check-ports image-routed
