@@ -5,10 +5,17 @@
 # output after reset and after every restart.
 FOURSTATE_RUNS := workload stop_restart reset_smp reset_core reset_ring ring zones overflow learning tables config
 FOURSTATE_SEEDS := 1 2
+
+# Speed grade of the four-state runs, the testbench's case set and its period.
+# Run the 150 MHz grade with 'FOURSTATE_GRADE_ARGS=$(FOURSTATE_GRADE_150)' on the
+# make command line, and a FOURSTATE_DIR of its own.
+FOURSTATE_GRADE_133 := +period_ns=7.518
+FOURSTATE_GRADE_150 := +grade=150 +period_ns=6.666
+FOURSTATE_GRADE_ARGS := $(FOURSTATE_GRADE_133)
 define FOURSTATE_RUN
 	@mkdir -p $(2)
 	@failed=0; for run in $(FOURSTATE_RUNS); do for seed in $(FOURSTATE_SEEDS); do \
-	    (cd $(1) && poppy sim -f tb/fourstate.f --top gallego_ssw_tb --seed $$seed +test=$$run +period_ns=7.518) \
+	    (cd $(1) && poppy sim -f tb/fourstate.f --top gallego_ssw_tb --seed $$seed +test=$$run $(FOURSTATE_GRADE_ARGS)) \
 	        > $(2)/$$run.$$seed.log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -1 $(2)/$$run.$$seed.log)" = "BENCH PASS" ]; then \
 	        echo "four-state $$run seed $$seed: pass"; \
@@ -19,7 +26,7 @@ endef
 # One four-state run: $(1) folder, $(2) run, $(3) seed, $(4) log. Succeeds only
 # on the run's pass line.
 define FOURSTATE_SINGLE_RUN
-( cd $(1) && poppy sim -f tb/fourstate.f --top gallego_ssw_tb --seed $(3) +test=$(2) +period_ns=7.518 ) \
+( cd $(1) && poppy sim -f tb/fourstate.f --top gallego_ssw_tb --seed $(3) +test=$(2) $(FOURSTATE_GRADE_ARGS) ) \
     > $(4) 2>&1 && [ "$$(tail -1 $(4))" = "BENCH PASS" ]
 endef
 
@@ -45,7 +52,7 @@ define FOURSTATE_NETLIST_RUN
 	@failed=0; for run in $(FOURSTATE_RUNS); do for seed in $(FOURSTATE_SEEDS); do \
 	    start=$$(date +%s); \
 	    (cd $(or $(3),.) && $(NETLIST_SIM) -f tb/netlist/fourstate.f $(abspath $(2))/netlist.v --top gallego_ssw_tb --seed $$seed \
-	        +test=$$run +period_ns=7.518) > $(2)/$$run.$$seed.log 2>&1; status=$$?; \
+	        +test=$$run $(FOURSTATE_GRADE_ARGS)) > $(2)/$$run.$$seed.log 2>&1; status=$$?; \
 	    seconds=$$(( $$(date +%s) - start )); \
 	    if [ $$status -eq 0 ] && [ "$$(tail -1 $(2)/$$run.$$seed.log)" = "BENCH PASS" ]; then \
 	        echo "four-state netlist $$run seed $$seed: pass ($$seconds s)"; \
