@@ -855,8 +855,9 @@ def run_reset_core(num, out):
     sc.check_status()
     sc.sync('ring', 'smp')
 
-    # Core reset released around a header write: that record is optional. The
-    # release moves by a twentieth of a clk_smp cycle, on a 10 ps grid, per case.
+    # Core reset released around a header write: that record is optional. Each
+    # case lengthens the pulse by two clk_smp cycles and a twentieth of one (on a
+    # 10 ps grid), and the DELAY op then cuts it to whole ns.
     release_step = SMP_PS // 200 * 10 / 1000
     for k in range(16):
         sc.idle(60)
