@@ -178,6 +178,12 @@ test:
 	    || failed=1; \
 	exit $$failed
 
+# Testbench cases of both speed grades, from the reference model
+.PHONY: cases
+cases:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
+
 # Stages after placement
 
 .PHONY: cts grt route gds views targets test-targets test-check-ports image-routed
