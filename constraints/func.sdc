@@ -3,11 +3,17 @@
 source /opt/signoff/sdc.tcl
 set constraints_dir [file dirname [info script]]
 
+# Speed grade: 133 MHz unless a grade's own file has set these before it sources this one
+if {![info exists fast_period]} { set fast_period 7.518 }
+if {![info exists fast_setup_uncertainty]} { set fast_setup_uncertainty 0.226 }
+if {![info exists crossing_bound]} { set crossing_bound 7.5 }
+if {![info exists pointer_bound]} { set pointer_bound 7.5 }
+
 # Clocks
-create_clock -name clk_smp -period 7.518 [get_ports clk_smp]
-create_clock -name clk_core -period 7.518 [get_ports clk_core]
+create_clock -name clk_smp -period $fast_period [get_ports clk_smp]
+create_clock -name clk_core -period $fast_period [get_ports clk_core]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
-set_clock_uncertainty -setup 0.226 [get_clocks {clk_smp clk_core}]
+set_clock_uncertainty -setup $fast_setup_uncertainty [get_clocks {clk_smp clk_core}]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -25,8 +31,8 @@ set_input_delay -clock clk_smp -max 3.4 [get_ports {smp_data[*] smp_gate smp_val
 # clk_smp: stop handshake
 set_output_delay -clock clk_smp 0.0 [get_ports stop_ack]
 # stop_ack is a level that the read channel waits for, with no receiver budget
-# in the interface: bound the wire from its register to one sample period
-set_max_delay 7.5 -ignore_clock_latency -to [get_ports stop_ack]
+# in the interface: bound the wire from its register to just under one sample period
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports stop_ack]
 
 # clk_core: record port and frequency word, from the mean clock arrival
 set core_outside [at_mean_arrival clk_core]
@@ -48,8 +54,11 @@ set_output_delay -clock clk_smp 0.0 [get_ports {scan_out[0] scan_out[1] scan_out
 set_output_delay -clock clk_core 0.0 [get_ports {scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay -clock clk_ring 0.0 [get_ports {scan_out[7]}]
 # Scan inputs carry no data while scan_en is 0: bound only their wires to the chains' first flops
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Scan outputs carry no data while scan_en is 0: bound only their wires from the chains' last flops
-set_max_delay 7.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 source [file join $constraints_dir crossings.sdc]
+
+# Drop the grade, so that an SDC read later in the same session starts from 133 MHz again
+unset fast_period fast_setup_uncertainty crossing_bound pointer_bound

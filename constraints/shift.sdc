@@ -3,6 +3,11 @@
 source /opt/signoff/sdc.tcl
 set constraints_dir [file dirname [info script]]
 
+# Speed grade: 133 MHz unless a grade's own file has set these before it sources this one.
+# Every clock shifts at 40 ns in both grades, so only the bounds follow the grade.
+if {![info exists crossing_bound]} { set crossing_bound 7.5 }
+if {![info exists pointer_bound]} { set pointer_bound 7.5 }
+
 # Clocks, all at the shift period
 create_clock -name clk_smp -period 40.0 [get_ports clk_smp]
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
@@ -46,9 +51,12 @@ set_output_delay -clock clk_smp 0.0 [get_ports stop_ack]
 set_output_delay -clock clk_core 0.0 [get_ports {rec_valid rec_data[*] freq_valid freq_word[*]}]
 set_output_delay -clock clk_ring 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 # Functional inputs carry no data in shift: bound only their wires
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {smp_data[*] smp_gate smp_valid ring_in_valid ring_in_data[*]}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {smp_data[*] smp_gate smp_valid ring_in_valid ring_in_data[*]}]
 # Functional outputs carry no data in shift: bound only their wires
-set_max_delay 7.5 -ignore_clock_latency \
+set_max_delay $crossing_bound -ignore_clock_latency \
     -to [get_ports {stop_ack rec_valid rec_data[*] freq_valid freq_word[*] ring_out_valid ring_out_data[*]}]
 
 source [file join $constraints_dir crossings.sdc]
+
+# Drop the grade, so that an SDC read later in the same session starts from 133 MHz again
+unset crossing_bound pointer_bound
