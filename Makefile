@@ -476,7 +476,14 @@ $(FLOW_DIR)/routed.png: $(FINAL_DONE) flow/image.tcl flow/image_routed_view.tcl
 	    > $(FLOW_DIR)/image_routed.log 2>&1
 
 # Four-state runs: no unknown control output after reset or a restart
-FOURSTATE_DIR := $(BUILD)/fourstate
+# Speed grade of the four-state runs, which picks the bench's case set and
+# its period: 133 (the default) or 150
+GRADE ?= 133
+FOURSTATE_GRADE_ARGS := $(FOURSTATE_GRADE_$(GRADE))
+ifeq ($(FOURSTATE_GRADE_ARGS),)
+$(error GRADE is 133 or 150, not $(GRADE))
+endif
+FOURSTATE_DIR := $(BUILD)/fourstate_$(GRADE)
 fourstate: $(SOURCE_DONE)
 	$(call FOURSTATE_RUN,$(SOURCE_DIR),$(abspath $(FOURSTATE_DIR)/clean))
 

@@ -202,7 +202,7 @@ case that no review listed. Release 1.0 has it; release 1.1 fixes it.
        rested on reasoning: a ring reset from three ``clk_core`` edges before
        the grant to two after it with the core running, and the gate closing
        on the acknowledge of the cancelled access. All pass on the RTL of
-       release 1.1 (run record *Bench 02*). That the access fields have no
+       release 1.1 (run record *Bench 01*). That the access fields have no
        reset is not seen at the pins: a copy with their reset put back passes
        every case, because the dropped acknowledge already hides the access.
 
@@ -241,21 +241,21 @@ A reading of release 1.1 and its records, and one trial of its bench at
      - The generator takes the grade's periods and zone periods, and each
        grade has its own case set, chosen by ``+grade``.
      - the twelve runs of both grades on the RTL of release 1.1, with the
-       bench, coverage and mutation checks (run record *Bench 02*)
+       bench, coverage and mutation checks (run record *Bench 01*)
    * - R-3
      - Two orders of *Table access* rested on reasoning, because the bench
        had no frame whose answer the node may lose.
      - medium
      - A frame operation that lets the reset cut the answer, and cases for
        both orders.
-     - ``table_gate`` cases 127 to 234; pass (run record *Bench 02*)
+     - ``table_gate`` cases 127 to 234; pass (run record *Bench 01*)
    * - R-4
      - The case generator defaulted to eight windows, while the design is
        built with six.
      - low
      - The default is the design's ``NUM_WINDOWS``.
      - the case sets regenerated with the defaults equal the committed ones
-       (run record *Bench 02*)
+       (run record *Bench 01*)
    * - R-5
      - The routed repair extracted with a tenth of the LEF's cut resistance,
        which is right for rebuilding release 1.0 byte for byte and wrong for

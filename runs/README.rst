@@ -182,3 +182,5 @@ Other records
      - release 1.0
    * - `release_1_1 <release_1_1.rst>`_
      - release 1.1: ``make signoff`` from a clean checkout and the release run
+   * - `bench_01 <bench_01.rst>`_
+     - the testbench's case sets for both speed grades, and the ring reset around a table access's grant
