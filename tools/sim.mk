@@ -7,8 +7,7 @@ FOURSTATE_RUNS := workload stop_restart reset_smp reset_core reset_ring ring zon
 FOURSTATE_SEEDS := 1 2
 
 # Speed grade of the four-state runs, the testbench's case set and its period.
-# Run the 150 MHz grade with 'FOURSTATE_GRADE_ARGS=$(FOURSTATE_GRADE_150)' on the
-# make command line, and a FOURSTATE_DIR of its own.
+# The Makefile picks one by GRADE.
 FOURSTATE_GRADE_133 := +period_ns=7.518
 FOURSTATE_GRADE_150 := +grade=150 +period_ns=6.666
 FOURSTATE_GRADE_ARGS := $(FOURSTATE_GRADE_133)
