@@ -138,6 +138,15 @@ the end of detailed routing.
      - 4 edges over the derated capacity, none over the real one
      - 0
      - 1,503,030
+   * - `route_09 <route_09.rst>`_
+     - GDS of the tree's sources (release 1.1 RTL), no release
+     - +0.775 / 0.000
+     - +2.771
+     - +0.312 / 0.000
+     - +0.112
+     - 0
+     - 0
+     - 1,501,338
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
@@ -145,7 +154,7 @@ Area is the area of cells and macros without fill, in a core of 1889.28 x
 ``route_06``, whose core moved to 1878.72 x 1341.90 um). Overflow is
 the final overflow of global placement for the ``place`` runs, and the number
 of tracks over the real capacity at the end of global routing for the
-``route`` runs. ``eco_01`` is timed with the technology LEF's cut resistances,
+``route`` runs. ``eco_01`` and ``route_09`` are timed with the technology LEF's cut resistances,
 which read about 0.05 ns lower for setup than the runs before it. From ``route_06`` on, the flow times the slow and fast corners
 on capacitance scaled by 1.12 and 0.88, as sign-off does; the runs before
 timed both on nominal capacitance.
@@ -182,5 +191,7 @@ Other records
      - release 1.0
    * - `release_1_1 <release_1_1.rst>`_
      - release 1.1: ``make signoff`` from a clean checkout and the release run
+   * - `signoff_05 <signoff_05.rst>`_
+     - release 1.1 signed off from its own commit in a work tree
    * - `bench_01 <bench_01.rst>`_
      - the testbench's case sets for both speed grades, and the ring reset around a table access's grant
