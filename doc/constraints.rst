@@ -9,6 +9,11 @@ Gallego-SSW constraints
 crossings. The layout flow repairs against the ``func`` file, and the sign-off
 times both modes at the slow, typical and fast corners.
 
+These files give the 133 MHz grade of release 1.1. The 150 MHz grade reads
+them too, through ``constraints/func_150.sdc`` and
+``constraints/shift_150.sdc``, which set its period and bounds first (see
+*Speed grade 150 MHz*).
+
 Clocks
 ------
 
@@ -122,7 +127,8 @@ synchronizers at 7.5 ns, like the crossings below.
 
 Every crossing between clocks is bounded at 7.5 ns from the launching register
 to the first register that receives it, without clock latency, because the two
-ends sit in different clock trees. 7.5 ns is just under the shortest period of
+ends sit in different clock trees. The 150 MHz grade uses 6.6 ns and, for the
+burst buffer's pointers and flags, 3.3 ns. 7.5 ns is just under the shortest period of
 any receiving clock, 7.518 ns at 133 MHz, so every bit of a Gray pointer, a
 flag or the boundary pointer reaches its first stage within one period of the
 receiving clock. The boundary pointer relies on this, because it is taken only
@@ -136,8 +142,8 @@ The files use ``set_case_analysis``, ``set_max_delay`` and
 no ``set_min_delay`` and no ``set_clock_groups``. Without clock groups, a path
 between two clocks that the crossings file does not name is still timed, as if
 the clocks were synchronous. Every ``set_max_delay`` is 7.5 ns with
-``-ignore_clock_latency``, and every ``set_false_path`` removes only the hold
-check of a path that a ``set_max_delay`` bounds.
+``-ignore_clock_latency`` in the 133 MHz grade, and every ``set_false_path``
+removes only the hold check of a path that a ``set_max_delay`` bounds.
 
 An exception between two ports or registers of one clock needs a proof or a
 testbench assertion behind it. The tables give it in their last column. The
@@ -244,8 +250,8 @@ Port exceptions of one mode
 Crossings, both modes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each row stands for a ``set_max_delay`` of 7.5 ns and a ``set_false_path
--hold`` on the same path. The column *Entry* names the scheme under which the
+Each row stands for a ``set_max_delay`` of 7.5 ns (at 150 MHz, 6.6 ns or
+3.3 ns) and a ``set_false_path -hold`` on the same path. The column *Entry* names the scheme under which the
 path is listed in the crossing entries of the sign-off configuration. In
 ``shift`` the rows on the reset ports and on the synchronized resets carry
 constants, so they time nothing there.
@@ -438,3 +444,94 @@ scan shift run does. Note that with ``test_mode`` at 1 a change on a reset
 port reaches the flip-flops straight from the pin, and that path is timed in
 neither mode. A reset port may therefore change in test only while the clocks
 are stopped.
+
+Speed grade 150 MHz
+-------------------
+
+The 150 MHz grade times ``clk_smp`` and ``clk_core`` at 6.666 ns with a
+setup uncertainty of 0.200 ns, 3% of the period as before. ``clk_ring``, the
+shift mode, the port budgets in ns, the derates and the hold uncertainty are
+those of the 133 MHz grade.
+
+``constraints/func_150.sdc`` and ``constraints/shift_150.sdc`` set four Tcl
+variables and then source ``func.sdc`` or ``shift.sdc``. The shared file gives
+the 133 MHz value to every variable that is not set, and unsets all four at
+its end, so a later SDC in the same session starts from 133 MHz again. Set
+the variables in the file that sources the shared one. Do not put them in a
+file of their own ahead of it in a mode's list, because the tools that read
+the constraints do not all carry variables from one file to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - 133 MHz
+     - 150 MHz
+     - Sets
+   * - ``fast_period``
+     - 7.518
+     - 6.666
+     - the period of ``clk_smp`` and ``clk_core`` in ``func``
+   * - ``fast_setup_uncertainty``
+     - 0.226
+     - 0.200
+     - their setup uncertainty in ``func``
+   * - ``crossing_bound``
+     - 7.5
+     - 6.6
+     - every ``set_max_delay`` but those below, in both modes
+   * - ``pointer_bound``
+     - 7.5
+     - 3.3
+     - the Gray write and read pointers, the boundary pointer, both ready
+       flags and the two flag clears, in both modes
+
+At 133 MHz the timer holds exactly the constraints that release 1.1 was
+signed off with. Written back by the timer on the netlist and parasitics of
+release 1.1, the old and the new 133 MHz files give the same SDC, byte for
+byte, in both modes at the slow and fast corners (run record *Speed 01*).
+
+Bounds of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Bound (ns)
+     - Reason
+   * - every crossing and port bound of the tables above, but the rows below
+     - 6.6
+     - Just under the 6.666 ns period, as 7.5 ns is under 7.518 ns, so a
+       synchronizer's first stage sees every bit within one period of its
+       clock. It is the ceiling of every bound in the grade.
+   * - ``u_burst.write_gray``, ``u_burst.read_gray``
+     - 3.3
+     - Without clock latency, the bits of a pointer reach the first stage
+       spread by their path difference and by the skew of both trees, up to
+       0.6 ns each. At 6.6 ns the two could add up to more than a period.
+       Half a period leaves 3.3 ns for the skew.
+   * - ``u_burst.boundary``
+     - 3.3
+     - The boundary pointer moves by up to ``W + 1`` words at once and is
+       taken after two equal samples, so its bits must arrive within one
+       core period of each other, like the Gray pointers.
+   * - ``u_burst.writer_flag``, ``u_burst.reader_flag``
+     - 3.3
+     - A flag and the pointer copies on the other side are ordered by one
+       register. A flag path as long as the ceiling could use up that
+       register against a short pointer path.
+   * - ``u_clocks.u_smp_reset.stage[1]`` to ``u_burst.u_writer_flag_sync.first``,
+       ``u_clocks.u_core_reset.stage[1]`` to ``u_burst.u_reader_flag_sync.first``
+     - 3.3
+     - A domain's reset moves its pointer and clears the other side's flag
+       at once. The flag must fall before the moved pointer bits are copied,
+       one register later, so the clear takes the pointers' bound. In
+       ``shift`` these paths are constants.
+
+Note that the timer takes no clock uncertainty off a ``set_max_delay`` with
+``-ignore_clock_latency``: the slack of a bound is the bound less the path
+and the library setup time. The grade's plan keeps the capturing clock's
+setup uncertainty (0.2 ns in ``func``, 1.2 ns in ``shift``) as margin on
+every bound, which the timer does not check (see the plan, section *Speed
+grade 150 MHz*).
