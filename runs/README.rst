@@ -182,3 +182,5 @@ Other records
      - release 1.0
    * - `release_1_1 <release_1_1.rst>`_
      - release 1.1: ``make signoff`` from a clean checkout and the release run
+   * - `speed_01 <speed_01.rst>`_
+     - the 150 MHz grade timed on the layout of release 1.1, a what-if
