@@ -644,3 +644,174 @@ one clock domain, so no lock-up latch is needed: four in ``clk_smp``
 ``clk_ring`` (``scan_in[7]``), with chains of one domain within 10% of each
 other in length. No chain ends on a synchronizer's first stage. The scan ports
 are declared in the RTL with the outputs tied low.
+
+Speed grade 150 MHz
+-------------------
+
+The 150 MHz grade is the block of release 1.1 with ``clk_smp`` and
+``clk_core`` at 6.666 ns. Its function, ``NUM_WINDOWS`` = 6, ports, pins and
+outline are those of release 1.1, so that a chip can take either grade.
+``clk_ring`` stays at 40 ns, every clock shifts at 40 ns, and the port budgets
+keep their values in ns. The grade has a layout of its own: placement and
+clock trees are built anew and the macros may move inside the outline. Its
+constraints and bounds are given in the constraints document, section *Speed
+grade 150 MHz*.
+
+Budgets at 150 MHz
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner a register-to-register path has 6.666 ns, less 0.200 ns of
+uncertainty, about 0.55 ns of clock-to-output, 0.35 ns of scan flip-flop setup
+and about 0.5 ns of skew and clock derate. With 5% derate on the data path,
+that leaves about 4.8 ns, or 11 gates. The CORDIC iterations and the
+accumulators are the first register paths to watch.
+
+A table read takes about 5.76 ns with derate and a burst buffer read about
+5.60 ns, at 0.19 ns of clock pin slew and a light load (estimates from the
+SRAMs' slow Liberty). After 0.35 ns of setup and about 0.2 ns of skew, 0.1 to
+0.3 ns remain between the macro's pin and its register. Every SRAM read data
+bit, the burst buffers' included, therefore:
+
+- is taken by a register beside the macro's output pins, with no logic before
+  it,
+- has no enable mux, so a capture enable is a clock gate,
+- drives about 10 fF at most,
+- and its register is clocked from the macro's own clock leaf, whose slew at
+  the macro's clock pin is 0.2 ns at most.
+
+The latency bound stays at 10 ``clk_smp`` cycles plus ``5 W`` ``clk_core``
+cycles. Release 1.1 uses 37 of its 40 cycles. The grade must keep at least one
+``clk_core`` cycle (6.666 ns) of margin at 150 MHz and in the 80 MHz zones, so
+at most two stages can be added to the core path, and each only where a timing
+report shows that placement and sizing cannot close a path. Reset recovery at
+``clk_smp`` must still release every sample flip-flop in the same 6.666 ns
+cycle.
+
+Release 1.1 at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run record *Speed 01* times the layout of release 1.1, built for 133 MHz,
+against the grade. Every path of the fast clocks loses 0.826 ns and every
+bound 0.900 ns. At the slow corner in ``func``, 22 of 16,466 endpoints miss
+setup, and no endpoint misses in ``shift``, at the fast corner or in hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class and worst path
+     - Release 1.1 at 150 MHz, func slow
+     - Closed by
+   * - SRAM read, tables: ``u_tables.u_rpt`` ``A_DOUT[44]`` to
+       ``u_postime.rpt_data[44]``
+     - 2 of 352 miss, -0.127 ns
+     - RTL change and floorplan
+   * - register to register, ``u_postime``: ``hist_wdata[2]`` to
+       ``rpt_wdata[53]``
+     - 20 of 1,752 miss, -0.052 ns
+     - placement and hold repair
+   * - register to register, ``u_cordic``: ``y[5][27]`` to ``y[6][27]``
+     - +0.060 ns
+     - placement and sizing, a stage in reserve
+   * - crossing, table access fields: ``u_regs.tbl_table[2]`` to
+       ``u_postime.tbl_rdata[63]``
+     - +0.108 ns, and -0.092 ns (``func``) or -1.092 ns (``shift``) with the
+       capturing clock's uncertainty taken off
+     - placement, a core-side copy in reserve
+   * - register to register, ``u_loop``
+     - +0.256 ns
+     - placement
+   * - SRAM read, burst buffer
+     - +0.523 ns, no logic, loads up to 34.1 fF
+     - floorplan and placement
+   * - register to register, ``u_correlator`` and ``u_frontend``, sample bus,
+       record port
+     - +0.545 ns or more
+     - placement, as in release 1.1
+   * - pointers, ready flags and flag clears, bounded at 3.3 ns
+     - +1.106 ns or more, +0.891 ns with the uncertainty taken off
+     - placement keeps them short
+   * - reset recovery, ``clk_smp`` and ``clk_core``
+     - +4.188 and +4.014 ns
+     - reset trees as in release 1.1
+   * - hold and removal, both modes and corners
+     - +0.100 and +0.480 ns or more
+     - hold repair as in release 1.1
+
+RTL change
+~~~~~~~~~~
+
+In release 1.1 each of the 352 table read data bits is taken by a register of
+``u_postime`` (``hist_data``, ``rpt_data``, ``applied_data``) whose enable
+``read_pending`` was synthesized as a mux of two gates ahead of its data
+input. On the worst bit the mux takes 0.58 ns at the slow corner, more than
+the 0.1 to 0.3 ns that a table read leaves at 150 MHz, and neither placement
+nor sizing takes a gate off a path. The grade's RTL therefore clocks each
+table's capture registers through a clock gate of their own
+(``ssw_clock_gate``), enabled by that table's ``read_pending``, so that the
+macro's pin drives the register directly. A gated register holds its value
+as the enable did, so the function does not change. The gate and its
+registers are placed beside the macro's output pins, on the macro's clock
+leaf. The burst buffer's word registers need no change, because they take
+their macro's pins with no logic between.
+
+Two changes are held in reserve. Each is made only if the timing report of
+the grade's placed layout shows that placement and sizing cannot close its
+path:
+
+- One more register stage in the CORDIC, if its iterations stay below zero.
+  It costs one of the two cycles of latency that the grade can spend.
+- A copy of the table access fields on the core side, taken when the
+  synchronized request is seen, if the fields cannot be placed near the table
+  logic. It adds one ``clk_core`` cycle to each access, which the interface
+  document, section *Table access*, must then allow.
+
+Floorplan, placement and clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``u_applied`` moves from the north-west corner to the south-east corner,
+  flush with the south and east core edges east of ``u_ram_q``, pins facing
+  north into channel C, beside the table logic. The floorplan check must
+  confirm the place. In release 1.1 it sits far from the table logic, and
+  its read data loads reach 16.7 fF.
+- Beside the output pins of every macro a strip is kept for its capture
+  registers and their clock gate. The burst buffer's word registers sit in
+  the strip along the north edge of ``u_ram_i`` and ``u_ram_q``, whose read
+  data loads reach 34.1 fF in release 1.1.
+- Each macro's clock pin and its capture registers share one clock leaf. In
+  release 1.1 every macro had a clock net of its own, and its clock arrived
+  0.04 to 0.19 ns after that of its registers.
+- The access fields of ``u_regs`` (``tbl_write``, ``tbl_table``,
+  ``tbl_index``, ``tbl_wdata``) are placed beside the table logic in
+  channel C. In release 1.1 the worst field reached ``u_postime`` through 13
+  buffers and inverters (3.6 ns).
+- The burst buffer's pointers, ready flags and flag clears stay short. In
+  release 1.1 the pointers arrive within 0.5 ns of their launch, the flags
+  within 0.8 ns and the flag clears within 2.0 ns, against 3.3 ns.
+- Hold repair runs against the grade's constraints, so that the delay cells
+  that the SRAM data pins need stand on the branch to the macro and not ahead
+  of the learning sum, as two did in release 1.1 (1.35 ns on ``hist_wdata``).
+- Each bound keeps the capturing clock's setup uncertainty (0.2 ns in
+  ``func``, 1.2 ns in ``shift``) as slack, although the timer does not take
+  it off a bound without clock latency. The table access fields need it most:
+  47 of their 246 paths had less than 1.2 ns in ``shift`` in release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's layout carries spare cells for later changes in the metal layers
+only. A spare set holds ten gates and two flip-flops of the kinds that an
+engineering change needs: two each of ``sg13g2_inv_2``,
+``sg13g2_nand2_2`` and ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_2``,
+``sg13g2_o21ai_2``, ``sg13g2_mux2_2`` and ``sg13g2_xor2_2``, and two scan
+flip-flops with reset (``sg13g2_sdfrbpq_1``). Their inputs are tied low
+through one tie cell of the set.
+
+One set stands in each 240 um square of the standard cell area, which gives
+about 32 sets, 320 gates and 64 flip-flops, spread evenly over every unit's
+area and the channels. Sets are kept out of the strips beside the SRAM pins.
+They are placed after global placement, and their names begin with
+``spare_`` followed by the square's column and row and the cell, so that a
+script finds them (``spare_3_2_nand2_0``). The gates are marked
+``dont_touch``. The flip-flops are not, because a ``dont_touch`` flip-flop
+stops the clock tree builder, and they stay off the clock trees and the scan
+chains until a change connects them.
