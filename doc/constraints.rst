@@ -454,10 +454,10 @@ shift mode, the port budgets in ns, the derates and the hold uncertainty are
 those of the 133 MHz grade.
 
 ``constraints/func_150.sdc`` and ``constraints/shift_150.sdc`` set four Tcl
-variables and then source ``func.sdc`` or ``shift.sdc``. The shared file gives
+variables and then source ``func.sdc`` or ``shift.sdc``. The sourced file gives
 the 133 MHz value to every variable that is not set, and unsets all four at
 its end, so a later SDC in the same session starts from 133 MHz again. Set
-the variables in the file that sources the shared one. Do not put them in a
+the variables in the file that sources it. Do not put them in a
 file of their own ahead of it in a mode's list, because the tools that read
 the constraints do not all carry variables from one file to the next.
 

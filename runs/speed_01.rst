@@ -26,7 +26,7 @@ picosecond: +0.699, +3.117 and +1.008 ns of setup (func slow, func fast, shift
 slow), +0.327 and +0.100 ns of hold. Synthesis reads the old, the new and the
 grade's files of both modes without a warning, with the periods of the
 grade. A file that reads ``crossing_bound`` after ``func.sdc`` gets a warning
-in synthesis that the variable does not exist, so the shared file does clear
+in synthesis that the variable does not exist, so ``func.sdc`` does clear
 the grade's values.
 
 The grade's SDC written back by the timer holds periods of 6.666 ns, setup
