@@ -195,3 +195,5 @@ Other records
      - release 1.1 signed off from its own commit in a work tree
    * - `bench_01 <bench_01.rst>`_
      - the testbench's case sets for both speed grades, and the ring reset around a table access's grant
+   * - `speed_01 <speed_01.rst>`_
+     - the 150 MHz grade timed on the layout of release 1.1, a what-if
