@@ -316,6 +316,44 @@ releases:
 	$(MAKE) --no-print-directory release RELEASE=1.0
 	$(MAKE) --no-print-directory release RELEASE=1.1
 
+# What-if timing of release 1.1's routed layout against the 150 MHz grade, in
+# both modes at both corners, on the release's final netlist and the SPEF of
+# its sign-off run (make signoff). Every endpoint is sorted into a class.
+SPEED_RELEASE := $(BUILD)/releases/1.1/build
+SPEED_SPEF := $(SPEED_RELEASE)/signoff/gallego_ssw-eco/parasitics
+SPEED_DIR := $(BUILD)/grade_150/release_1_1
+.PHONY: speed-whatif test-speed-whatif
+speed-whatif:
+	@mkdir -p $(SPEED_DIR); status=0; \
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C; else libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C; fi; \
+	    MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" NETLIST=$(SPEED_RELEASE)/flow/eco_final.v \
+	        SPEF=$(SPEED_SPEF)/$$spef.spef FLOW_SDC=constraints/$${mode}_150.sdc GRADE_OUT=$(SPEED_DIR)/$${mode}_$$corner.tsv \
+	        sta -exit -no_init -threads 3 scripts/grade_timing.tcl > $(SPEED_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep "^Grade: \(FAIL\|worst\|wrote\)" $(SPEED_DIR)/$${mode}_$$corner.log || status=1; \
+	done; \
+	$(PYTHON) scripts/grade_tables.py $(SPEED_DIR)/func_slow.tsv $(SPEED_DIR)/func_fast.tsv \
+	    $(SPEED_DIR)/shift_slow.tsv $(SPEED_DIR)/shift_fast.tsv > $(SPEED_DIR)/tables.rst || status=1; \
+	echo "Tables in $(SPEED_DIR)/tables.rst"; exit $$status
+
+# The timing must refuse a missing SPEF, and the tables a run cut short
+test-speed-whatif:
+	@mkdir -p $(SPEED_DIR)/cases
+	@if MODE=func CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" NETLIST=$(SPEED_RELEASE)/flow/eco_final.v SPEF=$(SPEED_DIR)/cases/none.spef \
+	        FLOW_SDC=constraints/func_150.sdc GRADE_OUT=$(SPEED_DIR)/cases/none.tsv \
+	        sta -exit -no_init -threads 3 scripts/grade_timing.tcl > $(SPEED_DIR)/cases/none.log 2>&1; then \
+	    echo "FAIL: the grade timing ran without its SPEF"; exit 1; \
+	elif grep -q "^Grade: FAIL no file" $(SPEED_DIR)/cases/none.log; then echo "PASS: the grade timing refused a missing SPEF"; \
+	else tail -5 $(SPEED_DIR)/cases/none.log; echo "FAIL: the grade timing stopped without a verdict"; exit 1; fi
+	@test -f $(SPEED_DIR)/func_slow.tsv || { echo "Missing $(SPEED_DIR)/func_slow.tsv: run make speed-whatif"; exit 1; }
+	@head -n -1 $(SPEED_DIR)/func_slow.tsv > $(SPEED_DIR)/cases/cut.tsv
+	@if $(PYTHON) scripts/grade_tables.py $(SPEED_DIR)/cases/cut.tsv $(SPEED_DIR)/func_fast.tsv \
+	        $(SPEED_DIR)/shift_slow.tsv $(SPEED_DIR)/shift_fast.tsv > $(SPEED_DIR)/cases/cut.rst 2> $(SPEED_DIR)/cases/cut.log; then \
+	    echo "FAIL: the grade tables passed a table cut short"; exit 1; \
+	elif grep -q "^Grade tables: FAIL .*no end line" $(SPEED_DIR)/cases/cut.log; then echo "PASS: the grade tables refused a table cut short"; \
+	else cat $(SPEED_DIR)/cases/cut.log; echo "FAIL: the grade tables stopped without a verdict"; exit 1; fi
+
 # The table_gate run must fail on the RTL of release 1.0, which is the tree's
 # RTL with the fix of finding V-1 taken back out
 V1_DIR := $(BUILD)/v1_reproduce

@@ -462,20 +462,15 @@ register's own output, directly or through one more gate.
 Commands
 --------
 
-For each of ``func:slow``, ``func:fast``, ``shift:slow`` and ``shift:fast``,
-with the slow or fast cell and SRAM Liberty and SPEF:
-
-.. code-block:: text
-
-   MODE=func CORNER=slow CORNER_LIBS="<slow cell and SRAM Liberty>" \
-       NETLIST=<release>/flow/eco_final.v SPEF=<release>/release/parasitics/slow_1p08V_125C.spef \
-       FLOW_SDC=constraints/func_150.sdc GRADE_OUT=build/grade_150/release_1_1/func_slow.tsv \
-       sta -exit -no_init -threads 3 scripts/grade_timing.tcl
-   python3 scripts/grade_tables.py build/grade_150/release_1_1/{func,shift}_{slow,fast}.tsv
-
-The script stopped with exit 1 on a missing SPEF and on a constraint file
-without the ``stop_req`` bound, and the table script on a run cut short, on a
-line with a field missing and on a missing run.
+``make speed-whatif`` runs the four timings and the tables on release 1.1 as
+``make release RELEASE=1.1`` and ``make signoff`` build it under
+``build/releases/1.1``, reading the SPEF of that sign-off run (run record
+*Sign-off 05*), and writes ``build/grade_150/release_1_1/tables.rst``. Run so,
+it gave the tables of this record unchanged, in 4.6 minutes. ``make
+test-speed-whatif`` shows the timing refusing a missing SPEF and the tables
+refusing a run cut short. By hand, both scripts also stopped with exit 1 on a
+constraint file without the ``stop_req`` bound, on an unparsed line and on a
+missing run.
 
 Not run
 -------
