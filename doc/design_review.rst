@@ -6,7 +6,9 @@ worked only from the requirements and the plan. Each finding below came with
 a failing case. The plan was fixed without easing any requirement, and each
 finding names the test or run that covers it. The testbench runs are those of
 ``tb/gallego_ssw_tb.sv``, selected by ``+test=NAME``. A second review of the
-plan added the cases R2-1 to R2-4.
+plan added the cases R2-1 to R2-4. Later sections keep the findings of
+verification, of a review of release 1.1's sources and of the review of the
+150 MHz speed grade.
 
 The column *Result* gives the state at the commit that last changed this
 table. A run named there but marked *not built yet* does not exist yet.
@@ -265,3 +267,81 @@ A reading of release 1.1 and its records, and one trial of its bench at
        built from their own commits and keep theirs.
      - ``make gds`` of the tree's sources, the flow's slack against
        sign-off's (run record *Route 09*)
+
+Review of the 150 MHz speed grade
+---------------------------------
+
+The plan of the 150 MHz grade was reviewed against its budgets, its limits
+and its mode changes. Findings whose run needs the grade's own layout stay
+open until that layout is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SG-1
+     - The crossing bounds are read in ``shift`` too, with 1.2 ns of setup
+       uncertainty. Release 1.1's shift slack of +1.008 ns came from a
+       7.5 ns bound on the table access fields; at 6.6 ns the same layout
+       keeps about +0.1 ns.
+     - high
+     - Crossing paths budgeted at about 5.0 ns; the access fields placed
+       beside the table logic in channel C, or copied on the core side
+       (*Speed grade 150 MHz* in the plan).
+     - what-if timing of release 1.1 (run record *Speed 01*): the access
+       fields keep +0.108 ns in both modes, 47 of their 246 paths have less
+       than 1.2 ns in ``shift``; the grade's sign-off in ``shift``: open
+   * - SG-2
+     - A table read (5.85 ns with derate), 0.35 ns of scan setup and about
+       0.2 ns of skew leave 0.07 ns at 6.666 ns; the burst buffer read
+       becomes as tight; the table captures load through an enable mux, and
+       ``u_applied`` sits far from its registers.
+     - high
+     - Every SRAM output taken beside the macro on its clock leaf, with no
+       logic or mux before the register (enables by clock gate), clock pin
+       slew at most 0.2 ns, output loads about 10 fF; ``u_applied`` moved
+       beside the table logic.
+     - what-if timing (run record *Speed 01*): ``u_rpt`` misses by
+       0.127 ns through its enable mux, every table bit passes a mux, the
+       burst buffers keep +0.523 ns with no logic; the grade's placed and
+       routed timing of every SRAM output: open
+   * - SG-3
+     - The case generator alternated zones of 12,500 and 7,518 ps, so
+       ``clk_smp`` never ran at 6.666 ns after a stop, and the phases of
+       ``table_gate`` came from a 7,518 ps cycle.
+     - high
+     - Cases generated from the grade's periods, with the top zone at
+       6.666 ns and every phase inside the cycle, each case naming its edge
+       and phase.
+     - ``zones`` and ``table_gate`` runs of the 150 MHz case set on the RTL
+       of release 1.1; pass (run record *Bench 01*)
+   * - SG-4
+     - Release 1.1 takes 278.2 ns (37 core cycles) against 40 allowed; a
+       CORDIC iteration with about +0.1 ns at 150 MHz cannot be split
+       without a cycle, which a fixed cycle count would forbid.
+     - medium
+     - A pipeline stage on the core path is allowed where a report shows the
+       need, keeping at least one ``clk_core`` cycle of latency margin at
+       150 MHz and in 80 MHz zones; records stay bit-exact.
+     - latency of the ``workload`` and ``zones`` runs on the grade's final
+       netlist: open. On the RTL of release 1.1 at 150 MHz the margin is
+       20.0 ns, and 25.8 ns in 80 MHz zones (run record *Bench 01*)
+   * - SG-5
+     - With the clock latency ignored, boundary pointer bits with paths of
+       0.4 and 6.6 ns and 0.6 ns of skew in each domain spread over 7.4 ns,
+       more than a core period, so two equal samples in a row can both be
+       mixed.
+     - medium
+     - The Gray pointers, the boundary pointer, the ready flags and the flag
+       clears bounded at 3.3 ns and placed short; 6.6 ns stays the ceiling
+       for the rest.
+     - the grade's constraints list each bound with its reason (*Gallego-SSW
+       constraints*); what-if timing: every bit within +1.106 ns of its
+       3.3 ns bound or better, pointer bits spread by 0.07 ns (run record
+       *Speed 01*); sign-off's slack on those paths in the grade's layout:
+       open
