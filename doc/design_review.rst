@@ -341,7 +341,8 @@ open until that layout is built.
        clears bounded at 3.3 ns and placed short; 6.6 ns stays the ceiling
        for the rest.
      - the grade's constraints list each bound with its reason (*Gallego-SSW
-       constraints*); what-if timing: every bit within +1.106 ns of its
-       3.3 ns bound or better, pointer bits spread by 0.07 ns (run record
+       constraints*); what-if timing: every such path keeps +1.106 ns or
+       more against 3.3 ns, and a pointer's bits arrive within 0.07 ns of
+       each other (run record
        *Speed 01*); sign-off's slack on those paths in the grade's layout:
        open
