@@ -37,8 +37,10 @@ byte the same. What changes:
 Hand-off views
 --------------
 
-``make views`` writes every view under ``build/views_eco/``, and ``make
-check-views`` reads them back.
+The views of release 1.1 are built from its own commit. ``make release
+RELEASE=1.1`` checks that commit out under ``build/releases/1.1`` and builds
+its layout there; ``make -C build/releases/1.1 views check-views`` then writes
+every view under ``build/releases/1.1/build/views_eco/`` and reads them back.
 
 .. list-table::
    :header-rows: 1

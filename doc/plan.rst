@@ -657,6 +657,14 @@ clock trees are built anew and the macros may move inside the outline. Its
 constraints and bounds are given in the constraints document, section *Speed
 grade 150 MHz*.
 
+``clk_smp`` runs from 80 to 150 MHz by zone, and the latency bound holds at
+every frequency of that range. Four periods of either fast clock are then
+26.7 ns or more, still longer than two periods of the other at any zone
+(25 ns at 80 MHz), so a ready flag still rises after the pointer copy has
+settled on the other side. The boundary pointer's bits must reach the core's
+first stage within one core period, which the 7.5 ns bound of release 1.1
+no longer gives; the grade bounds them at 3.3 ns.
+
 Budgets at 150 MHz
 ~~~~~~~~~~~~~~~~~~
 
