@@ -45,3 +45,13 @@ The release's work tree also ran its own ``eco-reproduce`` and
 release 1.0 from ``a47795c`` in 4.6 minutes, and its DEF equals that of
 ``route_08``. This run used a build folder in which the tree had built before,
 not a clean clone.
+
+Clean clone
+-----------
+
+The same ran on a clean clone of commit ``29c8f60`` with a build folder of
+its own: ``make releases``, ``make signoff`` and ``make speed-whatif`` in
+3,694 s on 8 threads. Both release DEFs matched, the sign-off command gave
+``SIGNOFF PASS gallego_ssw-eco: 30 passed`` with the figures above, every own
+check of release 1.1 passed, ``eco-reproduce`` passed in the work tree and in
+the tree, and the what-if tables of run record *Speed 01* came out unchanged.
