@@ -310,6 +310,7 @@ module gallego_ssw #(
     .clk                 (core_gclk),
     .root_clk            (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .word_valid          (word_valid),
     .word_i              (word_i),
     .word_q              (word_q[7:0]),

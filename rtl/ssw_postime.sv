@@ -6,6 +6,7 @@ module ssw_postime #(
   input  logic             clk,
   input  logic             root_clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Burst buffer words
   input  logic             word_valid,
@@ -270,18 +271,31 @@ module ssw_postime #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      if (read_pending[t]) begin
-        hist_data[t] <= hist_rdata[t];
-      end
+  // Gate each table's capture clock with its read, so that no enable mux
+  // stands between the macro's output pin and the register
+  logic [5:0] capture_clk;
+
+  for (genvar t = 0; t < 6; t++) begin : g_capture
+    ssw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_pending[t]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[t])
+    );
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_hist_capture
+    always_ff @(posedge capture_clk[t]) begin
+      hist_data[t] <= hist_rdata[t];
     end
-    if (read_pending[4]) begin
-      rpt_data <= rpt_rdata;
-    end
-    if (read_pending[5]) begin
-      applied_data <= applied_rdata;
-    end
+  end
+
+  always_ff @(posedge capture_clk[4]) begin
+    rpt_data <= rpt_rdata;
+  end
+
+  always_ff @(posedge capture_clk[5]) begin
+    applied_data <= applied_rdata;
   end
 
   // Reduce D * R + p0 * 2^16 to two rows
