@@ -5,8 +5,26 @@ include tools/tools.mk
 include tools/layout.mk
 
 BUILD := build
-SYNTH_DIR ?= $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
+
+# Speed grade: 133 (the default, release 1.1's) or 150. It picks the
+# constraints, the sign-off configuration, the layout's build folders and the
+# bench's case set.
+GRADE ?= 133
+GRADE_BUILD_133 := $(BUILD)
+GRADE_BUILD_150 := $(BUILD)/grade_150
+GRADE_SUFFIX_150 := _150
+LAYOUT_BUILD := $(GRADE_BUILD_$(GRADE))
+ifeq ($(LAYOUT_BUILD),)
+$(error GRADE is 133 or 150, not $(GRADE))
+endif
+GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
+SHIFT_SDC := constraints/shift$(GRADE_SUFFIX).sdc
+export LAYOUT_BUILD_DIR := $(abspath $(LAYOUT_BUILD))
+export FLOW_FUNC_SDC := $(abspath $(FUNC_SDC))
+
+SYNTH_DIR ?= $(LAYOUT_BUILD)/synth
+FLOW_DIR := $(LAYOUT_BUILD)/flow
 FILE_LIST := rtl/files.f
 PYTHON ?= python3
 
@@ -19,7 +37,7 @@ FINAL_DONE := $(FLOW_DIR)/gds.done
 FINAL_PREFIX := $(FLOW_DIR)/final
 SOURCE_DIR := .
 SOURCE_DONE :=
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
 SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
 FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/placed.def
 FOURSTATE_RUNS += table_gate
@@ -30,13 +48,14 @@ PLACE_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
 RTL_FILES := $(shell test -f $(FILE_LIST) && sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_LIST) | xargs -n1 2>/dev/null | \
     while read f; do if [ -f "$$f" ]; then echo "$$f"; else echo "rtl/$$f"; fi; done)
 
-CONSTRAINTS := constraints/func.sdc constraints/interface.sdc constraints/crossings.sdc
+CONSTRAINTS := $(sort $(FUNC_SDC) constraints/func.sdc) constraints/interface.sdc constraints/crossings.sdc
+SHIFT_CONSTRAINTS := $(sort $(SHIFT_SDC) constraints/shift.sdc)
 SYNTH_INPUTS := $(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/design.mk flow/unit_cells.py $(CONSTRAINTS)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) tools/tools.mk flow/design.mk flow/config.mk \
     flow/floorplan.tcl flow/tapcell.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
     flow/pdn.tcl flow/check_grid.tcl flow/write_def.tcl
 PLACE_INPUTS := $(STAGES_DIR)/2_floorplan.odb $(STAGES_DIR)/2_floorplan.sdc flow/config.mk \
-    flow/scan_stitch.tcl flow/check_place.tcl flow/check_grid.tcl flow/report_timing.tcl $(CONSTRAINTS) constraints/shift.sdc \
+    flow/scan_stitch.tcl flow/spare_cells.tcl flow/check_place.tcl flow/check_grid.tcl flow/report_timing.tcl $(CONSTRAINTS) $(SHIFT_CONSTRAINTS) \
     flow/pre_resize.tcl flow/port_buffers.tcl flow/check_ports.tcl $(LAYOUT_TOOL_INPUTS)
 
 IMAGE_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEF_FILES)
@@ -94,7 +113,7 @@ $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sha
 	@rm -f $@
 	@mkdir -p $(STAGES_DIR)
 	cp $(SYNTH_DIR)/$(TOP).v $(STAGES_DIR)/1_2_yosys.v
-	echo 'source $(abspath constraints/func.sdc)' > $(STAGES_DIR)/1_2_yosys.sdc
+	echo 'source $(abspath $(FUNC_SDC))' > $(STAGES_DIR)/1_2_yosys.sdc
 	$(FLOW_CMD) do-1_synth do-floorplan > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -40 $(FLOW_DIR)/floorplan.log; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)" $(LOGS_DIR)/1_synth.log \
 	    || { echo "The constraints name objects that do not exist"; exit 1; }
@@ -122,7 +141,7 @@ $(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sha
 	@for run in func:slow func:fast shift:slow; do \
 	    mode=$${run%:*}; corner=$${run#*:}; \
 	    CORNER=$$corner CORNER_LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)' || echo '$(FAST_CELL_LIB) $(FAST_MACRO_LIBS)')" \
-	    STAGE_ODB=$(STAGES_DIR)/3_place.odb FLOW_SDC=constraints/$$mode.sdc PLATFORM_DIR=$(CELL_DIR) \
+	    STAGE_ODB=$(STAGES_DIR)/3_place.odb FLOW_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc PLATFORM_DIR=$(CELL_DIR) \
 	        $(PNR_CMD) flow/report_timing.tcl > $(FLOW_DIR)/timing_$${mode}_$$corner.txt 2>&1 || exit 1; \
 	    echo "mode $$mode"; grep -E "^(corner|setup_|hold_)|^Warning" $(FLOW_DIR)/timing_$${mode}_$$corner.txt; \
 	done
@@ -152,8 +171,7 @@ test-check-floorplan: $(FLOW_DIR)/place.done
 
 # Constraints and taps before routing, by the sign-off tool
 early: $(FLOW_DIR)/place.done
-	@test -f signoff/$(TOP).toml || { echo "signoff/$(TOP).toml is not written yet"; exit 1; }
-	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(LAYOUT_BUILD)/signoff/early
 
 clean:
 	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(VIEWS_DIR)
@@ -192,12 +210,12 @@ FAST_LIBS := $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)
 TYP_LIBS := $(TYP_CELL_LIB) $(TYP_MACRO_LIBS)
 TIMING_ENV = PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow)
 CTS_INPUTS := $(STAGES_DIR)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/fanout_tree.tcl flow/repair.sdc \
-    flow/port_buffers.tcl flow/check_ports.tcl $(LAYOUT_TOOL_INPUTS) $(CONSTRAINTS) constraints/shift.sdc
+    flow/port_buffers.tcl flow/check_ports.tcl $(LAYOUT_TOOL_INPUTS) $(CONSTRAINTS) $(SHIFT_CONSTRAINTS)
 
 # Run a script on a stage database at one corner: $(1) script, $(2) corner, $(3) mode, $(4) database, $(5) wires
 define at_corner
 CORNER=$(2) CORNER_LIBS="$$(if [ $(2) = slow ]; then echo '$(SLOW_LIBS)'; elif [ $(2) = typ ]; then echo '$(TYP_LIBS)'; \
-    else echo '$(FAST_LIBS)'; fi)" FLOW_SDC=constraints/$(3).sdc STAGE_ODB=$(4) PARASITICS=$(5) $(TIMING_ENV) $(PNR_CMD) $(1)
+    else echo '$(FAST_LIBS)'; fi)" FLOW_SDC=constraints/$(3)$(GRADE_SUFFIX).sdc STAGE_ODB=$(4) PARASITICS=$(5) $(TIMING_ENV) $(PNR_CMD) $(1)
 endef
 
 # Time a stage in both modes at both corners: $(1) stage, $(2) database, $(3) wires
@@ -205,7 +223,7 @@ define stage_timing
 	@for run in func:slow func:fast shift:slow shift:fast; do \
 	    mode=$${run%:*}; corner=$${run#*:}; report=$(FLOW_DIR)/$(1)_timing_$${mode}_$$corner.txt; \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	    CORNER=$$corner CORNER_LIBS="$$libs" FLOW_SDC=constraints/$$mode.sdc STAGE_ODB=$(2) PARASITICS=$(3) \
+	    CORNER=$$corner CORNER_LIBS="$$libs" FLOW_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc STAGE_ODB=$(2) PARASITICS=$(3) \
 	        $(TIMING_ENV) $(PNR_CMD) flow/report_stage.tcl > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
 	    echo "$(1) $$mode $$corner $$(grep -E '^(setup|hold)_' $$report | tr '\n' ' ')"; \
 	done
@@ -337,6 +355,34 @@ speed-whatif:
 	    $(SPEED_DIR)/shift_slow.tsv $(SPEED_DIR)/shift_fast.tsv > $(SPEED_DIR)/tables.rst || status=1; \
 	echo "Tables in $(SPEED_DIR)/tables.rst"; exit $$status
 
+# Class tables of a stage of the tree's layout, in both modes at both
+# corners: place (ideal clocks), cts and grt (placement wires) or final
+# (extracted wires)
+STAGE ?= place
+STAGE_DB_place := 3_place.odb
+STAGE_DB_cts := 4_cts.odb
+STAGE_DB_grt := 5_1_grt.odb
+STAGE_DB_final := 6_final.odb
+STAGE_WIRES_final := extract
+STAGE_IDEAL_place := 1
+STAGE_TABLES_DIR := $(FLOW_DIR)/classes_$(STAGE)
+.PHONY: stage-classes
+stage-classes:
+	@test -n "$(STAGE_DB_$(STAGE))" || { echo "STAGE is place, cts, grt or final, not $(STAGE)"; exit 1; }
+	@mkdir -p $(STAGE_TABLES_DIR); status=0; \
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" STAGE_ODB=$(STAGES_DIR)/$(STAGE_DB_$(STAGE)) \
+	        PARASITICS=$(or $(STAGE_WIRES_$(STAGE)),placement) IDEAL_CLOCKS=$(or $(STAGE_IDEAL_$(STAGE)),0) $(TIMING_ENV) \
+	        FLOW_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc GRADE_OUT=$(STAGE_TABLES_DIR)/$${mode}_$$corner.tsv \
+	        $(PNR_EXE) -exit -no_init -threads 4 scripts/grade_timing.tcl > $(STAGE_TABLES_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep "^Grade: \(FAIL\|worst\|wrote\)" $(STAGE_TABLES_DIR)/$${mode}_$$corner.log || status=1; \
+	done; \
+	$(PYTHON) scripts/grade_tables.py $(STAGE_TABLES_DIR)/func_slow.tsv $(STAGE_TABLES_DIR)/func_fast.tsv \
+	    $(STAGE_TABLES_DIR)/shift_slow.tsv $(STAGE_TABLES_DIR)/shift_fast.tsv > $(STAGE_TABLES_DIR)/tables.rst || status=1; \
+	echo "Tables in $(STAGE_TABLES_DIR)/tables.rst"; exit $$status
+
 # The timing must refuse a missing SPEF, and the tables a run cut short
 test-speed-whatif:
 	@mkdir -p $(SPEED_DIR)/cases
@@ -445,14 +491,14 @@ test-targets: $(FLOW_DIR)/cts.done
 # Hand-off views: GDS, LEF, Liberty and SPEF of the slow, fast and typical
 # corners, netlist and the SDC of both modes. Each corner is written in a
 # session of its own, from a copy of the constraints without set_driving_cell.
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(LAYOUT_BUILD)/views
 views: $(FINAL_DONE) flow/write_views.tcl
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
-	cp $(CONSTRAINTS) constraints/shift.sdc $(VIEWS_DIR)/constraints/
+	cp $(CONSTRAINTS) $(SHIFT_CONSTRAINTS) $(VIEWS_DIR)/constraints/
 	sed -i '/^set_driving_cell/d' $(VIEWS_DIR)/constraints/interface.sdc
 	@for run in slow:func:spef,lib,sdc,lef,netlist fast:func:spef,lib typ:func:spef,lib slow:shift:sdc; do \
 	    corner=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; parts=$${rest#*:}; \
-	    DESIGN_NAME=$(TOP) VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode VIEWS_PARTS="$$(echo $$parts | tr , ' ')" \
+	    DESIGN_NAME=$(TOP) VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode VIEWS_SDC=$${mode}$(GRADE_SUFFIX).sdc VIEWS_PARTS="$$(echo $$parts | tr , ' ')" \
 	        $(call at_corner,flow/write_views.tcl,$$corner,$$mode,$(FINAL_DIR)/6_final.odb,extract) \
 	        > $(VIEWS_DIR)/views_$${corner}_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$${corner}_$$mode.log; exit 1; }; \
 	    grep "^Views:" $(VIEWS_DIR)/views_$${corner}_$$mode.log; \
@@ -464,7 +510,7 @@ views: $(FINAL_DONE) flow/write_views.tcl
 # the SPEF and SDC of each corner and mode, then the LEF and Liberty in a
 # wrapper, whose port figures must agree with the flat ones
 .PHONY: check-views test-check-views
-VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_CHECK_DIR := $(LAYOUT_BUILD)/views_check
 VIEWS_CHECK_ENV = DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF_FILE) CELL_LEF=$(CELL_LEF_FILE) \
     WRAPPER=tests/cases/views/$(TOP)_wrapper.v
 # Check one corner: $(1) views folder, $(2) output folder, $(3) corner, $(4) modes of the flat netlist
@@ -516,11 +562,7 @@ $(FLOW_DIR)/routed.png: $(FINAL_DONE) flow/image.tcl flow/image_routed_view.tcl
 # Four-state runs: no unknown control output after reset or a restart
 # Speed grade of the four-state runs, which picks the bench's case set and
 # its period: 133 (the default) or 150
-GRADE ?= 133
 FOURSTATE_GRADE_ARGS := $(FOURSTATE_GRADE_$(GRADE))
-ifeq ($(FOURSTATE_GRADE_ARGS),)
-$(error GRADE is 133 or 150, not $(GRADE))
-endif
 FOURSTATE_DIR := $(BUILD)/fourstate_$(GRADE)
 fourstate: $(SOURCE_DONE)
 	$(call FOURSTATE_RUN,$(SOURCE_DIR),$(abspath $(FOURSTATE_DIR)/clean))
@@ -579,7 +621,7 @@ image-readme:
 
 # Scan shift and four-state runs on the final netlist. They read the netlist
 # that make gds wrote and never start the flow.
-SCAN_DIR := $(BUILD)/scan
+SCAN_DIR := $(LAYOUT_BUILD)/scan
 FINAL_NETLIST := $(FINAL_PREFIX).v
 .PHONY: scan-shift test-scan-shift fourstate-netlist test-fourstate-netlist fourstate-netlist-bad netlist-present
 

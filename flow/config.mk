@@ -9,8 +9,9 @@ export PLATFORM = ihp-sg13g2
 export NUM_CORES = $(THREADS)
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(TOP).v
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The Makefile names the grade's build folder and functional constraints
+export SYNTH_NETLIST_FILES = $(LAYOUT_BUILD_DIR)/synth/$(TOP).v
+export SDC_FILE = $(FLOW_FUNC_SDC)
 export FLOW_SDC = $(SDC_FILE)
 
 # Corners and macro views

@@ -23,7 +23,7 @@ if {"spef" in $parts} {
 # Read the constraints without the driving cells of the inputs, which would be
 # counted into every arc of the timing model
 set ::clock_tree_built 1
-read_sdc $views/constraints/$mode.sdc
+read_sdc $views/constraints/$::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 puts "Views: $mode $corner setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
