@@ -5,7 +5,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; $(PNR_EXE) -version 2
 
 # Synthesis of the RTL on the slow corner, with the stages and hints for the equivalence check
 SYNTH_CMD = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
-    SYNTH_FILE_LIST=$(FILE_LIST) SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff \
+    SYNTH_FILE_LIST=$(FILE_LIST) SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
     SYNTH_LIBS="$(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)" \
     SYNTH_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEF_FILES)" \
     SYNTH_RESETS="$(RESET_PORTS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
