@@ -179,8 +179,6 @@ proc detail {title end} {
 if {[catch {
     set mode [need MODE]
     set corner [need CORNER]
-    set netlist [need_file [need NETLIST]]
-    set spef [need_file [need SPEF]]
     set sdc [need_file [need FLOW_SDC]]
     set out [need GRADE_OUT]
     set libs [need CORNER_LIBS]
@@ -189,20 +187,37 @@ if {[catch {
     }
     puts "Grade: $mode mode, $corner corner, $sdc"
 
-    # Read the layout as sign-off does: wires, constraints with the tree built, wires again
-    foreach lib $libs {
-        read_liberty $lib
+    if {[info exists ::env(STAGE_ODB)] && $::env(STAGE_ODB) ne ""} {
+        # Read a stage database of the layout tool with its estimated or
+        # extracted wires. Before the clock tree the clocks stay ideal.
+        need_file $::env(STAGE_ODB)
+        set netlist $::env(STAGE_ODB)
+        set spef $::env(PARASITICS)
+        source [file join $::env(FLOW_CONFIG_DIR) load_timing.tcl]
+        if {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"} {
+            unset_propagated_clock [all_clocks]
+        }
+        set_operating_conditions -analysis_type on_chip_variation
+        set ::sta_recovery_removal_checks_enabled 1
+        set ::sta_gated_clock_checks_enabled 1
+    } else {
+        # Read the layout as sign-off does: wires, constraints with the tree built, wires again
+        set netlist [need_file [need NETLIST]]
+        set spef [need_file [need SPEF]]
+        foreach lib $libs {
+            read_liberty $lib
+        }
+        read_verilog $netlist
+        link_design gallego_ssw
+        read_spef $spef
+        set ::clock_tree_built 1
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+        sta::set_analysis_type_cmd on_chip_variation
+        sta::set_recovery_removal_checks_enabled 1
+        sta::set_gated_clk_checks_enabled 1
+        read_spef $spef
     }
-    read_verilog $netlist
-    link_design gallego_ssw
-    read_spef $spef
-    set ::clock_tree_built 1
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    sta::set_analysis_type_cmd on_chip_variation
-    sta::set_recovery_removal_checks_enabled 1
-    sta::set_gated_clk_checks_enabled 1
-    read_spef $spef
     set_cmd_units -time ns -capacitance fF
 
     file mkdir [file dirname $out]
