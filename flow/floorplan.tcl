@@ -93,15 +93,16 @@ set ram_width [microns [[$ram_i getMaster] getWidth]]
 set ram_height [microns [[$ram_i getMaster] getHeight]]
 set table_width [microns [[$hist0 getMaster] getWidth]]
 set table_height [microns [[$hist0 getMaster] getHeight]]
-set applied_height [microns [[$applied getMaster] getHeight]]
+set applied_width [microns [[$applied getMaster] getWidth]]
 set gap $::env(STACK_GAP)
 
 # Put the burst buffers on the south edge, pins facing the lanes above
 place_at $ram_i MX $x0 $y0 $grid
 place_at $ram_q MX [expr {$x0 + $ram_width + $::env(BURST_RAM_GAP)}] $y0 $grid
 
-# Put the applied table in the north-west corner, pins facing south
-place_at $applied R0 $x0 [expr {$y1 - $applied_height}] $grid
+# Put the applied table in the south-east corner under the stack, pins facing
+# north into channel C beside the table logic
+place_at $applied MX [expr {$x1 - $applied_width}] $y0 $grid
 
 # Stack the five tables on the east edge with three equal channels between
 set channel [expr {floor(($core_height - $ram_height - 5 * $table_height - 2 * $gap) / 3.0 / $grid) * $grid}]

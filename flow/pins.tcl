@@ -85,8 +85,8 @@ set span [expr {([llength $east_pins] - 1) * $side_pitch}]
 set east_start [expr {($channel_bottom + $channel_top - $span) / 2}]
 place_column $east_pins $east_x $east_start $side_pitch $pin_depth
 
-# Place the north pins in the gap between u_applied and the stack, clk_core at 55% of the core width
-set gap_west [lindex [macro_box $block u_applied] 2]
+# Place the north pins west of the stack, clk_core at 55% of the core width
+set gap_west $x0
 set gap_east [lindex [macro_box $block u_hist0] 0]
 set core_clock_x [expr {$x0 + 0.55 * $core_width}]
 set core_pins [list clk_core rst_core_n core_clk_en]
@@ -96,7 +96,7 @@ set test_pins [concat [list scan_en test_mode] [bits scan_in 8] [bits scan_out 8
 set west_pins [concat $test_pins $ring_pins]
 set north_start [expr {$core_clock_x - [llength $west_pins] * $top_pitch}]
 if {$north_start < $gap_west || $core_clock_x + [llength $core_pins] * $top_pitch > $gap_east} {
-    error "Pins: the north pins do not fit between u_applied and the stack"
+    error "Pins: the north pins do not fit west of the stack"
 }
 place_row $west_pins $north_start $north_y $top_pitch $pin_depth
 place_row $core_pins $core_clock_x $north_y $top_pitch $pin_depth

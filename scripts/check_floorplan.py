@@ -187,7 +187,7 @@ def check_floorplan(synthesized, floorplan, placed, settings, sizes, failures):
     expected = {
         "u_ram_i": ("MX", x0, y0),
         "u_ram_q": ("MX", x0 + ram_width + float(settings["BURST_RAM_GAP"]), y0),
-        "u_applied": ("R0", x0, y1 - size("u_applied")[1]),
+        "u_applied": ("MX", x1 - size("u_applied")[0], y0),
     }
     y = y1 - table_height
     for index, (key, orient) in enumerate(TABLE_ORDER):
@@ -215,10 +215,10 @@ def check_floorplan(synthesized, floorplan, placed, settings, sizes, failures):
                   if px is not None and not master.startswith("RM_")
                   and gap_box[0] <= px < gap_box[2] and gap_box[1] <= py < gap_box[3]]
         failures.expect(not inside, f"{len(inside)} cells sit in the gap between {upper} and {lower}")
-    return (x0, y0, x1, y1), expected, channel, table_height, size("u_applied")[0]
+    return (x0, y0, x1, y1), expected, channel, table_height
 
 
-def check_pins(placed, settings, box, expected, table_height, applied_width, failures):
+def check_pins(placed, settings, box, expected, table_height, failures):
     print("Pins")
     x0, y0, x1, y1 = box
     die = placed["die"]
@@ -251,7 +251,7 @@ def check_pins(placed, settings, box, expected, table_height, applied_width, fai
     east = [placed["pins"][name][1] for name in placed["pins"] if EAST.match(name)]
     failures.expect(min(east) >= channel_b[0] and max(east) <= channel_b[1],
                     f"east pins span {min(east):.1f} to {max(east):.1f}, outside channel B {channel_b[0]:.1f} to {channel_b[1]:.1f}")
-    gap = (expected["u_applied"][1] + applied_width, expected["u_hist0"][1])
+    gap = (x0, expected["u_hist0"][1])
     north = [placed["pins"][name][0] for name in placed["pins"] if NORTH.match(name)]
     failures.expect(min(north) >= gap[0] and max(north) <= gap[1],
                     f"north pins span {min(north):.1f} to {max(north):.1f}, outside the gap {gap[0]:.1f} to {gap[1]:.1f}")
@@ -388,8 +388,8 @@ def main():
     placed = read_def(args.placed_def)
     failures = Failures()
 
-    box, expected, channel, table_height, applied_width = check_floorplan(synthesized, floorplan, placed, settings, sizes, failures)
-    check_pins(placed, settings, box, expected, table_height, applied_width, failures)
+    box, expected, channel, table_height = check_floorplan(synthesized, floorplan, placed, settings, sizes, failures)
+    check_pins(placed, settings, box, expected, table_height, failures)
     check_chains(placed, settings, outputs, failures)
 
     print("Routing layers")
