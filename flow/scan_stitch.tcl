@@ -1,5 +1,8 @@
 # Scan chain stitching by location
 
+# Add the spare cells first, so that their flip-flops join the chains
+source [file join $::env(FLOW_CONFIG_DIR) spare_cells.tcl]
+
 set block [ord::get_db_block]
 
 proc master_of {iterm} {
