@@ -30,22 +30,54 @@ proc iterm_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split nodes {x y iterm} into groups of at most size and of even counts, cutting the longer side
+# Split nodes {x y iterm} into groups of at most size. A cut falls after a
+# whole number of groups, within the middle half of the nodes, at the widest
+# gap between neighbours on either axis, so that groups do not straddle a
+# macro or a channel: a leaf group across the table stack got wires of 270 um.
 proc split_groups {nodes size} {
     set count [llength $nodes]
     if {$count <= $size} {
         return [list $nodes]
     }
-    set xs [lmap node $nodes {lindex $node 0}]
-    set ys [lmap node $nodes {lindex $node 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $nodes]
     set groups [expr {($count + $size - 1) / $size}]
-    set cut [expr {$count * ($groups / 2) / $groups}]
+    set best_gap -1
+    foreach axis {0 1} {
+        set sorted [lsort -integer -index $axis $nodes]
+        for {set whole 1} {$whole < $groups} {incr whole} {
+            set cut [expr {$whole * $size}]
+            if {$groups > 2 && ($cut < $count / 4 || $cut > 3 * $count / 4)} continue
+            set gap [expr {[lindex $sorted $cut $axis] - [lindex $sorted [expr {$cut - 1}] $axis]}]
+            if {$gap > $best_gap} {
+                set best_gap $gap
+                set best [list $sorted $cut]
+            }
+        }
+    }
+    lassign $best sorted cut
     return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
         [split_groups [lrange $sorted $cut end] $size]]
+}
+
+# Move a point that falls on a macro to the group member nearest it. The
+# legalizer would otherwise push the buffer off the macro by up to half its
+# height, and a group that straddles the table stack got 0.3 ns wires.
+proc clear_of_macros {x y group} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set best ""
+            foreach node $group {
+                set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set point [lrange $node 0 1]
+                }
+            }
+            return $point
+        }
+    }
+    return [list $x $y]
 }
 
 # Rebuild the buffer tree of a net so that every load sits at the same depth.
@@ -86,6 +118,7 @@ proc build_balanced_tree {net_name prefix fanout cells} {
         foreach group $groups {
             set x [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
+            lassign [clear_of_macros $x $y $group] x y
             set pins [lmap node $group {lindex $node 2}]
             set name "${prefix}_${level}_${index}"
             set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap pin $pins {sta::db_to_sta_pin $pin}] \

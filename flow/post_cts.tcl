@@ -27,7 +27,10 @@ foreach port {clk_smp clk_core clk_ring} {
 
 # Rebuild each synchronized reset as a balanced tree, behind its test bypass mux.
 # Strong cells at every level keep the delay of a stage close to the same
-# whatever its load, which leaves the release spread to the wires.
+# whatever its load, which leaves the release spread to the wires. Above the
+# leaves the nets cross the domain, so they get the strongest buffer: with
+# sg13g2_buf_8 there, the core reset's slews reached 0.7 ns and its release
+# spread 1.24 ns at the slow corner.
 foreach domain {smp core ring} {
     set source [$block findInst "u_clocks.u_${domain}_reset.stage\\\[1\\\]\$_DFF_PN0_"]
     set root ""
@@ -39,7 +42,7 @@ foreach domain {smp core ring} {
     if {$root eq ""} {
         error "Reset tree: no bypass mux behind u_clocks.u_${domain}_reset"
     }
-    build_balanced_tree [$root getName] reset_${domain} 8 {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    build_balanced_tree [$root getName] reset_${domain} 8 {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 }
 global_connect
 detailed_placement
