@@ -9,6 +9,13 @@ if {![info exists fast_setup_uncertainty]} { set fast_setup_uncertainty 0.226 }
 if {![info exists crossing_bound]} { set crossing_bound 7.5 }
 if {![info exists pointer_bound]} { set pointer_bound 7.5 }
 
+# The layout's repair constraints take a margin off every bound
+if {[info exists crossing_margin]} {
+    set crossing_bound [expr {round(($crossing_bound - $crossing_margin) * 1000) / 1000.0}]
+    set pointer_bound [expr {round(($pointer_bound - $crossing_margin) * 1000) / 1000.0}]
+    unset crossing_margin
+}
+
 # Clocks
 create_clock -name clk_smp -period $fast_period [get_ports clk_smp]
 create_clock -name clk_core -period $fast_period [get_ports clk_core]

@@ -1,6 +1,11 @@
 # Repair constraints of gallego_ssw
 
-source [file join [file dirname [info script]] .. constraints func.sdc]
+# Repair every crossing against its bound less the 1.2 ns setup uncertainty
+# of the 40 ns clocks in shift mode. The timer takes no uncertainty off a
+# bound that ignores clock latency, so without this the repair leaves the
+# table access fields within 1.2 ns of their bound in shift.
+set crossing_margin 1.2
+source $::env(FLOW_FUNC_SDC)
 
 # Leave scan_en free, so that the hold repair in the functional mode also
 # covers the scan paths that the shift mode times. Sign-off holds it by case
