@@ -201,6 +201,8 @@ test:
 cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
+	$(PYTHON) model/gen_sram_reset.py
+	$(PYTHON) model/gen_sram_reset.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
 
 # Stages after placement
 
@@ -581,7 +583,7 @@ fourstate-bad:
 
 # Resets swept across SRAM write edges, with SRAM models that spoil a write
 # disturbed inside its timing window
-SRAM_RESET_DIR := $(BUILD)/sram_reset
+SRAM_RESET_DIR := $(BUILD)/sram_reset$(GRADE_SUFFIX)
 .PHONY: sram-reset test-sram-reset
 sram-reset: $(SOURCE_DONE)
 	@mkdir -p $(SRAM_RESET_DIR)
