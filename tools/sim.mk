@@ -65,7 +65,7 @@ endef
 # pass line.
 define SRAM_RESET_RUN
 { (cd $(1) && poppy sim -f tb/sram_reset.f --top gallego_ssw_tb --seed 1 +test=sram_reset \
-    +period_ns=7.518); echo $$? > $(2).status; } 2>&1 | tee $(2) \
+    $(FOURSTATE_GRADE_ARGS)); echo $$? > $(2).status; } 2>&1 | tee $(2) \
     | grep --line-buffered -E "sram_reset [0-9]+:|^FIGURE|^BENCH FAIL|^BENCH PASS|records, "; \
 status=$$(cat $(2).status); \
 if [ "$$status" = 0 ] && [ "$$(tail -1 $(2))" = "BENCH PASS" ]; then echo "sram reset sweep: pass"; \
