@@ -90,9 +90,9 @@ proc nearest_flop {x y flops} {
     return $best
 }
 
-proc tie_net {block db name master_name} {
+proc tie_net {block db name master_name net_name} {
     set tie [odb::dbInst_create $block [$db findMaster $master_name] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block $net_name]
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
             $iterm connect $net
@@ -136,8 +136,8 @@ for {set column 0} {$column < $columns} {incr column} {
         # Tie cells: low for every gate input and flip-flop data, high for the
         # flip-flops' reset, so that they shift with the chain
         set prefix "spare_${column}_${row}"
-        lassign [tie_net $block $db ${prefix}_tielo sg13g2_tielo] low_cell low_net
-        lassign [tie_net $block $db ${prefix}_tiehi sg13g2_tiehi] high_cell high_net
+        lassign [tie_net $block $db ${prefix}_tielo sg13g2_tielo ${prefix}_low] low_cell low_net
+        lassign [tie_net $block $db ${prefix}_tiehi sg13g2_tiehi ${prefix}_high] high_cell high_net
         set flop [nearest_flop $x $y $domain_flops]
         lassign $flop flop_x flop_y clock_net scan_enable_net
         dict incr domains [$clock_net getName]
