@@ -12,7 +12,7 @@ FIELDS = {
     "failing": 5,
     "crossing": 14,
     "crossing_path": 7,
-    "sram_pin": 14,
+    "sram_pin": 15,
     "end": 1,
 }
 ORDER = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
@@ -183,6 +183,8 @@ def sram_table(runs):
             if not timed:
                 raise Unreadable(f"{macro}: no timed read data pin in the {key[0]} {key[1]} run")
             worst = min(timed, key=lambda r: number(r[4]))
+            held = [row for row in timed if row[13] != "-"]
+            worst_hold = min(held, key=lambda r: number(r[13]))[13] if held else "not timed"
             failing = sum(1 for row in timed if number(row[4]) < 0)
             logic = defaultdict(int)
             for row in timed:
@@ -194,10 +196,10 @@ def sram_table(runs):
             heavy = sum(1 for load in loads if load > 10.0)
             slews = [number(row[10]) for row in timed]
             skews = [number(row[11]) for row in timed]
-            table.append([f"``{macro}``", f"{key[0]} {key[1]}", f"{len(timed)} of {len(pins)}", worst[4], failing,
+            table.append([f"``{macro}``", f"{key[0]} {key[1]}", f"{len(timed)} of {len(pins)}", worst[4], worst_hold, failing,
                           f"``{worst[3].split('/')[-1]}`` to ``{worst[5]}``", logic_text, muxes, leaves,
                           f"{max(loads):.1f} ({heavy})", f"{max(slews):.3f}", f"{min(skews):+.3f} to {max(skews):+.3f}"])
-    header = ["Macro", "Run", "Timed bits", "Worst (ns)", "Failing bits", "Worst bit", "Cells before the register (bits)",
+    header = ["Macro", "Run", "Timed bits", "Worst setup (ns)", "Worst hold (ns)", "Failing setup bits", "Worst bit", "Cells before the register (bits)",
               "Registers with a hold mux", "Registers on the macro's clock net", "Largest load, fF (bits over 10 fF)",
               "Clock pin slew (ns)", "Capture less launch clock latency (ns)"]
     return list_table("SRAM read data, pin to register", header, table)

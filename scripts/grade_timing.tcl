@@ -436,8 +436,12 @@ if {[catch {
             set skew [format %.3f [expr {$capture_latency - $launch_latency}]]
             set load [sta::format_capacitance [[$pin net] capacitance [sta::cmd_scene] max] 2]
             set slew [sta::format_time [[lindex [$clock_pin vertices] 0] slew rise max] 3]
+
+            # Hold of the same bit, asked last because a new search frees the path ends above
+            set hold_ends [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
+            set hold [expr {[llength $hold_ends] ? [ns [[lindex $hold_ends 0] slack]] : "-"}]
             emit sram_pin $mode $corner $macro [name $pin] $slack [name $register] [cell_summary $cells] \
-                $hold_mux $same_leaf $load $slew $skew [name $clock_pin]
+                $hold_mux $same_leaf $load $slew $skew [name $clock_pin] $hold
         }
         if {$timed == 0 && $mode eq "func"} {
             error "no timed path from the read data of $macro"
