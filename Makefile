@@ -305,18 +305,21 @@ $(FLOW_DIR)/gds.done: $(FLOW_DIR)/gds.sha
 # Releases, each rebuilt from its own commit in a work tree under
 # build/releases, so that the tree's sources, constraints and flow can move on
 # without touching a released layout. The goal builds the release's hand-off
-# layout, whose DEF must equal the released one byte for byte.
+# layout, whose DEF must equal the released one byte for byte. Releases 1.0
+# and 1.1 are the 133 MHz grade, release 2.0 the 150 MHz grade.
 .PHONY: release release-tree releases
 RELEASE ?= 1.1
 RELEASE_COMMIT_1.0 := a47795c0e0089add423c28e56cac973f5f2729ff
 RELEASE_COMMIT_1.1 := fac1fbd6949c4deea436c15fc2db45da1cc76485
 RELEASE_GOAL_1.0 := gds
 RELEASE_GOAL_1.1 := eco
+RELEASE_SIGNOFF_1.0 := signoff
+RELEASE_SIGNOFF_1.1 := signoff
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
 RELEASE_DIR := $(BUILD)/releases/$(RELEASE)
 
 release-tree:
-	@test -n "$(RELEASE_COMMIT)" || { echo "Release: no release $(RELEASE); releases are 1.0 and 1.1"; exit 1; }
+	@test -n "$(RELEASE_COMMIT)" || { echo "Release: no release $(RELEASE) in this commit"; exit 1; }
 	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
 	    || { echo "Release $(RELEASE): commit $(RELEASE_COMMIT) is not in this clone's history"; exit 1; }
 	@if [ -e $(RELEASE_DIR) ]; then \
@@ -358,8 +361,9 @@ speed-whatif:
 	echo "Tables in $(SPEED_DIR)/tables.rst"; exit $$status
 
 # Class tables of a stage of the tree's layout, in both modes at both
-# corners: place (ideal clocks), cts and grt (placement wires) or final
-# (extracted wires)
+# corners: place (ideal clocks), cts and grt (placement wires), final
+# (extracted wires), or signoff (the final netlist with the SPEF of a sign-off
+# run's folder, SIGNOFF_OUT)
 STAGE ?= place
 STAGE_DB_place := 3_place.odb
 STAGE_DB_cts := 4_cts.odb
@@ -370,20 +374,40 @@ STAGE_IDEAL_place := 1
 STAGE_TABLES_DIR := $(FLOW_DIR)/classes_$(STAGE)
 .PHONY: stage-classes
 stage-classes:
-	@test -n "$(STAGE_DB_$(STAGE))" || { echo "STAGE is place, cts, grt or final, not $(STAGE)"; exit 1; }
+	@test -n "$(STAGE_DB_$(STAGE))$(filter signoff,$(STAGE))" || { echo "STAGE is place, cts, grt, final or signoff, not $(STAGE)"; exit 1; }
+	@test "$(STAGE)" != signoff || test -d "$(SIGNOFF_OUT)/parasitics" || { echo "No SPEF in SIGNOFF_OUT=$(SIGNOFF_OUT)"; exit 1; }
 	@mkdir -p $(STAGE_TABLES_DIR); status=0; \
 	for run in func:slow func:fast shift:slow shift:fast; do \
 	    mode=$${run%:*}; corner=$${run#*:}; \
-	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	    MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" STAGE_ODB=$(STAGES_DIR)/$(STAGE_DB_$(STAGE)) \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C; else libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C; fi; \
+	    MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" \
+	        $(if $(filter signoff,$(STAGE)),NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef,STAGE_ODB=$(STAGES_DIR)/$(STAGE_DB_$(STAGE))) \
 	        PARASITICS=$(or $(STAGE_WIRES_$(STAGE)),placement) IDEAL_CLOCKS=$(or $(STAGE_IDEAL_$(STAGE)),0) $(TIMING_ENV) \
 	        FLOW_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc GRADE_OUT=$(STAGE_TABLES_DIR)/$${mode}_$$corner.tsv \
-	        $(PNR_EXE) -exit -no_init -threads 4 scripts/grade_timing.tcl > $(STAGE_TABLES_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	        $(if $(filter signoff,$(STAGE)),sta,$(PNR_EXE)) -exit -no_init -threads 4 scripts/grade_timing.tcl \
+	        > $(STAGE_TABLES_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep "^Grade: \(FAIL\|worst\|wrote\)" $(STAGE_TABLES_DIR)/$${mode}_$$corner.log || status=1; \
 	done; \
 	$(PYTHON) scripts/grade_tables.py $(STAGE_TABLES_DIR)/func_slow.tsv $(STAGE_TABLES_DIR)/func_fast.tsv \
-	    $(STAGE_TABLES_DIR)/shift_slow.tsv $(STAGE_TABLES_DIR)/shift_fast.tsv > $(STAGE_TABLES_DIR)/tables.rst || status=1; \
+	    $(STAGE_TABLES_DIR)/shift_slow.tsv $(STAGE_TABLES_DIR)/shift_fast.tsv --require-uncertainty \
+	    > $(STAGE_TABLES_DIR)/tables.rst || status=1; \
 	echo "Tables in $(STAGE_TABLES_DIR)/tables.rst"; exit $$status
+
+# The tables must refuse a table access field path with 0.5 ns of slack in shift
+.PHONY: test-stage-classes
+test-stage-classes:
+	@test -f $(STAGE_TABLES_DIR)/shift_slow.tsv || { echo "Missing $(STAGE_TABLES_DIR)/shift_slow.tsv: run make stage-classes"; exit 1; }
+	@mkdir -p $(STAGE_TABLES_DIR)/cases
+	@awk -F'\t' -v OFS='\t' '$$1 == "crossing_path" && $$4 == "table access fields" && !done { $$5 = "0.500"; done = 1 } 1' \
+	    $(STAGE_TABLES_DIR)/shift_slow.tsv > $(STAGE_TABLES_DIR)/cases/shift_slow.tsv
+	@if $(PYTHON) scripts/grade_tables.py $(STAGE_TABLES_DIR)/func_slow.tsv $(STAGE_TABLES_DIR)/func_fast.tsv \
+	        $(STAGE_TABLES_DIR)/cases/shift_slow.tsv $(STAGE_TABLES_DIR)/shift_fast.tsv --require-uncertainty \
+	        > $(STAGE_TABLES_DIR)/cases/tables.rst 2> $(STAGE_TABLES_DIR)/cases/tables.log; then \
+	    echo "FAIL: the tables passed a crossing path inside its capture uncertainty"; exit 1; \
+	elif grep -q "^Grade tables: FAIL shift slow table access fields: .* slack 0.500 ns, uncertainty 1.200 ns" $(STAGE_TABLES_DIR)/cases/tables.log; then \
+	    grep -m1 "FAIL shift slow" $(STAGE_TABLES_DIR)/cases/tables.log; \
+	    echo "PASS: the tables refused the crossing path inside its capture uncertainty"; \
+	else cat $(STAGE_TABLES_DIR)/cases/tables.log; echo "FAIL: the tables stopped without a verdict"; exit 1; fi
 
 # The timing must refuse a missing SPEF, and the tables a run cut short
 test-speed-whatif:
@@ -688,17 +712,22 @@ test-acceptance:
 # release 1.0. Every step runs, and the target fails if any of them failed.
 signoff: release-tree
 	@failed=0; \
-	$(MAKE) -C $(RELEASE_DIR) signoff || failed=1; \
+	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_SIGNOFF_$(RELEASE)) || failed=1; \
 	echo "=== release DEF"; (cd $(RELEASE_DIR) && sha256sum --check $(abspath releases/release_$(RELEASE).sha256)) || failed=1; \
 	echo "=== eco-reproduce"; $(MAKE) --no-print-directory eco-reproduce || { echo "=== eco-reproduce FAILED"; failed=1; }; \
 	exit $$failed
+
+# The 150 MHz grade's frozen check reads the DEF of release 1.1
+FROZEN_START_150 := frozen-start
+frozen-start:
+	$(MAKE) --no-print-directory release RELEASE=1.1 GRADE=133
 
 # Sign-off of the tree's own layout, which is no release: the sign-off
 # command on the flow's final stage, then the own checks of the targets that
 # the command does not measure
 SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views
-.PHONY: signoff-tree
-signoff-tree: $(FINAL_DONE) views
+.PHONY: signoff-tree frozen-start
+signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \

@@ -144,6 +144,18 @@ def crossing_table(runs):
     return list_table("Crossings against their bounds", header, table)
 
 
+def short_crossings(runs):
+    """Crossing paths whose slack is under their group's capture uncertainty, in any run."""
+    short = []
+    for key in [key for key in ORDER if key in runs]:
+        margins = {row[2]: number(row[11]) for row in runs[key]["crossing"] if row[5] != "0"}
+        for path in runs[key]["crossing_path"]:
+            if path[2] in margins and number(path[3]) < margins[path[2]]:
+                short.append(f"{key[0]} {key[1]} {path[2]}: {path[4]} to {path[5]} slack {path[3]} ns, "
+                             f"uncertainty {margins[path[2]]:.3f} ns")
+    return short
+
+
 def crossing_paths(runs, largest):
     keys = [key for key in ORDER if key in runs and key[1] == "slow"]
     paths = {}
@@ -210,6 +222,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="tables written by scripts/grade_timing.tcl")
     parser.add_argument("--expect", nargs="*", default=[f"{m}:{c}" for m, c in ORDER],
                         help="mode:corner pairs that must be present")
+    parser.add_argument("--require-uncertainty", action="store_true",
+                        help="fail if a crossing path keeps less slack than its capture clock's setup uncertainty")
     arguments = parser.parse_args()
     try:
         runs = {}
@@ -234,6 +248,16 @@ def main():
         print(listed)
         print(f"Crossings listed by group only: {', '.join(held)}.\n")
         print(sram_table(runs))
+        if arguments.require_uncertainty:
+            short = short_crossings(runs)
+            for line in short[:10]:
+                print(f"Grade tables: FAIL {line}", file=sys.stderr)
+            if short:
+                print(f"Grade tables: FAIL {len(short)} crossing paths keep less slack than their capture "
+                      "clock's setup uncertainty", file=sys.stderr)
+                return 1
+            print("Grade tables: every crossing path keeps its capture clock's setup uncertainty as slack",
+                  file=sys.stderr)
     except Unreadable as error:
         print(f"Grade tables: FAIL {error}", file=sys.stderr)
         return 1
