@@ -13,4 +13,7 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Pin Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
+
+# Mark the spare cells, so that their sets show over the logic
+select -type Inst -name spare_* -highlight 0
 save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2}] $::env(IMAGE_PNG)
