@@ -371,6 +371,11 @@ STAGE_DB_grt := 5_1_grt.odb
 STAGE_DB_final := 6_final.odb
 STAGE_WIRES_final := extract
 STAGE_IDEAL_place := 1
+# From the tree on, the repair has worked to the bounds less the shift uncertainty
+STAGE_REQUIRE_cts := --require-uncertainty
+STAGE_REQUIRE_grt := --require-uncertainty
+STAGE_REQUIRE_final := --require-uncertainty
+STAGE_REQUIRE_signoff := --require-uncertainty
 STAGE_TABLES_DIR := $(FLOW_DIR)/classes_$(STAGE)
 .PHONY: stage-classes
 stage-classes:
@@ -389,7 +394,7 @@ stage-classes:
 	    grep "^Grade: \(FAIL\|worst\|wrote\)" $(STAGE_TABLES_DIR)/$${mode}_$$corner.log || status=1; \
 	done; \
 	$(PYTHON) scripts/grade_tables.py $(STAGE_TABLES_DIR)/func_slow.tsv $(STAGE_TABLES_DIR)/func_fast.tsv \
-	    $(STAGE_TABLES_DIR)/shift_slow.tsv $(STAGE_TABLES_DIR)/shift_fast.tsv --require-uncertainty \
+	    $(STAGE_TABLES_DIR)/shift_slow.tsv $(STAGE_TABLES_DIR)/shift_fast.tsv $(STAGE_REQUIRE_$(STAGE)) \
 	    > $(STAGE_TABLES_DIR)/tables.rst || status=1; \
 	echo "Tables in $(STAGE_TABLES_DIR)/tables.rst"; exit $$status
 

@@ -250,7 +250,7 @@ def main():
         print(sram_table(runs))
         if arguments.require_uncertainty:
             short = short_crossings(runs)
-            for line in short[:10]:
+            for line in short:
                 print(f"Grade tables: FAIL {line}", file=sys.stderr)
             if short:
                 print(f"Grade tables: FAIL {len(short)} crossing paths keep less slack than their capture "
