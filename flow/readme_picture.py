@@ -25,6 +25,8 @@ UNITS = [
 ]
 PREFIX_UNIT = {prefix: legend for legend, prefixes, _ in UNITS for prefix in prefixes}
 
+SPARE_NAME = re.compile(r"^spare_\d+_\d+_")
+SPARE_COLOR = 0x000000
 BUFFER_COLOR = 0x6e6e6e
 FILL_COLOR = 0xdcdcdc
 INK = 0x202020
@@ -249,6 +251,9 @@ def main():
             macro_boxes[name] = box
         elif FILL_MASTER.match(master):
             regions["fill"].insert(box)
+        elif SPARE_NAME.match(name):
+            regions["spares"].insert(box)
+            counts["spares"] += 1
         elif NEUTRAL_MASTER.match(master) or not SYNTHESIS_NAME.match(name) or name not in unit:
             regions["buffers"].insert(box)
             counts["buffers"] += 1
@@ -277,6 +282,10 @@ def main():
 
     # Grow the few cells of u_clocks, which are too small to see at this scale
     top.shapes(layers["u_clocks, enlarged"]).insert(regions["u_clocks, enlarged"].sized(round(dbu(2))))
+
+    # Grow the spare cells too, so that each set shows as one dark patch
+    if counts["spares"]:
+        top.shapes(layer("spares", SPARE_COLOR)).insert(regions["spares"].sized(round(dbu(1.5))).merged())
 
     # Outline and name the SRAMs, tinted with the colour of their unit
     ink = layer("ink", INK)
@@ -356,6 +365,8 @@ def main():
     # Draw the legend and a scale bar below the die
     entries = [(name, color) for name, _, color in UNITS]
     entries += [("buffers and tie cells", BUFFER_COLOR), ("fill", FILL_COLOR), ("ports", PIN_COLOR)]
+    if counts["spares"]:
+        entries.append(("spare cells, enlarged", SPARE_COLOR))
     left = die_box.left - dbu(margin["W"] - 10)
     column_width = dbu(args.width - 20) / LEGEND_COLUMNS
     for position, (name, color) in enumerate(entries + [("200 um", None)]):
