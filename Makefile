@@ -211,7 +211,7 @@ SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
 FAST_LIBS := $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)
 TYP_LIBS := $(TYP_CELL_LIB) $(TYP_MACRO_LIBS)
 TIMING_ENV = PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow)
-CTS_INPUTS := $(STAGES_DIR)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/fanout_tree.tcl flow/repair.sdc \
+CTS_INPUTS := $(STAGES_DIR)/3_place.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/fanout_tree.tcl flow/sram_hold_branch.tcl flow/repair.sdc \
     flow/port_buffers.tcl flow/check_ports.tcl $(LAYOUT_TOOL_INPUTS) $(CONSTRAINTS) $(SHIFT_CONSTRAINTS)
 
 # Run a script on a stage database at one corner: $(1) script, $(2) corner, $(3) mode, $(4) database, $(5) wires
@@ -271,7 +271,7 @@ $(FLOW_DIR)/grt.done: $(FLOW_DIR)/grt.sha
 route: $(FLOW_DIR)/route.done
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.done FORCE
-	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/layout.mk tools/post_route.tcl flow/corner_rc.tcl flow/check_ports.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/layout.mk tools/post_route.tcl flow/corner_rc.tcl flow/check_ports.tcl flow/sram_hold_branch.tcl flow/repair.sdc $(CONSTRAINTS),$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/route.done: $(FLOW_DIR)/route.sha
 	@rm -f $@
@@ -693,6 +693,19 @@ test-fourstate-netlist: netlist-present $(SOURCE_DONE)
 fourstate-netlist-bad:
 	$(call FOURSTATE_NETLIST_RUN,$(SCAN_DIR)/open_reset.v,$(SCAN_DIR)/fourstate_bad,$(SOURCE_DIR))
 
+# No hold delay cell in front of an SRAM input may drive other logic
+.PHONY: sram-branches test-sram-branches
+sram-branches: netlist-present
+	$(PYTHON) scripts/check_sram_branches.py $(FINAL_NETLIST)
+
+# The check must refuse a delay cell that drives an SRAM pin and an inverter
+test-sram-branches:
+	@if $(PYTHON) scripts/check_sram_branches.py tests/cases/sram_branch/shared_delay.v > $(BUILD)/sram_branches_bad.log 2>&1; then \
+	    echo "FAIL: the SRAM branch check passed a shared delay cell"; exit 1; \
+	elif grep -q "^SRAM branches: FAIL u_macro/A_DIN\[1\]: delay cell hold1 .* also drives logic_inv/A" $(BUILD)/sram_branches_bad.log; then \
+	    grep -m1 "FAIL" $(BUILD)/sram_branches_bad.log; echo "PASS: the SRAM branch check refused the shared delay cell"; \
+	else cat $(BUILD)/sram_branches_bad.log; echo "FAIL: the SRAM branch check stopped without a verdict"; exit 1; fi
+
 # Acceptance figures of the final netlist, read from the four-state netlist
 # runs: the stop-restart run and the latency check against the requirements
 ACCEPTANCE_LOGS = --workload $(wildcard $(SCAN_DIR)/fourstate/workload.*.log) \
@@ -730,7 +743,7 @@ frozen-start:
 # Sign-off of the tree's own layout, which is no release: the sign-off
 # command on the flow's final stage, then the own checks of the targets that
 # the command does not measure
-SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views
+SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views sram-branches
 .PHONY: signoff-tree frozen-start
 signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
 	@failed=0; \

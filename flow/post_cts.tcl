@@ -92,9 +92,12 @@ detailed_placement
 
 # Repair setup and hold at both corners, buffer any port left bare, then
 # place the new cells
+source $::env(FLOW_CONFIG_DIR)/sram_hold_branch.tcl
+sram_branch_isolate
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
+sram_branch_repair
 source $::env(FLOW_CONFIG_DIR)/port_buffers.tcl
 detailed_placement
 check_placement -verbose

@@ -17,3 +17,10 @@ unset_case_analysis [get_ports scan_en]
 # tighter hold check of the two modes.
 set_input_delay -clock clk_smp -min 0.0 -add_delay [get_ports {smp_data[*] smp_gate smp_valid}]
 set_input_delay -clock clk_ring -min 0.0 -add_delay [get_ports {ring_in_valid ring_in_data[*]}]
+
+# Keep every data slew at the slow corner under 0.75 ns, against the
+# library's 2.5 ns. A table access field's mux drove 107 fF of wire from a
+# nand3_1 with a slew of 1.5 ns after routing, and such a stage grows by
+# 0.2 ns or more with the slow corner's 12% of extra capacitance, which the
+# repair's own extraction does not see.
+set_max_transition 0.75 [current_design]
