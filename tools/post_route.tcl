@@ -10,10 +10,20 @@
 # +0.687 ns of route_05 (route_07 read +0.666 ns, on an SRAM read path).
 # Extract with the tech LEF's cut resistances, as sign-off does, and not with
 # the tenth of them that the platform writes into the database.
+# The repair works to the repair constraints, as after the tree: every
+# crossing bound less the 1.2 ns setup uncertainty of shift, and data slews
+# held under 0.75 ns. Nets that feed
+# both a branch to SRAM inputs and other logic are kept as they are, so that
+# hold delay cells go on the branches to the macros alone.
 source [file join $::env(FLOW_CONFIG_DIR) corner_rc.tcl]
+source [file join $::env(FLOW_CONFIG_DIR) sram_hold_branch.tcl]
+set ::clock_tree_built 1
+source $::env(REPAIR_SDC)
 set_lef_via_resistance
+sram_branch_protect
 repair_routed_timing -hold_margin 0.14 -setup_margin 0.8 \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+sram_branch_release
 
 # Check the port buffers after the last repair
 source [file join $::env(FLOW_CONFIG_DIR) check_ports.tcl]
