@@ -534,4 +534,23 @@ Note that the timer takes no clock uncertainty off a ``set_max_delay`` with
 and the library setup time. The grade's plan keeps the capturing clock's
 setup uncertainty (0.2 ns in ``func``, 1.2 ns in ``shift``) as margin on
 every bound, which the timer does not check (see the plan, section *Speed
-grade 150 MHz*).
+grade 150 MHz*). The project's class tables check it instead: ``make
+stage-classes GRADE=150`` fails from the tree stage on if any crossing path
+keeps less slack than its capturing clock's setup uncertainty.
+
+Repair constraints
+------------------
+
+The layout flow's repairs after the clock tree and on the routed design read
+``flow/repair.sdc``, which is the functional mode with two additions that
+serve the repair alone and never reach sign-off or the hand-off views:
+
+- ``crossing_margin`` of 1.2 ns, which ``func.sdc`` takes off every crossing
+  and pointer bound, so that the repair leaves each crossing its shift
+  uncertainty as slack;
+- a maximum transition of 0.75 ns on every net, against the library's
+  2.5 ns, because a slow stage on a long wire grows by more at the slow
+  corner's scaled capacitance than the repair's own extraction shows.
+
+It also leaves ``scan_en`` free and gives the sample and ring inputs the
+shift mode's early arrival, so that one hold repair covers both modes.

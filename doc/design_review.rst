@@ -7,8 +7,8 @@ a failing case. The plan was fixed without easing any requirement, and each
 finding names the test or run that covers it. The testbench runs are those of
 ``tb/gallego_ssw_tb.sv``, selected by ``+test=NAME``. A second review of the
 plan added the cases R2-1 to R2-4. Later sections keep the findings of
-verification, of a review of release 1.1's sources and of the review of the
-150 MHz speed grade.
+verification, of a review of release 1.1's sources, of the review of the
+150 MHz speed grade and of a reading of the tree before its layout.
 
 The column *Result* gives the state at the commit that last changed this
 table. A run named there but marked *not built yet* does not exist yet.
@@ -295,7 +295,12 @@ open until that layout is built.
        (*Speed grade 150 MHz* in the plan).
      - what-if timing of release 1.1 (run record *Speed 01*): the access
        fields keep +0.108 ns in both modes, 47 of their 246 paths have less
-       than 1.2 ns in ``shift``; the grade's sign-off in ``shift``: open
+       than 1.2 ns in ``shift``. The grade's layout: the access fields keep
+       +2.155 ns in ``shift`` at the slow corner after routing, 0.955 ns
+       more than the 1.2 ns uncertainty, and every crossing keeps its
+       capture uncertainty in both modes (class tables, run record *Route
+       10*); sign-off passes in ``shift`` (run record *Release 2.0*):
+       closed
    * - SG-2
      - A table read (5.85 ns with derate), 0.35 ns of scan setup and about
        0.2 ns of skew leave 0.07 ns at 6.666 ns; the burst buffer read
@@ -308,8 +313,15 @@ open until that layout is built.
        beside the table logic.
      - what-if timing (run record *Speed 01*): ``u_rpt`` misses by
        0.127 ns through its enable mux, every table bit passes a mux, the
-       burst buffers keep +0.523 ns with no logic; the grade's placed and
-       routed timing of every SRAM output: open
+       burst buffers keep +0.523 ns with no logic. The grade's layout: every
+       read data bit goes to its register with no cell between from the
+       tree stage on, the slow setup of the reads is +0.413 ns or more after
+       routing (burst buffer +0.413, tables +0.623), their hold +1.745 ns or
+       more at the fast corner, the loads 11.2 fF at most (two bits of
+       ``u_hist3`` over 10 fF), the macro clock pin slew 0.073 ns at most,
+       and each read's setup, hold and lag are reported by macro at
+       placement, after the tree, after global routing and after routing
+       (run record *Route 10*): closed
    * - SG-3
      - The case generator alternated zones of 12,500 and 7,518 ps, so
        ``clk_smp`` never ran at 6.666 ns after a stop, and the phases of
@@ -329,8 +341,9 @@ open until that layout is built.
        need, keeping at least one ``clk_core`` cycle of latency margin at
        150 MHz and in 80 MHz zones; records stay bit-exact.
      - latency of the ``workload`` and ``zones`` runs on the grade's final
-       netlist: open. On the RTL of release 1.1 at 150 MHz the margin is
-       20.0 ns, and 25.8 ns in 80 MHz zones (run record *Bench 01*)
+       netlist, with no stage added: 246.642 ns against 266.64 ns (19.998 ns
+       of margin, three ``clk_core`` cycles), and 299.141 ns against
+       324.98 ns in the 80 MHz zones (run record *Release 2.0*): closed
    * - SG-5
      - With the clock latency ignored, boundary pointer bits with paths of
        0.4 and 6.6 ns and 0.6 ns of skew in each domain spread over 7.4 ns,
@@ -343,6 +356,77 @@ open until that layout is built.
      - the grade's constraints list each bound with its reason (*Gallego-SSW
        constraints*); what-if timing: every such path keeps +1.106 ns or
        more against 3.3 ns, and a pointer's bits arrive within 0.07 ns of
-       each other (run record
-       *Speed 01*); sign-off's slack on those paths in the grade's layout:
-       open
+       each other (run record *Speed 01*). The grade's layout: after routing
+       the Gray and boundary pointers keep +2.477 ns or more against 3.3 ns,
+       the ready flags +2.338 ns and the flag clears +1.416 ns, each more
+       than its capture uncertainty in both modes (run record *Route 10*),
+       and sign-off's slack and crossing checks pass (run record *Release
+       2.0*): closed
+
+Review of the tree before the 150 MHz layout
+--------------------------------------------
+
+The tree was read once more after release 1.1's sources were promoted and the
+bench took both speed grades, before the bench was locked and before any
+layout of the grade was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RV-1
+     - The workload's ring spacing was fitted so that the 133 MHz set stays
+       identical, so at 150 MHz it carries 11% less ring traffic (run record
+       *Bench 01*). A ring or table access fault that shows only under dense
+       ring traffic at 150 MHz passes the workload.
+     - medium
+     - The grade's acceptance runs all twelve runs of the 150 MHz set on its
+       final netlist, not only ``workload`` and ``stop_restart``.
+     - the twelve runs of the 150 MHz set at two seeds each on the final
+       netlist, with their FIGURE lines (run record *Release 2.0*)
+   * - RV-2
+     - Spare flip-flops with tied clock and data pins are registers that no
+       clock reaches and scan cells on no chain; a structure, constrained or
+       scan check that counts them fails, and a waiver for them would weaken
+       the checks.
+     - medium
+     - Each spare flip-flop takes the clock and scan enable of the nearest
+       register on its domain's main clock net, its data input tied low and
+       its reset high, and is stitched into that domain's chains (the plan,
+       *Speed grade 150 MHz*, *Spare cells*).
+     - with the 33 sets in, sign-off's early run on the placed database
+       (``constrained``, ``exceptions``, ``sdc``) and every check of the
+       full run, ``structure`` and ``constrained`` among them, pass, and the
+       scan shift run passes all eight chains on the final netlist (run
+       records *Route 10* and *Release 2.0*)
+   * - RV-3
+     - The clock gate ahead of each table's capture registers delays their
+       clock behind the macro's, which helps the read's setup and takes as
+       much from its hold at the fast corner; hold repair then puts delay
+       cells on the read data and gives the setup back.
+     - medium
+     - The lag between each macro's clock pin and its captures is planned
+       and reported; setup and hold of every SRAM read are reported together,
+       by macro, at both corners.
+     - class tables at placement, after the tree, after global routing and
+       after routing, SRAM reads by macro with setup, hold and lag side by
+       side: the captures are clocked 0.063 to 0.246 ns before their macro
+       after routing, every read keeps +0.413 ns of setup and +1.745 ns of
+       hold, and no read has a cell on its data from the tree stage on (run
+       record *Route 10*)
+   * - RV-4
+     - The grade changes the tree's RTL (the table capture gates); a change
+       that alters a record, or breaks release 1.1's rebuild, goes unseen if
+       only the 150 MHz runs are read.
+     - medium
+     - The 133 MHz bench keeps identical records and FIGURE lines, and
+       release 1.1 rebuilds from its commit with its DEF unchanged.
+     - ``make test`` at both grades; the twelve 133 MHz runs on the tree's
+       RTL give the same records and FIGURE lines as on release 1.1's RTL;
+       ``make release RELEASE=1.0`` and ``RELEASE=1.1`` give the released
+       DEFs by SHA-256 (run record *Release 2.0*)

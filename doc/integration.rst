@@ -6,7 +6,8 @@ to bring it up, stop it and restart it. The ports and registers are specified
 in the interface document and the function in the plan. The constraints of
 both modes, the port budgets and the reason for every timing exception are in
 the constraints document (`Gallego-SSW constraints <constraints.rst>`_).
-The figures are those of release 1.1.
+The figures are those of release 1.1, the 133 MHz grade, unless a section
+names release 2.0, the 150 MHz grade.
 
 Moving from release 1.0
 -----------------------
@@ -33,6 +34,85 @@ byte the same. What changes:
 - Three registers more run on the ungated ``clk_core`` root, which the rule
   that ``clk_core`` itself keeps running (see *Gating the core*) now also
   serves: the core follows the ring's table request there.
+
+Release 2.0, the 150 MHz grade
+------------------------------
+
+Release 2.0 is the 150 MHz speed grade: the same function, ports and
+registers, with ``clk_smp`` and ``clk_core`` at 6.666 ns, laid out anew in
+the outline and pins of release 1.1 (run record *Route 10*). The die, the
+ports, every pin's shape, layer and place and the pin order are those of
+release 1.1, which sign-off's ``frozen`` check holds against release 1.1's
+DEF, so a chip can take either grade in the same place. What changes against
+release 1.1:
+
+- Replace every hand-off view. The placement, the clock and reset trees, the
+  macros' places (``u_applied`` is now in the south-east corner) and the
+  routing are new.
+- Regenerate the scan patterns. The chains hold 613, 613, 613 and 614
+  flip-flops on ``clk_smp``, 913 on each of the three ``clk_core`` chains and
+  731 on ``clk_ring``, spare flip-flops included (see *Spare cells* below).
+- Clock ``clk_smp`` at 80 to 150 MHz by zone and ``clk_core`` at 150 MHz.
+  ``clk_ring`` stays at 40 ns. The sequences below hold unchanged; at
+  150 MHz the table clear after a core reset takes 256 ``clk_core`` cycles,
+  1.71 us.
+- The asynchronous inputs, the scan ports and ``stop_ack`` are bounded at
+  6.6 ns, and the burst buffer's pointers, ready flags and flag clears at
+  3.3 ns, in place of 7.5 ns (*Gallego-SSW constraints*).
+- The port budgets count from other reference registers:
+  ``u_regs.resp_rdata[12]`` for the ring ports, with an early and late
+  arrival of 0.787 / 0.870 ns at the slow corner (0.355 / 0.392 ns fast,
+  0.509 / 0.562 ns typical), and ``u_cordic.x[10][7]`` for the record port
+  and the frequency word, at 1.445 / 1.597 ns slow (0.645 / 0.713 ns fast,
+  0.938 / 1.037 ns typical), from flat timing of the grade's layout
+  (``make check-views GRADE=150``).
+
+Release 2.0 is built from its own commit: ``make release RELEASE=2.0``
+checks it out under ``build/releases/2.0`` and builds the grade's layout
+there, and ``make -C build/releases/2.0 views check-views GRADE=150`` writes
+its views under ``build/releases/2.0/build/grade_150/views/`` and reads them
+back. The views are the same kinds as release 1.1's, below, and are set up
+in the chip the same way. ``make check-views GRADE=150`` found every budgeted
+port figure at most 0.01 ns better and 0.05 ns worse than flat timing of the
+block, at the slow, fast and typical corners.
+
+The clock insertion delays of release 2.0 on extracted wires
+(``make targets GRADE=150``, run record *Route 10*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, slow (ns)
+     - Insertion, fast (ns)
+     - Mean arrival, slow / fast (ns)
+   * - ``clk_core``
+     - 1.517 to 1.684
+     - 0.613 to 0.754
+     - 1.597 / 0.688
+   * - ``clk_smp``
+     - 0.881 to 0.956
+     - 0.404 to 0.440
+     - 0.927 / 0.420
+   * - ``clk_ring``
+     - 0.844 to 0.912
+     - 0.373 to 0.402
+     - 0.870 / 0.390
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries 33 sets of spare cells for changes in the metal layers
+only, named ``spare_<column>_<row>_<cell>``, one in each 240 um square of the
+standard cell area and none within 30 um of a macro. A set holds two each
+of ``sg13g2_inv_2``, ``sg13g2_nand2_2`` and ``sg13g2_nor2_2``, one each of
+``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2`` and
+``sg13g2_xor2_1``, two scan flip-flops ``sg13g2_sdfrbpq_1``, one
+``sg13g2_tielo`` and one ``sg13g2_tiehi``: 462 cells in all. The gates'
+inputs are tied low. The flip-flops are clocked from the nearest register's
+clock leaf of their domain, with their data input low and their reset high,
+and sit on that domain's scan chains, so a change that uses one connects
+only its data input and output.
 
 Hand-off views
 --------------

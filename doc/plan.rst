@@ -748,60 +748,81 @@ setup, and no endpoint misses in ``shift``, at the fast corner or in hold.
 RTL change
 ~~~~~~~~~~
 
-In release 1.1 each of the 352 table read data bits is taken by a register of
-``u_postime`` (``hist_data``, ``rpt_data``, ``applied_data``) whose enable
+In release 1.1 each of the 352 table read data bits was taken by a register
+of ``u_postime`` (``hist_data``, ``rpt_data``, ``applied_data``) whose enable
 ``read_pending`` was synthesized as a mux of two gates ahead of its data
-input. On the worst bit the mux takes 0.58 ns at the slow corner, more than
+input. On the worst bit the mux took 0.58 ns at the slow corner, more than
 the 0.1 to 0.3 ns that a table read leaves at 150 MHz, and neither placement
-nor sizing takes a gate off a path. The grade's RTL therefore clocks each
-table's capture registers through a clock gate of their own
-(``ssw_clock_gate``), enabled by that table's ``read_pending``, so that the
-macro's pin drives the register directly. A gated register holds its value
-as the enable did, so the function does not change. The gate and its
-registers are placed beside the macro's output pins, on the macro's clock
-leaf. The burst buffer's word registers need no change, because they take
-their macro's pins with no logic between.
+nor sizing takes a gate off a path. Each table's capture registers are
+therefore clocked through a clock gate of their own (``ssw_clock_gate``,
+``g_capture[t].u_gate``), enabled by that table's ``read_pending`` and opened
+by ``scan_en`` in shift, so that the macro's pin drives the register
+directly. A gated register holds its value as the enable did, so the function
+does not change, and the 133 MHz bench gives the same records and FIGURE lines
+as before. The burst buffer's word registers need no change, because they
+take their macro's pins with no logic between.
 
-Two changes are held in reserve. Each is made only if the timing report of
-the grade's placed layout shows that placement and sizing cannot close its
-path:
-
-- One more register stage in the CORDIC, if its iterations stay below zero.
-  It costs one of the two cycles of latency that the grade can spend.
-- A copy of the table access fields on the core side, taken when the
-  synchronized request is seen, if the fields cannot be placed near the table
-  logic. It adds one ``clk_core`` cycle to each access, which the interface
-  document, section *Table access*, must then allow.
+Two changes were held in reserve, each to be made only if the timing report
+of the grade's placed layout showed that placement and sizing could not close
+its path: one more register stage in the CORDIC, and a copy of the table
+access fields on the core side. Neither was needed. The CORDIC's iterations
+keep +0.221 ns at the tree stage and +0.446 ns after routing, and the access
+fields keep their 1.2 ns of shift uncertainty once the repair works to it
+(below), so the latency and the interface document's *Table access* are those
+of release 1.1. The figures of this section are those of run record *Route
+10*.
 
 Floorplan, placement and clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``u_applied`` moves from the north-west corner to the south-east corner,
-  flush with the south and east core edges east of ``u_ram_q``, pins facing
-  north into channel C, beside the table logic. The floorplan check must
-  confirm the place. In release 1.1 it sits far from the table logic, and
-  its read data loads reach 16.7 fF.
-- Beside the output pins of every macro a strip is kept for its capture
-  registers and their clock gate. The burst buffer's word registers sit in
-  the strip along the north edge of ``u_ram_i`` and ``u_ram_q``, whose read
-  data loads reach 34.1 fF in release 1.1.
-- Each macro's clock pin and its capture registers share one clock leaf. In
-  release 1.1 every macro had a clock net of its own, and its clock arrived
-  0.04 to 0.19 ns after that of its registers.
+- ``u_applied`` sits in the south-east corner, flush with the south and east
+  core edges 21.7 um east of ``u_ram_q``, mirrored so that its pins face north
+  into channel C beside the table logic. In release 1.1 it sat in the
+  north-west corner, and its read data loads reached 16.7 fF; now they reach
+  7.4 fF. The north pins keep the places of release 1.1.
+- Every SRAM read data bit is taken by its register with no cell between,
+  which placement puts beside the macro's output pins. After routing the
+  largest read data load is 11.2 fF (two bits of ``u_hist3``); the burst
+  buffer's loads are 6.3 fF at most.
+- The SRAM clock pins are brought to their domain's mean register arrival,
+  as in release 1.1, and the capture registers' clock gates stand on the
+  tree where the tree builder puts them. The captures are then clocked 0.06
+  to 0.25 ns before their macro after routing, which the read's setup pays
+  for: each read keeps +0.413 ns or more, and its hold keeps over 1.7 ns at
+  the fast corner. Putting the gates on the macro's own clock net would move
+  the capture later than the macro and take as much from the paths that
+  start at the capture registers (``u_postime`` keeps +0.340 ns at the tree
+  stage), so it was not done.
 - The access fields of ``u_regs`` (``tbl_write``, ``tbl_table``,
-  ``tbl_index``, ``tbl_wdata``) are placed beside the table logic in
-  channel C. In release 1.1 the worst field reached ``u_postime`` through 13
-  buffers and inverters (3.6 ns).
-- The burst buffer's pointers, ready flags and flag clears stay short. In
-  release 1.1 the pointers arrive within 0.5 ns of their launch, the flags
-  within 0.8 ns and the flag clears within 2.0 ns, against 3.3 ns.
-- Hold repair runs against the grade's constraints, so that the delay cells
-  that the SRAM data pins need stand on the branch to the macro and not ahead
-  of the learning sum, as two did in release 1.1 (1.35 ns on ``hist_wdata``).
-- Each bound keeps the capturing clock's setup uncertainty (0.2 ns in
-  ``func``, 1.2 ns in ``shift``) as slack, although the timer does not take
-  it off a bound without clock latency. The table access fields need it most:
-  47 of their 246 paths had less than 1.2 ns in ``shift`` in release 1.1.
+  ``tbl_index``, ``tbl_wdata``) are placed in channel B beside the result
+  register ``tbl_rdata``, which gathers the read data of all six tables.
+- The repair after the tree works to every crossing bound less the 1.2 ns
+  setup uncertainty of shift (``crossing_margin`` in the repair constraints
+  only), because the timer takes no uncertainty off a bound that ignores
+  clock latency. The table access fields then keep +1.723 ns in shift at the
+  tree stage and +2.155 ns after routing.
+- The burst buffer's pointers, ready flags and flag clears stay short: after
+  routing the pointers keep +2.477 ns or more against 3.3 ns, the ready flags
+  +2.338 ns and the flag clears +1.416 ns.
+- The reset trees are built balanced, as in release 1.1, with each group of
+  loads cut at the widest gap between neighbours and no buffer on a macro.
+  Cut at the median, a leaf group spanned two channels of the table stack and
+  the core reset's release spread reached 1.24 ns.
+- Hold repair runs against the grade's constraints. The delay cells that the
+  SRAM inputs need stand on the branch to the macro, never ahead of other
+  logic: before the first repair, the SRAM pins of every net that also feeds
+  logic get a buffer of their own; after it, any other load left behind such a
+  delay cell is moved ahead of it and the repair runs again with the nets
+  that lead both to SRAM inputs and to logic kept as they are; the repair on
+  the routed design keeps those nets too. In the first routed layout of the
+  grade, without this, the netlist check found ten hold delay cells in front of the
+  ``u_hist*`` inputs that also drove other logic, and the worst path of
+  ``u_postime`` (``hist_wdata`` to the learning sum's ``rpt_wdata``) began
+  with one of them.
+- The repair holds data slews under 0.75 ns at the slow corner, against the
+  library's 2.5 ns. Without that limit a table access field's mux stage drove
+  107 fF from a ``nand3_1`` with a slew of 1.5 ns after routing, and the field
+  kept only +1.137 ns in ``shift``, less than the 1.2 ns uncertainty.
 
 Spare cells
 ~~~~~~~~~~~
@@ -810,16 +831,26 @@ The grade's layout carries spare cells for later changes in the metal layers
 only. A spare set holds ten gates and two flip-flops of the kinds that an
 engineering change needs: two each of ``sg13g2_inv_2``,
 ``sg13g2_nand2_2`` and ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_2``,
-``sg13g2_o21ai_2``, ``sg13g2_mux2_2`` and ``sg13g2_xor2_2``, and two scan
-flip-flops with reset (``sg13g2_sdfrbpq_1``). Their inputs are tied low
-through one tie cell of the set.
+``sg13g2_o21ai_1``, ``sg13g2_mux2_2`` and ``sg13g2_xor2_1`` (the kit has no
+drive 2 of these two), two scan flip-flops with reset (``sg13g2_sdfrbpq_1``),
+and one ``sg13g2_tielo`` and one ``sg13g2_tiehi``.
 
-One set stands in each 240 um square of the standard cell area, which gives
-about 32 sets, 320 gates and 64 flip-flops, spread evenly over every unit's
-area and the channels. Sets are kept out of the strips beside the SRAM pins.
+One set stands in each 240 um square of the core whose middle half reaches
+the standard cell area, at the free point nearest the square's centre, kept
+30 um from every macro so that the strips beside the SRAM pins stay free.
 They are placed after global placement, and their names begin with
-``spare_`` followed by the square's column and row and the cell, so that a
-script finds them (``spare_3_2_nand2_0``). The gates are marked
-``dont_touch``. The flip-flops are not, because a ``dont_touch`` flip-flop
-stops the clock tree builder, and they stay off the clock trees and the scan
-chains until a change connects them.
+``spare_`` followed by the square's column and row and the cell
+(``spare_3_2_nand2_0``, ``spare_3_2_flop_1``), so that a script finds them.
+The gates and tie cells are marked ``dont_touch``, and every gate input is
+tied low.
+
+The flip-flops are registers like any other, so that every structure, clock
+and scan check passes with them in. Each takes the clock and scan enable of
+the nearest register on its domain's main clock net (a clock port, or the
+root gate of ``clk_core``), its data input is tied low and its reset high,
+and the stitching puts it on that domain's chains. The clock tree and the
+scan chains therefore already reach every spare flip-flop. An engineering
+change that uses one connects its data input and output; one that needs
+another clock moves its clock pin to a leaf of that clock nearby. The
+flip-flops are not ``dont_touch``, because a ``dont_touch`` flip-flop stops
+the clock tree builder.

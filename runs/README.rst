@@ -147,6 +147,15 @@ the end of detailed routing.
      - 0
      - 0
      - 1,501,338
+   * - `route_10 <route_10.rst>`_
+     - GDS, 150 MHz grade
+     - +0.413 / 0.000
+     - +2.083
+     - +0.314 / 0.000
+     - +0.102
+     - 0
+     - 0
+     - 1,523,541
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
@@ -197,3 +206,7 @@ Other records
      - the testbench's case sets for both speed grades, and the ring reset around a table access's grant
    * - `speed_01 <speed_01.rst>`_
      - the 150 MHz grade timed on the layout of release 1.1, a what-if
+   * - `drc_extra_02 <drc_extra_02.rst>`_
+     - the kit's extra DRC rules on the GDS of the 150 MHz grade
+   * - `release_2_0 <release_2_0.rst>`_
+     - release 2.0, the 150 MHz grade: sign-off from a clean checkout, the release run and the acceptance runs on the final netlist

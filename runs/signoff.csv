@@ -45,3 +45,26 @@ gallego_ssw-eco,setup_slack_ns,0.69882
 gallego_ssw-eco,synth_cells,41806
 gallego_ssw-eco,timed_endpoints,28314
 gallego_ssw-eco,wire_length_um,2.66062e+06
+gallego_ssw_150,bench_core_gates,50
+gallego_ssw_150,bench_cycles,24500
+gallego_ssw_150,bench_latency_bound_ns,266.64
+gallego_ssw_150,bench_latency_max_ns,246.642
+gallego_ssw_150,bench_records,640
+gallego_ssw_150,bench_records_lost,0
+gallego_ssw_150,bench_records_repeated,0
+gallego_ssw_150,bench_smp_msps,1200.1
+gallego_ssw_150,bench_smp_stops,207
+gallego_ssw_150,cell_area_um2,815616
+gallego_ssw_150,core_area_um2,2.53526e+06
+gallego_ssw_150,die_area_um2,2.67681e+06
+gallego_ssw_150,excepted_endpoints,2591
+gallego_ssw_150,exceptions,54
+gallego_ssw_150,hold_slack_ns,0.101296
+gallego_ssw_150,latency_margin_ns,19.998
+gallego_ssw_150,max_delays_ns,9.9
+gallego_ssw_150,period_ns,6.666
+gallego_ssw_150,power_mw,3.6524
+gallego_ssw_150,setup_slack_ns,0.411637
+gallego_ssw_150,synth_cells,42161
+gallego_ssw_150,timed_endpoints,28461
+gallego_ssw_150,wire_length_um,2.50612e+06
