@@ -315,6 +315,9 @@ RELEASE_GOAL_1.0 := gds
 RELEASE_GOAL_1.1 := eco
 RELEASE_SIGNOFF_1.0 := signoff
 RELEASE_SIGNOFF_1.1 := signoff
+RELEASE_COMMIT_2.0 := 7b746c7752832f350699d8bc178a02e8e7ba7035
+RELEASE_GOAL_2.0 := gds GRADE=150
+RELEASE_SIGNOFF_2.0 := signoff-tree GRADE=150
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
 RELEASE_DIR := $(BUILD)/releases/$(RELEASE)
 
@@ -338,6 +341,7 @@ release: release-tree
 releases:
 	$(MAKE) --no-print-directory release RELEASE=1.0
 	$(MAKE) --no-print-directory release RELEASE=1.1
+	$(MAKE) --no-print-directory release RELEASE=2.0
 
 # What-if timing of release 1.1's routed layout against the 150 MHz grade, in
 # both modes at both corners, on the release's final netlist and the SPEF of
