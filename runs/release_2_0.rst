@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``gallego_ssw`` is the 150 MHz speed grade,
+Release 2.0 of ``gallego_ssw`` is commit ``7b746c7``: the 150 MHz speed grade,
 laid out anew in the outline and pins of release 1.1 (run record *Route
 10*). Release 1.1 stays the 133 MHz grade.
 
@@ -68,6 +68,57 @@ inverted) and 108 (``u_postime.out_window`` stuck at 1 in
 crossings check does not search the ``shift`` mode, which only shifts the
 chains.
 
+Release run
+-----------
+
+The commits from ``7b5de7b`` to ``7b746c7`` change only documents, run
+records and ``runs/signoff.csv``. In the clean clone at ``7b746c7``, with the
+same build, the sign-off command ran with its release bars (``signoff run
+signoff/gallego_ssw_150.toml --release -j 8 --out build/release``,
+3,191 s, with other runs sharing the machine):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    6 of 6 items passed, 146 s
+   PASS  bench        17 of 17 items passed, 149 s
+   PASS  coverage     3 of 3 items passed, 217 s
+   PASS  equiv        6 of 6 items passed, 391 s
+   PASS  placement    3 of 3 items passed, 401 s
+   PASS  crossings    11 of 11 items passed, 416 s
+   PASS  grid         7 of 7 items passed, 537 s
+   PASS  antenna      1 of 1 items passed, 814 s
+   PASS  parasitics   3 of 3 items passed, 906 s
+   PASS  electrical   19 of 19 items passed, 907 s
+   PASS  slack        36 of 36 items passed, 935 s
+   PASS  corners      12 of 12 items passed, 955 s
+   PASS  frozen       4 of 4 items passed, 1012 s
+   PASS  macros       15 of 15 items passed, 1308 s
+   PASS  exceptions   3 of 3 items passed, 1457 s
+   PASS  constrained  19 of 19 items passed, 1458 s
+   PASS  clocks       22 of 22 items passed, 1459 s
+   PASS  sdc          24 of 24 items passed, 1481 s
+   PASS  power        5 of 5 items passed, 1494 s
+   PASS  gatesim      24 of 24 items passed, 1615 s
+   PASS  routing      6 of 6 items passed, 2164 s
+   PASS  ir           2 of 2 items passed, 2196 s
+   PASS  rtl          7 of 7 items passed, 2422 s
+   PASS  mutants      2 of 2 items passed, 2429 s
+   PASS  drc          3 of 3 items passed, 3161 s
+   PASS  lvs          12 of 12 items passed, 3174 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS gallego_ssw_150: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing was open: ``signoff/pending``, the project's one list of open
+items, is empty, and the report marks the run as a release with no check
+left out.
+
 Figures
 -------
 
@@ -123,6 +174,92 @@ Figures
 Power is an estimate: the sign-off command's figure at the typical corner
 with the activity of the ``workload`` run, which has no cell delays, so
 glitch power is left out, on the kit's typical Liberty.
+
+Endpoints by class at sign-off
+------------------------------
+
+``make stage-classes GRADE=150 STAGE=signoff SIGNOFF_OUT=build/signoff/record``
+in the clean clone timed the final netlist with the SPEF of the record run
+above, in ``sta``, each mode and corner in a session of its own. Its worst
+slacks equal sign-off's: setup +0.412 / +2.083 ns in ``func`` (slow / fast),
++2.199 / +2.933 ns in ``shift``, hold +0.309 / +0.101 ns. Every crossing path
+keeps its capture clock's setup uncertainty. Setup, recovery and bounds,
+failing of all endpoints / worst slack (ns), classes under +3 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - func slow
+     - func fast
+     - shift slow
+   * - SRAM read, burst buffer
+     - 0 of 58 / +0.412
+     - 0 / +4.231
+     - 0 / +32.746
+   * - register to register, ``u_cordic``
+     - 0 of 2,429 / +0.537
+     - 0 / +4.053
+     - 0 / +32.871
+   * - register to register, ``u_postime``
+     - 0 of 1,758 / +0.572
+     - 0 / +4.069
+     - 0 / +32.906
+   * - register to register, ``u_correlator``
+     - 0 of 3,052 / +0.576
+     - 0 / +4.065
+     - 0 / +32.910
+   * - sample bus
+     - 0 of 131 / +0.583
+     - 0 / +2.083
+     - not timed
+   * - SRAM read, tables
+     - 0 of 352 / +0.624
+     - 0 / +4.322
+     - 0 / +32.958
+   * - register to register, ``u_loop``
+     - 0 of 326 / +0.689
+     - 0 / +4.123
+     - 0 / +33.023
+   * - register to register, ``u_frontend``
+     - 0 of 1,310 / +0.802
+     - 0 / +4.253
+     - 0 / +33.136
+   * - record port
+     - 0 of 98 / +1.394
+     - 0 / +2.773
+     - not timed
+   * - crossing
+     - 0 of 567 / +1.414
+     - 0 / +2.453
+     - 0 of 486 / +2.199
+   * - register to register, ``u_burst``
+     - 0 of 355 / +2.185
+     - 0 / +4.746
+     - 0 / +34.519
+   * - register to register, ``u_core_config``
+     - 0 of 89 / +2.503
+     - 0 / +4.955
+     - 0 / +34.837
+   * - register to register, ``u_smp_snapshot``
+     - 0 of 133 / +2.833
+     - 0 / +5.056
+     - 0 / +35.167
+   * - all classes
+     - 0 of 16,538 / +0.412
+     - 0 / +2.083
+     - 0 of 12,988 / +2.199
+
+Hold: no endpoint misses; the least is the SRAM write and address class,
++0.309 / +0.101 ns (slow / fast). Crossings in ``shift`` at the slow corner:
+table access fields +2.199 ns (0.999 ns over the 1.2 ns uncertainty), Gray
+pointers +2.526 ns, boundary pointer +2.481 ns, ready flags +2.343 ns; the
+flag clears, timed in ``func`` only, +1.414 ns against 3.3 ns. SRAM reads by
+macro: setup +0.412 (``u_ram_q``) to +0.706 ns (``u_applied``) slow, hold
++1.747 ns or more fast, no cell on any read data bit, loads 10.7 fF at most
+(two bits of ``u_hist3`` over 10 fF), clock pin slew 0.073 ns at most, and
+the captures clocked 0.068 to 0.247 ns before their macro at the slow
+corner.
 
 Acceptance on the final netlist
 -------------------------------
@@ -182,8 +319,12 @@ The twelve runs of the 133 MHz set ran in four states at two seeds each on
 the tree's RTL and on the RTL before the grade's change (``rtl/`` of commit
 ``cddf0ea^`` in a copy of the tree): the 24 logs, with every FIGURE line and
 verdict, are byte for byte the same. Each run compares every record with the
-model. ``make release RELEASE=1.1`` rebuilt the released DEF byte for byte
-in the clean clone (above).
+model. ``make test`` passes at both grades on the tree (933 s, in the
+working tree at commit ``7b746c7``'s sources). In the clean clone ``make
+release RELEASE=1.0`` (795 s) and ``RELEASE=1.1`` rebuilt the released DEFs
+byte for byte, and in the working tree ``make release RELEASE=2.0`` rebuilt
+release 2.0 from its commit in 887 s with its DEF equal to the released one
+(``releases/release_2.0.sha256``).
 
 Own checks
 ----------
