@@ -318,10 +318,10 @@ Clocks
      - Period
      - Notes
    * - ``clk_smp``
-     - 7.518 ns (80 to 133 MHz by zone)
+     - 7.518 ns (80 to 133 MHz by zone); 6.666 ns (80 to 150 MHz) in release 2.0
      - forwarded with the samples; stop it only while ``stop_ack`` is 1
    * - ``clk_core``
-     - 7.518 ns
+     - 7.518 ns; 6.666 ns in release 2.0
      - must keep running; gate the core with ``core_clk_en``
    * - ``clk_ring``
      - 40 ns
@@ -408,7 +408,8 @@ Power-up
    running, ``scan_en`` and ``test_mode`` at 0, ``stop_req`` at 0 and
    ``core_clk_en`` at 1. ``stop_ack`` is 1 while the sample reset is low.
 2. Release the resets, in any order. The core clears its tables for 256
-   clk_core cycles, and the burst buffer becomes ready on both sides.
+   clk_core cycles (1.92 us at 133 MHz, 1.71 us at 150 MHz), and the burst
+   buffer becomes ready on both sides.
 3. Over the ring, write the sample set (``SYNC_PATTERN``, ``SYNC_THRESHOLD``,
    ``SYNC_HOLDOFF``, ``WINDOW_LENGTH``, ``OSC_STEP``, ``SPIRAL_NEXT`` and
    ``CONTROL.SMP_ENABLE``) and the core set (``LEARN``, ``LOOP``,
@@ -424,13 +425,14 @@ Head switch and zone change
 2. Wait for ``stop_ack``. A crossing that was open is aborted; its header is
    written before the acknowledge.
 3. Stop ``clk_smp``, switch the head or change the zone, and start
-   ``clk_smp`` again at its new frequency.
+   ``clk_smp`` again at its new frequency: 80 to 133 MHz in release 1.1, 80
+   to 150 MHz in release 2.0.
 4. Write ``SPIRAL_NEXT`` with the index of the next spiral that the head will
    cross, write 1 to ``APPLY`` and wait until its bit 0 reads 0. Spirals
    passed unseen during the stop, so the front end reads no crossing until
    this apply arms it.
 5. Lower ``stop_req``. ``stop_ack`` falls on the third clk_smp edge after
-   that.
+   that (at most 20 ns at 150 MHz, 37.5 ns at 80 MHz).
 
 Gating the core
 ---------------

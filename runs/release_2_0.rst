@@ -326,6 +326,20 @@ byte for byte, and in the working tree ``make release RELEASE=2.0`` rebuilt
 release 2.0 from its commit in 887 s with its DEF equal to the released one
 (``releases/release_2.0.sha256``).
 
+Hand-off views
+--------------
+
+In the work tree of ``make release RELEASE=2.0``, ``make -C
+build/releases/2.0 views check-views GRADE=150`` wrote the views of release
+2.0 (GDS, LEF, netlist, Liberty and SPEF at the slow, fast and typical
+corners, SDC of both modes) and read them back in 307 s: every view read
+without a warning, and every budgeted port figure of the block's Liberty
+lay at most 0.01 ns better and 0.05 ns worse than flat timing of the
+netlist with its SPEF, at all three corners. Flat timing of the views'
+netlist gave setup +2.083 ns and hold +0.102 ns at the fast corner. The
+constraints of both modes are the grade's files with a written reason above
+every exception (*Gallego-SSW constraints*).
+
 Own checks
 ----------
 
