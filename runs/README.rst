@@ -207,6 +207,6 @@ Other records
    * - `speed_01 <speed_01.rst>`_
      - the 150 MHz grade timed on the layout of release 1.1, a what-if
    * - `drc_extra_02 <drc_extra_02.rst>`_
-     - the kit's extra DRC rules on the GDS of the 150 MHz grade
+     - the kit's extra DRC rules on the GDS of release 2.0: two decks stopped at the time limit
    * - `release_2_0 <release_2_0.rst>`_
      - release 2.0, the 150 MHz grade: sign-off from a clean checkout, the release run and the acceptance runs on the final netlist

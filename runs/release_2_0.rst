@@ -350,6 +350,8 @@ Run on the working build of run record *Route 10* (same DEF):
 with ``GRADE=150``, all passing. Their figures are in run record *Route 10*.
 
 Not part of the release run: the kit's extra DRC rules, which a release
-leaves out; they ran on their own on the same GDS (run record *DRC extra
-rules 02*). The density rules were not run, since the block leaves metal
+leaves out. Their own run on the same GDS stopped at the sign-off command's
+time limit with decks extra0 and extra4 unfinished, and the other decks
+without a marker (run record *DRC extra rules 02*); those two decks are not
+checked on release 2.0. The density rules were not run, since the block leaves metal
 fill to the chip.
