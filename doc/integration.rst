@@ -491,8 +491,8 @@ command applied the kit's DRC deck to the GDS of release 1.1 (no marker, the
 kit's SRAMs as black boxes). That run left out the kit's extra rules and its
 density rules. Separate runs of the extra rules are recorded in run record
 *DRC extra rules 01* (releases 1.0 and 1.1, no marker) and *DRC extra rules
-02* (release 2.0: decks extra0 and extra4 stopped at the time limit and are
-not checked, the others found no marker). Fill the block's area with the rest of the
+03* (release 2.0, no marker; a first run, *DRC extra rules 02*, stopped at
+the time limit). Fill the block's area with the rest of the
 chip, and run the density rules on the merged layout.
 
 Seal ring and pads

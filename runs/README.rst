@@ -208,5 +208,7 @@ Other records
      - the 150 MHz grade timed on the layout of release 1.1, a what-if
    * - `drc_extra_02 <drc_extra_02.rst>`_
      - the kit's extra DRC rules on the GDS of release 2.0: two decks stopped at the time limit
+   * - `drc_extra_03 <drc_extra_03.rst>`_
+     - the kit's extra DRC rules on the GDS of release 2.0, every deck to the end: no marker
    * - `release_2_0 <release_2_0.rst>`_
      - release 2.0, the 150 MHz grade: sign-off from a clean checkout, the release run and the acceptance runs on the final netlist

@@ -53,3 +53,6 @@ KLayout warned, in every deck, that some GDS records are longer than
 0x8000 bytes and read them as unsigned; the decks that finished read the
 layout to the end. The density rules were not run, since the block leaves
 fill to the chip, and the SRAMs were checked as black boxes.
+
+Run record *DRC extra rules 03* ran every deck to the end on the same GDS
+and found no marker.

@@ -350,8 +350,8 @@ Run on the working build of run record *Route 10* (same DEF):
 with ``GRADE=150``, all passing. Their figures are in run record *Route 10*.
 
 Not part of the release run: the kit's extra DRC rules, which a release
-leaves out. Their own run on the same GDS stopped at the sign-off command's
-time limit with decks extra0 and extra4 unfinished, and the other decks
-without a marker (run record *DRC extra rules 02*); those two decks are not
-checked on release 2.0. The density rules were not run, since the block leaves metal
+leaves out. A first run of them on the same GDS stopped at the sign-off
+command's time limit, with decks extra0 and extra4 unfinished (run record
+*DRC extra rules 02*). A second run with a longer limit ended every deck
+without a marker (run record *DRC extra rules 03*). The density rules were not run, since the block leaves metal
 fill to the chip.

@@ -349,4 +349,5 @@ Own checks on this layout
    sram-branches: PASS
 
 Not run on this layout in this record: the sign-off command and the kit's
-extra DRC rules (run records *Release 2.0* and *DRC extra rules 02*).
+extra DRC rules (run records *Release 2.0*, *DRC extra rules 02* and
+*DRC extra rules 03*).
