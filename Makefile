@@ -40,7 +40,7 @@ SOURCE_DONE :=
 SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
 SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
 FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/placed.def
-FOURSTATE_RUNS += table_gate
+FOURSTATE_RUNS += table_gate burst_full table_discard
 
 FLOORPLAN_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -196,13 +196,16 @@ test:
 	    || failed=1; \
 	exit $$failed
 
-# Testbench cases of both speed grades, from the reference model
+# Testbench cases of both speed grades, from the reference model, with the
+# reproduction runs of release 2.1
 .PHONY: cases
 cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
 	$(PYTHON) model/gen_sram_reset.py
 	$(PYTHON) model/gen_sram_reset.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
+	$(PYTHON) model/gen_eco_cases.py
+	$(PYTHON) model/gen_eco_cases.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
 
 # Stages after placement
 
@@ -755,3 +758,6 @@ signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; failed=1; }; \
 	done; exit $$failed
+
+# Reproduction runs of the fixes of release 2.1
+include tb/reproduce.mk

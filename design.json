@@ -86,7 +86,9 @@
       "+test=learning",
       "+test=tables",
       "+test=config",
-      "+test=table_gate"
+      "+test=table_gate",
+      "+test=burst_full",
+      "+test=table_discard"
     ],
     "timescale": "1ns/1ps"
   },

@@ -42,6 +42,7 @@ module gallego_ssw #(
   logic ring_rst_n;
   logic core_gclk;
   logic core_tick;
+  logic core_next_tick;
 
   // Sample configuration
   logic        smp_cfg_req;
@@ -165,8 +166,9 @@ module gallego_ssw #(
     .smp_rst_n   (smp_rst_n),
     .core_rst_n  (core_rst_n),
     .ring_rst_n  (ring_rst_n),
-    .core_gclk   (core_gclk),
-    .core_tick   (core_tick)
+    .core_gclk      (core_gclk),
+    .core_tick      (core_tick),
+    .core_next_tick (core_next_tick)
   );
 
   // Sample domain
@@ -281,6 +283,7 @@ module gallego_ssw #(
     .clk_core          (core_gclk),
     .core_rst_n        (core_rst_n),
     .core_tick         (core_tick),
+    .core_next_tick    (core_next_tick),
     .tables_clear_done (tables_clear_done),
     .word_valid        (word_valid),
     .word_i            (word_i),

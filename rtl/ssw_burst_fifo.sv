@@ -14,6 +14,7 @@ module ssw_burst_fifo (
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        core_tick,
+  input  logic        core_next_tick,
   input  logic        tables_clear_done,
   output logic        word_valid,
   output logic [31:0] word_i,
@@ -264,7 +265,12 @@ module ssw_burst_fifo (
   // the reloaded write pointer. The reader then waits for the writer.
   assign occupancy = write_copy - read_pointer;
   assign occupancy_valid = (occupancy != 9'd0) & (~occupancy[8] | (occupancy[7:0] == 8'd0));
-  assign issue = reader_flag & writer_seen & ~stale & occupancy_valid;
+  //
+  // Issue only on an edge that the root gate will follow with another. The
+  // read pointer frees the word as it issues, and the macro reads it on the
+  // next edge, so a gate closing in between would let the writer refill a
+  // word that is still to be read.
+  assign issue = reader_flag & writer_seen & ~stale & occupancy_valid & core_next_tick;
 
   always_comb begin
     read_next = read_pointer + 9'(issue);

@@ -14,7 +14,8 @@ module ssw_clocks (
   output logic core_rst_n,
   output logic ring_rst_n,
   output logic core_gclk,
-  output logic core_tick
+  output logic core_tick,
+  output logic core_next_tick
 );
 
   logic enable_sync;
@@ -64,6 +65,9 @@ module ssw_clocks (
       core_tick <= enable_q;
     end
   end
+
+  // The gate passes the next edge exactly when the synchronized enable is 1 now
+  assign core_next_tick = enable_sync;
 
   // Gate the core root
   ssw_clock_gate u_core_gate (
