@@ -197,7 +197,8 @@ test:
 	exit $$failed
 
 # Testbench cases of both speed grades, from the reference model, with the
-# reproduction runs of release 2.1 and the errata runs
+# reproduction runs of release 2.1, the further stop-restart draws and the
+# errata runs
 .PHONY: cases
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -206,6 +207,7 @@ cases:
 	$(PYTHON) model/gen_sram_reset.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
 	$(PYTHON) model/gen_eco_cases.py
 	$(PYTHON) model/gen_eco_cases.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
+	$(PYTHON) model/gen_draws.py
 	$(PYTHON) model/gen_errata_cases.py
 
 # Stages after placement
@@ -760,5 +762,6 @@ signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; failed=1; }; \
 	done; exit $$failed
 
-# Reproduction runs of the fixes of release 2.1, and the errata runs
-include tb/reproduce.mk tb/errata.mk
+# Reproduction runs of the fixes of release 2.1, the errata runs and the
+# further stop-restart draws
+include tb/reproduce.mk tb/errata.mk tb/draws.mk

@@ -73,16 +73,26 @@ def judge(name, figures, zones, passed, needs, limits, need_zones=False):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--workload", nargs="+", required=True, help="logs of the workload run")
-    parser.add_argument("--stop-restart", nargs="+", required=True, help="logs of the stop_restart run")
+    parser.add_argument("--workload", nargs="+", default=[], help="logs of the workload run")
+    parser.add_argument("--stop-restart", nargs="+", default=[], help="logs of the stop_restart run")
     parser.add_argument("--zones", nargs="*", default=[], help="logs of the zones run (80 MHz latency)")
+    parser.add_argument("--draws", nargs="+", default=[],
+                        help="logs of further stop_restart draws, held to the same limits; "
+                        "with this option alone no workload or stop_restart log is needed")
     args = parser.parse_args()
+    missing = [option for option, logs in (("--workload", args.workload), ("--stop-restart", args.stop_restart))
+               if not logs]
+    if missing and not args.draws:
+        parser.error("the following arguments are required: " + ", ".join(missing))
 
     good = True
     for path in args.workload:
         figures, zones, passed = read_log(path)
         good &= judge(path, figures, zones, passed, WORKLOAD_NEEDS, {"records_lost": ("at most", 0), "records_repeated": ("at most", 0)})
     for path in args.stop_restart:
+        figures, zones, passed = read_log(path)
+        good &= judge(path, figures, zones, passed, ["records"], STOP_RESTART_LIMITS)
+    for path in args.draws:
         figures, zones, passed = read_log(path)
         good &= judge(path, figures, zones, passed, ["records"], STOP_RESTART_LIMITS)
     for path in args.zones:
