@@ -32,14 +32,41 @@ STAGES_DIR := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 LOGS_DIR := $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/base
 REPORTS_DIR := $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
 # Layout that the checks, views and pictures read: the flow's own final stage
+# (LAYOUT=flow, the default), or at 150 MHz release 2.1, the engineering change
+# on the spare cells of release 2.0's layout (LAYOUT=eco)
+LAYOUT ?= flow
+ECO_START_DIR := $(BUILD)/releases/2.0/build/grade_150/flow
+ECO_DIR := $(BUILD)/grade_150/eco
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_STAGES_DIR := $(ECO_FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
+ifeq ($(LAYOUT),flow)
 FINAL_DIR := $(STAGES_DIR)
 FINAL_DONE := $(FLOW_DIR)/gds.done
 FINAL_PREFIX := $(FLOW_DIR)/final
+SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
+FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/placed.def
+START_STAGES_DIR := $(STAGES_DIR)
+PLACE_DONE := $(FLOW_DIR)/place.done
+CTS_DONE := $(FLOW_DIR)/cts.done
+CHECK_DIR := $(FLOW_DIR)
+CHECK_BUILD := $(LAYOUT_BUILD)
+else ifeq ($(LAYOUT)$(GRADE),eco150)
+FINAL_DIR := $(ECO_STAGES_DIR)
+FINAL_DONE := $(ECO_DIR)/eco.done
+FINAL_PREFIX := $(ECO_DIR)/final
+SCAN_REPORT := $(ECO_START_DIR)/reports/ihp-sg13g2/$(TOP)/base/scan_chains.txt
+FLOORPLAN_CHECK_DEF := $(ECO_DIR)/final.def
+START_STAGES_DIR := $(ECO_START_DIR)/results/ihp-sg13g2/$(TOP)/base
+PLACE_DONE := $(FINAL_DONE)
+CTS_DONE := $(FINAL_DONE)
+CHECK_DIR := $(ECO_DIR)
+CHECK_BUILD := $(ECO_DIR)
+else
+$(error LAYOUT is flow, or eco at GRADE=150, not $(LAYOUT) at $(GRADE))
+endif
 SOURCE_DIR := .
 SOURCE_DONE :=
 SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
-SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
-FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/placed.def
 FOURSTATE_RUNS += table_gate burst_full table_discard
 
 FLOORPLAN_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
@@ -156,16 +183,16 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/place.done flow/image.tcl flow/image_view.tc
 	    FLOW_CONFIG_DIR=$(abspath flow) openroad -exit -no_init flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_DIR)/place.done
+check-floorplan: $(PLACE_DONE)
 	@test -f $(FLOORPLAN_CHECK_DEF) || { echo "Missing $(FLOORPLAN_CHECK_DEF)"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(IMAGE_LEFS) \
-	    --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(STAGES_DIR)/2_1_floorplan.def --placed-def $(FLOORPLAN_CHECK_DEF)
+	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def --placed-def $(FLOORPLAN_CHECK_DEF)
 
 # The check must fail on a placed design with one table rotated
-test-check-floorplan: $(FLOW_DIR)/place.done
-	$(PYTHON) tests/cases/floorplan/rotate_macro.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/rotated.def
+test-check-floorplan: $(PLACE_DONE)
+	$(PYTHON) tests/cases/floorplan/rotate_macro.py $(FLOORPLAN_CHECK_DEF) $(CHECK_DIR)/rotated.def
 	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(IMAGE_LEFS) \
-	    --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(STAGES_DIR)/2_1_floorplan.def --placed-def $(FLOW_DIR)/rotated.def; then \
+	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def --placed-def $(CHECK_DIR)/rotated.def; then \
 	    echo "FAIL: the check passed a rotated macro"; exit 1; \
 	else echo "PASS: the check refused the rotated macro"; fi
 
@@ -226,10 +253,11 @@ CORNER=$(2) CORNER_LIBS="$$(if [ $(2) = slow ]; then echo '$(SLOW_LIBS)'; elif [
     else echo '$(FAST_LIBS)'; fi)" FLOW_SDC=constraints/$(3)$(GRADE_SUFFIX).sdc STAGE_ODB=$(4) PARASITICS=$(5) $(TIMING_ENV) $(PNR_CMD) $(1)
 endef
 
-# Time a stage in both modes at both corners: $(1) stage, $(2) database, $(3) wires
+# Time a stage in both modes at both corners: $(1) stage, $(2) database, $(3) wires,
+# $(4) folder of the reports (the flow's by default)
 define stage_timing
 	@for run in func:slow func:fast shift:slow shift:fast; do \
-	    mode=$${run%:*}; corner=$${run#*:}; report=$(FLOW_DIR)/$(1)_timing_$${mode}_$$corner.txt; \
+	    mode=$${run%:*}; corner=$${run#*:}; report=$(or $(4),$(FLOW_DIR))/$(1)_timing_$${mode}_$$corner.txt; \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	    CORNER=$$corner CORNER_LIBS="$$libs" FLOW_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc STAGE_ODB=$(2) PARASITICS=$(3) \
 	        $(TIMING_ENV) $(PNR_CMD) flow/report_stage.tcl > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
@@ -308,6 +336,52 @@ $(FLOW_DIR)/gds.done: $(FLOW_DIR)/gds.sha
 	$(call stage_timing,final,$(STAGES_DIR)/6_final.odb,extract)
 	touch $@
 
+# Release 2.1, the engineering change of the 150 MHz grade on the spare cells
+# of release 2.0's layout, which make release RELEASE=2.0 rebuilds from its
+# commit. The fixes of findings F-1 and F-5 stand in rtl/, and as patches on
+# release 2.0's RTL in eco/. No cell is placed, moved or removed: the change
+# rewires spare cells and routes the changed nets again.
+.PHONY: eco
+ECO_PATCHES := eco/burst_read_issue.patch eco/table_result_discard.patch
+ECO_LAYERS := $(shell sed -n 's/^export \(MIN\|MAX\)_ROUTING_LAYER = //p' flow/config.mk)
+ECO_INPUTS := releases/release_2.0.sha256 flow/eco_spares.tcl flow/fastroute.tcl flow/corner_rc.tcl flow/config.mk \
+    flow/check_ports.tcl flow/load_timing.tcl flow/report_stage.tcl $(CONSTRAINTS) $(SHIFT_CONSTRAINTS)
+ECO_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow) \
+    FLOW_SDC=$(FUNC_SDC) MIN_ROUTING_LAYER=$(word 1,$(ECO_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(ECO_LAYERS))
+eco: $(ECO_DIR)/eco.done
+
+$(ECO_DIR)/eco.sha: FORCE
+	@test "$(GRADE)" = 150 || { echo "ECO: release 2.1 changes the 150 MHz grade: give GRADE=150"; exit 1; }
+	$(MAKE) --no-print-directory release RELEASE=2.0
+	$(call stamp,$(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final.def $(ECO_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_DIR)/eco.done: $(ECO_DIR)/eco.sha
+	@rm -f $@
+	@rm -rf $(ECO_FLOW_DIR) $(ECO_DIR)/reports && mkdir -p $(ECO_DIR)/reports $(ECO_STAGES_DIR)
+	$(ECO_ENV) ECO_START_ODB=$(ECO_START_DIR)/final.odb ECO_REPORTS=$(ECO_DIR)/reports \
+	    ECO_ODB=$(ECO_STAGES_DIR)/5_route.odb $(PNR_CMD) flow/eco_spares.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@grep "^ECO: \|Number of violations = \|antenna violations\|^\[ERROR" $(ECO_DIR)/eco.log
+	cp $(ECO_START_DIR)/results/ihp-sg13g2/$(TOP)/base/5_route.sdc $(ECO_STAGES_DIR)/5_route.sdc
+	$(FLOW_CMD) WORK_HOME=$(abspath $(ECO_FLOW_DIR)) FLOW_VARIANT=eco do-finish do-gds > $(ECO_DIR)/gds.log 2>&1 \
+	    || { tail -40 $(ECO_DIR)/gds.log; exit 1; }
+	@for suffix in odb def v gds; do cp $(ECO_STAGES_DIR)/6_final.$$suffix $(ECO_DIR)/final.$$suffix || exit 1; done
+	@$(call at_corner,flow/check_ports.tcl,slow,func,$(ECO_STAGES_DIR)/6_final.odb,placement) > $(ECO_DIR)/ports.txt 2>&1; \
+	    status=$$?; grep "^Ports:" $(ECO_DIR)/ports.txt || tail -5 $(ECO_DIR)/ports.txt; exit $$status
+	$(call stage_timing,eco,$(ECO_STAGES_DIR)/6_final.odb,extract,$(ECO_DIR))
+	touch $@
+
+# Picture of the area of the change: the rewired spare cells and the two gates
+# whose inputs moved, with the new nets
+.PHONY: image-eco
+image-eco: $(ECO_DIR)/eco.done flow/image.tcl flow/image_eco_view.tcl
+	@sed -n 's/^ECO: spare \([^ ]*\) .*/\1/p; s/^ECO: rewired \([^ ]*\) .*/\1/p' $(ECO_DIR)/eco.log > $(ECO_DIR)/image_cells.txt
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(ECO_DIR)/final.def \
+	    IMAGE_PNG=$(ECO_DIR)/eco_area.png IMAGE_VIEW=image_eco_view.tcl IMAGE_RESOLUTION=1.0 \
+	    IMAGE_CELLS="$$(cat $(ECO_DIR)/image_cells.txt)" IMAGE_NETS="eco21_*" \
+	    FLOW_CONFIG_DIR=$(abspath flow) openroad -exit -no_init flow/image.tcl > $(ECO_DIR)/image.log 2>&1
+	@grep "^Image:" $(ECO_DIR)/image.log
+
 # Releases, each rebuilt from its own commit in a work tree under
 # build/releases, so that the tree's sources, constraints and flow can move on
 # without touching a released layout. The goal builds the release's hand-off
@@ -375,10 +449,10 @@ speed-whatif:
 # (extracted wires), or signoff (the final netlist with the SPEF of a sign-off
 # run's folder, SIGNOFF_OUT)
 STAGE ?= place
-STAGE_DB_place := 3_place.odb
-STAGE_DB_cts := 4_cts.odb
-STAGE_DB_grt := 5_1_grt.odb
-STAGE_DB_final := 6_final.odb
+STAGE_DB_place := $(START_STAGES_DIR)/3_place.odb
+STAGE_DB_cts := $(START_STAGES_DIR)/4_cts.odb
+STAGE_DB_grt := $(START_STAGES_DIR)/5_1_grt.odb
+STAGE_DB_final := $(FINAL_DIR)/6_final.odb
 STAGE_WIRES_final := extract
 STAGE_IDEAL_place := 1
 # From the tree on, the repair has worked to the bounds less the shift uncertainty
@@ -386,7 +460,7 @@ STAGE_REQUIRE_cts := --require-uncertainty
 STAGE_REQUIRE_grt := --require-uncertainty
 STAGE_REQUIRE_final := --require-uncertainty
 STAGE_REQUIRE_signoff := --require-uncertainty
-STAGE_TABLES_DIR := $(FLOW_DIR)/classes_$(STAGE)
+STAGE_TABLES_DIR := $(CHECK_DIR)/classes_$(STAGE)
 .PHONY: stage-classes
 stage-classes:
 	@test -n "$(STAGE_DB_$(STAGE))$(filter signoff,$(STAGE))" || { echo "STAGE is place, cts, grt, final or signoff, not $(STAGE)"; exit 1; }
@@ -396,7 +470,7 @@ stage-classes:
 	    mode=$${run%:*}; corner=$${run#*:}; \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C; else libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C; fi; \
 	    MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" \
-	        $(if $(filter signoff,$(STAGE)),NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef,STAGE_ODB=$(STAGES_DIR)/$(STAGE_DB_$(STAGE))) \
+	        $(if $(filter signoff,$(STAGE)),NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef,STAGE_ODB=$(STAGE_DB_$(STAGE))) \
 	        PARASITICS=$(or $(STAGE_WIRES_$(STAGE)),placement) IDEAL_CLOCKS=$(or $(STAGE_IDEAL_$(STAGE)),0) $(TIMING_ENV) \
 	        FLOW_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc GRADE_OUT=$(STAGE_TABLES_DIR)/$${mode}_$$corner.tsv \
 	        $(if $(filter signoff,$(STAGE)),sta,$(PNR_EXE)) -exit -no_init -threads 4 scripts/grade_timing.tcl \
@@ -477,62 +551,62 @@ test-table-gate:
 
 
 # The port buffer check must refuse a final layout with a bare input and a bare output
-test-check-ports: $(FLOW_DIR)/gds.done
-	@mkdir -p $(FLOW_DIR)/cases
-	@STAGE_ODB=$(STAGES_DIR)/6_final.odb CASE_ODB=$(FLOW_DIR)/cases/bare_ports.odb \
-	    $(PNR_CMD) tests/cases/ports/bare_ports.tcl > $(FLOW_DIR)/cases/bare_ports.log 2>&1
-	@if $(call at_corner,flow/check_ports.tcl,slow,func,$(FLOW_DIR)/cases/bare_ports.odb,placement) \
-	        > $(FLOW_DIR)/cases/ports.txt 2>&1; then \
+test-check-ports: $(FINAL_DONE)
+	@mkdir -p $(CHECK_DIR)/cases
+	@STAGE_ODB=$(FINAL_DIR)/6_final.odb CASE_ODB=$(CHECK_DIR)/cases/bare_ports.odb \
+	    $(PNR_CMD) tests/cases/ports/bare_ports.tcl > $(CHECK_DIR)/cases/bare_ports.log 2>&1
+	@if $(call at_corner,flow/check_ports.tcl,slow,func,$(CHECK_DIR)/cases/bare_ports.odb,placement) \
+	        > $(CHECK_DIR)/cases/ports.txt 2>&1; then \
 	    echo "FAIL: the port check passed bare ports"; exit 1; \
-	elif grep "^Ports: FAIL input smp_gate" $(FLOW_DIR)/cases/ports.txt && grep "^Ports: FAIL output scan_out\[0\]" $(FLOW_DIR)/cases/ports.txt; then \
+	elif grep "^Ports: FAIL input smp_gate" $(CHECK_DIR)/cases/ports.txt && grep "^Ports: FAIL output scan_out\[0\]" $(CHECK_DIR)/cases/ports.txt; then \
 	    echo "PASS: the port check refused the bare ports"; \
-	else tail -5 $(FLOW_DIR)/cases/ports.txt; echo "FAIL: the port check stopped without a verdict"; exit 1; fi
+	else tail -5 $(CHECK_DIR)/cases/ports.txt; echo "FAIL: the port check stopped without a verdict"; exit 1; fi
 
 # Own targets on the final layout: clock trees and reset release at both
 # corners on extracted wires, and the utilization of the floorplan
 targets: $(FINAL_DONE)
 	@status=0; for corner in slow fast; do \
 	    $(call at_corner,scripts/clock_report.tcl,$$corner,func,$(FINAL_DIR)/6_final.odb,extract) \
-	        > $(FLOW_DIR)/clocks_$$corner.txt 2>&1 || status=1; \
-	    grep "^Clocks:" $(FLOW_DIR)/clocks_$$corner.txt || { tail -5 $(FLOW_DIR)/clocks_$$corner.txt; status=1; }; \
+	        > $(CHECK_DIR)/clocks_$$corner.txt 2>&1 || status=1; \
+	    grep "^Clocks:" $(CHECK_DIR)/clocks_$$corner.txt || { tail -5 $(CHECK_DIR)/clocks_$$corner.txt; status=1; }; \
 	    $(call at_corner,scripts/reset_report.tcl,$$corner,func,$(FINAL_DIR)/6_final.odb,extract) \
-	        > $(FLOW_DIR)/resets_$$corner.txt 2>&1 || status=1; \
-	    grep "^Resets:" $(FLOW_DIR)/resets_$$corner.txt || { tail -5 $(FLOW_DIR)/resets_$$corner.txt; status=1; }; \
+	        > $(CHECK_DIR)/resets_$$corner.txt 2>&1 || status=1; \
+	    grep "^Resets:" $(CHECK_DIR)/resets_$$corner.txt || { tail -5 $(CHECK_DIR)/resets_$$corner.txt; status=1; }; \
 	done; \
 	$(PYTHON) scripts/utilization.py --config flow/config.mk --lef $(IMAGE_LEFS) \
-	    --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(STAGES_DIR)/2_1_floorplan.def || status=1; \
+	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def || status=1; \
 	exit $$status
 
 # Each target check must refuse a bad input made from the clock tree stage or the floorplan
-test-targets: $(FLOW_DIR)/cts.done
-	@mkdir -p $(FLOW_DIR)/cases
-	@STAGE_ODB=$(STAGES_DIR)/4_cts.odb CASE_ODB=$(FLOW_DIR)/cases/early_tap.odb \
-	    $(PNR_CMD) tests/cases/clock/early_tap.tcl > $(FLOW_DIR)/cases/early_tap.log 2>&1
-	@if $(call at_corner,scripts/clock_report.tcl,slow,func,$(FLOW_DIR)/cases/early_tap.odb,placement) \
-	        > $(FLOW_DIR)/cases/clocks.txt 2>&1; then \
+test-targets: $(CTS_DONE)
+	@mkdir -p $(CHECK_DIR)/cases
+	@STAGE_ODB=$(START_STAGES_DIR)/4_cts.odb CASE_ODB=$(CHECK_DIR)/cases/early_tap.odb \
+	    $(PNR_CMD) tests/cases/clock/early_tap.tcl > $(CHECK_DIR)/cases/early_tap.log 2>&1
+	@if $(call at_corner,scripts/clock_report.tcl,slow,func,$(CHECK_DIR)/cases/early_tap.odb,placement) \
+	        > $(CHECK_DIR)/cases/clocks.txt 2>&1; then \
 	    echo "FAIL: the clock report passed an early SRAM tap"; exit 1; \
-	elif grep "^Clocks: FAIL" $(FLOW_DIR)/cases/clocks.txt; then echo "PASS: the clock report refused the early SRAM tap"; \
-	else tail -5 $(FLOW_DIR)/cases/clocks.txt; echo "FAIL: the clock report stopped without a verdict"; exit 1; fi
-	@STAGE_ODB=$(STAGES_DIR)/4_cts.odb CASE_ODB=$(FLOW_DIR)/cases/late_branch.odb \
-	    $(PNR_CMD) tests/cases/reset/late_branch.tcl > $(FLOW_DIR)/cases/late_branch.log 2>&1
-	@if $(call at_corner,scripts/reset_report.tcl,slow,func,$(FLOW_DIR)/cases/late_branch.odb,placement) \
-	        > $(FLOW_DIR)/cases/resets.txt 2>&1; then \
+	elif grep "^Clocks: FAIL" $(CHECK_DIR)/cases/clocks.txt; then echo "PASS: the clock report refused the early SRAM tap"; \
+	else tail -5 $(CHECK_DIR)/cases/clocks.txt; echo "FAIL: the clock report stopped without a verdict"; exit 1; fi
+	@STAGE_ODB=$(START_STAGES_DIR)/4_cts.odb CASE_ODB=$(CHECK_DIR)/cases/late_branch.odb \
+	    $(PNR_CMD) tests/cases/reset/late_branch.tcl > $(CHECK_DIR)/cases/late_branch.log 2>&1
+	@if $(call at_corner,scripts/reset_report.tcl,slow,func,$(CHECK_DIR)/cases/late_branch.odb,placement) \
+	        > $(CHECK_DIR)/cases/resets.txt 2>&1; then \
 	    echo "FAIL: the reset report passed a late reset branch"; exit 1; \
-	elif grep "^Resets: FAIL" $(FLOW_DIR)/cases/resets.txt; then echo "PASS: the reset report refused the late reset branch"; \
-	else tail -5 $(FLOW_DIR)/cases/resets.txt; echo "FAIL: the reset report stopped without a verdict"; exit 1; fi
-	@$(PYTHON) tests/cases/utilization/shrink_core.py $(STAGES_DIR)/2_1_floorplan.def $(FLOW_DIR)/cases/shrunk.def
+	elif grep "^Resets: FAIL" $(CHECK_DIR)/cases/resets.txt; then echo "PASS: the reset report refused the late reset branch"; \
+	else tail -5 $(CHECK_DIR)/cases/resets.txt; echo "FAIL: the reset report stopped without a verdict"; exit 1; fi
+	@$(PYTHON) tests/cases/utilization/shrink_core.py $(START_STAGES_DIR)/2_1_floorplan.def $(CHECK_DIR)/cases/shrunk.def
 	@if $(PYTHON) scripts/utilization.py --config flow/config.mk --lef $(IMAGE_LEFS) \
-	        --synth-def $(STAGES_DIR)/1_synth.def --floorplan-def $(FLOW_DIR)/cases/shrunk.def \
-	        > $(FLOW_DIR)/cases/utilization.txt 2>&1; then \
+	        --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(CHECK_DIR)/cases/shrunk.def \
+	        > $(CHECK_DIR)/cases/utilization.txt 2>&1; then \
 	    echo "FAIL: the utilization check passed a shrunk core"; exit 1; \
-	elif grep "^Utilization: FAIL" $(FLOW_DIR)/cases/utilization.txt; then \
+	elif grep "^Utilization: FAIL" $(CHECK_DIR)/cases/utilization.txt; then \
 	    echo "PASS: the utilization check refused the shrunk core"; \
-	else cat $(FLOW_DIR)/cases/utilization.txt; echo "FAIL: the utilization check stopped without a verdict"; exit 1; fi
+	else cat $(CHECK_DIR)/cases/utilization.txt; echo "FAIL: the utilization check stopped without a verdict"; exit 1; fi
 
 # Hand-off views: GDS, LEF, Liberty and SPEF of the slow, fast and typical
 # corners, netlist and the SDC of both modes. Each corner is written in a
 # session of its own, from a copy of the constraints without set_driving_cell.
-VIEWS_DIR := $(LAYOUT_BUILD)/views
+VIEWS_DIR := $(CHECK_BUILD)/views
 views: $(FINAL_DONE) flow/write_views.tcl
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints
 	cp $(CONSTRAINTS) $(SHIFT_CONSTRAINTS) $(VIEWS_DIR)/constraints/
@@ -551,7 +625,7 @@ views: $(FINAL_DONE) flow/write_views.tcl
 # the SPEF and SDC of each corner and mode, then the LEF and Liberty in a
 # wrapper, whose port figures must agree with the flat ones
 .PHONY: check-views test-check-views
-VIEWS_CHECK_DIR := $(LAYOUT_BUILD)/views_check
+VIEWS_CHECK_DIR := $(CHECK_BUILD)/views_check
 VIEWS_CHECK_ENV = DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF_FILE) CELL_LEF=$(CELL_LEF_FILE) \
     WRAPPER=tests/cases/views/$(TOP)_wrapper.v
 # Check one corner: $(1) views folder, $(2) output folder, $(3) corner, $(4) modes of the flat netlist
@@ -662,7 +736,7 @@ image-readme:
 
 # Scan shift and four-state runs on the final netlist. They read the netlist
 # that make gds wrote and never start the flow.
-SCAN_DIR := $(LAYOUT_BUILD)/scan
+SCAN_DIR := $(CHECK_BUILD)/scan
 FINAL_NETLIST := $(FINAL_PREFIX).v
 .PHONY: scan-shift test-scan-shift fourstate-netlist test-fourstate-netlist fourstate-netlist-bad netlist-present
 
@@ -745,15 +819,19 @@ signoff: release-tree
 	echo "=== eco-reproduce"; $(MAKE) --no-print-directory eco-reproduce || { echo "=== eco-reproduce FAILED"; failed=1; }; \
 	exit $$failed
 
-# The 150 MHz grade's frozen check reads the DEF of release 1.1
+# The 150 MHz grade's frozen check reads the DEF of release 2.0
 FROZEN_START_150 := frozen-start
 frozen-start:
-	$(MAKE) --no-print-directory release RELEASE=1.1 GRADE=133
+	$(MAKE) --no-print-directory release RELEASE=2.0
 
 # Sign-off of the tree's own layout, which is no release: the sign-off
 # command on the flow's final stage, then the own checks of the targets that
 # the command does not measure
 SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views sram-branches
+# Release 2.1 adds the reproduction runs of its fixes, the further
+# stop-restart draws on its netlist
+SIGNOFF_OWN_CHECKS_eco := eco-reproduce-burst eco-reproduce-table eco-reproduce-netlist draws-netlist
+SIGNOFF_OWN_CHECKS += $(SIGNOFF_OWN_CHECKS_$(LAYOUT))
 .PHONY: signoff-tree frozen-start
 signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
 	@failed=0; \

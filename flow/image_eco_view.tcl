@@ -10,7 +10,7 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Highlight the added and moved cells: new gates and ties, then the registers
+# Highlight the changed cells, then the changed nets
 set block [ord::get_db_block]
 set changed {}
 foreach pattern $::env(IMAGE_CELLS) {
@@ -23,13 +23,11 @@ foreach pattern $::env(IMAGE_CELLS) {
 if {[llength $changed] == 0} {
     error "Image: no cell matches $::env(IMAGE_CELLS)"
 }
-set group 0
 foreach pattern $::env(IMAGE_CELLS) {
-    select -type Inst -name $pattern -highlight $group
-    incr group
+    select -type Inst -name $pattern -highlight 0
 }
 foreach pattern $::env(IMAGE_NETS) {
-    select -type Net -name $pattern -highlight $group
+    select -type Net -name $pattern -highlight 1
 }
 
 # Frame every changed cell with a margin

@@ -4,13 +4,13 @@ design = "design_150.json"
 
 [files]
 synth = "build/grade_150/synth/gallego_ssw.v"
-def = "build/grade_150/flow/final.def"
-gds = "build/grade_150/flow/final.gds"
+def = "build/grade_150/eco/final.def"
+gds = "build/grade_150/eco/final.gds"
 
 [frozen]
-start = "build/releases/1.1/build/flow/eco_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 150 MHz grade is a new layout inside the outline and pins of release 1.1, so that a chip can take either grade"
+start = "build/releases/2.0/build/grade_150/flow/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "release 2.1 is a metal-only change of release 2.0's routed layout on its spare cells, which make release RELEASE=2.0 rebuilds from its commit; no spare flip-flop is used, so the clock trees stay"
 
 [[mode]]
 name = "func"
