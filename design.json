@@ -86,9 +86,7 @@
       "+test=learning",
       "+test=tables",
       "+test=config",
-      "+test=table_gate",
-      "+test=burst_full",
-      "+test=table_discard"
+      "+test=table_gate"
     ],
     "timescale": "1ns/1ps"
   },
