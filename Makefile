@@ -829,8 +829,8 @@ frozen-start:
 # the command does not measure
 SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-netlist acceptance sram-reset check-views sram-branches
 # Release 2.1 adds the reproduction runs of its fixes, the further
-# stop-restart draws on its netlist
-SIGNOFF_OWN_CHECKS_eco := eco-reproduce-burst eco-reproduce-table eco-reproduce-netlist draws-netlist
+# stop-restart draws on its netlist and the mask layer comparison
+SIGNOFF_OWN_CHECKS_eco := eco-reproduce-burst eco-reproduce-table eco-reproduce-netlist draws-netlist gds-layers
 SIGNOFF_OWN_CHECKS += $(SIGNOFF_OWN_CHECKS_$(LAYOUT))
 .PHONY: signoff-tree frozen-start
 signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
@@ -840,6 +840,6 @@ signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check FAILED"; failed=1; }; \
 	done; exit $$failed
 
-# Reproduction runs of the fixes of release 2.1, the errata runs and the
-# further stop-restart draws
-include tb/reproduce.mk tb/errata.mk tb/draws.mk
+# Reproduction runs of the fixes of release 2.1, the errata runs, the further
+# stop-restart draws and the mask layer comparison
+include tb/reproduce.mk tb/errata.mk tb/draws.mk scripts/gds_layers.mk
