@@ -84,5 +84,12 @@ scheme = "qualified"
 from = ["u_regs.tbl_write", "u_regs.tbl_table", "u_regs.tbl_index", "u_regs.tbl_wdata", "u_postime.tbl_rdata"]
 reason = "table access fields, held by the ring while its request is up, and the result, held by the core while its acknowledge is up; each side samples them only after the synchronized level"
 
+[power]
+# The workload's clocks stop at 163.44 us, after 24,515 clk_core cycles and its pass line;
+# the bench then waits with every clock stopped for its 3 ms watchdog. The window
+# ends with the clocks, so that power and IR drop are those of the running block
+# and not an average over the idle tail.
+to_ns = 163440
+
 [decks]
 extra_rules = false
