@@ -71,3 +71,14 @@ status=$$(cat $(2).status); \
 if [ "$$status" = 0 ] && [ "$$(tail -1 $(2))" = "BENCH PASS" ]; then echo "sram reset sweep: pass"; \
 else echo "sram reset sweep: FAIL (exit $$status, $(2))"; exit 1; fi
 endef
+
+# Workload activity of a netlist for the power split: $(1) netlist with its
+# top renamed, $(2) SAIF, $(3) end of the window in ps, $(4) grade arguments,
+# $(5) log. The run is cut at the end of the window, once its clocks have
+# stopped after the pass line, so the simulator's exit status is no verdict:
+# the log must hold the pass line.
+define POWER_ACTIVITY_RUN
+$(NETLIST_SIM) -f tb/netlist/fourstate.f $(1) --top gallego_ssw_tb --seed 1 +test=workload $(4) \
+    --activity $(2) --activity-scope gallego_ssw_tb.dut.netlist -timeout $(3) > $(5) 2>&1; \
+grep -q "^BENCH PASS" $(5) || { tail -5 $(5); echo "power activity: FAIL no pass line in $(5)"; exit 1; }
+endef
