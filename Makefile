@@ -841,5 +841,5 @@ signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
 	done; exit $$failed
 
 # Reproduction runs of the fixes of release 2.1, the errata runs, the further
-# stop-restart draws and the mask layer comparison
-include tb/reproduce.mk tb/errata.mk tb/draws.mk scripts/gds_layers.mk
+# stop-restart draws, the mask layer comparison and the power split
+include tb/reproduce.mk tb/errata.mk tb/draws.mk scripts/gds_layers.mk scripts/power.mk

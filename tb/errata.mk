@@ -4,7 +4,7 @@
 # names it. The runs are known misses and stay out of the sign-off bench list.
 ERRATA_DIR := $(BUILD)/errata
 ERRATA_RUNS := f2_sample_apply f2_core_gate f3_freq_limit f4_half_turn
-NETLIST ?= $(BUILD)/releases/2.0/build/grade_150/flow/final.v
+ERRATA_NETLIST ?= $(BUILD)/releases/2.0/build/grade_150/flow/final.v
 
 ERRATA_LINE_f2_sample_apply := erratum F-2 (sample side)
 ERRATA_LINE_f2_core_gate := erratum F-2 (core side)
@@ -59,12 +59,12 @@ errata:
 
 # The netlist's top is renamed, and the wrapper with the RTL's ports takes its place
 errata-netlist:
-	@test -f $(NETLIST) || { echo "errata-netlist: no netlist $(NETLIST)"; exit 1; }
+	@test -f $(ERRATA_NETLIST) || { echo "errata-netlist: no netlist $(ERRATA_NETLIST)"; exit 1; }
 	@rm -rf $(ERRATA_DIR)/netlist && mkdir -p $(ERRATA_DIR)/netlist
-	sed 's/^module $(TOP) (/module $(TOP)_netlist (/' $(NETLIST) > $(ERRATA_DIR)/netlist/netlist.v
-	@grep -q "^module $(TOP)_netlist (" $(ERRATA_DIR)/netlist/netlist.v || { echo "errata-netlist: no module $(TOP) in $(NETLIST)"; exit 1; }
+	sed 's/^module $(TOP) (/module $(TOP)_netlist (/' $(ERRATA_NETLIST) > $(ERRATA_DIR)/netlist/netlist.v
+	@grep -q "^module $(TOP)_netlist (" $(ERRATA_DIR)/netlist/netlist.v || { echo "errata-netlist: no module $(TOP) in $(ERRATA_NETLIST)"; exit 1; }
 	$(foreach run,$(ERRATA_RUNS),$(call ERRATA_RUN,$(run),-f tb/errata_netlist.f $(abspath $(ERRATA_DIR))/netlist/netlist.v,$(ERRATA_DIR)/netlist)$(ERRATA_NEWLINE))
-	$(call ERRATA_VERDICT,$(ERRATA_DIR)/netlist,$(NETLIST))
+	$(call ERRATA_VERDICT,$(ERRATA_DIR)/netlist,$(ERRATA_NETLIST))
 
 # The errata runs must be refused on a copy of the sources with each fault
 # removed by the sketches of tests/cases/errata/faults_removed.patch. The F-2
