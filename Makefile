@@ -348,7 +348,8 @@ ECO_INPUTS := releases/release_2.0.sha256 flow/eco_spares.tcl flow/fastroute.tcl
     flow/check_ports.tcl flow/load_timing.tcl flow/report_stage.tcl $(CONSTRAINTS) $(SHIFT_CONSTRAINTS)
 ECO_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(CELL_DIR) FLOW_CONFIG_DIR=$(abspath flow) \
     FLOW_SDC=$(FUNC_SDC) MIN_ROUTING_LAYER=$(word 1,$(ECO_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(ECO_LAYERS))
-eco: $(ECO_DIR)/eco.done
+# The synthesis of the tree's RTL is the netlist that sign-off's equiv compares with the change
+eco: $(ECO_DIR)/eco.done $(SYNTH_DIR)/$(TOP).v
 
 $(ECO_DIR)/eco.sha: FORCE
 	@test "$(GRADE)" = 150 || { echo "ECO: release 2.1 changes the 150 MHz grade: give GRADE=150"; exit 1; }
