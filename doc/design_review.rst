@@ -430,3 +430,110 @@ layout of the grade was run.
        RTL give the same records and FIGURE lines as on release 1.1's RTL;
        ``make release RELEASE=1.0`` and ``RELEASE=1.1`` give the released
        DEFs by SHA-256 (run record *Release 2.0*)
+
+Review of release 2.0 at limits, errors and mode changes
+--------------------------------------------------------
+
+Release 2.0's RTL, model, specification and interface were read once more,
+hunting faults at limits, errors and mode changes that the bench does not
+reach, and its records were read for what they leave open (RV-5 to RV-7).
+F-1 and F-5 are fixed in release 2.1 as a change in the metal layers on
+release 2.0's spare cells (run record *ECO 02*). F-2, F-3 and F-4 need more
+cells than the spares or a change of the specification and model, so they
+stay open errata of releases 1.1, 2.0 and 2.1 (run record *Errata 01*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F-1
+     - The read pointer and its Gray copy advance on the edge that issues a
+       read, and the macro reads on the next gated ``clk_core`` edge. If
+       ``core_clk_en`` closes the gate right after an issue while the core
+       reads a backlog, and crossings arrive until the buffer holds exactly
+       256 words, the last word written lands in the slot whose read is
+       still pending: an old crossing takes the new crossing's header, or
+       loses a window.
+     - high
+     - The core issues a read only on an edge that the root gate will
+       follow with another, so the macro reads every issued word one
+       ``clk_core`` period later, before the writer's copy of the pointer
+       can change. Capacity and admission stay. Release 2.1, on spare cells.
+     - ``burst_full``: fails on release 2.0's RTL and final netlist, passes
+       on release 2.1's RTL and final netlist (run records *Reproduction 01*
+       and *ECO 02*)
+   * - F-2
+     - ``APPLY`` is written while a crossing holds the sample domain's take
+       off, and ``rst_ring_n`` pulses within the two ``clk_smp`` edges
+       before the crossing closes: the sample domain takes the reset values
+       of its set and reads no further crossing. The core does the same
+       when ``clk_core`` is gated while a record holds its take off.
+     - medium
+     - Open erratum: held copies loaded by the accepted write need about
+       120 flip-flops. Workaround: apply again after every ring reset.
+     - ``f2_sample_apply`` and ``f2_core_gate`` of ``make errata``, known
+       misses on release 2.1's RTL (run record *Errata 01*)
+   * - F-3
+     - ``freq_word = FREQ_BASE + (e << KP) + integ`` wraps modulo 2^32, so
+       near a limit a timing error of one sign sends the word to the other
+       end of the synthesizer's range.
+     - medium
+     - Open erratum: a saturating sum changes the specification, the model
+       and the ``config`` records. Firmware keeps ``FREQ_BASE`` near 2^31.
+     - ``f3_freq_limit`` of ``make errata``, a known miss (run record
+       *Errata 01*)
+   * - F-4
+     - Each window difference is wrapped on its own, so when the position
+       passes half a turn the common phase jumps by about 65536/W, into the
+       record, the tables and the loop.
+     - low
+     - Open erratum: unwrapping window by window changes the model and the
+       case sets.
+     - ``f4_half_turn`` of ``make errata``, a known miss (run record
+       *Errata 01*)
+   * - F-5
+     - A read of entry A completes and its result is held; a frame for
+       another entry within the closing handshake is answered busy but does
+       not discard A's result, so after a record updates A the re-sent read
+       returns the value from before the update.
+     - low
+     - The busy answer during a closing handshake discards a held result,
+       as the interface says under *Table access*. Release 2.1, on spare
+       cells.
+     - ``table_discard``: fails on release 2.0's RTL and final netlist,
+       passes on release 2.1's RTL and final netlist (run records
+       *Reproduction 01* and *ECO 02*)
+   * - RV-5
+     - Release 2.0 gives 3.652 mW at 150 MHz against release 1.1's 3.69 mW
+       at 133 MHz, and no record says why the power did not rise with the
+       clock.
+     - medium
+     - The power of releases 1.1, 2.0 and 2.1 split by clock network,
+       registers, logic and macros and by unit, on the same workload
+       content.
+     - the split of run record *Power 01*: on the running workload release
+       2.0 draws 62.98 mW at 150 MHz against release 1.1's 58.47 mW at
+       133 MHz (estimates). The sign-off figures had averaged the run's energy
+       over a 3 ms simulation whose clocks stop after 0.16 ms; the power window
+       now ends with the clocks, and release 2.1 signs off at 62.6 mW
+   * - RV-6
+     - The stop-restart acceptance rests on one draw of its stop and gate
+       points, since the stimulus does not depend on the simulator's seed.
+     - medium
+     - Three more draws, as case files from the generator at other seeds.
+     - ``make draws-netlist GRADE=150 LAYOUT=eco``: ``stop_restart_2`` to
+       ``_4`` pass on release 2.1's final netlist with 204 to 205 stops and
+       50 gates each (run record *Draws 01*)
+   * - RV-7
+     - The release's documented sign-off command was never run as one
+       command.
+     - low
+     - Run ``make signoff RELEASE=2.1`` once from a clean checkout and
+       compare its verdict and figures with the README.
+     - *not built yet*: ``make signoff RELEASE=2.1`` once from a clean
+       checkout, beside the README's figures (run record *Release 2.1*)

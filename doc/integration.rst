@@ -7,7 +7,8 @@ in the interface document and the function in the plan. The constraints of
 both modes, the port budgets and the reason for every timing exception are in
 the constraints document (`Gallego-SSW constraints <constraints.rst>`_).
 The figures are those of release 1.1, the 133 MHz grade, unless a section
-names release 2.0, the 150 MHz grade.
+names release 2.0 or 2.1, the 150 MHz grade. Release 2.1 replaces release
+2.0; the open errata of every release are listed under *Errata* below.
 
 Moving from release 1.0
 -----------------------
@@ -113,6 +114,100 @@ inputs are tied low. The flip-flops are clocked from the nearest register's
 clock leaf of their domain, with their data input low and their reset high,
 and sit on that domain's scan chains, so a change that uses one connects
 only its data input and output.
+
+Release 2.1, a change in the metal layers
+-----------------------------------------
+
+Release 2.1 is release 2.0 with the fixes of design review findings F-1 and
+F-5, made as a change in the metal and via layers only on release 2.0's
+routed layout, with its spare cells (run record *ECO 02*). Every cell keeps
+its master and place, fill and ties included, so the base layers are those
+of release 2.0: a comparison of the two GDS files layer by layer (``make
+gds-layers``) finds every base layer equal and changes only in Metal1 to
+Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+unchanged. A chip that integrated release 2.0 changes nothing at the pins:
+the die, the ports, every pin's shape, layer and place, the pin order and the
+clock trees are those of release 2.0, which sign-off's ``frozen`` check holds
+against release 2.0's DEF, and the ``PIN`` sections of the two LEF views are
+byte for byte the same. What changes:
+
+- Replace every hand-off view. The LEF differs only in the obstructions of
+  the rerouted wires. The port figures of the Liberty views moved by at most
+  0.009 ns against release 2.0's, and ``clk_ring``'s minimum period by
+  0.18 ns, far inside its 40 ns.
+- Keep the scan patterns of release 2.0. No spare flip-flop was used, so the
+  chains and their contents are unchanged.
+- Drop the usage rules of F-1 and F-5 that release 2.0 needed (below).
+
+Release 2.1 is built from its own commit: ``make release RELEASE=2.1``
+rebuilds release 2.0 from its commit and runs the change on it. ``make
+views check-views GRADE=150 LAYOUT=eco`` in the release's work tree writes
+and reads back its views under ``build/grade_150/eco/views/``.
+
+Errata
+------
+
+These faults are open in the releases named. F-2, F-3 and F-4 need more
+cells than the spare cells give, or a change of the specification and the
+model, and wait for a revision in all layers. Runs that show each are kept
+as known misses (``make errata``, run records *Errata 01* and
+*Reproduction 01*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Releases
+     - What you see
+     - What to do
+   * - F-1, a burst buffer word refilled before its read
+     - 1.0, 1.1, 2.0
+     - ``core_clk_en`` closes the gate on the edge after the core issued a
+       read, and crossings fill the buffer to its last word while the gate is
+       closed: an old crossing takes the new crossing's header or loses a
+       window, and its record and the history tables are wrong.
+     - Take release 2.1. On release 1.1, which has no spare cells, close
+       the core gate only while ``clk_smp`` is stopped through the stop
+       handshake, or for less time than the crossings that arrive meanwhile
+       need to fill the buffer: a crossing takes W + 1 = 7 words, so count
+       36 crossings less those admitted and not yet recorded
+       (``SMP_STATUS`` bits 31:16 against ``CORE_STATUS`` bits 31:16).
+   * - F-2, a ring reset under a waiting apply
+     - 1.0 to 2.1
+     - ``rst_ring_n`` falls while an ``APPLY`` waits for the end of an open
+       crossing (within the two ``clk_smp`` edges before it), or for a record
+       while the core gate is closed: that domain takes the reset values of
+       its set (``SMP_ENABLE``, ``OSC_STEP`` and ``SPIRAL_NEXT`` 0, or
+       ``LOOP``, ``LEARN`` and ``FREQ_BASE`` 0) and the sample domain reads no
+       further crossing.
+     - After every ring reset, write the configuration registers again and
+       write 3 to ``APPLY``. Take ``SPIRAL_NEXT`` from your own count, since
+       ``SMP_STATUS`` may show 0. Crossings before the new apply is taken are
+       lost.
+   * - F-3, the frequency word wraps
+     - 1.0 to 2.1
+     - ``FREQ_BASE + (e << KP) + integ`` wraps modulo 2^32, so near either end
+       of the synthesizer's range a timing error of one sign sends the word
+       to the other end.
+     - Keep ``FREQ_BASE`` near 2^31: the sum then wraps only when the
+       integrator comes within 2^(15+KP) of its saturation, which takes at
+       least (2^31 - 2^(15+KP)) / 2^(15+KI) records of full error of one sign.
+       No choice of the gains alone rules the wrap out.
+   * - F-4, a jump of the common phase at half a turn
+     - 1.0 to 2.1
+     - When the position passes half a turn (32,768), the common phase falls
+       by 65536/W, 10,923 at W = 6, into the record, the history tables, the
+       repeatable-timing sum and the loop.
+     - No workaround beyond keeping the position away from half a turn.
+       Records with a position near -32,768 or +32,767 show it, but the
+       tables and the loop have taken the jump by then.
+   * - F-5, a held table result kept by another frame
+     - 1.0, 1.1, 2.0
+     - A read completes, and a frame for another entry within about three
+       ``clk_ring`` cycles is answered busy but keeps the result; after a
+       record updates the entry, the re-sent read returns the old value.
+     - Take release 2.1. On release 1.1, send an access's frame again until
+       it is answered done, and only then send another table frame.
 
 Hand-off views
 --------------
@@ -298,15 +393,19 @@ every strap of both nets, at both ends where you can. The abstract obstructs
 TopMetal1 and TopMetal2 over the whole block apart from the pins, so run no
 other chip wiring on them there.
 
-The static IR drop inside the block of release 1.1 is 0.098 mV on ``VDD``
-and 0.098 mV on ``VSS`` (0.008% of 1.2 V) at the typical workload power of
-3.69 mW (run record *ECO 01*). That analysis holds every TopMetal2 pin at
-the supply over its whole length, so the block uses 0.27% of the 3% limit
-(36 mV) and leaves 35.9 mV to the chip. The chip's share includes the drop
-along the TopMetal2 straps from the points where you feed them. A strap is
-about 12.6 ohm from end to end (0.0145 ohm per square), which at the typical
-workload power gives about 0.3 mV with both ends fed and about 1 mV with one.
-These two figures are estimates by hand, not sign-off results.
+The static IR drop inside the block of release 2.1 is 1.66 mV on ``VDD``
+(0.139% of 1.2 V) and 1.86 mV on ``VSS`` (0.155%) at the running workload's
+power of 62.6 mW, the typical corner (run record *Release 2.1*). That
+analysis holds every TopMetal2 pin at the supply over its whole length, so
+the block uses about 5% of the 3% limit (36 mV) and leaves about 34 mV to the
+chip. Release 1.1's 0.098 mV was taken at 3.69 mW, an average over an idle
+simulation (see *Power*); scaled to its running power of 58.5 mW it is about
+1.6 mV. The chip's share includes the drop along the TopMetal2 straps from
+the points where you feed them. A strap is about 12.6 ohm from end to end
+(0.0145 ohm per square), which at the running power gives about 5 mV with
+both ends fed and about 17 mV with one: feed both ends. These strap figures
+and the scaling of release 1.1's drop are estimates by hand, not sign-off
+results.
 
 Clocks
 ------
@@ -375,31 +474,42 @@ the chip* below.
 Power
 -----
 
-The sign-off run of run record *ECO 01* computed the power of the final
-netlist of release 1.1 with extracted parasitics at the typical corner
-(1.20 V, 25 C), with the activity of the 3.0 ms ``workload`` run at 133 MHz.
-The figures are estimates. They rest on the kit's typical Liberty alone, the
-activity comes from a simulation without cell delays, so glitch power is left
-out, and the SRAM figure rests on the macros' fixed energy per access.
+Plan the supply for the power of the running block. The figures below are
+estimates at the typical corner (1.20 V, 25 C) on the final netlists with
+their parasitics and the activity of the ``workload`` run while its clocks
+run (run record *Power 01*, ``make power-split``). They rest on the kit's
+typical Liberty alone, the activity comes from a simulation without cell
+delays, so glitch power is left out, and the SRAM figure rests on the
+macros' fixed energy per access.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Power (mW)
+   * - Group (mW)
+     - Release 1.1, 133 MHz
+     - Release 2.1, 150 MHz
    * - clock network (clock tree buffers and clock gates)
-     - 0.720
+     - 12.30
+     - 13.17
    * - registers, with their clock pins
-     - 2.295
+     - 34.04
+     - 36.43
    * - combinational logic
-     - 0.666
+     - 11.26
+     - 12.45
    * - SRAMs
-     - 0.010
+     - 0.87
+     - 0.93
    * - total
-     - 3.692
+     - 58.47
+     - 62.98
 
-Of the total, 2.693 mW is internal power, 0.987 mW switching power and
-0.011 mW leakage.
+Sign-off's own figure for release 2.1 is 62.6 mW over the same window on its
+own typical extraction. Releases 1.0 to 2.0 gave 3.65 to 3.69 mW at sign-off:
+those figures averaged the same energy over the whole 3.0 ms simulation, in
+which the clocks stop after 0.16 to 0.18 ms, and stand about 17 times below
+the running power. Their IR drops were taken at that power too; release
+2.1's, at the running power, are 0.139% on VDD and 0.155% on VSS.
 
 Power-up
 --------

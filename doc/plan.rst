@@ -445,6 +445,17 @@ While a side's flag is low, the other side neither reads (core) nor admits a
 crossing (front end). The core discards a crossing it has only partly read
 when the writer's flag falls.
 
+The read pointer frees a word on the edge that issues its read, and the macro
+reads the word on the next ``clk_core`` edge. The core therefore issues a
+read only on an edge that the root gate will follow with another: the gate
+passes the next edge exactly when the synchronized ``core_clk_en``, which the
+enable register takes on this edge, is 1. The writer's copy of the read
+pointer changes at least two ``clk_smp`` periods after the pointer, and a
+``clk_smp`` period is never shorter than a ``clk_core`` period, so the writer
+never refills a word before the macro has read it. Release 2.0 issued on the
+last edge before the gate closed, and a buffer filled to its last word while
+the gate was closed could overwrite the word still to be read (finding F-1).
+
 Stop and restart
 ~~~~~~~~~~~~~~~~
 

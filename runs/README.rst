@@ -156,6 +156,15 @@ the end of detailed routing.
      - 0
      - 0
      - 1,523,541
+   * - `eco_02 <eco_02.rst>`_
+     - GDS, 150 MHz grade, release 2.1: route_10 changed on its spare cells
+     - +0.413 / 0.000
+     - +2.083
+     - +0.314 / 0.000
+     - +0.102
+     - 0
+     - 0
+     - 1,523,541
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
@@ -163,7 +172,7 @@ Area is the area of cells and macros without fill, in a core of 1889.28 x
 ``route_06``, whose core moved to 1878.72 x 1341.90 um). Overflow is
 the final overflow of global placement for the ``place`` runs, and the number
 of tracks over the real capacity at the end of global routing for the
-``route`` runs. ``eco_01`` and ``route_09`` are timed with the technology LEF's cut resistances,
+``route`` runs. ``eco_01``, ``route_09`` and later runs are timed with the technology LEF's cut resistances,
 which read about 0.05 ns lower for setup than the runs before it. From ``route_06`` on, the flow times the slow and fast corners
 on capacitance scaled by 1.12 and 0.88, as sign-off does; the runs before
 timed both on nominal capacitance.
@@ -212,3 +221,13 @@ Other records
      - the kit's extra DRC rules on the GDS of release 2.0, every deck to the end: no marker
    * - `release_2_0 <release_2_0.rst>`_
      - release 2.0, the 150 MHz grade: sign-off from a clean checkout, the release run and the acceptance runs on the final netlist
+   * - `reproduction_01 <reproduction_01.rst>`_
+     - findings F-1 and F-5 shown at the pins of release 2.0, and passing on release 2.1
+   * - `eco_02 <eco_02.rst>`_
+     - release 2.1: the fixes of F-1 and F-5 as a change on the spare cells of release 2.0's layout
+   * - `errata_01 <errata_01.rst>`_
+     - the open errata F-2, F-3 and F-4 shown by runs, known misses
+   * - `draws_01 <draws_01.rst>`_
+     - three more draws of the stop-restart points (review item RV-6)
+   * - `power_01 <power_01.rst>`_
+     - power of releases 1.1, 2.0 and 2.1 split by unit and class, and the sign-off's power window (review item RV-5)

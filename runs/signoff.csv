@@ -59,12 +59,12 @@ gallego_ssw_150,core_area_um2,2.53526e+06
 gallego_ssw_150,die_area_um2,2.67681e+06
 gallego_ssw_150,excepted_endpoints,2591
 gallego_ssw_150,exceptions,54
-gallego_ssw_150,hold_slack_ns,0.101296
+gallego_ssw_150,hold_slack_ns,0.101282
 gallego_ssw_150,latency_margin_ns,19.998
 gallego_ssw_150,max_delays_ns,9.9
 gallego_ssw_150,period_ns,6.666
-gallego_ssw_150,power_mw,3.6524
-gallego_ssw_150,setup_slack_ns,0.411637
-gallego_ssw_150,synth_cells,42161
+gallego_ssw_150,power_mw,62.6045
+gallego_ssw_150,setup_slack_ns,0.411616
+gallego_ssw_150,synth_cells,42066
 gallego_ssw_150,timed_endpoints,28461
-gallego_ssw_150,wire_length_um,2.50612e+06
+gallego_ssw_150,wire_length_um,2.50946e+06
