@@ -387,7 +387,7 @@ image-eco: $(ECO_DIR)/eco.done flow/image.tcl flow/image_eco_view.tcl
 # build/releases, so that the tree's sources, constraints and flow can move on
 # without touching a released layout. The goal builds the release's hand-off
 # layout, whose DEF must equal the released one byte for byte. Releases 1.0
-# and 1.1 are the 133 MHz grade, release 2.0 the 150 MHz grade.
+# and 1.1 are the 133 MHz grade, releases 2.0 and 2.1 the 150 MHz grade.
 .PHONY: release release-tree releases
 RELEASE ?= 1.1
 RELEASE_COMMIT_1.0 := a47795c0e0089add423c28e56cac973f5f2729ff
@@ -399,6 +399,9 @@ RELEASE_SIGNOFF_1.1 := signoff
 RELEASE_COMMIT_2.0 := 7b746c7752832f350699d8bc178a02e8e7ba7035
 RELEASE_GOAL_2.0 := gds GRADE=150
 RELEASE_SIGNOFF_2.0 := signoff-tree GRADE=150
+RELEASE_COMMIT_2.1 := c78aaefd9b4917235afc40d54577680eeb0bd4b4
+RELEASE_GOAL_2.1 := eco GRADE=150
+RELEASE_SIGNOFF_2.1 := signoff-tree GRADE=150 LAYOUT=eco
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
 RELEASE_DIR := $(BUILD)/releases/$(RELEASE)
 
@@ -423,6 +426,7 @@ releases:
 	$(MAKE) --no-print-directory release RELEASE=1.0
 	$(MAKE) --no-print-directory release RELEASE=1.1
 	$(MAKE) --no-print-directory release RELEASE=2.0
+	$(MAKE) --no-print-directory release RELEASE=2.1
 
 # What-if timing of release 1.1's routed layout against the 150 MHz grade, in
 # both modes at both corners, on the release's final netlist and the SPEF of
