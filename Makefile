@@ -401,7 +401,9 @@ RELEASE_GOAL_2.0 := gds GRADE=150
 RELEASE_SIGNOFF_2.0 := signoff-tree GRADE=150
 RELEASE_COMMIT_2.1 := c78aaefd9b4917235afc40d54577680eeb0bd4b4
 RELEASE_GOAL_2.1 := eco GRADE=150
-RELEASE_SIGNOFF_2.1 := signoff-tree GRADE=150 LAYOUT=eco
+# Release 2.1's signoff-tree does not build the synthesis that sign-off's
+# equiv reads, so its synthesis is asked for first
+RELEASE_SIGNOFF_2.1 := synth signoff-tree GRADE=150 LAYOUT=eco
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
 RELEASE_DIR := $(BUILD)/releases/$(RELEASE)
 
@@ -838,7 +840,7 @@ SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-net
 SIGNOFF_OWN_CHECKS_eco := eco-reproduce-burst eco-reproduce-table eco-reproduce-netlist draws-netlist gds-layers
 SIGNOFF_OWN_CHECKS += $(SIGNOFF_OWN_CHECKS_$(LAYOUT))
 .PHONY: signoff-tree frozen-start
-signoff-tree: $(FINAL_DONE) views $(FROZEN_START_$(GRADE))
+signoff-tree: $(FINAL_DONE) $(SYNTH_DIR)/$(TOP).v views $(FROZEN_START_$(GRADE))
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
