@@ -535,5 +535,8 @@ stay open errata of releases 1.1, 2.0 and 2.1 (run record *Errata 01*).
      - low
      - Run ``make signoff RELEASE=2.1`` once from a clean checkout and
        compare its verdict and figures with the README.
-     - *not built yet*: ``make signoff RELEASE=2.1`` once from a clean
-       checkout, beside the README's figures (run record *Release 2.1*)
+     - ``make signoff RELEASE=2.1`` from a clean checkout: the first run
+       failed sign-off (no synthesis for ``equiv`` in the release's work
+       tree); with the tree's ``signoff`` target fixed the second gave SIGNOFF
+       PASS, every own check passing and the README's figures (run record
+       *Release 2.1*)

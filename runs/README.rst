@@ -231,3 +231,7 @@ Other records
      - three more draws of the stop-restart points (review item RV-6)
    * - `power_01 <power_01.rst>`_
      - power of releases 1.1, 2.0 and 2.1 split by unit and class, and the sign-off's power window (review item RV-5)
+   * - `release_2_1 <release_2_1.rst>`_
+     - release 2.1: sign-off from a clean checkout, the release run, ``make signoff RELEASE=2.1`` as one command, and the acceptance runs on the final netlist
+   * - `drc_extra_04 <drc_extra_04.rst>`_
+     - the kit's extra DRC rules on the GDS of release 2.1: no marker
