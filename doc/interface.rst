@@ -216,7 +216,7 @@ next record.
      - spiral index of the crossing
    * - 55:40
      - position
-     - phase difference across the crossing, signed, 2\ :sup:`16` per turn
+     - phase difference across the crossing, unwrapped window to window, low 16 bits taken as signed, 2\ :sup:`16` per turn
    * - 39:24
      - timing
      - corrected common phase, signed, 2\ :sup:`16` per turn
@@ -233,7 +233,9 @@ not change the tables or the loop filter.
 With ``LOOP`` set, each record also updates the loop filter, and
 ``freq_valid`` is 1 for one cycle exactly two ``clk_core`` cycles after that
 record's ``rec_valid``, with the new ``freq_word``. ``freq_word`` holds its
-value between updates and is 0 after a core reset.
+value between updates and is 0 after a core reset. The word is held at 0 and
+at 2\ :sup:`32` - 1 and never wraps; the plan's *Loop filter* gives the sum,
+the clamp and the integrator's hold.
 
 While ``clk_core`` is gated, the outputs hold their values, and ``rec_valid``
 and ``freq_valid`` are 0 from the second ungated edge after the gate closes.
@@ -394,10 +396,15 @@ Configuration sets
 
 The configuration registers hold the ring's copy. The fast domains run on a
 copy of their own, which a write to ``APPLY`` transfers: bit 0 for the sample
-set, bit 1 for the core set. A set is taken only between crossings (the sample
-set) or between records (the core set), and only while that clock runs. Until
-the transfer is complete the apply is pending. While a set's apply is pending,
-a write to one of its registers, or to ``APPLY`` with that set's bit at 1, is
+set, bit 1 for the core set. An accepted ``APPLY`` first loads the set into a
+transfer copy in the ring, which no reset changes, and the fast domain takes
+the set from there. A set is taken only between crossings (the sample set) or
+between records (the core set), and only while that clock runs.
+
+The apply is pending from the ``APPLY`` write until the fast domain has taken
+the set and the ring has seen the domain's synchronized request low again.
+While a set's apply is pending, ``APPLY`` reads 1 in that set's bit, and a
+write to one of its registers, or to ``APPLY`` with that set's bit at 1, is
 answered busy and changes nothing. ``CONTROL`` holds fields of both sets, so a
 write to it is busy while either apply is pending. A write to ``APPLY`` with
 neither bit set is done and changes nothing.
@@ -415,6 +422,18 @@ sample domain is then disarmed and reads no crossing until a sample apply
 completes. The core domain runs with ``LEARN`` and ``LOOP`` at 0 until a core
 apply completes. A sample apply arms the front end and loads the spiral
 counter from ``SPIRAL_NEXT``.
+
+A ring reset returns the registers to their reset values and clears the
+ring's side of both handshakes, but it leaves the transfer copies and the
+fast domains' sets as they were. An apply that is waiting when the ring is
+reset therefore either completes with the set that was written before the
+reset, or is dropped, whole; a fast domain never takes reset values or a mix
+of two sets. Until the ring has seen the domain's synchronized request low,
+which it can only see while that clock runs, the set stays pending after the
+reset. If ``clk_smp`` is stopped or ``clk_core`` gated with a request held
+inside the domain, ``APPLY`` of that set is answered busy until the clock
+runs again. Set the registers again after a ring reset and apply them once
+``APPLY`` reads 0.
 
 Status snapshots
 ~~~~~~~~~~~~~~~~
@@ -554,6 +573,8 @@ Cases where requests meet
      - answered busy, nothing changes
    * - apply while the target clock is stopped
      - stays pending until the clock runs
+   * - ring reset while an apply waits, or while the target clock is stopped or gated with the request seen
+     - the apply completes with the set written before the reset, or is dropped, whole; the set stays pending until the clock runs and the request is seen low (see *Configuration sets*)
    * - crossing start and sample apply in the same cycle
      - the start is read under the new set only if the set is taken before the start word is at the pins (see *Configuration sets*); a disarmed front end may read it once the apply arms it
 
@@ -576,8 +597,8 @@ Resets of one domain
      - the front end drops crossings until the core is ready again; the ring answers table frames busy until the clear is done
      - the core is clearing its tables; a table frame in that cycle is answered busy
    * - ``rst_ring_n`` alone
-     - a frame in the node, the ring's register copies, the staged low half and the result of an outstanding access
-     - the fast domains keep running on their applied sets; a table write already started may or may not be performed
+     - a frame in the node, the ring's register copies, the staged low half and the result of an outstanding access; not the transfer copies
+     - the fast domains keep running on their applied sets; a waiting apply completes with the written set or is dropped, whole; a table write already started may or may not be performed
      - a frame arriving in that cycle is served as usual
 
 A reset may be asserted at any time, also just before or after an SRAM write

@@ -281,13 +281,32 @@ CORDIC gain of about 1.647.
 Position and timing
 ~~~~~~~~~~~~~~~~~~~
 
-For the phases ``p(0)`` to ``p(W-1)`` of a complete crossing, with
-``wrap(v)`` the value of ``v`` modulo 2\ :sup:`16` taken as signed:
+For the phases ``p(0)`` to ``p(W-1)`` and magnitudes ``r(0)`` to
+``r(W-1)`` of a complete crossing, with ``wrap(v)`` the value of ``v``
+modulo 2\ :sup:`16` taken as signed, the window differences are unwrapped
+from window to window. The chain starts at window 0 with ``d(0) = 0``, and
+``k`` is the last window that the chain took, at first 0. For ``i = 1``
+to ``W - 1`` in turn:
 
-- ``d(i) = wrap(p(i) - p(0))``, and ``D`` the sum of all ``d(i)``
-- position ``= d(W - 1)``
+- ``d(i) = d(k) + wrap(p(i) - p(k))``, without a wrap of the sum
+- if ``r(i) >= (r(k) >> 2)``, window ``i`` is taken and ``k`` becomes ``i``;
+  otherwise window ``i`` is weak and the chain goes on from ``k``
+
+Then:
+
+- ``D`` is the sum of all ``d(i)``
+- position ``= d(W - 1) mod 2^16``, taken as signed
 - common phase ``c = (p(0) + ((D * R) >>> 16)) mod 2^16``, with ``R = round(65536 / W)``
 - amplitude ``= min(r_min >> 8, 65535)``, with ``r_min`` the smallest ``r``
+
+A window read far off with a small magnitude (a defect or a thermal asperity
+under one burst) therefore moves only its own difference, by up to half a
+turn, and the common phase by up to ``1/W`` of that, as before the chain was
+unwrapped. A window read far off at full magnitude still shifts every later
+difference. Since ``|wrap(v)| <= 2^15``, ``|d(i)| <= (W - 1) 2^15`` and
+``|D| <= W (W - 1) 2^14``, so ``d`` needs 20 bits and ``D`` 23 bits at
+``W = 12``, and 19 and 20 bits at ``W = 6``. The RTL derives both widths
+from ``W``.
 
 A header closes a crossing. The crossing gives a record only if the header is
 not flagged aborted, its window count is ``W`` and the core received exactly
@@ -325,12 +344,30 @@ Loop filter
 ~~~~~~~~~~~
 
 With ``LOOP`` at 1, each record's timing ``e`` (signed 16 bits) updates the
-integrator and the frequency word, in 32-bit two's complement:
+integrator ``integ`` (signed 32 bits) and the frequency word (unsigned 32
+bits). With ``FREQ_BASE`` unsigned and the other terms signed:
 
-- ``integ = sat(integ + (e << KI))``, saturating at the 32-bit limits
-- ``freq_word = FREQ_BASE + (e << KP) + integ``, modulo 2\ :sup:`32`
+- candidate ``i' = sat(integ + (e << KI))``, saturating at the signed 32-bit limits
+- sum ``S = FREQ_BASE + (e << KP) + i'``, taken in full (34 bits are enough)
+- if ``S > 2^32 - 1``: ``freq_word = 2^32 - 1``, and ``integ`` keeps its value if ``e > 0``, else becomes ``i'``
+- if ``S < 0``: ``freq_word = 0``, and ``integ`` keeps its value if ``e < 0``, else becomes ``i'``
+- otherwise ``freq_word = S`` and ``integ = i'``
 
-A core reset clears ``integ`` and ``freq_word``.
+The word is thus held at the synthesizer's limits instead of wrapping, and
+the integrator does not wind up while the word is held: it stops on a record
+that would push the word further out, so an error of the other sign brings the
+word off its limit on the next record. With ``FREQ_BASE`` 0xFFF00000, ``KP``
+8, ``KI`` 4 and ``e = +1000`` on every record, the word reaches 2^32 - 1 on
+the 50th record and ``integ`` stops at 784,000 however long the error lasts;
+the first record with ``e = -1000`` then gives ``integ`` 768,000 and the word
+0xFFF7D000.
+
+The sum and the clamp fit the filter's three stages: the first scales the
+terms, the second forms ``FREQ_BASE + (e << KP)`` and ``i'``, and the third
+adds them, clamps the word and commits ``integ``. ``freq_valid`` therefore
+still comes two ``clk_core`` cycles after ``rec_valid``. Records are at least
+``W + 1`` cycles apart, so the committed ``integ`` is ready for the next
+record's second stage. A core reset clears ``integ`` and ``freq_word``.
 
 Clocks, resets and modes
 ------------------------
@@ -404,7 +441,7 @@ Crossings
      - three-flop synchronizer whose first stage the sending domain's reset also clears
    * - configuration sets
      - smp, core
-     - held registers taken by a synchronized request and acknowledge
+     - transfer copies without reset, loaded by the accepted ``APPLY`` and taken by a synchronized request and acknowledge; the domain's synchronized request returns to the ring through a two-flop synchronizer
    * - status snapshots
      - ring
      - held registers taken by a synchronized request and acknowledge
@@ -865,3 +902,42 @@ change that uses one connects its data input and output; one that needs
 another clock moves its clock pin to a leaf of that clock nearby. The
 flip-flops are not ``dont_touch``, because a ``dont_touch`` flip-flop stops
 the clock tree builder.
+
+Release 3.0
+-----------
+
+Release 3.0 lays the tree's RTL out anew in every layer, as one die for both
+speed grades. It is signed off twice from the same GDS and DEF: as the
+150 MHz grade (``gallego_ssw_150``) and as the 133 MHz grade
+(``gallego_ssw``), so that the two grades are speed bins of one die. The
+outline, pins and pin order are those of release 1.1, the flow is the
+150 MHz flow of *Speed grade 150 MHz*, and the 33 spare sets stand as in
+release 2.0. It keeps the fixes of F-1 and F-5, and fixes the errata that
+release 2.1 left open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Rule
+     - Unit
+   * - F-2
+     - a ring reset never changes the set that a fast domain takes; the ring
+       accepts the next ``APPLY`` of a set only after it has seen that
+       domain's synchronized request low again (interface, *Configuration
+       sets*)
+     - ``u_regs``, ``u_smp_config``, ``u_core_config``
+   * - F-3
+     - the frequency word is held at its 32-bit limits, and the integrator
+       stops while the word is held (*Loop filter*)
+     - ``u_loop``
+   * - F-4
+     - window differences unwrapped from window to window, with weak windows
+       stepped over (*Position and timing*)
+     - ``u_postime``
+
+No pipeline stage was added: the sum and clamp of F-3 stand in the loop
+filter's third stage, and the chain of F-4 in the cycle that takes each
+window's phase, so every latency in cycles is that of release 2.1. Every SRAM
+read bit is captured by a register beside the macro's output pin, with no
+logic between and at most 10 fF of load.

@@ -25,6 +25,41 @@ def sat32(value):
     return max(-(1 << 31), min((1 << 31) - 1, value))
 
 
+def window_chain(phases, mags):
+    """Window differences d(i), unwrapped from window to window.
+
+    Window 0 starts the chain. A window whose magnitude is below a quarter of
+    the magnitude of the last window that the chain took is weak: its
+    difference is taken from that window, and the chain goes on from there.
+    """
+    d = [0]
+    ref_phase = phases[0]
+    ref_d = 0
+    ref_mag = mags[0]
+    for phase, mag in zip(phases[1:], mags[1:]):
+        value = ref_d + wrap16(phase - ref_phase)
+        d.append(value)
+        if mag >= (ref_mag >> 2):
+            ref_phase, ref_d, ref_mag = phase, value, mag
+    return d
+
+
+def loop_step(config, integ, timing):
+    """One record through the loop filter: the new integrator and frequency word.
+
+    The sum is taken in full and held to 0 .. 2^32 - 1. The integrator keeps
+    its value on a record where the sum is held and the error pushes further
+    out.
+    """
+    candidate = sat32(integ + (timing << config.ki))
+    total = config.freq_base + (timing << config.kp) + candidate
+    if total > MASK32:
+        return (integ if timing > 0 else candidate), MASK32
+    if total < 0:
+        return (integ if timing < 0 else candidate), 0
+    return candidate, total
+
+
 class SampleConfig:
     """Sample set as the sample domain holds it after an apply."""
 
@@ -290,10 +325,10 @@ class Core:
             phase, mag = cordic(*window.halves())
             phases.append(phase)
             mags.append(mag)
-        d = [wrap16(p - phases[0]) for p in phases]
+        d = window_chain(phases, mags)
         total = sum(d)
         ratio = int(round(65536 / num))
-        position = d[num - 1]
+        position = d[num - 1] & MASK16
         common = (phases[0] + ((total * ratio) >> 16)) & MASK16
         amplitude = min(min(mags) >> 8, 65535)
         return self.learn(spiral, number, position, common, amplitude)
@@ -326,9 +361,7 @@ class Core:
                   | (number & 0xFF))
         freq = None
         if self.config.loop:
-            self.integ = sat32(self.integ + (timing << self.config.ki))
-            self.freq_word = (self.config.freq_base + (timing << self.config.kp)
-                              + self.integ) & MASK32
+            self.integ, self.freq_word = loop_step(self.config, self.integ, timing)
             freq = self.freq_word
         return record, freq
 
