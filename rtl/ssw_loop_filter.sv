@@ -13,14 +13,23 @@ module ssw_loop_filter (
   output logic [31:0] freq_word
 );
 
-  logic        shift_valid;
-  logic [31:0] integral_term;
-  logic [31:0] proportional_term;
-  logic        sum_valid;
-  logic [31:0] integrator;
-  logic [31:0] base_term;
-  logic [32:0] integrator_sum;
-  logic [31:0] integrator_next;
+  logic               shift_valid;
+  logic [31:0]        integral_term;
+  logic [31:0]        proportional_term;
+  logic               sum_valid;
+  logic [31:0]        integrator;
+  logic [31:0]        candidate;
+  logic               timing_negative;
+  logic [33:0]        base_term;
+  logic [32:0]        integrator_sum;
+  logic [31:0]        integrator_next;
+  logic [32:0]        low_sum;
+  logic [1:0]         top_without_carry;
+  logic [1:0]         top_with_carry;
+  logic [1:0]         top;
+  logic               above;
+  logic               below;
+  logic               hold;
 
   // Scale the timing error
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,7 +47,7 @@ module ssw_loop_filter (
     end
   end
 
-  // Update the integrator and add the proportional term to the base
+  // Form the candidate integrator and add the proportional term to the base
   assign integrator_sum = {integrator[31], integrator} + {integral_term[31], integral_term};
 
   always_comb begin
@@ -52,30 +61,52 @@ module ssw_loop_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-      integrator <= '0;
     end else begin
       sum_valid <= shift_valid;
-      if (shift_valid) begin
-        integrator <= integrator_next;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (shift_valid) begin
-      base_term <= cfg_freq_base + proportional_term;
+      candidate <= integrator_next;
+      timing_negative <= integral_term[31];
+      base_term <= 34'(cfg_freq_base) + 34'(signed'(proportional_term));
     end
   end
 
-  // Form the frequency word
+  // Add the candidate in two parts. The top bits are picked by the carry out
+  // of bit 31, so that the clamp waits on one select after the low sum.
+  assign low_sum = {1'b0, base_term[31:0]} + {1'b0, candidate};
+  assign top_without_carry = base_term[33:32] + {2{candidate[31]}};
+  assign top_with_carry = top_without_carry + 2'd1;
+  assign top = low_sum[32] ? top_with_carry : top_without_carry;
+
+  // Hold the integrator where the word is clamped and the error pushes further out
+  assign above = top == 2'b01;
+  assign below = top[1];
+  assign hold = (above && !timing_negative) || (below && timing_negative);
+
+  // Clamp the frequency word and commit the integrator.
+  // Records come at least NUM_WINDOWS + 1 cycles apart, so the integrator is
+  // committed before the next record's candidate is formed from it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_valid_q <= 1'b0;
       freq_word <= '0;
+      integrator <= '0;
     end else begin
       freq_valid_q <= sum_valid;
       if (sum_valid) begin
-        freq_word <= base_term + integrator;
+        if (below) begin
+          freq_word <= '0;
+        end else if (above) begin
+          freq_word <= '1;
+        end else begin
+          freq_word <= low_sum[31:0];
+        end
+        if (!hold) begin
+          integrator <= candidate;
+        end
       end
     end
   end

@@ -71,6 +71,11 @@ module ssw_postime #(
   localparam int QUEUE_DEPTH = (15 + W) / (W + 1);
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
+  // Size the window differences for (W - 1) half turns and their sum for
+  // W (W - 1) / 2 half turns
+  localparam int DIFF_BITS = 16 + $clog2(W - 1);
+  localparam int SUM_BITS = 16 + $clog2(W * (W - 1) / 2);
+
   // Common phase scale round(65536 / W)
   localparam logic [15:0] RECIPROCAL = 16'((65536 + W / 2) / W);
   localparam int PRODUCT_ROWS = $countones(RECIPROCAL);
@@ -191,27 +196,41 @@ module ssw_postime #(
   end
 
   // Assemble the crossing at the CORDIC output
-  logic                out_window;
-  logic                out_first;
-  logic                out_header;
-  logic [15:0]         first_phase;
-  logic [15:0]         difference;
-  logic signed [27:0]  min_magnitude;
-  logic                difference_valid;
-  logic                difference_first;
-  logic signed [19:0]  difference_sum;
-  logic [15:0]         amplitude;
+  logic                         out_window;
+  logic                         out_first;
+  logic                         out_header;
+  logic [15:0]                  first_phase;
+  logic [15:0]                  reference_phase;
+  logic signed [DIFF_BITS-1:0]  reference_difference;
+  logic [25:0]                  reference_quarter;
+  logic [15:0]                  phase_step;
+  logic signed [DIFF_BITS-1:0]  difference_next;
+  logic signed [DIFF_BITS-1:0]  difference;
+  logic signed [27:0]           min_magnitude;
+  logic                         difference_valid;
+  logic                         difference_first;
+  logic signed [SUM_BITS-1:0]   difference_sum;
+  logic [15:0]                  amplitude;
 
   assign out_window = cordic_out_tag == TAG_WINDOW || cordic_out_tag == TAG_FIRST;
   assign out_first  = cordic_out_tag == TAG_FIRST;
   assign out_header = cordic_out_tag == TAG_HEADER;
+
+  // Unwrap each window against the last one that was not weak
+  assign phase_step = cordic_phase - reference_phase;
+  assign difference_next = reference_difference + DIFF_BITS'(signed'(phase_step));
 
   always_ff @(posedge clk) begin
     if (out_first) begin
       first_phase <= cordic_phase;
     end
     if (out_window) begin
-      difference <= out_first ? 16'd0 : cordic_phase - first_phase;
+      difference <= out_first ? '0 : difference_next;
+      if (out_first || cordic_magnitude >= {2'b00, reference_quarter}) begin
+        reference_phase <= cordic_phase;
+        reference_difference <= out_first ? '0 : difference_next;
+        reference_quarter <= cordic_magnitude[27:2];
+      end
       if (out_first || $signed(cordic_magnitude) < min_magnitude) begin
         min_magnitude <= $signed(cordic_magnitude);
       end
@@ -230,7 +249,7 @@ module ssw_postime #(
 
   always_ff @(posedge clk) begin
     if (difference_valid) begin
-      difference_sum <= (difference_first ? 20'sd0 : difference_sum) + 20'(signed'(difference));
+      difference_sum <= (difference_first ? '0 : difference_sum) + SUM_BITS'(difference);
     end
   end
 
@@ -455,7 +474,7 @@ module ssw_postime #(
       applied_wdata <= '0;
     end else begin
       if (out_header) begin
-        hist_wdata[63:32] <= {amplitude, difference};
+        hist_wdata[63:32] <= {amplitude, difference[15:0]};
       end else if (ring_write_grant && tbl_table < 3'd4) begin
         hist_wdata[63:32] <= tbl_wdata[63:32];
       end

@@ -55,6 +55,7 @@ class CoreModel:
         self.freq = []
         self.cordic = []
         self.ring = []
+        self.sums = []
 
     def reset(self):
         self.count = 0
@@ -90,12 +91,39 @@ class CoreModel:
         self.count = 0
         self.results = []
 
+    def unwrap(self):
+        # Step each window from the last one that was not weak
+        diffs = []
+        for phase, magnitude in self.results:
+            if not diffs:
+                anchor = (phase, 0, magnitude)
+                diffs.append(0)
+                continue
+            anchor_phase, anchor_diff, anchor_magnitude = anchor
+            diff = anchor_diff + signed(phase - anchor_phase, 16)
+            diffs.append(diff)
+            if 4 * magnitude >= anchor_magnitude - anchor_magnitude % 4:
+                anchor = (phase, diff, magnitude)
+        return diffs
+
+    def loop_filter(self, timing):
+        # Clamp the word to 32 bits and hold the integrator while it pushes out
+        candidate = max(min(self.integ + timing * (1 << self.ki), (1 << 31) - 1), -(1 << 31))
+        total = self.base + timing * (1 << self.kp) + candidate
+        word = min(max(total, 0), MASK32)
+        pushing_out = (total > MASK32 and timing > 0) or (total < 0 and timing < 0)
+        if not pushing_out:
+            self.integ = candidate
+        self.freq_word = word
+        self.freq.append(word)
+
     def record(self, spiral, crossing):
         phases = [p for p, _ in self.results]
         p0 = phases[0]
-        diffs = [signed(p - p0, 16) for p in phases]
+        diffs = self.unwrap()
         total = sum(diffs)
         position = diffs[-1]
+        self.sums.append(total)
         common = (p0 + ((total * self.reciprocal) >> 16)) & MASK16
         amplitude = min(min(r for _, r in self.results) >> 8, 65535)
 
@@ -121,10 +149,7 @@ class CoreModel:
                             | (amplitude << 8) | crossing)
 
         if self.loop:
-            integ = self.integ + (timing << self.ki)
-            self.integ = max(min(integ, (1 << 31) - 1), -(1 << 31))
-            self.freq_word = (self.base + (timing << self.kp) + self.integ) & MASK32
-            self.freq.append(self.freq_word)
+            self.loop_filter(timing)
 
     def table_read(self, table, index):
         if table < 4:
@@ -173,6 +198,42 @@ class Scenario:
             word_i = self.rng.randint(-magnitude, magnitude)
             word_q = self.rng.randint(-magnitude, magnitude)
         self.word(word_i & 0x7FFFFFFF, word_q)
+
+    def aimed_window(self, phase, magnitude=1 << 20, exact_magnitude=False):
+        # Search the inputs whose CORDIC result is exactly the phase asked for,
+        # and the magnitude too if asked. Every phase result has the parity of
+        # the sum of the angles, so an odd target is moved up by one.
+        phase += (phase - sum(ANGLES)) % 2
+        angle = 2 * math.pi * phase / 65536
+        size = magnitude / 1.6467602 if exact_magnitude else magnitude
+        nudges = [(di, dq) for di in range(-4, 5) for dq in range(-4, 5)] if exact_magnitude else [(0, 0)]
+        for offset in range(4000):
+            for sign in (1, -1):
+                trial = angle + sign * offset * 2 * math.pi / 65536 / 16
+                for di, dq in nudges:
+                    word_i = int(round(size * math.cos(trial))) + di
+                    word_q = int(round(size * math.sin(trial))) + dq
+                    result = cordic(word_i & 0x7FFFFFFF, word_q & MASK32)
+                    if result[0] == phase & MASK16 and (not exact_magnitude or result[1] == magnitude):
+                        self.word(word_i & 0x7FFFFFFF, word_q)
+                        return
+        raise RuntimeError(f"no window input for phase {phase} magnitude {magnitude}")
+
+    def aimed_crossing(self, spiral, phases, magnitudes=None, exact=(), gap=1):
+        if magnitudes is None:
+            magnitudes = [1 << 20] * len(phases)
+        for index, (phase, magnitude) in enumerate(zip(phases, magnitudes)):
+            self.aimed_window(phase, magnitude, index in exact)
+            self.gap(gap)
+        self.header(spiral)
+        self.gap(gap)
+
+    def home_integrator(self, spiral):
+        # Walk the integrator back near zero with the word held mid-range
+        self.config(0, 1, 0, 15, 0x80000000)
+        while abs(self.model.integ) >= 1 << 17:
+            step = max(min(-(self.model.integ >> 15), 30000), -30000)
+            self.aimed_crossing(spiral, [self.model.applied[spiral] + step] * self.windows)
 
     def header(self, spiral, aborted=False, written=None):
         if written is None:
@@ -291,6 +352,22 @@ class Scenario:
             self.crossing_words(spiral, gap=1, extreme=True)
         self.wait(40)
 
+        # Run the integrator to both limits with the word in range, then back to zero
+        print("scenario: integrator limits")
+
+        def steady(value, count):
+            for k in range(count):
+                spiral = 74 + k % 6
+                self.aimed_crossing(spiral, [self.model.applied[spiral] + value] * self.windows)
+
+        self.config(0, 1, 0, 15, 0)
+        steady(30000, 8)
+        self.config(0, 1, 0, 15, 0xFFFFFFFF)
+        steady(-30000, 12)
+        self.config(0, 1, 0, 15, 0x80000000)
+        steady(16384, 4)
+        self.wait(40)
+
         # Amplitudes around the saturation point
         print("scenario: amplitude saturation")
         for spiral, scale in ((80, 0.55), (81, 0.62), (82, 0.9), (83, 1.0), (84, 0.7)):
@@ -298,6 +375,64 @@ class Scenario:
                 word_i = int(4095 * 32 * 127 * scale * rng.uniform(0.97, 1.0)) * rng.choice([1, -1])
                 self.word(word_i & 0x7FFFFFFF, rng.randint(-3000, 3000))
             self.header(spiral)
+        self.wait(40)
+
+        # Window steps of about half a turn, at the widest sum first
+        print("scenario: half-turn window steps")
+        self.home_integrator(89)
+        self.config(1, 1, 2, 1, 0x40000000)
+        limit = 4095 * 32 * 127
+        for spiral in (90, 91):
+            for k in range(self.windows):
+                self.word((limit if k % 2 == 0 else -limit) & 0x7FFFFFFF, 0)
+            self.header(spiral)
+            self.gap(2)
+        for k in range(self.windows):
+            self.word((-limit if k % 2 == 0 else limit) & 0x7FFFFFFF, 0)
+        self.header(92)
+        for spiral in range(93, 113):
+            phase = rng.randrange(65536)
+            phases = []
+            for _ in range(self.windows):
+                phases.append(phase)
+                phase += rng.choice([0x8000, 0x7FFF, 0x8001]) + rng.randint(-200, 200)
+            self.aimed_crossing(spiral, phases, gap=rng.choice([0, 1]))
+        self.wait(40)
+
+        # Positions swept across half a turn, both ways
+        print("scenario: positions across half a turn")
+        middle = 32768 // (self.windows - 1)
+        for number, step in enumerate(range(middle - 400, middle + 400, 25)):
+            for sign in (1, -1):
+                start = rng.randrange(65536)
+                phases = [start + sign * step * k for k in range(self.windows)]
+                self.aimed_crossing(120 + number % 40, phases, gap=rng.choice([0, 1]))
+        self.wait(40)
+
+        # Weak windows against the window that the chain last took
+        print("scenario: weak windows")
+        clean = [2000 * k for k in range(self.windows)]
+        strong = 1 << 22
+        self.aimed_crossing(160, clean)
+        weak_middle = [clean[0], -30000] + clean[2:]
+        self.aimed_crossing(161, weak_middle, [strong, strong // 64] + [strong] * (self.windows - 2))
+        self.aimed_crossing(162, weak_middle, [strong, strong // 4 - 1] + [strong] * (self.windows - 2), exact=(0, 1))
+        self.aimed_crossing(163, weak_middle, [strong, strong // 4] + [strong] * (self.windows - 2), exact=(0, 1))
+        self.aimed_crossing(164, weak_middle, [strong + 3, strong // 4] + [strong] * (self.windows - 2), exact=(0, 1))
+        two_weak = [0, -30000, 31000] + clean[3:]
+        self.aimed_crossing(165, two_weak, [strong, strong // 16, strong // 8] + [strong] * (self.windows - 3))
+        falling = [max(strong >> k, 1 << 15) for k in range(self.windows)]
+        self.aimed_crossing(166, [9000 * k for k in range(self.windows)], falling)
+        rising = ([strong >> 3, strong >> 2, strong >> 1, strong] + [strong // 6, strong] * self.windows)[:self.windows]
+        self.aimed_crossing(167, [-11000 * k for k in range(self.windows)], rising)
+        stepped = [strong if k % 3 == 0 else strong // 5 for k in range(self.windows)]
+        self.aimed_crossing(168, [15000 * k for k in range(self.windows)], stepped)
+        last_weak = clean[:-1] + [-25000]
+        self.aimed_crossing(169, last_weak, [strong] * (self.windows - 1) + [strong // 32])
+        for spiral in range(170, 190):
+            phases = [rng.randrange(65536) for _ in range(self.windows)]
+            magnitudes = [rng.choice([strong, strong // 3, strong // 5, strong // 20]) for _ in range(self.windows)]
+            self.aimed_crossing(spiral, phases, magnitudes, gap=rng.choice([0, 1]))
         self.wait(40)
 
         # Ring accesses to idle entries while records run
@@ -317,6 +452,7 @@ class Scenario:
 
         # Random traffic over the whole spiral range
         print("scenario: random traffic")
+        self.home_integrator(0)
         self.config(1, 1, 3, 2, 0x1000)
         spiral = 0
         for _ in range(300):
@@ -341,6 +477,33 @@ class Scenario:
         self.ring_read(0, 1)
         for spiral in range(4):
             self.crossing_words(spiral, gap=1)
+        self.wait(60)
+
+        # Hold the frequency word at its limits, from the cleared integrator
+        # and applied table
+        print("scenario: frequency word limits")
+
+        def send_errors(value, count):
+            for k in range(count):
+                self.aimed_crossing(200 + k % 12, [value] * self.windows, gap=rng.choice([0, 1]))
+
+        self.config(0, 1, 8, 4, 0xFFF00000)
+        send_errors(1000, 80)
+        send_errors(-1000, 40)
+        self.config(0, 1, 8, 4, 0x00100000)
+        send_errors(-1000, 80)
+        send_errors(1000, 40)
+        self.config(0, 1, 8, 4, 0x80000000)
+        send_errors(1000, 60)
+        self.config(0, 1, 8, 4, 0xFFFF0000)
+        send_errors(-10, 20)
+        self.config(0, 1, 8, 4, 0x80000000)
+        send_errors(-1000, 130)
+        self.config(0, 1, 8, 4, 0x00001000)
+        send_errors(10, 20)
+        send_errors(0, 3)
+        self.config(0, 1, 8, 4, 0x80000000)
+        send_errors(0, 3)
         self.wait(60)
 
 
@@ -370,6 +533,7 @@ def main():
         for index in range(256):
             tables.append(model.table_read(table, index))
     write_lines(f"{out_dir}/tables.txt", tables, 16)
+    print(f"widest window difference sum: {max(model.sums)} and {min(model.sums)}")
     print(f"generated: {len(scenario.ops)} operations, {len(model.records)} records, "
           f"{len(model.freq)} frequency words, {len(model.cordic)} windows, W = {windows}")
 

@@ -92,7 +92,9 @@ module core_path_tb;
     .NUM_WINDOWS (NUM_WINDOWS)
   ) u_postime (
     .clk                 (clk),
+    .root_clk            (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .word_valid          (word_valid),
     .word_i              (word_i),
     .word_q              (word_q[7:0]),
@@ -283,6 +285,27 @@ module core_path_tb;
         end
         freq_seen++;
       end
+    end
+  end
+
+  // Check that timing errors come at least NUM_WINDOWS + 1 cycles apart,
+  // which the loop filter needs to commit its integrator in time
+  longint last_timing = -1;
+  longint timing_spacing_min = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_timing <= -1;
+    end else if (timing_valid) begin
+      if (last_timing >= 0) begin
+        if (cycle - last_timing < NUM_WINDOWS + 1) begin
+          fail($sformatf("timing errors %0d cycles apart", cycle - last_timing));
+        end
+        if (timing_spacing_min == 0 || cycle - last_timing < timing_spacing_min) begin
+          timing_spacing_min <= cycle - last_timing;
+        end
+      end
+      last_timing <= cycle;
     end
   end
 
@@ -497,6 +520,7 @@ module core_path_tb;
 
     $display("operations %0d, windows %0d, records %0d, frequency words %0d, ring reads %0d, latency %0d cycles",
              operations, windows_seen, records_seen, freq_seen, ring_seen, latency_max);
+    $display("closest timing errors %0d cycles apart", timing_spacing_min);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end

@@ -21,7 +21,9 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$root/tb/models/sg13g2_slgcp_1.v" \
   "$rtl/ssw_sync.sv" \
+  "$rtl/ssw_clock_gate.sv" \
   "$rtl/ssw_sram_1p_256x64.sv" \
   "$rtl/ssw_sram_1p_256x32.sv" \
   "$rtl/ssw_csa_tree.sv" \
