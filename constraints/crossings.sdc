@@ -127,6 +127,20 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_core_con
 # Core set acknowledge: hold is the synchronizer's
 set_false_path -hold -from [get_cells {u_core_config.apply_ack*}] -to [get_pins {u_regs.u_core_cfg_ack_sync.stage[0]*/D}]
 
+# Sample set request level, from the output stage of the sample synchronizer back into the ring synchronizer.
+# It keeps the crossing bound of the acknowledge, which it leads by one sample period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_smp_config.u_req_sync.stage[1]*}] \
+    -to [get_pins {u_regs.u_smp_cfg_seen_sync.stage[0]*/D}]
+# Sample set request level: hold is the synchronizer's
+set_false_path -hold -from [get_cells {u_smp_config.u_req_sync.stage[1]*}] -to [get_pins {u_regs.u_smp_cfg_seen_sync.stage[0]*/D}]
+
+# Core set request level, from the output stage of the core synchronizer on the gated clock back into the ring
+# synchronizer. It keeps the crossing bound of the acknowledge, which it leads by one core period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_core_config.u_req_sync.stage[1]*}] \
+    -to [get_pins {u_regs.u_core_cfg_seen_sync.stage[0]*/D}]
+# Core set request level: hold is the synchronizer's
+set_false_path -hold -from [get_cells {u_core_config.u_req_sync.stage[1]*}] -to [get_pins {u_regs.u_core_cfg_seen_sync.stage[0]*/D}]
+
 # Status snapshots, fast domains to the ring
 
 # Sample snapshot request into the sample synchronizer

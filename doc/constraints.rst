@@ -356,8 +356,10 @@ constants, so they time nothing there.
      - every ``clk_smp`` register
      - ``clk_ring`` to ``clk_smp``
      - synchronizer (request), qualified (set)
-     - The request is synchronized and the held set stays still while it is
-       open, so hold is covered by the handshake.
+     - The transfer copies load only on an accepted ``APPLY``, which the ring
+       refuses while the domain's synchronized request is still seen high,
+       and stay still while the request is open, so hold is covered by the
+       handshake.
      - between clocks
    * - ``u_regs.core_cfg_*``
      - every ``clk_core`` register
@@ -376,6 +378,20 @@ constants, so they time nothing there.
      - ``clk_core`` to ``clk_ring``
      - synchronizer
      - Acknowledge of the core set into the ring's synchronizer.
+     - between clocks
+   * - ``u_smp_config.u_req_sync.stage[1]``
+     - ``u_regs.u_smp_cfg_seen_sync.stage[0]``
+     - ``clk_smp`` to ``clk_ring``
+     - synchronizer
+     - The sample domain's synchronized request, returned into the ring's
+       synchronizer, which resets to 1. It leads the acknowledge by one
+       ``clk_smp`` period and takes the same bound.
+     - between clocks
+   * - ``u_core_config.u_req_sync.stage[1]``
+     - ``u_regs.u_core_cfg_seen_sync.stage[0]``
+     - ``clk_core`` to ``clk_ring``
+     - synchronizer
+     - As for the sample set, from the gated ``clk_core``.
      - between clocks
    * - ``u_regs.smp_snap_req``
      - ``u_smp_snapshot.u_req_sync.stage[0]``

@@ -47,6 +47,7 @@ module gallego_ssw #(
   // Sample configuration
   logic        smp_cfg_req;
   logic        smp_cfg_ack;
+  logic        smp_cfg_seen;
   logic        smp_held_enable;
   logic [15:0] smp_held_sync_pattern;
   logic [9:0]  smp_held_sync_threshold;
@@ -67,6 +68,7 @@ module gallego_ssw #(
   // Core configuration
   logic        core_cfg_req;
   logic        core_cfg_ack;
+  logic        core_cfg_seen;
   logic        core_held_learn;
   logic        core_held_loop;
   logic [3:0]  core_held_kp;
@@ -242,6 +244,7 @@ module gallego_ssw #(
     .rst_n               (smp_rst_n),
     .apply_req           (smp_cfg_req),
     .apply_ack           (smp_cfg_ack),
+    .apply_seen          (smp_cfg_seen),
     .held_enable         (smp_held_enable),
     .held_sync_pattern   (smp_held_sync_pattern),
     .held_sync_threshold (smp_held_sync_threshold),
@@ -382,6 +385,7 @@ module gallego_ssw #(
     .rst_n            (core_rst_n),
     .apply_req        (core_cfg_req),
     .apply_ack        (core_cfg_ack),
+    .apply_seen       (core_cfg_seen),
     .held_learn       (core_held_learn),
     .held_loop        (core_held_loop),
     .held_kp          (core_held_kp),
@@ -448,6 +452,7 @@ module gallego_ssw #(
     .smp_cfg_osc_step       (smp_held_osc_step),
     .smp_cfg_spiral_next    (smp_held_spiral_next),
     .smp_cfg_ack            (smp_cfg_ack),
+    .smp_cfg_seen           (smp_cfg_seen),
     .core_cfg_req           (core_cfg_req),
     .core_cfg_learn         (core_held_learn),
     .core_cfg_loop          (core_held_loop),
@@ -455,6 +460,7 @@ module gallego_ssw #(
     .core_cfg_ki            (core_held_ki),
     .core_cfg_freq_base     (core_held_freq_base),
     .core_cfg_ack           (core_cfg_ack),
+    .core_cfg_seen          (core_cfg_seen),
     .smp_snap_req           (smp_snap_req),
     .smp_snap_ack           (smp_snap_ack),
     .smp_snap_data          (smp_snap_data),

@@ -6,6 +6,7 @@ module ssw_core_config (
 
   input  logic        apply_req,
   output logic        apply_ack,
+  output logic        apply_seen,
   input  logic        held_learn,
   input  logic        held_loop,
   input  logic [3:0]  held_kp,
@@ -30,6 +31,9 @@ module ssw_core_config (
     .d     (apply_req),
     .q     (req_sync)
   );
+
+  // Return the request level to the ring
+  assign apply_seen = req_sync;
 
   // Take the held set once per request, between records
   assign take = req_sync && !apply_ack && cfg_take_allowed;

@@ -22,6 +22,7 @@ module ssw_regs #(
   output logic [23:0] smp_cfg_osc_step,
   output logic [7:0]  smp_cfg_spiral_next,
   input  logic        smp_cfg_ack,
+  input  logic        smp_cfg_seen,
 
   output logic        core_cfg_req,
   output logic        core_cfg_learn,
@@ -30,6 +31,7 @@ module ssw_regs #(
   output logic [3:0]  core_cfg_ki,
   output logic [31:0] core_cfg_freq_base,
   input  logic        core_cfg_ack,
+  input  logic        core_cfg_seen,
 
   output logic        smp_snap_req,
   input  logic        smp_snap_ack,
@@ -81,14 +83,31 @@ module ssw_regs #(
 
   logic smp_cfg_ack_sync;
   logic core_cfg_ack_sync;
+  logic smp_cfg_seen_sync;
+  logic core_cfg_seen_sync;
   logic smp_snap_ack_sync;
   logic core_snap_ack_sync;
   logic tbl_ack_sync;
 
   logic smp_pending;
   logic core_pending;
+  logic smp_apply;
+  logic core_apply;
   logic tbl_handshake_open;
   logic [1:0] settle;
+
+  logic        smp_set_enable;
+  logic [15:0] smp_set_sync_pattern;
+  logic [9:0]  smp_set_sync_threshold;
+  logic [7:0]  smp_set_sync_holdoff;
+  logic [11:0] smp_set_window_length;
+  logic [23:0] smp_set_osc_step;
+  logic [7:0]  smp_set_spiral_next;
+  logic        core_set_learn;
+  logic        core_set_loop;
+  logic [3:0]  core_set_kp;
+  logic [3:0]  core_set_ki;
+  logic [31:0] core_set_freq_base;
 
   logic [63:0] smp_status;
   logic [63:0] core_status;
@@ -139,6 +158,27 @@ module ssw_regs #(
     .q     (core_cfg_ack_sync)
   );
 
+  // Synchronize the request levels that the fast domains see
+  // Both start at 1 after a ring reset, so that a set counts as pending until
+  // the level of its domain has passed the two stages.
+  ssw_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_smp_cfg_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (smp_cfg_seen),
+    .q     (smp_cfg_seen_sync)
+  );
+
+  ssw_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_cfg_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_cfg_seen),
+    .q     (core_cfg_seen_sync)
+  );
+
   ssw_sync u_smp_snap_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -162,9 +202,11 @@ module ssw_regs #(
 
   // Track open handshakes
   // An acknowledge still high from before a ring reset keeps its handshake
-  // open, so no new request can mistake it for its own.
-  assign smp_pending        = smp_cfg_req | smp_cfg_ack_sync;
-  assign core_pending       = core_cfg_req | core_cfg_ack_sync;
+  // open, so no new request can mistake it for its own. A request level that
+  // a stopped or gated domain still holds does the same, so the transfer
+  // copies are never reloaded while that domain may still take them.
+  assign smp_pending        = smp_cfg_req | smp_cfg_ack_sync | smp_cfg_seen_sync;
+  assign core_pending       = core_cfg_req | core_cfg_ack_sync | core_cfg_seen_sync;
   assign tbl_handshake_open = tbl_req | tbl_ack_sync;
 
   // Wait for the synchronizers to fill after reset
@@ -190,7 +232,7 @@ module ssw_regs #(
       end
       // CONTROL holds fields of both sets, so either pending apply blocks it
       ADDR_CONTROL: begin
-        register_value = {29'd0, core_cfg_loop, core_cfg_learn, smp_cfg_enable};
+        register_value = {29'd0, core_set_loop, core_set_learn, smp_set_enable};
         smp_member     = 1'b1;
         core_member    = 1'b1;
       end
@@ -198,35 +240,35 @@ module ssw_regs #(
         register_value = {30'd0, core_pending, smp_pending};
       end
       ADDR_SYNC_PATTERN: begin
-        register_value = {16'd0, smp_cfg_sync_pattern};
+        register_value = {16'd0, smp_set_sync_pattern};
         smp_member     = 1'b1;
       end
       ADDR_SYNC_THRESHOLD: begin
-        register_value = {22'd0, smp_cfg_sync_threshold};
+        register_value = {22'd0, smp_set_sync_threshold};
         smp_member     = 1'b1;
       end
       ADDR_SYNC_HOLDOFF: begin
-        register_value = {24'd0, smp_cfg_sync_holdoff};
+        register_value = {24'd0, smp_set_sync_holdoff};
         smp_member     = 1'b1;
       end
       ADDR_WINDOW_LENGTH: begin
-        register_value = {20'd0, smp_cfg_window_length};
+        register_value = {20'd0, smp_set_window_length};
         smp_member     = 1'b1;
       end
       ADDR_OSC_STEP: begin
-        register_value = {8'd0, smp_cfg_osc_step};
+        register_value = {8'd0, smp_set_osc_step};
         smp_member     = 1'b1;
       end
       ADDR_SPIRAL_NEXT: begin
-        register_value = {24'd0, smp_cfg_spiral_next};
+        register_value = {24'd0, smp_set_spiral_next};
         smp_member     = 1'b1;
       end
       ADDR_LOOP_GAIN: begin
-        register_value = {24'd0, core_cfg_ki, core_cfg_kp};
+        register_value = {24'd0, core_set_ki, core_set_kp};
         core_member    = 1'b1;
       end
       ADDR_FREQ_BASE: begin
-        register_value = core_cfg_freq_base;
+        register_value = core_set_freq_base;
         core_member    = 1'b1;
       end
       ADDR_SMP_STATUS: begin
@@ -323,59 +365,85 @@ module ssw_regs #(
     end
   end
 
-  // Write the configuration copies
+  // Write the readable copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      smp_cfg_enable         <= 1'b0;
-      smp_cfg_sync_pattern   <= '0;
-      smp_cfg_sync_threshold <= 10'h1ff;
-      smp_cfg_sync_holdoff   <= 8'd2;
-      smp_cfg_window_length  <= 12'd64;
-      smp_cfg_osc_step       <= '0;
-      smp_cfg_spiral_next    <= '0;
-      core_cfg_learn         <= 1'b0;
-      core_cfg_loop          <= 1'b0;
-      core_cfg_kp            <= '0;
-      core_cfg_ki            <= '0;
-      core_cfg_freq_base     <= '0;
+      smp_set_enable         <= 1'b0;
+      smp_set_sync_pattern   <= '0;
+      smp_set_sync_threshold <= 10'h1ff;
+      smp_set_sync_holdoff   <= 8'd2;
+      smp_set_window_length  <= 12'd64;
+      smp_set_osc_step       <= '0;
+      smp_set_spiral_next    <= '0;
+      core_set_learn         <= 1'b0;
+      core_set_loop          <= 1'b0;
+      core_set_kp            <= '0;
+      core_set_ki            <= '0;
+      core_set_freq_base     <= '0;
     end else if (req_valid && write_accepted) begin
       case (req_address)
         ADDR_CONTROL: begin
-          smp_cfg_enable <= req_wdata[0];
-          core_cfg_learn <= req_wdata[1];
-          core_cfg_loop  <= req_wdata[2];
+          smp_set_enable <= req_wdata[0];
+          core_set_learn <= req_wdata[1];
+          core_set_loop  <= req_wdata[2];
         end
-        ADDR_SYNC_PATTERN:   smp_cfg_sync_pattern   <= req_wdata[15:0];
-        ADDR_SYNC_THRESHOLD: smp_cfg_sync_threshold <= req_wdata[9:0];
-        ADDR_SYNC_HOLDOFF:   smp_cfg_sync_holdoff   <= req_wdata[7:0];
-        ADDR_WINDOW_LENGTH:  smp_cfg_window_length  <= req_wdata[11:0];
-        ADDR_OSC_STEP:       smp_cfg_osc_step       <= req_wdata[23:0];
-        ADDR_SPIRAL_NEXT:    smp_cfg_spiral_next    <= req_wdata[7:0];
+        ADDR_SYNC_PATTERN:   smp_set_sync_pattern   <= req_wdata[15:0];
+        ADDR_SYNC_THRESHOLD: smp_set_sync_threshold <= req_wdata[9:0];
+        ADDR_SYNC_HOLDOFF:   smp_set_sync_holdoff   <= req_wdata[7:0];
+        ADDR_WINDOW_LENGTH:  smp_set_window_length  <= req_wdata[11:0];
+        ADDR_OSC_STEP:       smp_set_osc_step       <= req_wdata[23:0];
+        ADDR_SPIRAL_NEXT:    smp_set_spiral_next    <= req_wdata[7:0];
         ADDR_LOOP_GAIN: begin
-          core_cfg_kp <= req_wdata[3:0];
-          core_cfg_ki <= req_wdata[7:4];
+          core_set_kp <= req_wdata[3:0];
+          core_set_ki <= req_wdata[7:4];
         end
-        ADDR_FREQ_BASE:      core_cfg_freq_base     <= req_wdata;
+        ADDR_FREQ_BASE:      core_set_freq_base     <= req_wdata;
         default: ;
       endcase
     end
   end
 
+  // Accept an apply of each set
+  assign smp_apply  = req_valid && write_accepted && (req_address == ADDR_APPLY) && req_wdata[0];
+  assign core_apply = req_valid && write_accepted && (req_address == ADDR_APPLY) && req_wdata[1];
+
+  // Load the transfer copies
+  // The fast domains take these. They have no reset, so that a domain whose
+  // request outlives a ring reset still takes the applied set whole. They load
+  // only on an accepted apply, which needs the set not pending, so they stay
+  // still for as long as the domain may take them.
+  always_ff @(posedge clk) begin
+    if (smp_apply) begin
+      smp_cfg_enable         <= smp_set_enable;
+      smp_cfg_sync_pattern   <= smp_set_sync_pattern;
+      smp_cfg_sync_threshold <= smp_set_sync_threshold;
+      smp_cfg_sync_holdoff   <= smp_set_sync_holdoff;
+      smp_cfg_window_length  <= smp_set_window_length;
+      smp_cfg_osc_step       <= smp_set_osc_step;
+      smp_cfg_spiral_next    <= smp_set_spiral_next;
+    end
+    if (core_apply) begin
+      core_cfg_learn     <= core_set_learn;
+      core_cfg_loop      <= core_set_loop;
+      core_cfg_kp        <= core_set_kp;
+      core_cfg_ki        <= core_set_ki;
+      core_cfg_freq_base <= core_set_freq_base;
+    end
+  end
+
   // Run the apply handshakes
-  // The copies above are the held values, and they cannot change while the
-  // apply is pending because every write to them is answered busy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_cfg_req  <= 1'b0;
       core_cfg_req <= 1'b0;
     end else begin
-      if (req_valid && write_accepted && (req_address == ADDR_APPLY) && req_wdata[0]) begin
+      if (smp_apply) begin
         smp_cfg_req <= 1'b1;
       end else if (smp_cfg_ack_sync) begin
         smp_cfg_req <= 1'b0;
       end
 
-      if (req_valid && write_accepted && (req_address == ADDR_APPLY) && req_wdata[1]) begin
+      if (core_apply) begin
         core_cfg_req <= 1'b1;
       end else if (core_cfg_ack_sync) begin
         core_cfg_req <= 1'b0;

@@ -6,6 +6,7 @@ module ssw_smp_config (
 
   input  logic        apply_req,
   output logic        apply_ack,
+  output logic        apply_seen,
   input  logic        held_enable,
   input  logic [15:0] held_sync_pattern,
   input  logic [9:0]  held_sync_threshold,
@@ -34,6 +35,9 @@ module ssw_smp_config (
     .d     (apply_req),
     .q     (req_sync)
   );
+
+  // Return the request level to the ring
+  assign apply_seen = req_sync;
 
   // Take the held set once per request, between crossings
   assign take = req_sync && !apply_ack && cfg_take_allowed;

@@ -6,6 +6,8 @@ default of 8.
 
 Every mutant must make the test fail. A mutation whose text is not found
 in the RTL counts as an error, so a change of the RTL cannot hide a mutant.
+The unchanged RTL runs first and must pass, so that a failing test cannot
+count as a killed mutant.
 """
 
 import os
@@ -43,8 +45,34 @@ MUTANTS = [
     ("applied_high_half_allowed", "ssw_regs.sv",
      "|| ((table_id == TABLE_APPLIED) && table_half)", ""),
     ("pending_without_ack", "ssw_regs.sv",
-     "assign smp_pending        = smp_cfg_req | smp_cfg_ack_sync;",
-     "assign smp_pending        = smp_cfg_req;"),
+     "assign smp_pending        = smp_cfg_req | smp_cfg_ack_sync | smp_cfg_seen_sync;",
+     "assign smp_pending        = smp_cfg_req | smp_cfg_seen_sync;"),
+    ("core_pending_without_ack", "ssw_regs.sv",
+     "assign core_pending       = core_cfg_req | core_cfg_ack_sync | core_cfg_seen_sync;",
+     "assign core_pending       = core_cfg_req | core_cfg_seen_sync;"),
+    ("pending_without_level", "ssw_regs.sv",
+     "assign smp_pending        = smp_cfg_req | smp_cfg_ack_sync | smp_cfg_seen_sync;",
+     "assign smp_pending        = smp_cfg_req | smp_cfg_ack_sync;"),
+    ("core_pending_without_level", "ssw_regs.sv",
+     "assign core_pending       = core_cfg_req | core_cfg_ack_sync | core_cfg_seen_sync;",
+     "assign core_pending       = core_cfg_req | core_cfg_ack_sync;"),
+    ("level_sync_resets_low", "ssw_regs.sv",
+     ".RESET_VALUE (1'b1)\n  ) u_smp_cfg_seen_sync (",
+     ".RESET_VALUE (1'b0)\n  ) u_smp_cfg_seen_sync ("),
+    ("transfer_follows_registers", "ssw_regs.sv",
+     "    if (smp_apply) begin\n      smp_cfg_enable ",
+     "    if (1'b1) begin\n      smp_cfg_enable "),
+    ("core_transfer_follows_registers", "ssw_regs.sv",
+     "    if (core_apply) begin\n      core_cfg_learn ",
+     "    if (1'b1) begin\n      core_cfg_learn "),
+    ("core_loop_load_inverted", "ssw_regs.sv",
+     "      core_cfg_learn     <= core_set_learn;\n      core_cfg_loop      <= core_set_loop;\n",
+     "      core_cfg_learn     <= core_set_learn;\n    end\n    if (!core_apply) begin\n"
+     "      core_cfg_loop      <= core_set_loop;\n    end\n    if (core_apply) begin\n"),
+    ("level_from_acknowledge", "ssw_smp_config.sv",
+     "assign apply_seen = req_sync;", "assign apply_seen = apply_ack;"),
+    ("core_level_low", "ssw_core_config.sv",
+     "assign apply_seen = req_sync;", "assign apply_seen = 1'b0;"),
     ("control_ignores_core_apply", "ssw_regs.sv",
      "        smp_member     = 1'b1;\n        core_member    = 1'b1;",
      "        smp_member     = 1'b1;"),
@@ -54,7 +82,7 @@ MUTANTS = [
     ("id_without_windows", "ssw_regs.sv",
      "32'h5353_0100 + 32'(NUM_WINDOWS)", "32'h5353_0108"),
     ("threshold_reset", "ssw_regs.sv",
-     "smp_cfg_sync_threshold <= 10'h1ff;", "smp_cfg_sync_threshold <= 10'h0ff;"),
+     "smp_set_sync_threshold <= 10'h1ff;", "smp_set_sync_threshold <= 10'h0ff;"),
     ("snapshot_count_shared", "ssw_regs.sv",
      "core_snap_count <= core_snap_count + 16'd1;", "core_snap_count <= smp_snap_count + 16'd1;"),
     ("snapshot_every_cycle", "ssw_snapshot.sv",
@@ -77,6 +105,20 @@ def main():
         print(f"ring mutants: ERROR, unknown names {unknown}")
         return 1
     mutants = [entry for entry in MUTANTS if not selected or entry[0] in selected]
+
+    # Run the unchanged RTL first
+    base_dir = os.path.join(BUILD, "unchanged")
+    shutil.rmtree(base_dir, ignore_errors=True)
+    os.makedirs(base_dir)
+    env = dict(os.environ, RTL_DIR=os.path.join(ROOT, "rtl"), BUILD_DIR=base_dir, WINDOWS="12")
+    result = subprocess.run([os.path.join(ROOT, "tb", "unit", "run_ring_tb.sh")],
+                            env=env, capture_output=True, text=True)
+    if result.returncode != 0:
+        print("ring mutants: ERROR, the test fails on the unchanged RTL")
+        print(result.stdout + result.stderr)
+        return 1
+    print("ring mutants: the test passes on the unchanged RTL")
+
     survivors = []
     broken = []
     for name, file_name, before, after in mutants:

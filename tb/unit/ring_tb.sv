@@ -50,6 +50,7 @@ module ring_tb #(
 
   logic        smp_cfg_req;
   logic        smp_cfg_ack;
+  logic        smp_cfg_seen;
   logic        smp_cfg_enable;
   logic [15:0] smp_cfg_sync_pattern;
   logic [9:0]  smp_cfg_sync_threshold;
@@ -60,6 +61,7 @@ module ring_tb #(
 
   logic        core_cfg_req;
   logic        core_cfg_ack;
+  logic        core_cfg_seen;
   logic        core_cfg_learn;
   logic        core_cfg_loop;
   logic [3:0]  core_cfg_kp;
@@ -133,6 +135,7 @@ module ring_tb #(
     .smp_cfg_osc_step       (smp_cfg_osc_step),
     .smp_cfg_spiral_next    (smp_cfg_spiral_next),
     .smp_cfg_ack            (smp_cfg_ack),
+    .smp_cfg_seen           (smp_cfg_seen),
     .core_cfg_req           (core_cfg_req),
     .core_cfg_learn         (core_cfg_learn),
     .core_cfg_loop          (core_cfg_loop),
@@ -140,6 +143,7 @@ module ring_tb #(
     .core_cfg_ki            (core_cfg_ki),
     .core_cfg_freq_base     (core_cfg_freq_base),
     .core_cfg_ack           (core_cfg_ack),
+    .core_cfg_seen          (core_cfg_seen),
     .smp_snap_req           (smp_snap_req),
     .smp_snap_ack           (smp_snap_ack),
     .smp_snap_data          (smp_snap_data),
@@ -160,6 +164,7 @@ module ring_tb #(
     .rst_n               (rst_smp_n),
     .apply_req           (smp_cfg_req),
     .apply_ack           (smp_cfg_ack),
+    .apply_seen          (smp_cfg_seen),
     .held_enable         (smp_cfg_enable),
     .held_sync_pattern   (smp_cfg_sync_pattern),
     .held_sync_threshold (smp_cfg_sync_threshold),
@@ -183,6 +188,7 @@ module ring_tb #(
     .rst_n            (rst_core_n),
     .apply_req        (core_cfg_req),
     .apply_ack        (core_cfg_ack),
+    .apply_seen       (core_cfg_seen),
     .held_learn       (core_cfg_learn),
     .held_loop        (core_cfg_loop),
     .held_kp          (core_cfg_kp),
@@ -293,6 +299,42 @@ module ring_tb #(
     end
   end
 
+  // Stop a fast clock on the edge that drops its synchronized request, which
+  // leaves the acknowledge raised with the request level already low
+  logic arm_smp_stop_on_drop  = 1'b0;
+  logic arm_core_stop_on_drop = 1'b0;
+
+  always @(negedge u_smp_config.req_sync) begin
+    if (arm_smp_stop_on_drop) begin
+      smp_run = 1'b0;
+      arm_smp_stop_on_drop = 1'b0;
+    end
+  end
+
+  always @(negedge u_core_config.req_sync) begin
+    if (arm_core_stop_on_drop) begin
+      core_run = 1'b0;
+      arm_core_stop_on_drop = 1'b0;
+    end
+  end
+
+  // Restart a stopped fast clock, with its take allowed, after a number of ring cycles
+  int smp_restart_delay  = 0;
+  int core_restart_delay = 0;
+
+  always @(posedge clk_ring) begin
+    if (smp_restart_delay == 1) begin
+      smp_take_allowed = 1'b1;
+      smp_run = 1'b1;
+    end
+    if (core_restart_delay == 1) begin
+      core_take_allowed = 1'b1;
+      core_run = 1'b1;
+    end
+    if (smp_restart_delay > 0) smp_restart_delay--;
+    if (core_restart_delay > 0) core_restart_delay--;
+  end
+
   always @(posedge tbl_ack) begin
     if (arm_stop_on_ack) begin
       core_run = 1'b0;
@@ -397,6 +439,54 @@ module ring_tb #(
 
   always @(posedge clk_smp) if (smp_taken) smp_taken_count++;
   always @(posedge clk_core) if (core_taken) core_taken_count++;
+
+  // Check the transfer copies on every fast edge that may take them
+  logic [78:0] smp_transfer_last;
+  logic [41:0] core_transfer_last;
+  logic        smp_request_last  = 1'b0;
+  logic        core_request_last = 1'b0;
+
+  always @(posedge clk_smp) begin
+    if (u_smp_config.req_sync && smp_request_last && smp_fields[95:17] != smp_transfer_last) begin
+      $display("ERROR: cycle %0d: sample transfer copy changed under the synchronized request", cycle);
+      errors++;
+    end
+    smp_request_last  <= u_smp_config.req_sync;
+    smp_transfer_last <= smp_fields[95:17];
+  end
+
+  always @(posedge clk_core) begin
+    if (u_core_config.req_sync && core_request_last && core_fields != core_transfer_last) begin
+      $display("ERROR: cycle %0d: core transfer copy changed under the synchronized request", cycle);
+      errors++;
+    end
+    core_request_last  <= u_core_config.req_sync;
+    core_transfer_last <= core_fields;
+  end
+
+  // Check that pending outlasts the acknowledge only after a ring reset
+  // Between a ring reset and the next accepted apply of a set, the returned
+  // request level may hold the set pending on its own.
+  logic smp_apply_clean  = 1'b0;
+  logic core_apply_clean = 1'b0;
+
+  always @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      smp_apply_clean  <= 1'b0;
+      core_apply_clean <= 1'b0;
+    end else begin
+      if (smp_apply_clean && u_regs.smp_pending && !smp_cfg_req && !u_regs.smp_cfg_ack_sync) begin
+        $display("ERROR: cycle %0d: sample set pending after its acknowledge fell", cycle);
+        errors++;
+      end
+      if (core_apply_clean && u_regs.core_pending && !core_cfg_req && !u_regs.core_cfg_ack_sync) begin
+        $display("ERROR: cycle %0d: core set pending after its acknowledge fell", cycle);
+        errors++;
+      end
+      if (req_valid && u_regs.write_accepted && req_address == 16'h0002 && req_wdata[0]) smp_apply_clean <= 1'b1;
+      if (req_valid && u_regs.write_accepted && req_address == 16'h0002 && req_wdata[1]) core_apply_clean <= 1'b1;
+    end
+  end
 
   // Ring driver
   task automatic wait_cycles(input int count);
@@ -526,7 +616,162 @@ module ring_tb #(
     check(!value[bit_index], $sformatf("apply bit %0d still pending", bit_index));
   endtask
 
+  // Configuration sets for the ring reset cases
+  // A and B differ in every field, and the old set O and A both differ from
+  // the reset values, so a mixed or reset set shows as neither.
+  localparam logic [78:0] SMP_RESET = {1'b0, 16'h0000, 10'h1ff, 8'h02, 12'd64, 24'h00_0000, 8'h00};
+  localparam logic [78:0] SMP_OLD   = {1'b1, 16'h1234, 10'h077, 8'h11, 12'h321, 24'h45_6789, 8'h21};
+  localparam logic [78:0] SMP_A     = {1'b1, 16'ha5c3, 10'h2a5, 8'h5a, 12'ha5c, 24'h5a_c3a5, 8'hc3};
+  localparam logic [78:0] SMP_B     = ~SMP_A;
+  localparam logic [41:0] CORE_RESET = {1'b0, 1'b0, 4'h0, 4'h0, 32'h0000_0000};
+  localparam logic [41:0] CORE_OLD   = {1'b1, 1'b1, 4'h3, 4'hc, 32'h1357_9bdf};
+  localparam logic [41:0] CORE_A     = {1'b1, 1'b0, 4'h9, 4'h6, 32'h9a5c_3e71};
+  localparam logic [41:0] CORE_B     = ~CORE_A;
+
+  logic [78:0] smp_domain;
+  logic [41:0] core_domain;
+  logic [78:0] smp_waiting = SMP_A;
+  logic [78:0] smp_next = SMP_B;
+  logic [41:0] core_waiting = CORE_A;
+  logic [41:0] core_next = CORE_B;
+  logic [78:0] smp_written = SMP_RESET;
+  logic [41:0] core_written = CORE_RESET;
+
+  assign smp_domain  = {cfg_enable, cfg_sync_pattern, cfg_sync_threshold, cfg_sync_holdoff,
+                        cfg_window_length, cfg_osc_step, cfg_spiral_next};
+  assign core_domain = {cfg_learn, cfg_loop, cfg_kp, cfg_ki, cfg_freq_base};
+
+  function automatic string smp_name(input logic [78:0] set);
+    if (set == SMP_A) return "A";
+    if (set == SMP_B) return "B";
+    if (set == SMP_OLD) return "old";
+    if (set == SMP_RESET) return "reset";
+    return $sformatf("mixed %020x", set);
+  endfunction
+
+  function automatic string core_name(input logic [41:0] set);
+    if (set == CORE_A) return "A";
+    if (set == CORE_B) return "B";
+    if (set == CORE_OLD) return "old";
+    if (set == CORE_RESET) return "reset";
+    return $sformatf("mixed %011x", set);
+  endfunction
+
+  // Write a register, expecting a status, or done or busy for 0
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value, input logic [3:0] expected);
+    logic [3:0] status;
+    logic [31:0] rdata;
+    transact(1'b1, address, value, status, rdata);
+    if (expected == 4'd0) begin
+      check(status == DONE || status == BUSY, $sformatf("write 0x%04x status %0d", address, status));
+    end else begin
+      check(status == expected, $sformatf("write 0x%04x status %0d, expected %0d", address, status, expected));
+    end
+  endtask
+
+  // Write the sample set, CONTROL keeping the core bits last written
+  task automatic write_smp_set(input logic [78:0] set, input logic [3:0] expected);
+    write_register(16'h0001, {29'd0, core_written[40], core_written[41], set[78]}, expected);
+    write_register(16'h0003, {16'd0, set[77:62]}, expected);
+    write_register(16'h0004, {22'd0, set[61:52]}, expected);
+    write_register(16'h0005, {24'd0, set[51:44]}, expected);
+    write_register(16'h0006, {20'd0, set[43:32]}, expected);
+    write_register(16'h0007, {8'd0, set[31:8]}, expected);
+    write_register(16'h0008, {24'd0, set[7:0]}, expected);
+    if (expected == DONE) smp_written = set;
+  endtask
+
+  task automatic write_core_set(input logic [41:0] set, input logic [3:0] expected);
+    write_register(16'h0001, {29'd0, set[40], set[41], smp_written[78]}, expected);
+    write_register(16'h0009, {24'd0, set[35:32], set[39:36]}, expected);
+    write_register(16'h000a, set[31:0], expected);
+    if (expected == DONE) core_written = set;
+  endtask
+
+  task automatic expect_smp_registers(input logic [78:0] set);
+    expect_read(16'h0001, {29'd0, core_written[40], core_written[41], set[78]});
+    expect_read(16'h0003, {16'd0, set[77:62]});
+    expect_read(16'h0004, {22'd0, set[61:52]});
+    expect_read(16'h0005, {24'd0, set[51:44]});
+    expect_read(16'h0006, {20'd0, set[43:32]});
+    expect_read(16'h0007, {8'd0, set[31:8]});
+    expect_read(16'h0008, {24'd0, set[7:0]});
+  endtask
+
+  task automatic expect_core_registers(input logic [41:0] set);
+    expect_read(16'h0001, {29'd0, set[40], set[41], smp_written[78]});
+    expect_read(16'h0009, {24'd0, set[35:32], set[39:36]});
+    expect_read(16'h000a, set[31:0]);
+  endtask
+
+  // Apply a set with its domain running and check that the domain took it
+  task automatic apply_smp_set(input logic [78:0] set);
+    write_smp_set(set, DONE);
+    expect_write(16'h0002, 32'h1, DONE);
+    wait_apply_clear(0);
+    check(smp_domain == set, $sformatf("sample domain holds %s, not %s", smp_name(smp_domain), smp_name(set)));
+  endtask
+
+  task automatic apply_core_set(input logic [41:0] set);
+    write_core_set(set, DONE);
+    expect_write(16'h0002, 32'h2, DONE);
+    wait_apply_clear(1);
+    check(core_domain == set, $sformatf("core domain holds %s, not %s", core_name(core_domain), core_name(set)));
+  endtask
+
+  // Pulse the ring reset from a falling ring edge, as the ring reset test does
+  task automatic release_ring_reset();
+    @(negedge clk_ring);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    // The returned levels read as held until their synchronizers have filled
+    #1 check(u_regs.smp_pending && u_regs.core_pending, "sets not pending in the first cycle after ring reset");
+    @(negedge clk_ring);
+    check(u_regs.smp_pending && u_regs.core_pending, "sets not pending in the second cycle after ring reset");
+  endtask
+
+  // Hold an apply off with its request synchronized, from set O to the waiting set
+  task automatic hold_smp_apply();
+    apply_smp_set(SMP_OLD);
+    smp_take_allowed = 1'b0;
+    write_smp_set(smp_waiting, DONE);
+    expect_write(16'h0002, 32'h1, DONE);
+    wait_cycles(2);
+    check(u_smp_config.req_sync && !smp_cfg_ack, "sample request not held off");
+  endtask
+
+  task automatic hold_core_apply();
+    apply_core_set(CORE_OLD);
+    core_take_allowed = 1'b0;
+    write_core_set(core_waiting, DONE);
+    expect_write(16'h0002, 32'h2, DONE);
+    wait_cycles(2);
+    check(u_core_config.req_sync && !core_cfg_ack, "core request not held off");
+  endtask
+
+  // While a stopped domain holds its request, every write of its set is busy
+  task automatic expect_smp_blocked(input int rounds, input logic [78:0] held);
+    for (int i = 0; i < rounds; i++) begin
+      expect_read(16'h0002, 32'h1);
+      write_smp_set(smp_next, BUSY);
+      expect_write(16'h0002, 32'h1, BUSY);
+    end
+    expect_smp_registers(SMP_RESET);
+    check(smp_domain == held, $sformatf("stopped sample domain holds %s", smp_name(smp_domain)));
+  endtask
+
+  task automatic expect_core_blocked(input int rounds, input logic [41:0] held);
+    for (int i = 0; i < rounds; i++) begin
+      expect_read(16'h0002, 32'h2);
+      write_core_set(core_next, BUSY);
+      expect_write(16'h0002, 32'h2, BUSY);
+    end
+    expect_core_registers(CORE_RESET);
+    check(core_domain == held, $sformatf("stopped core domain holds %s", core_name(core_domain)));
+  endtask
+
   // Tests
+  int          taken_before;
   logic [31:0] value;
   logic [31:0] value2;
   logic [3:0]  status;
@@ -702,6 +947,38 @@ module ring_tb #(
     expect_write(16'h0002, 32'h1, DONE);
     wait_apply_clear(0);
     check(cfg_sync_pattern == 16'h6b6b, "sample set after a stop with the acknowledge raised");
+
+    $display("test: clk_smp stopped with the acknowledge raised and the request level low");
+    expect_write(16'h0003, 32'h7c7c, DONE);
+    arm_smp_stop_on_drop = 1'b1;
+    expect_write(16'h0002, 32'h1, DONE);
+    wait_cycles(10);
+    check(!smp_run && smp_cfg_ack && !u_smp_config.req_sync, "clk_smp not stopped as its request fell");
+    expect_read(16'h0002, 32'h1);
+    expect_write(16'h0003, 32'h6b6b, BUSY);
+    expect_write(16'h0002, 32'h1, BUSY);
+    smp_run = 1'b1;
+    wait_apply_clear(0);
+    expect_write(16'h0003, 32'h8d8d, DONE);
+    expect_write(16'h0002, 32'h1, DONE);
+    wait_apply_clear(0);
+    check(cfg_sync_pattern == 16'h8d8d, "sample set after a stop with the request level low");
+
+    $display("test: clk_core stopped with the acknowledge raised and the request level low");
+    expect_write(16'h000a, 32'h2468_ace0, DONE);
+    arm_core_stop_on_drop = 1'b1;
+    expect_write(16'h0002, 32'h2, DONE);
+    wait_cycles(10);
+    check(!core_run && core_cfg_ack && !u_core_config.req_sync, "clk_core not stopped as its request fell");
+    expect_read(16'h0002, 32'h2);
+    expect_write(16'h000a, 32'h1111_1111, BUSY);
+    expect_write(16'h0002, 32'h2, BUSY);
+    core_run = 1'b1;
+    wait_apply_clear(1);
+    expect_write(16'h000a, 32'h1357_0246, DONE);
+    expect_write(16'h0002, 32'h2, DONE);
+    wait_apply_clear(1);
+    check(cfg_freq_base == 32'h1357_0246, "core set after a stop with the request level low");
     expect_write(16'h0003, 32'h3333, DONE);
     expect_write(16'h0002, 32'h1, DONE);
     wait_apply_clear(0);
@@ -851,9 +1128,6 @@ module ring_tb #(
     arm_stop_on_ack = 1'b1;
     expect_status(1'b0, table_address(4, 20, 0), 32'h0, BUSY);
     check(!core_run && tbl_ack, "clk_core not stopped with the acknowledge");
-    for (int i = 0; i < 10; i++) begin
-      expect_status(1'b0, table_address(4, 21, 0), 32'h0, BUSY);
-    end
     repeat_until_done(1'b0, table_address(4, 20, 0), 32'h0, value, tries);
     check(value == tables[4][20][31:0], "held result while the handshake closes");
     for (int i = 0; i < 10; i++) begin
@@ -862,6 +1136,21 @@ module ring_tb #(
     core_run = 1'b1;
     repeat_until_done(1'b0, table_address(4, 21, 0), 32'h0, value, tries);
     check(value == tables[4][21][31:0], $sformatf("read after a stale acknowledge gave 0x%08x", value));
+
+    $display("test: busy frame discards a result held while the handshake closes");
+    arm_stop_on_ack = 1'b1;
+    expect_status(1'b0, table_address(4, 23, 0), 32'h0, BUSY);
+    check(!core_run && tbl_ack, "clk_core not stopped with the acknowledge");
+    wait_cycles(30);
+    check(u_regs.access_state == 2'd2, "result not held");
+    expect_status(1'b0, table_address(4, 24, 0), 32'h0, BUSY);
+    for (int i = 0; i < 5; i++) begin
+      expect_status(1'b0, table_address(4, 23, 0), 32'h0, BUSY);
+    end
+    tables[4][23] = 64'h0123_4567_89ab_cdef;
+    core_run = 1'b1;
+    repeat_until_done(1'b0, table_address(4, 23, 0), 32'h0, value, tries);
+    check(value == 32'h89ab_cdef, $sformatf("read after a discarded result gave 0x%08x", value));
 
     $display("test: core reset during an access");
     serve_delay = 30;
@@ -985,6 +1274,242 @@ module ring_tb #(
     check(value == tables[2][51][31:0], $sformatf("read after ring reset gave 0x%08x", value));
     read_register(16'h0014, value);
     check(value[15:0] != 0 && value[31:16] != 0, "snapshots after ring reset");
+
+    $display("test: ring reset with no apply waiting");
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    release_ring_reset();
+    wait_cycles(1);
+    check(!u_regs.smp_pending && !u_regs.core_pending, "sets still pending with no request held");
+    smp_written = SMP_RESET;
+    core_written = CORE_RESET;
+
+    // Each case runs twice, with A and then B as the waiting set, so that
+    // every bit of the set differs from its reset value in one of the runs
+    for (int pass = 0; pass < 2; pass++) begin
+      smp_waiting  = pass ? SMP_B : SMP_A;
+      smp_next     = pass ? SMP_A : SMP_B;
+      core_waiting = pass ? CORE_B : CORE_A;
+      core_next    = pass ? CORE_A : CORE_B;
+      $display("test: ring reset cases with set %s waiting", smp_name(smp_waiting));
+
+      // The ring reset falls between two sample edges, and the first edge that
+      // allows the take comes from one edge before it to three after it. The
+      // domain takes the waiting set whole while its synchronized request is up
+      // (edges 0 to 2), and drops it after that.
+      for (int allowed = 0; allowed <= 3; allowed++) begin
+        $display("test: ring reset with a sample apply waiting, take allowed on edge %0d", allowed);
+        hold_smp_apply();
+        taken_before = smp_taken_count;
+        @(negedge clk_smp);
+        if (allowed == 0) begin
+          smp_take_allowed = 1'b1;
+          @(negedge clk_smp);
+        end
+        rst_ring_n = 1'b0;
+        if (allowed > 0) begin
+          repeat (allowed - 1) @(negedge clk_smp);
+          smp_take_allowed = 1'b1;
+        end
+        repeat (6) @(negedge clk_smp);
+        check(smp_domain == ((allowed <= 2) ? smp_waiting : SMP_OLD),
+              $sformatf("sample domain holds %s after a ring reset, take allowed on edge %0d",
+                        smp_name(smp_domain), allowed));
+        check(smp_taken_count == taken_before + ((allowed <= 2) ? 1 : 0), "sample takes across a ring reset");
+        release_ring_reset();
+        smp_written = SMP_RESET;
+        core_written = CORE_RESET;
+        wait_apply_clear(0);
+        expect_smp_registers(SMP_RESET);
+        check(smp_domain == ((allowed <= 2) ? smp_waiting : SMP_OLD), "sample domain changed after the ring reset");
+        apply_smp_set(smp_next);
+      end
+
+      for (int allowed = 0; allowed <= 3; allowed++) begin
+        $display("test: ring reset with a core apply waiting, take allowed on edge %0d", allowed);
+        hold_core_apply();
+        taken_before = core_taken_count;
+        @(negedge clk_core);
+        if (allowed == 0) begin
+          core_take_allowed = 1'b1;
+          @(negedge clk_core);
+        end
+        rst_ring_n = 1'b0;
+        if (allowed > 0) begin
+          repeat (allowed - 1) @(negedge clk_core);
+          core_take_allowed = 1'b1;
+        end
+        repeat (6) @(negedge clk_core);
+        check(core_domain == ((allowed <= 2) ? core_waiting : CORE_OLD),
+              $sformatf("core domain holds %s after a ring reset, take allowed on edge %0d",
+                        core_name(core_domain), allowed));
+        check(core_taken_count == taken_before + ((allowed <= 2) ? 1 : 0), "core takes across a ring reset");
+        release_ring_reset();
+        smp_written = SMP_RESET;
+        core_written = CORE_RESET;
+        wait_apply_clear(1);
+        expect_core_registers(CORE_RESET);
+        check(core_domain == ((allowed <= 2) ? core_waiting : CORE_OLD), "core domain changed after the ring reset");
+        apply_core_set(core_next);
+      end
+
+      // The clock stops with the request synchronized, before the ring reset
+      // (both stages at 1) or one edge after it (only the output stage at 1).
+      // Every write of the set and every apply of it is busy until the clock
+      // runs again and the request is seen low. The domain then takes the set on
+      // its first or second edge if allowed, or drops it.
+      for (int variant = 0; variant < 4; variant++) begin
+        $display("test: clk_smp stopped %s the ring reset, take %s after restart",
+                 variant[0] ? "one edge after" : "before", variant[1] ? "held off" : "allowed");
+        hold_smp_apply();
+        taken_before = smp_taken_count;
+        @(negedge clk_smp);
+        if (!variant[0]) begin
+          smp_run = 1'b0;
+          wait_cycles(2);
+          @(negedge clk_ring);
+          rst_ring_n = 1'b0;
+        end else begin
+          rst_ring_n = 1'b0;
+          @(posedge clk_smp);
+          smp_run = 1'b0;
+        end
+        release_ring_reset();
+        smp_written = SMP_RESET;
+        core_written = CORE_RESET;
+        check(u_smp_config.req_sync && !smp_cfg_ack, "stopped sample domain lost its request");
+        expect_smp_blocked(8, SMP_OLD);
+        smp_take_allowed = !variant[1];
+        smp_run = 1'b1;
+        repeat (4) @(negedge clk_smp);
+        smp_take_allowed = 1'b1;
+        wait_apply_clear(0);
+        check(smp_domain == (variant[1] ? SMP_OLD : smp_waiting),
+              $sformatf("sample domain holds %s after restart", smp_name(smp_domain)));
+        check(smp_taken_count == taken_before + (variant[1] ? 0 : 1), "sample takes after restart");
+        expect_smp_registers(SMP_RESET);
+        apply_smp_set(smp_next);
+      end
+
+      for (int variant = 0; variant < 4; variant++) begin
+        $display("test: clk_core stopped %s the ring reset, take %s after restart",
+                 variant[0] ? "one edge after" : "before", variant[1] ? "held off" : "allowed");
+        hold_core_apply();
+        taken_before = core_taken_count;
+        @(negedge clk_core);
+        if (!variant[0]) begin
+          core_run = 1'b0;
+          wait_cycles(2);
+          @(negedge clk_ring);
+          rst_ring_n = 1'b0;
+        end else begin
+          rst_ring_n = 1'b0;
+          @(posedge clk_core);
+          core_run = 1'b0;
+        end
+        release_ring_reset();
+        smp_written = SMP_RESET;
+        core_written = CORE_RESET;
+        check(u_core_config.req_sync && !core_cfg_ack, "stopped core domain lost its request");
+        expect_core_blocked(8, CORE_OLD);
+        core_take_allowed = !variant[1];
+        core_run = 1'b1;
+        repeat (4) @(negedge clk_core);
+        core_take_allowed = 1'b1;
+        wait_apply_clear(1);
+        check(core_domain == (variant[1] ? CORE_OLD : core_waiting),
+              $sformatf("core domain holds %s after restart", core_name(core_domain)));
+        check(core_taken_count == taken_before + (variant[1] ? 0 : 1), "core takes after restart");
+        expect_core_registers(CORE_RESET);
+        apply_core_set(core_next);
+      end
+
+      // The domain takes the set just before the ring reset and stops two edges
+      // after it, with its request level low and the acknowledge still raised
+      $display("test: clk_smp stopped across a ring reset with the set taken");
+      hold_smp_apply();
+      taken_before = smp_taken_count;
+      @(negedge clk_smp);
+      smp_take_allowed = 1'b1;
+      @(negedge clk_smp);
+      rst_ring_n = 1'b0;
+      @(posedge clk_smp);
+      @(posedge clk_smp);
+      smp_run = 1'b0;
+      release_ring_reset();
+      smp_written = SMP_RESET;
+      core_written = CORE_RESET;
+      check(!u_smp_config.req_sync && smp_cfg_ack, "sample domain not stopped with its acknowledge alone");
+      expect_smp_blocked(4, smp_waiting);
+      smp_run = 1'b1;
+      wait_apply_clear(0);
+      check(smp_domain == smp_waiting && smp_taken_count == taken_before + 1, "waiting sample set not taken once");
+      apply_smp_set(smp_next);
+
+      $display("test: clk_core stopped across a ring reset with the set taken");
+      hold_core_apply();
+      taken_before = core_taken_count;
+      @(negedge clk_core);
+      core_take_allowed = 1'b1;
+      @(negedge clk_core);
+      rst_ring_n = 1'b0;
+      @(posedge clk_core);
+      @(posedge clk_core);
+      core_run = 1'b0;
+      release_ring_reset();
+      smp_written = SMP_RESET;
+      core_written = CORE_RESET;
+      check(!u_core_config.req_sync && core_cfg_ack, "core domain not stopped with its acknowledge alone");
+      expect_core_blocked(4, core_waiting);
+      core_run = 1'b1;
+      wait_apply_clear(1);
+      check(core_domain == core_waiting && core_taken_count == taken_before + 1, "waiting core set not taken once");
+      apply_core_set(core_next);
+
+      // The clock runs again while the next set is being written, as firmware
+      // that does not wait for APPLY to read 0 would do. The domain takes the
+      // waiting set whole.
+      $display("test: clk_smp restarted while the next set is written");
+      hold_smp_apply();
+      taken_before = smp_taken_count;
+      @(negedge clk_smp);
+      smp_run = 1'b0;
+      wait_cycles(2);
+      @(negedge clk_ring);
+      rst_ring_n = 1'b0;
+      release_ring_reset();
+      smp_written = SMP_RESET;
+      core_written = CORE_RESET;
+      smp_restart_delay = 50;
+      write_smp_set(smp_next, 4'd0);
+      write_smp_set(smp_next, 4'd0);
+      check(smp_run && smp_restart_delay == 0, "clk_smp not restarted during the writes");
+      wait_apply_clear(0);
+      check(smp_domain == smp_waiting, $sformatf("sample domain holds %s after a restart during writes", smp_name(smp_domain)));
+      check(smp_taken_count == taken_before + 1, "sample takes after a restart during writes");
+      apply_smp_set(smp_next);
+
+      $display("test: clk_core restarted while the next set is written");
+      hold_core_apply();
+      taken_before = core_taken_count;
+      @(negedge clk_core);
+      core_run = 1'b0;
+      wait_cycles(2);
+      @(negedge clk_ring);
+      rst_ring_n = 1'b0;
+      release_ring_reset();
+      smp_written = SMP_RESET;
+      core_written = CORE_RESET;
+      core_restart_delay = 30;
+      write_core_set(core_next, 4'd0);
+      write_core_set(core_next, 4'd0);
+      check(core_run && core_restart_delay == 0, "clk_core not restarted during the writes");
+      wait_apply_clear(1);
+      check(core_domain == core_waiting, $sformatf("core domain holds %s after a restart during writes", core_name(core_domain)));
+      check(core_taken_count == taken_before + 1, "core takes after a restart during writes");
+      apply_core_set(core_next);
+
+    end
 
     wait_cycles(30);
     check(out_bytes == 8 * expected_frames,
