@@ -438,9 +438,10 @@ Release 2.0's RTL, model, specification and interface were read once more,
 hunting faults at limits, errors and mode changes that the bench does not
 reach, and its records were read for what they leave open (RV-5 to RV-7).
 F-1 and F-5 are fixed in release 2.1 as a change in the metal layers on
-release 2.0's spare cells (run record *ECO 02*). F-2, F-3 and F-4 need more
+release 2.0's spare cells (run record *ECO 02*). F-2, F-3 and F-4 needed more
 cells than the spares or a change of the specification and model, so they
-stay open errata of releases 1.1, 2.0 and 2.1 (run record *Errata 01*).
+stayed open errata of releases 1.1, 2.0 and 2.1 (run record *Errata 01*) and
+are fixed in release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -474,28 +475,36 @@ stay open errata of releases 1.1, 2.0 and 2.1 (run record *Errata 01*).
        of its set and reads no further crossing. The core does the same
        when ``clk_core`` is gated while a record holds its take off.
      - medium
-     - Open erratum: held copies loaded by the accepted write need about
-       120 flip-flops. Workaround: apply again after every ring reset.
-     - ``f2_sample_apply`` and ``f2_core_gate`` of ``make errata``, known
-       misses on release 2.1's RTL (run record *Errata 01*)
+     - Release 3.0: transfer copies without reset, loaded by the accepted
+       ``APPLY``, are what the fast domains take, and the ring keeps a set
+       pending until it has seen that domain's synchronized request low
+       (interface, *Configuration sets*). Open in releases 1.0 to 2.1.
+     - ``f2_sample_apply`` (ring reset swept over 16 cycles around the take,
+       at two phases) and ``f2_core_gate`` (17 gate positions), both grades
+       (``make errata``): fail on release 2.1's RTL on their F-2 lines, pass
+       on release 3.0 (run record *Release 3.0*)
    * - F-3
      - ``freq_word = FREQ_BASE + (e << KP) + integ`` wraps modulo 2^32, so
        near a limit a timing error of one sign sends the word to the other
        end of the synthesizer's range.
      - medium
-     - Open erratum: a saturating sum changes the specification, the model
-       and the ``config`` records. Firmware keeps ``FREQ_BASE`` near 2^31.
-     - ``f3_freq_limit`` of ``make errata``, a known miss (run record
-       *Errata 01*)
+     - Release 3.0: the sum is taken in full and held to 0 .. 2^32 - 1 in
+       the filter's third stage (plan, *Loop filter*). Open in releases 1.0
+       to 2.1.
+     - ``f3_freq_limit``, both grades: fails on release 2.1's RTL, passes on
+       release 3.0; the ``config`` and ``overflow`` frequency words of both
+       case sets change by this rule (run record *Cases 01*)
    * - F-4
      - Each window difference is wrapped on its own, so when the position
        passes half a turn the common phase jumps by about 65536/W, into the
        record, the tables and the loop.
      - low
-     - Open erratum: unwrapping window by window changes the model and the
-       case sets.
-     - ``f4_half_turn`` of ``make errata``, a known miss (run record
-       *Errata 01*)
+     - Release 3.0: differences unwrapped from window to window, with weak
+       windows stepped over (plan, *Position and timing*). Open in releases
+       1.0 to 2.1.
+     - ``f4_half_turn`` (position swept from 29,000 to 37,000), both grades:
+       fails on release 2.1's RTL, passes on release 3.0; 19 ``config``
+       records of both case sets change by this rule (run record *Cases 01*)
    * - F-5
      - A read of entry A completes and its result is held; a frame for
        another entry within the closing handshake is answered busy but does
@@ -540,3 +549,79 @@ stay open errata of releases 1.1, 2.0 and 2.1 (run record *Errata 01*).
        tree); with the tree's ``signoff`` target fixed the second gave SIGNOFF
        PASS, every own check passing and the README's figures (run record
        *Release 2.1*)
+
+Review of the release 3.0 plan at limits, errors and budgets
+------------------------------------------------------------
+
+The plan's section *Release 3.0* was read against the requirements, the
+specification, the RTL and the model of release 2.1, hunting faults at limits,
+errors, mode changes and against the budgets. The plan was fixed for all
+five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R3-1
+     - The core's apply synchronizer runs on the gated clock. Set A is
+       applied, the core's synchronized request reaches 1 while a record
+       holds the take off, and the gate closes. ``rst_ring_n`` pulses,
+       ``APPLY`` reads 0, firmware applies set B and the copies reload; when
+       the gate opens the take lands on that reload and mixes A and B. The
+       sample side does the same while ``clk_smp`` is stopped.
+     - high
+     - The ring accepts the next ``APPLY`` of a set only after its own
+       synchronizer has seen the domain's synchronized request low again, and
+       answers busy until then; that synchronizer starts at 1 after a ring
+       reset.
+     - ``r3_reload_smp`` (``clk_smp`` stopped 1 to 11 edges after the
+       request) and ``r3_reload_core`` (gate closed 0 to 5 edges after it),
+       with sets A and B that differ in every field but ``SMP_ENABLE`` and
+       ``LOOP``, both grades: fail on release 2.1's RTL, pass on release 3.0;
+       the ring unit test ``tb/unit/ring_tb.sv`` holds the set whole in every
+       case
+   * - R3-2
+     - A pipeline stage for the sum and clamp of F-3 would move
+       ``freq_valid`` to three cycles after ``rec_valid``, which the
+       interface and the locked bench forbid, and a stage for F-4 on the
+       record path would move every latency figure.
+     - medium
+     - The sum and clamp stand in the loop filter's third stage, with the top
+       bits selected by the carry out of bit 31, and the chain of F-4 in the
+       cycle that takes each window's phase: no stage was added.
+     - every ``LOOP`` run of both case sets on the final netlist, and the
+       class *loop filter last stage* in the class tables (run record
+       *Route 11*)
+   * - R3-3
+     - With the word clamped, ``integ`` keeps growing, so after an error of
+       one sign the word stays at its limit for thousands of records once
+       the error reverses.
+     - medium
+     - ``integ`` keeps its value on a record where the word is held and the
+       error pushes further out (plan, *Loop filter*).
+     - ``f3_freq_limit``: ``FREQ_BASE`` 0xFFF00000, ``KP`` 8, ``KI`` 4, the
+       word held from the 50th record for 24 records, then off its limit on
+       the first reversed record; the low limit after a core reset; core
+       path unit test at W = 6, 8 and 12
+   * - R3-4
+     - W = 6, clean phases 0, 2000, ..., 10000, window 1 read as -30000: the
+       unwrapped chain steps by a turn and puts the common phase 91 degrees
+       off, against 29 degrees with release 2.1's differences.
+     - low
+     - A window whose magnitude is below a quarter of the last window taken
+       is weak, and the chain steps over it (plan, *Position and timing*).
+     - ``f4_weak_window``, both grades, and the core path unit test (the
+       R3-4 case, the threshold and one below it, two weak windows in a row,
+       a weak last window)
+   * - R3-5
+     - 20 bits hold ``d(W-1)``, but ``D`` reaches 2,162,688 at W = 12, so a
+       build at W = 7 to 12 wraps ``D``.
+     - low
+     - The widths of ``d`` and ``D`` are derived from W in the RTL.
+     - core path unit test at W = 12 with steps of half a turn, ``D`` at
+       -2,162,688

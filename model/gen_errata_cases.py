@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Errata case generator
+# Errata run case generator
 
 import argparse
 import copy
@@ -12,42 +12,84 @@ import gen_cases as g  # noqa: E402
 import ssw_model as m  # noqa: E402
 
 from gen_cases import (APPLY, CONTROL, FREQ_BASE, LOOP_GAIN, OSC_STEP,  # noqa: E402
-                       SMP_STATUS, SPIRAL_NEXT, SYNC_HOLDOFF, SYNC_PATTERN, SYNC_THRESHOLD, WINDOW_LENGTH)
+                       SMP_STATUS, SPIRAL_NEXT, SYNC_HOLDOFF, SYNC_PATTERN, SYNC_THRESHOLD,
+                       WINDOW_LENGTH)
 
 COMMAND = 'python3 model/gen_errata_cases.py'
-DEFAULT_OUT = os.path.join(g.ROOT, 'tests', 'cases', 'errata')
 
-# Erratum codes of the intent file, read by tb/errata_tb.sv
-F2_SAMPLE, F2_CORE, F3, F4 = 0x20, 0x21, 0x30, 0x40
+# Run codes of the intent file, read by tb/errata_tb.sv
+F2_SAMPLE, F2_CORE, RELOAD_SAMPLE, RELOAD_CORE, F3, F4, F4_WEAK = 0x20, 0x21, 0x22, 0x23, 0x30, 0x40, 0x41
 
 MASK32 = 0xFFFFFFFF
+INTENT_FIELDS = 8
+
+# A frame sent from a clk_ring edge raises its request on the tenth edge after it
+REQUEST_EDGE = 10
+
+# Width in ps of the window in which the ring thread finds its clk_ring edge
+PHASE_WINDOW = 600
+
+# core_clk_en passes a two-flop synchronizer and a register, so the gate
+# follows it on the third clk_core edge
+ENABLE_EDGES = 3
 
 
 class PhaseCore(m.Core):
-    """The model's core, keeping the window phases of the last crossing."""
+    """The model's core, keeping the window phases and magnitudes of the last crossing."""
 
     def crossing(self, windows, spiral, number):
-        self.last_phases = [m.cordic(*window.halves())[0] for window in windows]
+        results = [m.cordic(*window.halves()) for window in windows]
+        self.last_phases = [phase for phase, _ in results]
+        self.last_mags = [mag for _, mag in results]
         return super().crossing(windows, spiral, number)
 
 
-class ErrataScenario(g.Scenario):
-    """A scenario that also writes the intent file of its erratum check."""
+class ForcedCrossing(m.Crossing):
+    """A crossing whose samples at some indices are replaced, which the bench forces."""
 
-    def __init__(self, name, num_windows, seed, erratum):
+    def __init__(self, desc, replace):
+        super().__init__(desc.seed, desc.gap_words, desc.gate_words, desc.mark0, desc.spacing,
+                         desc.marks, desc.sync_amp, desc.burst_amp, desc.noise_bits, desc.theta,
+                         desc.fstep, desc.hole, desc.pattern, desc.jitter)
+        self.replace = replace
+
+    def words(self):
+        out = []
+        for index, (samples, gate) in enumerate(super().words()):
+            word = index - self.gap_words
+            samples = [self.replace.get(8 * word + j, sample) for j, sample in enumerate(samples)]
+            out.append((samples, gate))
+        return out
+
+    def forced_words(self):
+        """Gate words that differ from the bench's own synthesis, as (word, packed samples)."""
+        plain = super().words()
+        forced = []
+        for index, (samples, _) in enumerate(self.words()):
+            if samples != plain[index][0]:
+                forced.append((index - self.gap_words, m.pack_word(samples)))
+        return forced
+
+
+class ErrataScenario(g.Scenario):
+    """A scenario that also writes the intent file of its checks and the words to force."""
+
+    def __init__(self, name, num_windows, seed, code):
         super().__init__(name, num_windows, seed)
         self.core = PhaseCore(num_windows)
-        self.erratum = erratum
+        self.code = code
         self.intent = []
+        self.forced = []
 
     def add_intent(self, *fields):
-        """One intent line: 32-bit fields, most significant first, four at most."""
+        """One intent line: 32-bit fields, most significant first, eight at most."""
+        assert len(fields) <= INTENT_FIELDS
         value = 0
         for field in fields:
             value = (value << 32) | (field & MASK32)
-        self.intent.append(value << (32 * (4 - len(fields))))
+        self.intent.append(value << (32 * (INTENT_FIELDS - len(fields))))
 
-    def finish(self, out_dir, watchdog_us=2000):
+    def finish(self, out_dir, watchdog_us=3000):
         for thread in self.ops:
             self.op(thread, 'END')
         base = os.path.join(out_dir, self.name)
@@ -67,10 +109,48 @@ class ErrataScenario(g.Scenario):
         write('_rec.hex', ['%016x' % header] + ['%x%016x' % (flag, record) for record, flag
                                                  in zip(self.records, self.rec_flags)])
         write('_freq.hex', ['%08x' % len(self.freqs)] + ['%08x' % freq for freq in self.freqs])
-        intent_header = (self.erratum << 120) | (self.num_windows << 96) | len(self.intent)
-        write('_intent.hex', ['%032x' % line for line in [intent_header] + self.intent])
-        print('%-18s %4d records %4d freq %4d crossings %4d intent lines' % (
-            self.name, len(self.records), len(self.freqs), len(self.descs), len(self.intent)))
+        first = (((self.code << 24) | (self.num_windows << 16)) << 224) | (len(self.intent) << 192)
+        write('_intent.hex', ['%064x' % line for line in [first] + self.intent])
+        write('_force.hex', ['%024x' % len(self.forced)]
+              + ['%04x%04x%016x' % (crossing, word & 0xFFFF, data)
+                 for crossing, word, data in self.forced])
+        print('%-16s %4d records %4d freq %4d crossings %4d intent lines %3d forced words' % (
+            self.name, len(self.records), len(self.freqs), len(self.descs), len(self.intent),
+            len(self.forced)))
+
+
+def stream(sc, count, offsets, **kwargs):
+    g.stream(sc, count, offsets, **kwargs)
+    return [m.record_fields(record)['spiral'] for record in sc.records[-count:]]
+
+
+def applied_stream(sc, count, offsets):
+    """Plain crossings laid out for the sample set the domain holds, whatever the ring's copies."""
+    cfg = sc.fe.config
+    last_mark = g.MARK0 + (sc.num_windows - 1) * g.SPACING + 3
+    for _ in range(count):
+        s = sc.fe.spiral
+        desc = g.make_desc(sc, g.theta_for(offsets[s] + sc.rng.randint(-150, 150)),
+                           fstep=cfg.osc_step + sc.rng.randint(-1500, 1500),
+                           gate_words=(last_mark + cfg.window_length) // 8 + 3)
+        sc.crossing(desc, expect=1)
+
+
+def ring_phase(phase):
+    """RALIGN op that waits for a clk_ring edge phase ps after a clk_core edge."""
+    assert PHASE_WINDOW < phase < g.CORE_PS - PHASE_WINDOW, phase
+    return dict(b=PHASE_WINDOW, c=phase - PHASE_WINDOW // 2)
+
+
+def edges_to_request(phase):
+    """clk_core and clk_smp edges from the first after an aligned clk_ring edge (phase ps
+    after an edge of theirs) up to the last before the request of a frame sent from it."""
+    lo, hi = phase - PHASE_WINDOW // 2, phase + PHASE_WINDOW // 2
+    request = REQUEST_EDGE * g.RING_PS
+    assert (lo + request) // g.SMP_PS == (hi + request) // g.SMP_PS, phase
+    after = (lo + request) % g.SMP_PS
+    assert 500 < after and (hi + request) % g.SMP_PS < g.SMP_PS - 500, phase
+    return (phase + request) // g.SMP_PS
 
 
 def restore(sc):
@@ -91,19 +171,39 @@ def restore(sc):
     sc.write(CONTROL, cfg.enable | (core.learn << 1) | (core.loop << 2))
 
 
-def stream(sc, count, offsets):
-    g.stream(sc, count, offsets)
-    return [m.record_fields(record)['spiral'] for record in sc.records[-count:]]
-
-
-# F-2, sample side. The RFRAME op writes APPLY with both set bits and pulses
-# rst_ring_n 45 ns after the ring raises the request (two clk_ring cycles), so
-# the request is seen by clk_smp and then dropped with the held set. The
-# crossing that holds the take is made long enough to be open from before the
-# request to about the reset, and its close moves one clk_smp cycle a trial.
-F2_SAMPLE_TRIALS = 16
-F2_SAMPLE_SPACING = 80
+# F-2, sample side. The RFRAME op writes APPLY with both set bits from an
+# aligned clk_ring edge and pulses rst_ring_n 45 ns after the ring raises the
+# request (two clk_ring cycles). A crossing holds the take off from before the
+# request, and its last window closes one clk_smp cycle later in each trial, so
+# that the first cycle in which the set may be taken moves across the reset,
+# from F2_EARLY cycles before the first clk_smp edge after it to F2_LATE after.
+# The sweep runs twice, with the reset early and late in a clk_smp cycle.
 F2_RFRAME_CYCLES = 2
+F2_EARLY, F2_LATE = 8, 8
+F2_SAMPLE_SPACING = 56
+F2_RESET_PHASES = (0.1, 0.85)
+F2_GAP = 3
+
+# Counting clk_smp edges from the last one before the aligned clk_ring edge,
+# the sample thread wakes on edge 1 and the crossing's first word is taken on
+# edge 3. The front end may take a set F2_CLOSE_TO_TAKE edges after the one
+# that takes the crossing's closing word.
+F2_FIRST_WORD_EDGE = 3
+F2_CLOSE_TO_TAKE = 5
+
+
+def f2_sample_sweep():
+    """(ring phase, close word) of each trial."""
+    reset = (REQUEST_EDGE + F2_RFRAME_CYCLES - 1) * g.RING_PS + 5000
+    trials = []
+    for fraction in F2_RESET_PHASES:
+        phase = (round(fraction * g.SMP_PS) - reset) % g.SMP_PS
+        phase = min(max(phase, PHASE_WINDOW + 100), g.SMP_PS - PHASE_WINDOW - 100)
+        first_after = -(-(phase + reset) // g.SMP_PS)
+        for shift in range(-F2_EARLY, F2_LATE):
+            close = first_after + shift - F2_FIRST_WORD_EDGE - F2_GAP - F2_CLOSE_TO_TAKE
+            trials.append((phase, close))
+    return trials
 
 
 def run_f2_sample(num, out):
@@ -111,22 +211,26 @@ def run_f2_sample(num, out):
     g.setup(sc, kp=2, ki=1)
     offsets = g.revolution_offsets(sc, scale=3000)
     stream(sc, 4, offsets)
-    for trial in range(F2_SAMPLE_TRIALS):
+    for phase, close in f2_sample_sweep():
         # Hold the sample thread between crossings while the ring sets up
         sc.sync('smp', 'ring')
         sc.read(SMP_STATUS, (sc.fe.spiral << 8) | 1, 0xFF01)
         sc.write(SPIRAL_NEXT, (sc.fe.spiral + 1) & 0xFF)
 
         # Apply and ring reset under the held crossing
+        sc.op('ring', 'RALIGN', **ring_phase(phase))
         sc.sync('ring', 'smp')
         sc.op('ring', 'RFRAME', b=APPLY, c=F2_RFRAME_CYCLES)
         s = sc.fe.spiral
-        held = g.make_desc(sc, g.theta_for(offsets[s]), spacing=F2_SAMPLE_SPACING,
-                           mark0=g.MARK0 + 8 * trial,
+        mark0 = 8 * close + 4 - g.LENGTH - (num - 1) * F2_SAMPLE_SPACING
+        assert mark0 >= g.MARK0, mark0
+        held = g.make_desc(sc, g.theta_for(offsets[s]), gap=F2_GAP, spacing=F2_SAMPLE_SPACING,
+                           mark0=mark0, jitter=0,
                            fstep=sc.ring[OSC_STEP] + sc.rng.randint(-1500, 1500))
         sc.crossing(held, expect=1)
+        assert held.close_word == close, (held.close_word, close)
         after = stream(sc, 3, offsets)
-        sc.add_intent(held.close_word, s, after[0], 0)
+        sc.add_intent(held.close_word, s, after[0], 0, phase)
         restore(sc)
     sc.sync('smp', 'ring')
     sc.read(SMP_STATUS, (sc.fe.spiral << 8) | 1, 0xFF01)
@@ -139,7 +243,9 @@ def run_f2_sample(num, out):
 # F-2, core side. The core sees the apply request during a gated stretch of
 # exactly CORE_OPEN_EDGES edges, which the record holds off, and the gate
 # opens again after the ring reset. The gate first closes GATE_EDGES[trial]
-# clk_core edges after the held crossing's start word.
+# clk_core edges after the held crossing's start word, so that the edge on
+# which the record lets the set be taken moves across the edges after the
+# gate opens again.
 CORE_OPEN_EDGES = 3
 GATE_EDGES = list(range(50, 67))
 
@@ -193,102 +299,429 @@ def run_f2_core(num, out):
     sc.finish(out)
 
 
-# F-3. The loop's sum taken without the wrap and held to the synthesizer's
-# range, 0 to 2^32 - 1.
-F3_PARTS = (
-    # FREQ_BASE, KP, KI, timing errors of the records in turn
+# Two sample sets and two core sets that differ in every field a record or a
+# frequency word can show. SMP_ENABLE and LOOP stay 1 in both, because a set
+# without them reads no crossing or gives no frequency word, so that none of
+# its other fields could be seen.
+SAMPLE_SETS = (
+    dict(pattern=0xB38F, threshold=360, holdoff=2, length=16, osc=g.OSC, spacing=36),
+    dict(pattern=0x2C6B, threshold=340, holdoff=3, length=23, osc=0x0B851F, spacing=48),
+)
+CORE_SETS = (
+    dict(learn=1, loop=1, kp=3, ki=2, freq_base=0x40000000),
+    dict(learn=0, loop=1, kp=6, ki=5, freq_base=0x7FFF0000),
+)
+SAMPLE_REGISTERS = (('pattern', SYNC_PATTERN), ('threshold', SYNC_THRESHOLD),
+                    ('holdoff', SYNC_HOLDOFF), ('length', WINDOW_LENGTH), ('osc', OSC_STEP))
+
+# Phase of the aligned clk_ring edge after a clk_smp edge, as a share of the period
+RELOAD_PHASE = 0.5
+
+# Time the clock stays stopped or gated after the ring reset, long enough for
+# every register write of the next set
+RELOAD_STOPPED_NS = 8000
+
+# The synchronized request is 1 inside the domain once two of its edges have
+# seen the request, so that the set stays pending while the clock is held
+HELD_COUNT = 2
+
+# clk_smp edges in a stop, from the one after which stop_req rises to the last
+# before the clock stops: two to see the request, eight to drain, one for
+# stop_ack and one for the bench to see it
+STOP_LAST_EDGE = 12
+
+
+def set_desc(sc, sample_set, theta, fstep):
+    """A crossing laid out for a sample set."""
+    num = sc.num_windows
+    last_mark = g.MARK0 + (num - 1) * sample_set['spacing'] + 3
+    gate_words = (last_mark + sample_set['length']) // 8 + 3
+    return m.Crossing(sc.rng.getrandbits(32), 3, gate_words, g.MARK0, sample_set['spacing'], num,
+                      g.SYNC_AMP, 18, 2, theta, fstep, 0, sample_set['pattern'],
+                      sc.rng.getrandbits(32))
+
+
+def set_crossing(sc, sample_set, offsets):
+    """One crossing laid out for a sample set; returns its record."""
+    s = sc.fe.spiral
+    desc = set_desc(sc, sample_set, g.theta_for(offsets[s] + sc.rng.randint(-150, 150)),
+                    sample_set['osc'] + sc.rng.randint(-1500, 1500))
+    sc.crossing(desc, expect=1)
+    return sc.records[-1]
+
+
+# F-2 reload, sample side. The ring applies the held set A again, with SPIRAL_NEXT at
+# the spiral counter so that taking it again changes nothing, while clk_smp
+# stops: the request is seen by COUNT edges before the clock stops, from one
+# (in the synchronizer's first stage) to eleven (taken while the stop drains),
+# each with either set held. The ring is reset with the clock stopped, and the
+# registers of the other set B are written over it while it stays stopped;
+# from HELD_COUNT edges on the first write must be answered busy. After the
+# restart the domain must hold A, taken again or kept, for the probe crossing,
+# and B once its APPLY is done.
+RELOAD_SAMPLE_COUNTS = list(range(1, STOP_LAST_EDGE))
+
+
+def write_sample_set(sc, sample_set, spiral, held):
+    """Write a sample set; with a request held inside the stopped domain the first write
+    must be answered busy."""
+    for number, (field, register) in enumerate(SAMPLE_REGISTERS):
+        sc.write(register, sample_set[field], retry=True, first_busy=held and number == 0)
+    sc.write(SPIRAL_NEXT, spiral, retry=True)
+    core = sc.core.config
+    sc.write(CONTROL, 1 | (core.learn << 1) | (core.loop << 2), retry=True)
+
+
+def run_reload_sample(num, out):
+    sc = ErrataScenario('r3_reload_smp', num, 2203, RELOAD_SAMPLE)
+    g.setup(sc, learn=0, loop=0)
+    offsets = g.revolution_offsets(sc, scale=3000)
+    held = 0
+    for _ in range(2):
+        set_crossing(sc, SAMPLE_SETS[held], offsets)
+    phase = round(RELOAD_PHASE * g.SMP_PS)
+    request_edges = edges_to_request(phase)
+    for count in [count for count in RELOAD_SAMPLE_COUNTS for _ in SAMPLE_SETS]:
+        a_set, b_set = SAMPLE_SETS[held], SAMPLE_SETS[1 - held]
+        counter = sc.fe.spiral
+        b_spiral = (counter + 0x55) & 0xFF
+        sc.idle(10)
+        sc.sync('smp', 'ring')
+        sc.write(SPIRAL_NEXT, counter)
+        a_config = sc.sample_config()
+
+        # Apply A again and stop clk_smp so that the request is seen count edges before it stops
+        idle_words = request_edges - 1 - (STOP_LAST_EDGE + 1 - count)
+        delay_ns = round((idle_words - 1) * g.SMP_PS / 1000)
+        assert idle_words >= 1 and round(delay_ns * 1000 / g.SMP_PS) == idle_words - 1
+        start, stopped, reset_done, probed, applied = [sc.new_event() for _ in range(5)]
+        sc.op('ring', 'RALIGN', **ring_phase(phase))
+        sc.op('ring', 'SIG', b=start)
+        sc.write(APPLY, 1)
+        sc.op('smp', 'WAIT', b=start)
+        sc.delay('smp', delay_ns)
+        sc.op('smp', 'STOP_BEGIN', c=1)
+        sc.fe.stop()
+        sc.op('smp', 'SIG', b=stopped)
+
+        # Reset the ring and write B while the clock stays stopped
+        sc.op('ring', 'WAIT', b=stopped)
+        g.pulse(sc, 'ring', 2, 100)
+        sc.op('ring', 'RDELAY', c=3)
+        sc.ring = dict(g.RING_RESET)
+        sc.op('ring', 'SIG', b=reset_done)
+        write_sample_set(sc, b_set, b_spiral, count >= HELD_COUNT)
+
+        # Restart, then read a crossing laid out for A
+        sc.op('smp', 'WAIT', b=reset_done)
+        sc.delay('smp', RELOAD_STOPPED_NS)
+        sc.op('smp', 'STOP_END')
+        sc.fe.apply(a_config)
+        probe = set_crossing(sc, a_set, offsets)
+        sc.op('smp', 'SIG', b=probed)
+
+        # Apply B once the probe has passed. The ring does not wait for the probe's
+        # record, which a domain that lost A never sends.
+        sc.op('ring', 'WAIT', b=probed)
+        sc.write(APPLY, 1, retry=True)
+        sc.poll(APPLY, 0, 1)
+        b_config = sc.sample_config()
+        assert all(getattr(a_config, name) != getattr(b_config, name)
+                   for name in ('pattern', 'threshold', 'holdoff', 'window_length', 'osc_step',
+                                'spiral_next')), (vars(a_config), vars(b_config))
+        sc.fe.apply(b_config)
+        sc.op('ring', 'SIG', b=applied)
+        sc.op('smp', 'WAIT', b=applied)
+        first_b = set_crossing(sc, b_set, offsets)
+        set_crossing(sc, b_set, offsets)
+        sc.add_intent(count, held, probe >> 32, probe, first_b >> 32, first_b, phase)
+        held = 1 - held
+    sc.idle(20)
+    sc.finish(out, watchdog_us=4000)
+
+
+# F-2 reload, core side. The ring applies the held core set A again while the gate
+# closes, so that the core sees the request on COUNT gated edges before the
+# gate holds its clock, from none to five, each with either set held. The ring
+# is reset with the gate closed and the registers of the other set B are
+# written over it; from HELD_COUNT edges on the first write must be answered
+# busy. After the gate opens the probe crossing's record and frequency word
+# must come under A, and those after B's APPLY under B.
+RELOAD_CORE_COUNTS = list(range(0, 6))
+
+
+def write_core_set(sc, core_set, held):
+    """Write a core set; with a request held inside the gated core the first write must be
+    answered busy."""
+    sc.write(LOOP_GAIN, core_set['kp'] | (core_set['ki'] << 4), retry=True, first_busy=held)
+    sc.write(FREQ_BASE, core_set['freq_base'], retry=True)
+    sc.write(CONTROL, sc.fe.config.enable | (core_set['learn'] << 1) | (core_set['loop'] << 2),
+             retry=True)
+
+
+def run_reload_core(num, out):
+    sc = ErrataScenario('r3_reload_core', num, 2204, RELOAD_CORE)
+    a_set = CORE_SETS[0]
+    g.setup(sc, learn=a_set['learn'], loop=a_set['loop'], kp=a_set['kp'], ki=a_set['ki'],
+            freq_base=a_set['freq_base'])
+    offsets = g.revolution_offsets(sc, scale=3000)
+    applied_stream(sc, 3, offsets)
+    held = 0
+    phase = round(RELOAD_PHASE * g.CORE_PS)
+    request_edges = edges_to_request(phase)
+    for count in [count for count in RELOAD_CORE_COUNTS for _ in CORE_SETS]:
+        a_set, b_set = CORE_SETS[held], CORE_SETS[1 - held]
+        sc.idle(10)
+        sc.sync('smp', 'ring')
+        sc.wait_records()
+        a_config = sc.core_config()
+
+        # Apply A again and close the gate on the count-th clk_core edge after the request
+        start, closed, reset_done, opened, probed, applied = [sc.new_event() for _ in range(6)]
+        sc.op('ring', 'RALIGN', **ring_phase(phase))
+        sc.op('ring', 'SIG', b=start)
+        sc.write(APPLY, 2)
+        sc.op('core', 'WAIT', b=start)
+        close_edge = request_edges + count - ENABLE_EDGES - 1
+        sc.op('core', 'GATE', b=0, c=(2 << 28) | (close_edge * g.CORE_PS + g.CORE_PS // 2))
+        sc.op('core', 'SIG', b=closed)
+
+        # Reset the ring and write B with the gate closed
+        sc.op('ring', 'WAIT', b=closed)
+        g.pulse(sc, 'ring', 2, 100)
+        sc.op('ring', 'RDELAY', c=3)
+        sc.ring = dict(g.RING_RESET)
+        sc.op('ring', 'SIG', b=reset_done)
+        write_core_set(sc, b_set, count >= HELD_COUNT)
+
+        # Open the gate, then send a crossing whose record comes under A
+        sc.op('core', 'WAIT', b=reset_done)
+        sc.delay('core', RELOAD_STOPPED_NS)
+        sc.op('core', 'GATE', b=1)
+        sc.op('core', 'SIG', b=opened)
+        sc.op('smp', 'WAIT', b=opened)
+        sc.core.apply(a_config)
+        applied_stream(sc, 1, offsets)
+        probe, probe_freq = sc.records[-1], sc.freqs[-1]
+        sc.op('smp', 'SIG', b=probed)
+
+        # Apply B once the probe's record is out
+        sc.op('ring', 'WAIT', b=probed)
+        sc.wait_records()
+        sc.write(APPLY, 2, retry=True)
+        sc.poll(APPLY, 0, 2)
+        b_config = sc.core_config()
+        assert all(getattr(a_config, name) != getattr(b_config, name)
+                   for name in ('learn', 'kp', 'ki', 'freq_base')), (vars(a_config),
+                                                                     vars(b_config))
+        sc.core.apply(b_config)
+        sc.op('ring', 'SIG', b=applied)
+        sc.op('smp', 'WAIT', b=applied)
+        applied_stream(sc, 2, offsets)
+        first_b, first_b_freq = sc.records[-2], sc.freqs[-2]
+        sc.add_intent(count, held, probe >> 32, probe, probe_freq, first_b >> 32, first_b,
+                      first_b_freq)
+        held = 1 - held
+    sc.idle(20)
+    sc.finish(out, watchdog_us=4000)
+
+
+# F-3. The word is held at the synthesizer's limits: FREQ_BASE near each limit,
+# KP 8 and KI 4, an error of 1000 on every record until the word has stood at
+# the limit for F3_HELD records, then the error of the other sign, which must
+# bring the word off the limit at once. A core reset clears the integrator
+# between the two limits. Then errors of both signs and of several sizes near
+# each limit.
+F3_LIMITS = ((0xFFF00000, 1000), (0x00100000, -1000))
+F3_GAINS = (8, 4)
+F3_HELD = 24
+F3_BACK = 6
+F3_LONGEST = 100
+F3_MIXED = (
     (0xFFF00000, 8, 4, (-2000, -1000, 0, 1000, 2000, 3000, 4000, 4000, 3000, 2000, 0)),
     (0x00100000, 8, 4, (0, -1000, -2000, -3000, -4000, -5000, -4000, -3000, -1000, 0)),
 )
 
 
-def intended_word(freq_base, kp, timing, integ):
-    return max(0, min(MASK32, freq_base + (timing << kp) + integ))
-
-
 def timed_crossing(sc, target):
-    """A crossing whose record has the timing error target, found on a copy of the model."""
+    """A crossing whose record has the timing error target, found on a copy of the model.
+
+    The samples are quantized, so the timing moves in steps with the burst's phase; where
+    the search stalls on a step, it starts again with a little noise of another draw.
+    """
     s = sc.fe.spiral
-    phase = target
-    for _ in range(8):
-        fe = copy.deepcopy(sc.fe)
-        core = copy.deepcopy(sc.core)
-        desc = g.make_desc(sc, g.theta_for(phase), noise_bits=0, jitter=0)
-        record = None
-        for samples, gate in desc.words():
-            for word in fe.take_word(samples, gate):
-                result = core.take_word(word)
-                if result is not None:
-                    record = result[0]
-        error = m.wrap16(target - m.record_fields(record)['timing'])
-        if abs(error) <= 2:
-            break
-        phase += error
-    assert m.record_fields(record)['spiral'] == s
-    return desc
+    best = None
+    for attempt in range(16):
+        phase = target
+        for _ in range(12):
+            fe = copy.deepcopy(sc.fe)
+            core = copy.deepcopy(sc.core)
+            desc = g.make_desc(sc, g.theta_for(phase), noise_bits=min(attempt, 1), jitter=0)
+            record = None
+            for samples, gate in desc.words():
+                for word in fe.take_word(samples, gate):
+                    result = core.take_word(word)
+                    if result is not None:
+                        record = result[0]
+            assert m.record_fields(record)['spiral'] == s
+            error = m.wrap16(target - m.record_fields(record)['timing'])
+            if best is None or abs(error) < abs(best[0]):
+                best = (error, desc)
+            if error == 0:
+                return desc
+            phase += error
+    assert abs(best[0]) <= 4, best[0]
+    return best[1]
+
+
+def f3_record(sc, target):
+    """One record through the loop; returns the intent fields of its frequency word."""
+    sc.crossing(timed_crossing(sc, target), expect=1)
+    timing = m.record_fields(sc.records[-1])['timing']
+    core = sc.core.config
+    return (sc.freqs[-1], core.freq_base, ((timing & 0xFFFF) << 16) | (core.kp << 8) | core.ki,
+            sc.core.integ)
+
+
+def f3_set(sc, freq_base, kp, ki):
+    sc.sync('smp', 'ring')
+    sc.write(LOOP_GAIN, kp | (ki << 4))
+    sc.write(FREQ_BASE, freq_base)
+    sc.apply(2)
+
+
+def f3_core_reset(sc):
+    """Reset the core between the limits, so that each stretch starts from integ 0."""
+    sc.idle(10)
+    sc.sync('smp', 'ring')
+    sc.wait_records()
+    sc.op('ring', 'DELAY', c=200)
+    sc.sync('ring', 'core')
+    g.pulse(sc, 'core', 1, 40)
+    sc.core.reset()
+    sc.sync('core', 'ring')
+    g.after_core_reset(sc)
 
 
 def run_f3(num, out):
     sc = ErrataScenario('f3_freq_limit', num, 2301, F3)
-    wrapped = 0
-    for part, (freq_base, kp, ki, errors) in enumerate(F3_PARTS):
+    kp, ki = F3_GAINS
+    for part, (freq_base, error) in enumerate(F3_LIMITS):
         if part == 0:
             g.setup(sc, learn=0, loop=1, kp=kp, ki=ki, freq_base=freq_base)
         else:
-            sc.sync('smp', 'ring')
             sc.write(LOOP_GAIN, kp | (ki << 4))
             sc.write(FREQ_BASE, freq_base)
-            sc.apply(2)
+            f3_core_reset(sc)
+        limit = MASK32 if error > 0 else 0
+        held = 0
+        for _ in range(F3_LONGEST):
+            fields = f3_record(sc, error)
+            sc.add_intent(*fields)
+            held = held + 1 if fields[0] == limit else 0
+            if held == F3_HELD:
+                break
+        assert held == F3_HELD, 'the word never stood at the limit for %d records' % F3_HELD
+        stopped = sc.core.integ
+        for back in range(F3_BACK):
+            fields = f3_record(sc, -error)
+            sc.add_intent(*fields)
+            assert back > 0 or fields[0] != limit, 'the word stays at the limit'
+        print('  FREQ_BASE %08x: integ held at %d, the first record of the other sign gives '
+              '%08x' % (freq_base, stopped, sc.intent[-F3_BACK] >> 224))
+    for freq_base, kp, ki, errors in F3_MIXED:
+        f3_set(sc, freq_base, kp, ki)
         for target in errors:
-            sc.crossing(timed_crossing(sc, target), expect=1)
-            record = m.record_fields(sc.records[-1])
-            timing = record['timing']
-            intended = intended_word(freq_base, kp, timing, sc.core.integ)
-            if intended != sc.freqs[-1]:
-                wrapped += 1
-            sc.add_intent(intended, freq_base, ((timing & 0xFFFF) << 16) | (kp << 8) | ki,
-                          sc.core.integ)
-    assert wrapped >= 2, 'no wrapped frequency word in the F-3 case'
+            sc.add_intent(*f3_record(sc, target))
     sc.idle(20)
     sc.finish(out)
 
 
-# F-4. The position is swept across half a turn by the burst's frequency
-# against the reference; the marks are evenly spaced and without jitter, so
-# the position is STEP_PER_POSITION times the frequency offset.
+# F-4. The intent holds each record's window phases and magnitudes from the
+# model's CORDIC, from which the check forms the unwrapped chain itself. The
+# learning is off and the applied table clear, so the timing is the common
+# phase.
+def add_window_intent(sc, tag):
+    phases, mags = sc.core.last_phases, sc.core.last_mags
+    assert len(phases) <= 2 * (INTENT_FIELDS - 1)
+    spiral = m.record_fields(sc.records[-1])['spiral']
+    assert sc.core.applied[spiral] == 0, spiral
+    packed = [phases[i] | ((phases[i + 1] if i + 1 < len(phases) else 0) << 16)
+              for i in range(0, len(phases), 2)]
+    sc.add_intent(tag, *packed)
+    for first in range(0, len(mags), INTENT_FIELDS):
+        sc.add_intent(*mags[first:first + INTENT_FIELDS])
+
+
+# F-4 sweep. The position is swept across half a turn by the burst's frequency
+# against the reference; the marks are evenly spaced and without jitter, so the
+# phase advances alike from window to window.
 F4_POSITIONS = list(range(29000, 37001, 500))
-
-
-def continuous_timing(sc):
-    """Timing of the last record with the window differences unwrapped in turn."""
-    phases = sc.core.last_phases
-    num = sc.num_windows
-    differences = [0]
-    for i in range(1, num):
-        differences.append(differences[-1] + m.wrap16(phases[i] - phases[i - 1]))
-    ratio = int(round(65536 / num))
-    common = (phases[0] + ((sum(differences) * ratio) >> 16)) & 0xFFFF
-    spec_common = (phases[0] + ((sum(m.wrap16(p - phases[0]) for p in phases) * ratio) >> 16)) & 0xFFFF
-    timing = m.record_fields(sc.records[-1])['timing']
-    return m.wrap16(timing + common - spec_common)
 
 
 def run_f4(num, out):
     sc = ErrataScenario('f4_half_turn', num, 2401, F4)
     g.setup(sc, learn=0, loop=0)
     span = (num - 1) * g.SPACING
-    jumps = 0
     for position in F4_POSITIONS:
         offset = (position * 256 + span // 2) // span
         desc = g.make_desc(sc, g.theta_for(0x2000), jitter=0, fstep=g.OSC + offset)
         sc.crossing(desc, expect=1)
-        record = m.record_fields(sc.records[-1])
-        continuous = continuous_timing(sc)
-        if continuous != record['timing']:
-            jumps += 1
-        sc.add_intent(position, record['position'] & 0xFFFF, continuous & 0xFFFF,
-                      record['timing'] & 0xFFFF)
-    assert jumps > 0, 'the F-4 sweep never passes half a turn'
+        add_window_intent(sc, position)
+    sc.idle(20)
+    sc.finish(out)
+
+
+# F-4 with weak windows. The windows step by about the same phase; the
+# samples of the windows named are forced to a burst of another amplitude,
+# offset in phase. The first two cases have one weak middle window: at W = 6
+# a position of about 13,000, with window 1 read about half a turn off at a
+# tenth of the magnitude. Amplitudes 3 to 6 and 18 in the seventh to eleventh
+# cases put window 2 on both sides of a quarter of window 1's magnitude.
+F4_WEAK_CASES = (
+    # phase step, theta, {window: (amplitude, phase offset)}
+    (2000, 0x0000, {1: (2, -32000)}),
+    (2000, 0x4000, {1: (2, -32000)}),
+    (7000, 0x2000, {2: (2, 30000)}),
+    (7000, 0x2000, {3: (2, -30000)}),
+    (6800, 0x1000, {2: (2, 28000), 3: (2, -28000)}),
+    (6000, 0x3000, {5: (2, 25000)}),
+    (6500, 0x2000, {2: (3, 30000)}),
+    (6500, 0x2000, {2: (4, 30000)}),
+    (6500, 0x2000, {2: (5, 30000)}),
+    (6500, 0x2000, {2: (6, 30000)}),
+    (6500, 0x2000, {2: (18, 30000)}),
+    (5000, 0x6000, {4: (2, 31000)}),
+)
+
+
+def weak_crossing(sc, step, theta, weak):
+    """A crossing with windows stepping by step and the weak windows forced."""
+    length = sc.fe.config.window_length
+    offset = (step * 256 + g.SPACING // 2) // g.SPACING
+    desc = g.make_desc(sc, g.theta_for(theta), jitter=0, noise_bits=0, fstep=g.OSC + offset)
+    replace = {}
+    for window, (amplitude, shift) in weak.items():
+        mark = desc.mark_positions()[window]
+        for n in range(mark + 1, mark + length + 1):
+            k = (((desc.theta + (shift << 8) + n * desc.fstep) & m.MASK24) >> 16)
+            replace[n] = max(-32, min(31, (amplitude * m.COS[k]) >> 7))
+    return ForcedCrossing(desc, replace)
+
+
+def run_f4_weak(num, out):
+    sc = ErrataScenario('f4_weak_window', num, 2402, F4_WEAK)
+    g.setup(sc, learn=0, loop=0)
+    for number, (step, theta, weak) in enumerate(F4_WEAK_CASES):
+        desc = weak_crossing(sc, step, theta, weak)
+        index = len(sc.descs)
+        sc.crossing(desc, expect=1)
+        for word, data in desc.forced_words():
+            sc.forced.append((index, word, data))
+        mags = sc.core.last_mags
+        kept = m.window_chain(sc.core.last_phases, mags)
+        print('  case %d: magnitudes %s, differences %s' % (number, mags, kept))
+        add_window_intent(sc, number)
     sc.idle(20)
     sc.finish(out)
 
@@ -296,29 +729,59 @@ def run_f4(num, out):
 RUNS = [
     ('f2_sample_apply', run_f2_sample),
     ('f2_core_gate', run_f2_core),
+    ('r3_reload_smp', run_reload_sample),
+    ('r3_reload_core', run_reload_core),
     ('f3_freq_limit', run_f3),
     ('f4_half_turn', run_f4),
+    ('f4_weak_window', run_f4_weak),
 ]
 
 
 def main():
     global COMMAND
     windows = g.design_windows()
-    parser = argparse.ArgumentParser(description='Write the errata cases at 150 MHz')
-    parser.add_argument('--out', default=DEFAULT_OUT,
-                        help='folder of the cases (default tests/cases/errata)')
+    parser = argparse.ArgumentParser(description='Write the errata runs\' cases of one speed grade')
+    parser.add_argument('--core-ps', type=int, default=g.DEFAULT_PERIOD_PS,
+                        help='clk_core period in ps (default %d)' % g.DEFAULT_PERIOD_PS)
+    parser.add_argument('--smp-ps', type=int, default=None,
+                        help='clk_smp period in ps (default: the clk_core period)')
+    parser.add_argument('--out', default=g.DEFAULT_OUT,
+                        help='folder of the case set (default tests/cases, the 133 MHz grade)')
     parser.add_argument('--only', default=None)
     args = parser.parse_args()
-    g.use_periods(6666, 6666)
+    if args.smp_ps is None:
+        args.smp_ps = args.core_ps
+    if args.smp_ps != args.core_ps:
+        parser.error('the runs align clk_smp edges by clk_core edges, so the periods must be equal')
+    if args.only and args.only not in dict(RUNS):
+        parser.error('no run %s; the runs are %s' % (args.only, ', '.join(dict(RUNS))))
+    g.use_periods(args.core_ps, args.smp_ps)
+
+    # Record the arguments that differ from the defaults
+    words = [COMMAND]
+    if args.core_ps != g.DEFAULT_PERIOD_PS:
+        words += ['--core-ps', str(args.core_ps), '--smp-ps', str(args.smp_ps)]
     out = os.path.abspath(args.out)
-    if out != DEFAULT_OUT:
-        COMMAND += ' --out ' + os.path.relpath(out, g.ROOT)
-    print('errata cases for clk_core and clk_smp 6666 ps, W = %d, in %s' % (windows, args.out))
-    os.makedirs(args.out, exist_ok=True)
+    if out != g.DEFAULT_OUT:
+        words += ['--out', os.path.relpath(out, g.ROOT) if out.startswith(g.ROOT + os.sep) else out]
+    COMMAND = ' '.join(words)
+
+    # The runs share the set's periods.hex and cos.hex, so check them first
+    periods = os.path.join(out, 'periods.hex')
+    if not os.path.exists(periods):
+        sys.exit('gen_errata_cases: no %s; write the case set first (make cases)' % periods)
+    with open(periods) as f:
+        values = [int(line, 16) for line in f if not line.startswith('//')]
+    if values != [g.CORE_PS, g.SMP_PS]:
+        sys.exit('gen_errata_cases: %s is for clk_core %d ps and clk_smp %d ps, not %d and %d' % (
+            periods, values[0], values[1], g.CORE_PS, g.SMP_PS))
+
+    print('errata runs for clk_core and clk_smp %d ps, W = %d, in %s' % (g.CORE_PS, windows,
+                                                                        args.out))
     for name, func in RUNS:
         if args.only and name != args.only:
             continue
-        func(windows, args.out)
+        func(windows, out)
 
 
 if __name__ == '__main__':

@@ -1,13 +1,12 @@
 # Stop-restart draws
 
 # Further draws of the stop_restart case, each with its own generator seed
-# (model/gen_draws.py). They lie in the 150 MHz case set only, so they always
-# run at that grade, whatever GRADE picks. The stimulus comes from the case
-# files alone, so one simulator seed is run.
+# (model/gen_draws.py), in both case sets with the same seeds. GRADE picks the
+# set and the clock period. The stimulus comes from the case files alone, so
+# one simulator seed is run.
 DRAWS := stop_restart_2 stop_restart_3 stop_restart_4
-DRAWS_DIR := $(BUILD)/draws
+DRAWS_DIR := $(BUILD)/draws$(GRADE_SUFFIX)
 DRAWS_SEED := 1
-DRAWS_GRADE_ARGS := $(FOURSTATE_GRADE_150)
 NETLIST ?= $(FINAL_NETLIST)
 DRAWS_NETLIST_DIR ?= $(DRAWS_DIR)/netlist
 
@@ -16,8 +15,9 @@ DRAWS_NETLIST_TARGETS := $(addprefix draw-netlist-,$(DRAWS))
 
 .PHONY: draws draws-netlist draws-cases test-draws-acceptance $(DRAWS_RTL_TARGETS) $(DRAWS_NETLIST_TARGETS)
 
-# Write the draws into the 150 MHz set
+# Write the draws into both sets
 draws-cases:
+	$(PYTHON) model/gen_draws.py --core-ps 7518 --smp-ps 7518 --out tests/cases
 	$(PYTHON) model/gen_draws.py
 
 # Run each draw in four states on the RTL, then hold it to the stop-restart
@@ -28,19 +28,17 @@ draws: $(DRAWS_RTL_TARGETS)
 
 $(DRAWS_RTL_TARGETS): FOURSTATE_RUNS = $(patsubst draw-rtl-%,%,$@)
 $(DRAWS_RTL_TARGETS): FOURSTATE_SEEDS = $(DRAWS_SEED)
-$(DRAWS_RTL_TARGETS): FOURSTATE_GRADE_ARGS = $(DRAWS_GRADE_ARGS)
 $(DRAWS_RTL_TARGETS): $(SOURCE_DONE)
 	$(call FOURSTATE_RUN,$(SOURCE_DIR),$(abspath $(DRAWS_DIR)/rtl))
 
 # Run each draw on a netlist (NETLIST, by default the tree's final netlist,
-# which is the 150 MHz layout's with GRADE=150), each in a folder of its own,
-# so that make -j3 runs them side by side
+# which GRADE and LAYOUT pick), each in a folder of its own, so that make -j3
+# runs them side by side
 draws-netlist: $(DRAWS_NETLIST_TARGETS)
 	$(PYTHON) scripts/acceptance.py --draws $(foreach draw,$(DRAWS),$(DRAWS_NETLIST_DIR)/$(draw)/$(draw).$(DRAWS_SEED).log)
 
 $(DRAWS_NETLIST_TARGETS): FOURSTATE_RUNS = $(patsubst draw-netlist-%,%,$@)
 $(DRAWS_NETLIST_TARGETS): FOURSTATE_SEEDS = $(DRAWS_SEED)
-$(DRAWS_NETLIST_TARGETS): FOURSTATE_GRADE_ARGS = $(DRAWS_GRADE_ARGS)
 $(DRAWS_NETLIST_TARGETS): draw-netlist-%: $(SOURCE_DONE)
 	@test -f $(NETLIST) || { echo "Missing $(NETLIST): give NETLIST or run make $(notdir $(basename $(FINAL_DONE)))"; exit 1; }
 	$(call FOURSTATE_NETLIST_RUN,$(NETLIST),$(abspath $(DRAWS_NETLIST_DIR))/$*,$(SOURCE_DIR))
