@@ -7,17 +7,30 @@ include tools/layout.mk
 BUILD := build
 
 # Speed grade: 133 (the default, release 1.1's) or 150. It picks the
-# constraints, the sign-off configuration, the layout's build folders and the
-# bench's case set.
+# constraints, the sign-off configuration, the bench's case set and the
+# folders of the own checks and views.
 GRADE ?= 133
 GRADE_BUILD_133 := $(BUILD)
 GRADE_BUILD_150 := $(BUILD)/grade_150
 GRADE_SUFFIX_150 := _150
-LAYOUT_BUILD := $(GRADE_BUILD_$(GRADE))
-ifeq ($(LAYOUT_BUILD),)
+ifeq ($(GRADE_BUILD_$(GRADE)),)
 $(error GRADE is 133 or 150, not $(GRADE))
 endif
 GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+
+# Speed grade whose flow lays out the die. Release 3.0 is one die for both
+# grades, laid out by the 150 MHz flow in build/grade_150, and the checks,
+# views and sign-off of GRADE=133 read that die with the 133 MHz grade's
+# constraints and case set. At a grade other than DIE_GRADE every layout
+# stage is handed to a make call at DIE_GRADE, and the own checks and views
+# of the grade go to build/die_150 (GRADE_BUILD of the grade, then
+# die_DIE_GRADE). DIE_GRADE=133 gives the 133 MHz grade a layout of its own
+# in build/flow again.
+DIE_GRADE ?= 150
+LAYOUT_BUILD := $(GRADE_BUILD_$(DIE_GRADE))
+ifeq ($(LAYOUT_BUILD),)
+$(error DIE_GRADE is 133 or 150, not $(DIE_GRADE))
+endif
 FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 SHIFT_SDC := constraints/shift$(GRADE_SUFFIX).sdc
 export LAYOUT_BUILD_DIR := $(abspath $(LAYOUT_BUILD))
@@ -48,8 +61,13 @@ FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/placed.def
 START_STAGES_DIR := $(STAGES_DIR)
 PLACE_DONE := $(FLOW_DIR)/place.done
 CTS_DONE := $(FLOW_DIR)/cts.done
+ifeq ($(GRADE),$(DIE_GRADE))
 CHECK_DIR := $(FLOW_DIR)
 CHECK_BUILD := $(LAYOUT_BUILD)
+else
+CHECK_BUILD := $(GRADE_BUILD_$(GRADE))/die_$(DIE_GRADE)
+CHECK_DIR := $(CHECK_BUILD)
+endif
 else ifeq ($(LAYOUT)$(GRADE),eco150)
 FINAL_DIR := $(ECO_STAGES_DIR)
 FINAL_DONE := $(ECO_DIR)/eco.done
@@ -67,7 +85,8 @@ endif
 SOURCE_DIR := .
 SOURCE_DONE :=
 SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
-FOURSTATE_RUNS += table_gate burst_full table_discard
+FOURSTATE_RUNS += table_gate burst_full table_discard f2_sample_apply f2_core_gate r3_reload_smp r3_reload_core \
+    f3_freq_limit f4_half_turn
 
 FLOORPLAN_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -82,7 +101,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(CONSTRAINTS) tools/tools.mk flow/des
     flow/floorplan.tcl flow/tapcell.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
     flow/pdn.tcl flow/check_grid.tcl flow/write_def.tcl
 PLACE_INPUTS := $(STAGES_DIR)/2_floorplan.odb $(STAGES_DIR)/2_floorplan.sdc flow/config.mk \
-    flow/scan_stitch.tcl flow/spare_cells.tcl flow/check_place.tcl flow/check_grid.tcl flow/report_timing.tcl $(CONSTRAINTS) $(SHIFT_CONSTRAINTS) \
+    flow/scan_stitch.tcl flow/spare_cells.tcl flow/sram_capture.tcl flow/pre_detail_place.tcl flow/check_place.tcl flow/check_grid.tcl flow/report_timing.tcl $(CONSTRAINTS) $(SHIFT_CONSTRAINTS) \
     flow/pre_resize.tcl flow/port_buffers.tcl flow/check_ports.tcl $(LAYOUT_TOOL_INPUTS)
 
 IMAGE_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(MACRO_LEF_FILES)
@@ -101,6 +120,7 @@ endef
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
+ifeq ($(GRADE),$(DIE_GRADE))
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -f $(FILE_LIST) || { echo "Missing $(FILE_LIST)"; exit 1; }
 	$(call stamp,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS))
@@ -111,6 +131,12 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(PYTHON) flow/unit_cells.py $@ > $(SYNTH_DIR)/unit_cells.txt
 	@cat $(SYNTH_DIR)/unit_cells.txt
+else
+# Lay out the die at its own grade, whose constraints and stamps it was built
+# with, so that a call at this grade never builds it again with its own
+$(SYNTH_DIR)/$(TOP).v $(foreach stage,floorplan place cts grt route gds,$(FLOW_DIR)/$(stage).done): FORCE
+	$(MAKE) --no-print-directory $@ GRADE=$(DIE_GRADE)
+endif
 
 # Logic cells for each number of windows that the latency budget allows, for the choice of W
 WINDOW_CHOICES := 6 7 8 9 10 11 12
@@ -133,6 +159,7 @@ equiv: $(SYNTH_DIR)/$(TOP).v tools/equiv.yaml
 # Floorplan, scan swap and power grid
 floorplan: $(FLOW_DIR)/floorplan.done
 
+ifeq ($(GRADE),$(DIE_GRADE))
 $(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(FLOW_HOME))
 
@@ -151,8 +178,12 @@ $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sha
 	@grep "^Floorplan:\|^Scan:\|^Supply:" $(LOGS_DIR)/2_*.log
 	touch $@
 
+endif
+
 # Placement, scan stitching and the checks after it
 place: $(FLOW_DIR)/place.done
+
+ifeq ($(GRADE),$(DIE_GRADE))
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.done FORCE
 	$(call stamp,$(PLACE_INPUTS),$(TOOL_VERSIONS))
@@ -172,8 +203,9 @@ $(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sha
 	        $(PNR_CMD) flow/report_timing.tcl > $(FLOW_DIR)/timing_$${mode}_$$corner.txt 2>&1 || exit 1; \
 	    echo "mode $$mode"; grep -E "^(corner|setup_|hold_)|^Warning" $(FLOW_DIR)/timing_$${mode}_$$corner.txt; \
 	done
-	@grep "^Scan:\|^Check:\|^Supply:\|^Ports:" $(LOGS_DIR)/3_*.log
+	@grep "^Scan:\|^Check:\|^Supply:\|^Ports:\|^SRAM capture: [0-9]" $(LOGS_DIR)/3_*.log
 	touch $@
+endif
 
 # Picture of the placed design
 image: $(FLOW_DIR)/placed.png
@@ -190,6 +222,7 @@ check-floorplan: $(PLACE_DONE)
 
 # The check must fail on a placed design with one table rotated
 test-check-floorplan: $(PLACE_DONE)
+	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) tests/cases/floorplan/rotate_macro.py $(FLOORPLAN_CHECK_DEF) $(CHECK_DIR)/rotated.def
 	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(IMAGE_LEFS) \
 	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def --placed-def $(CHECK_DIR)/rotated.def; then \
@@ -198,10 +231,11 @@ test-check-floorplan: $(PLACE_DONE)
 
 # Constraints and taps before routing, by the sign-off tool
 early: $(FLOW_DIR)/place.done
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(LAYOUT_BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(CHECK_BUILD)/signoff/early
 
+# Only a call at DIE_GRADE removes the die
 clean:
-	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/* $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) $(if $(filter $(GRADE),$(DIE_GRADE)),$(SYNTH_DIR)/* $(FLOW_DIR)/*,$(CHECK_BUILD))
 
 FORCE:
 
@@ -223,19 +257,23 @@ test:
 	    || failed=1; \
 	exit $$failed
 
-# Testbench cases of both speed grades, from the reference model, with the
-# reproduction runs of release 2.1, the further stop-restart draws and the
-# errata runs
+# Testbench cases of both speed grades, from the reference model: each set's
+# runs, the SRAM reset sweep, the reproduction runs of release 2.1, the further
+# stop-restart draws and the errata runs. CASES_DIR writes the sets elsewhere,
+# as the comparison with release 2.1 does (scripts/cases.mk).
+CASES_DIR ?= tests/cases
 .PHONY: cases
 cases:
-	$(PYTHON) model/gen_cases.py
-	$(PYTHON) model/gen_cases.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
-	$(PYTHON) model/gen_sram_reset.py
-	$(PYTHON) model/gen_sram_reset.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
-	$(PYTHON) model/gen_eco_cases.py
-	$(PYTHON) model/gen_eco_cases.py --core-ps 6666 --smp-ps 6666 --out tests/cases/grade_150
-	$(PYTHON) model/gen_draws.py
-	$(PYTHON) model/gen_errata_cases.py
+	$(PYTHON) model/gen_cases.py --out $(CASES_DIR)
+	$(PYTHON) model/gen_cases.py --core-ps 6666 --smp-ps 6666 --out $(CASES_DIR)/grade_150
+	$(PYTHON) model/gen_sram_reset.py --out $(CASES_DIR)
+	$(PYTHON) model/gen_sram_reset.py --core-ps 6666 --smp-ps 6666 --out $(CASES_DIR)/grade_150
+	$(PYTHON) model/gen_eco_cases.py --out $(CASES_DIR)
+	$(PYTHON) model/gen_eco_cases.py --core-ps 6666 --smp-ps 6666 --out $(CASES_DIR)/grade_150
+	$(PYTHON) model/gen_draws.py --core-ps 7518 --smp-ps 7518 --out $(CASES_DIR)
+	$(PYTHON) model/gen_draws.py --out $(CASES_DIR)/grade_150
+	$(PYTHON) model/gen_errata_cases.py --out $(CASES_DIR)
+	$(PYTHON) model/gen_errata_cases.py --core-ps 6666 --smp-ps 6666 --out $(CASES_DIR)/grade_150
 
 # Stages after placement
 
@@ -268,6 +306,7 @@ endef
 # Clock tree, reset trees, and setup and hold repair at both corners
 cts: $(FLOW_DIR)/cts.done
 
+ifeq ($(GRADE),$(DIE_GRADE))
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.done FORCE
 	$(call stamp,$(CTS_INPUTS),$(TOOL_VERSIONS))
 
@@ -285,9 +324,13 @@ $(FLOW_DIR)/cts.done: $(FLOW_DIR)/cts.sha
 	done
 	touch $@
 
+endif
+
 # Global routing, with the repairs on its wires and antenna repair. The gate
 # stops before detailed routing on any overflow or a setup miss over 0.1 ns.
 grt: $(FLOW_DIR)/grt.done
+
+ifeq ($(GRADE),$(DIE_GRADE))
 
 $(FLOW_DIR)/grt.sha: $(FLOW_DIR)/cts.done FORCE
 	$(call stamp,$(STAGES_DIR)/4_cts.odb $(STAGES_DIR)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/check_grt.py flow/check_ports.tcl,$(TOOL_VERSIONS))
@@ -301,8 +344,12 @@ $(FLOW_DIR)/grt.done: $(FLOW_DIR)/grt.sha
 	$(PYTHON) flow/check_grt.py $(LOGS_DIR)/5_1_grt.log $(REPORTS_DIR)/5_global_route.rpt --max-overflow 0 --min-setup-slack -0.1
 	touch $@
 
+endif
+
 # Detailed routing and fill
 route: $(FLOW_DIR)/route.done
+
+ifeq ($(GRADE),$(DIE_GRADE))
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/grt.done FORCE
 	$(call stamp,$(STAGES_DIR)/5_1_grt.odb $(STAGES_DIR)/5_1_grt.sdc flow/config.mk tools/layout.mk tools/post_route.tcl flow/corner_rc.tcl flow/check_ports.tcl flow/sram_hold_branch.tcl flow/repair.sdc $(CONSTRAINTS),$(TOOL_VERSIONS))
@@ -318,8 +365,12 @@ $(FLOW_DIR)/route.done: $(FLOW_DIR)/route.sha
 	@echo "Router DRC: $$(grep -c . $(REPORTS_DIR)/5_route_drc.rpt) report lines in $(REPORTS_DIR)/5_route_drc.rpt"
 	touch $@
 
+endif
+
 # Final database, DEF, netlist and GDS
 gds: $(FLOW_DIR)/gds.done
+
+ifeq ($(GRADE),$(DIE_GRADE))
 
 $(FLOW_DIR)/gds.sha: $(FLOW_DIR)/route.done FORCE
 	$(call stamp,$(STAGES_DIR)/5_route.odb $(STAGES_DIR)/5_route.sdc flow/config.mk flow/check_ports.tcl flow/load_timing.tcl,$(TOOL_VERSIONS))
@@ -335,6 +386,7 @@ $(FLOW_DIR)/gds.done: $(FLOW_DIR)/gds.sha
 	    status=$$?; grep "^Ports:" $(FLOW_DIR)/ports.txt || tail -5 $(FLOW_DIR)/ports.txt; exit $$status
 	$(call stage_timing,final,$(STAGES_DIR)/6_final.odb,extract)
 	touch $@
+endif
 
 # Release 2.1, the engineering change of the 150 MHz grade on the spare cells
 # of release 2.0's layout, which make release RELEASE=2.0 rebuilds from its
@@ -462,11 +514,13 @@ STAGE_DB_grt := $(START_STAGES_DIR)/5_1_grt.odb
 STAGE_DB_final := $(FINAL_DIR)/6_final.odb
 STAGE_WIRES_final := extract
 STAGE_IDEAL_place := 1
-# From the tree on, the repair has worked to the bounds less the shift uncertainty
+# From the tree on, the repair has worked to the bounds less the shift
+# uncertainty. On the routed design every SRAM read data bit must also reach
+# its register with no cell between and at most 10 fF on its net.
 STAGE_REQUIRE_cts := --require-uncertainty
 STAGE_REQUIRE_grt := --require-uncertainty
-STAGE_REQUIRE_final := --require-uncertainty
-STAGE_REQUIRE_signoff := --require-uncertainty
+STAGE_REQUIRE_final := --require-uncertainty --require-sram-capture --max-sram-load 10
+STAGE_REQUIRE_signoff := --require-uncertainty --require-sram-capture --max-sram-load 10
 STAGE_TABLES_DIR := $(CHECK_DIR)/classes_$(STAGE)
 .PHONY: stage-classes
 stage-classes:
@@ -489,6 +543,11 @@ stage-classes:
 	    > $(STAGE_TABLES_DIR)/tables.rst || status=1; \
 	echo "Tables in $(STAGE_TABLES_DIR)/tables.rst"; exit $$status
 
+# Class tables of the routed design, for the own checks of sign-off
+.PHONY: classes-final
+classes-final:
+	@$(MAKE) --no-print-directory stage-classes STAGE=final
+
 # The tables must refuse a table access field path with 0.5 ns of slack in shift
 .PHONY: test-stage-classes
 test-stage-classes:
@@ -504,6 +563,29 @@ test-stage-classes:
 	    grep -m1 "FAIL shift slow" $(STAGE_TABLES_DIR)/cases/tables.log; \
 	    echo "PASS: the tables refused the crossing path inside its capture uncertainty"; \
 	else cat $(STAGE_TABLES_DIR)/cases/tables.log; echo "FAIL: the tables stopped without a verdict"; exit 1; fi
+
+# The tables must refuse an SRAM read data net of 10.5 fF and a buffer before
+# a capture register, each in a copy of the routed tables
+.PHONY: test-sram-capture
+SRAM_CAPTURE_CASES := $(CHECK_DIR)/classes_final/cases
+test-sram-capture:
+	@test -f $(CHECK_DIR)/classes_final/func_slow.tsv || { echo "Missing $(CHECK_DIR)/classes_final/func_slow.tsv: run make stage-classes STAGE=final"; exit 1; }
+	@mkdir -p $(SRAM_CAPTURE_CASES)
+	@awk -F'\t' -v OFS='\t' '$$1 == "sram_pin" && $$4 ~ /u_hist3/ && $$6 != "-" && !done { $$11 = "10.50"; done = 1 } 1' \
+	    $(CHECK_DIR)/classes_final/func_slow.tsv > $(SRAM_CAPTURE_CASES)/heavy.tsv
+	@awk -F'\t' -v OFS='\t' '$$1 == "sram_pin" && $$4 ~ /u_ram_i/ && $$6 != "-" && !done { $$8 = "buf_1"; done = 1 } 1' \
+	    $(CHECK_DIR)/classes_final/func_slow.tsv > $(SRAM_CAPTURE_CASES)/buffered.tsv
+	@failed=0; for case in heavy:"u_hist3.u_macro/A_DOUT.*: load 10.50 fF over 10.0 fF" buffered:"u_ram_i.u_macro/B_DOUT.*: buf_1 before"; do \
+	    name=$${case%%:*}; expect=$${case#*:}; \
+	    if $(PYTHON) scripts/grade_tables.py $(SRAM_CAPTURE_CASES)/$$name.tsv $(CHECK_DIR)/classes_final/func_fast.tsv \
+	            $(CHECK_DIR)/classes_final/shift_slow.tsv $(CHECK_DIR)/classes_final/shift_fast.tsv --require-sram-capture --max-sram-load 10 \
+	            > $(SRAM_CAPTURE_CASES)/$$name.rst 2> $(SRAM_CAPTURE_CASES)/$$name.log; then \
+	        echo "FAIL: the tables passed the $$name SRAM read data bit"; failed=1; \
+	    elif grep -q "^Grade tables: FAIL func slow .*$$expect" $(SRAM_CAPTURE_CASES)/$$name.log; then \
+	        grep -m1 "FAIL func slow" $(SRAM_CAPTURE_CASES)/$$name.log; \
+	        echo "PASS: the tables refused the $$name SRAM read data bit"; \
+	    else cat $(SRAM_CAPTURE_CASES)/$$name.log; echo "FAIL: the tables stopped without a verdict on the $$name bit"; failed=1; fi; \
+	done; exit $$failed
 
 # The timing must refuse a missing SPEF, and the tables a run cut short
 test-speed-whatif:
@@ -572,6 +654,7 @@ test-check-ports: $(FINAL_DONE)
 # Own targets on the final layout: clock trees and reset release at both
 # corners on extracted wires, and the utilization of the floorplan
 targets: $(FINAL_DONE)
+	@mkdir -p $(CHECK_DIR)
 	@status=0; for corner in slow fast; do \
 	    $(call at_corner,scripts/clock_report.tcl,$$corner,func,$(FINAL_DIR)/6_final.odb,extract) \
 	        > $(CHECK_DIR)/clocks_$$corner.txt 2>&1 || status=1; \
@@ -826,8 +909,7 @@ signoff: release-tree
 	echo "=== eco-reproduce"; $(MAKE) --no-print-directory eco-reproduce || { echo "=== eco-reproduce FAILED"; failed=1; }; \
 	exit $$failed
 
-# The 150 MHz grade's frozen check reads the DEF of release 2.0
-FROZEN_START_150 := frozen-start
+# The frozen check of either grade reads the DEF of release 2.0
 frozen-start:
 	$(MAKE) --no-print-directory release RELEASE=2.0
 
@@ -838,9 +920,12 @@ SIGNOFF_OWN_CHECKS := targets check-floorplan scan-shift fourstate fourstate-net
 # Release 2.1 adds the reproduction runs of its fixes, the further
 # stop-restart draws on its netlist and the mask layer comparison
 SIGNOFF_OWN_CHECKS_eco := eco-reproduce-burst eco-reproduce-table eco-reproduce-netlist draws-netlist gds-layers
+# The flow's layout adds its routed class tables, which hold every SRAM read
+# data bit to no cell and 10 fF
+SIGNOFF_OWN_CHECKS_flow := classes-final
 SIGNOFF_OWN_CHECKS += $(SIGNOFF_OWN_CHECKS_$(LAYOUT))
 .PHONY: signoff-tree frozen-start
-signoff-tree: $(FINAL_DONE) $(SYNTH_DIR)/$(TOP).v views $(FROZEN_START_$(GRADE))
+signoff-tree: $(FINAL_DONE) $(SYNTH_DIR)/$(TOP).v views frozen-start
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \

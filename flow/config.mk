@@ -55,6 +55,7 @@ export PLACE_DENSITY = 0.65
 export CAP_MARGIN = 20
 export PRE_RESIZE_TCL = $(FLOW_CONFIG_DIR)/pre_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/check_place.tcl
 export SCAN_CHAINS = clk_smp:0,1,2,3 clk_core:4,5,6 clk_ring:7
 

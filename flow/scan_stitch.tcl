@@ -3,6 +3,10 @@
 # Add the spare cells first, so that their flip-flops join the chains
 source [file join $::env(FLOW_CONFIG_DIR) spare_cells.tcl]
 
+# Place the SRAM capture registers at their pins before the chains follow them
+source [file join $::env(FLOW_CONFIG_DIR) sram_capture.tcl]
+sram_capture_place
+
 set block [ord::get_db_block]
 
 proc master_of {iterm} {

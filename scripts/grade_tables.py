@@ -217,6 +217,23 @@ def sram_table(runs):
     return list_table("SRAM read data, pin to register", header, table)
 
 
+def sram_capture_misses(runs, limit):
+    """SRAM read data bits of the func runs with a cell before their register or a load over the limit."""
+    misses = []
+    largest = 0.0
+    for key in [key for key in ORDER if key in runs and key[0] == "func"]:
+        for row in runs[key]["sram_pin"]:
+            if row[4] == "-":
+                continue
+            load = number(row[9])
+            largest = max(largest, load)
+            if row[6] != "no cell":
+                misses.append(f"{key[0]} {key[1]} {row[3]}: {row[6]} before {row[5]}")
+            if load > limit:
+                misses.append(f"{key[0]} {key[1]} {row[3]}: load {load:.2f} fF over {limit:.1f} fF, register {row[5]}")
+    return misses, largest
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="tables written by scripts/grade_timing.tcl")
@@ -224,6 +241,10 @@ def main():
                         help="mode:corner pairs that must be present")
     parser.add_argument("--require-uncertainty", action="store_true",
                         help="fail if a crossing path keeps less slack than its capture clock's setup uncertainty")
+    parser.add_argument("--require-sram-capture", action="store_true",
+                        help="fail if an SRAM read data bit has a cell before its register or a load over --max-sram-load")
+    parser.add_argument("--max-sram-load", type=float, default=10.0,
+                        help="largest load of an SRAM read data net in fF (default 10)")
     arguments = parser.parse_args()
     try:
         runs = {}
@@ -248,6 +269,7 @@ def main():
         print(listed)
         print(f"Crossings listed by group only: {', '.join(held)}.\n")
         print(sram_table(runs))
+        status = 0
         if arguments.require_uncertainty:
             short = short_crossings(runs)
             for line in short:
@@ -255,13 +277,25 @@ def main():
             if short:
                 print(f"Grade tables: FAIL {len(short)} crossing paths keep less slack than their capture "
                       "clock's setup uncertainty", file=sys.stderr)
-                return 1
-            print("Grade tables: every crossing path keeps its capture clock's setup uncertainty as slack",
-                  file=sys.stderr)
+                status = 1
+            else:
+                print("Grade tables: every crossing path keeps its capture clock's setup uncertainty as slack",
+                      file=sys.stderr)
+        if arguments.require_sram_capture:
+            misses, largest = sram_capture_misses(runs, arguments.max_sram_load)
+            for line in misses:
+                print(f"Grade tables: FAIL {line}", file=sys.stderr)
+            if misses:
+                print(f"Grade tables: FAIL {len(misses)} SRAM read data bits with a cell or over "
+                      f"{arguments.max_sram_load:.1f} fF", file=sys.stderr)
+                status = 1
+            else:
+                print(f"Grade tables: every SRAM read data bit goes to its register with no cell, "
+                      f"largest load {largest:.2f} fF (limit {arguments.max_sram_load:.1f} fF)", file=sys.stderr)
     except Unreadable as error:
         print(f"Grade tables: FAIL {error}", file=sys.stderr)
         return 1
-    return 0
+    return status
 
 
 if __name__ == "__main__":

@@ -161,6 +161,15 @@ proc classify {end} {
     if {$launch ne "NULL" && $capture ne "NULL" && [name $launch] ne [name $capture]} {
         return "crossing without bound"
     }
+
+    # Class the loop filter's last stage and the position chain apart from the rest of their units
+    set register [name [$finish instance]]
+    if {[regexp {^u_loop\.(freq_word|integrator)\[} $register]} {
+        return "loop filter last stage, u_loop"
+    }
+    if {[regexp {^u_postime\.(first_phase|reference_[a-z]+|difference|difference_sum)\[} $register]} {
+        return "position chain, u_postime"
+    }
     return "register to register, [unit $finish]"
 }
 
@@ -286,6 +295,8 @@ if {[catch {
         "core configuration set" other {-from [get_cells {u_regs.core_cfg_*}] -to [get_clocks clk_core]}
         "sample set acknowledge" other {-from [get_cells {u_smp_config.apply_ack*}] -to [get_pins {u_regs.u_smp_cfg_ack_sync.stage[0]*/D}]}
         "core set acknowledge" other {-from [get_cells {u_core_config.apply_ack*}] -to [get_pins {u_regs.u_core_cfg_ack_sync.stage[0]*/D}]}
+        "sample set request level" other {-from [get_cells {u_smp_config.u_req_sync.stage[1]*}] -to [get_pins {u_regs.u_smp_cfg_seen_sync.stage[0]*/D}]}
+        "core set request level" other {-from [get_cells {u_core_config.u_req_sync.stage[1]*}] -to [get_pins {u_regs.u_core_cfg_seen_sync.stage[0]*/D}]}
         "sample snapshot request" other {-from [get_cells {u_regs.smp_snap_req*}] -to [get_pins {u_smp_snapshot.u_req_sync.stage[0]*/D}]}
         "core snapshot request" other {-from [get_cells {u_regs.core_snap_req*}] -to [get_pins {u_core_snapshot.u_req_sync.stage[0]*/D}]}
         "sample snapshot" other {-from [get_cells {u_smp_snapshot.snap_*}] -to [get_clocks clk_ring]}

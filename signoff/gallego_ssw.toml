@@ -2,9 +2,14 @@ include = "signoff/gallego_ssw.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/gallego_ssw.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/grade_150/synth/gallego_ssw.v"
+def = "build/grade_150/flow/final.def"
+gds = "build/grade_150/flow/final.gds"
+
+[frozen]
+start = "build/releases/2.0/build/grade_150/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 3.0 is a new layout of the tree's sources, one die for both grades, and keeps release 2.0's ports, pin shapes, pin order, die and core, so that it takes the place of releases 1.1 and 2.1 unchanged; make release RELEASE=2.0 rebuilds the start DEF from its commit"
 
 [[mode]]
 name = "func"
@@ -46,6 +51,12 @@ from = ["u_regs.smp_cfg_req", "u_regs.core_cfg_req", "u_regs.smp_snap_req", "u_r
 reason = "request and acknowledge levels of the configuration, snapshot and table access handshakes"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_config.u_req_sync.stage[1]", "u_core_config.u_req_sync.stage[1]"]
+to = ["u_regs.u_smp_cfg_seen_sync.stage", "u_regs.u_core_cfg_seen_sync.stage"]
+reason = "request levels of the configuration handshakes as each fast domain sees them, returned to the ring through two-flop synchronizers that reset to 1, so that a set stays pending while a stopped or gated domain still holds its request"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_smp_n", "rst_core_n", "rst_ring_n"]
 to = ["u_clocks.u_smp_reset.stage", "u_clocks.u_core_reset.stage", "u_clocks.u_ring_reset.stage"]
@@ -61,12 +72,12 @@ reason = "a domain's synchronized reset clears the first stage of the other doma
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.smp_cfg_enable", "u_regs.smp_cfg_sync_pattern", "u_regs.smp_cfg_sync_threshold", "u_regs.smp_cfg_sync_holdoff", "u_regs.smp_cfg_window_length", "u_regs.smp_cfg_osc_step", "u_regs.smp_cfg_spiral_next"]
-reason = "sample configuration set, held in the ring while its apply request is up and taken once the synchronized request is seen"
+reason = "sample configuration set: transfer copies without reset, loaded only by an accepted APPLY while the set is not pending, held while its apply request is up and taken once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_cfg_learn", "u_regs.core_cfg_loop", "u_regs.core_cfg_kp", "u_regs.core_cfg_ki", "u_regs.core_cfg_freq_base"]
-reason = "core configuration set, held in the ring while its apply request is up and taken once the synchronized request is seen"
+reason = "core configuration set: transfer copies without reset, loaded only by an accepted APPLY while the set is not pending, held while its apply request is up and taken once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
