@@ -333,7 +333,8 @@ grt: $(FLOW_DIR)/grt.done
 ifeq ($(GRADE),$(DIE_GRADE))
 
 $(FLOW_DIR)/grt.sha: $(FLOW_DIR)/cts.done FORCE
-	$(call stamp,$(STAGES_DIR)/4_cts.odb $(STAGES_DIR)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/check_grt.py flow/check_ports.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(STAGES_DIR)/4_cts.odb $(STAGES_DIR)/4_cts.sdc flow/config.mk flow/fastroute.tcl flow/check_grt.py flow/check_ports.tcl \
+	    flow/pre_grt.tcl flow/post_grt.tcl flow/sram_hold_branch.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/grt.done: $(FLOW_DIR)/grt.sha
 	@rm -f $@

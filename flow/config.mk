@@ -71,7 +71,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/check_ports.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill without decaps, which break rule M1.b
