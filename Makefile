@@ -690,6 +690,22 @@ targets-listed check-floorplan-listed: %-listed:
 	if [ -n "$$unlisted" ]; then echo "$*: FAIL, a failure that signoff/pending does not list:"; echo "$$unlisted"; exit 1; fi; \
 	echo "$*: every failure is a listed miss of signoff/pending ($(strip $(LISTED_MISSES)))"
 
+# Unit tests of the units that release 3.0 changed: the core path (CORDIC,
+# position and timing, loop filter) at W = 6, 8 and 12, and the register ring
+# with the configuration handshakes at W = 8 and 12
+UNIT_DIR := $(BUILD)/unit
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT_DIR); failed=0; \
+	for windows in 6 8 12; do \
+	    BUILD_DIR=$(abspath $(UNIT_DIR))/core_path_w$$windows sh tb/unit/run_core_path.sh $$windows \
+	        > $(UNIT_DIR)/core_path_w$$windows.log 2>&1 || failed=1; \
+	    grep -E "^(PASS|FAIL)" $(UNIT_DIR)/core_path_w$$windows.log | tail -1; \
+	done; \
+	BUILD_DIR=$(abspath $(UNIT_DIR))/ring sh tb/unit/run_ring_tb.sh > $(UNIT_DIR)/ring.log 2>&1 || failed=1; \
+	grep "ring_tb" $(UNIT_DIR)/ring.log | tail -2; \
+	exit $$failed
+
 # The wrapper must refuse a failure that signoff/pending does not list
 .PHONY: test-listed-misses
 test-listed-misses:
