@@ -7,8 +7,10 @@ in the interface document and the function in the plan. The constraints of
 both modes, the port budgets and the reason for every timing exception are in
 the constraints document (`Gallego-SSW constraints <constraints.rst>`_).
 The figures are those of release 1.1, the 133 MHz grade, unless a section
-names release 2.0 or 2.1, the 150 MHz grade. Release 2.1 replaces release
-2.0; the open errata of every release are listed under *Errata* below.
+names release 2.0 or 2.1, the 150 MHz grade, or release 3.0, one die for both
+grades. Release 3.0 replaces releases 1.1 and 2.1 for new chips, and release
+2.1 replaces release 2.0; the errata of every release are listed under
+*Errata* below.
 
 Moving from release 1.0
 -----------------------
@@ -144,14 +146,81 @@ rebuilds release 2.0 from its commit and runs the change on it. ``make
 views check-views GRADE=150 LAYOUT=eco`` in the release's work tree writes
 and reads back its views under ``build/grade_150/eco/views/``.
 
+Release 3.0, one die for both grades
+------------------------------------
+
+Release 3.0 is a new layout in every layer of the tree's RTL, which fixes
+errata F-2, F-3 and F-4 and keeps the fixes of F-1 and F-5. It is one die,
+signed off as the 150 MHz grade and as the 133 MHz grade from the same GDS
+and DEF, so the two grades are speed bins of one part: a die that meets
+150 MHz is used at either, one that meets only 133 MHz at 133 MHz. It
+replaces releases 1.1 and 2.1 for new chips. The die, the ports, every pin's
+shape, layer and place and the pin order are those of release 1.1 (and 2.x),
+which sign-off's ``frozen`` check holds at both grades against release
+2.0's DEF, so a chip that took release 1.1 or 2.1 takes release 3.0 without
+a change at its edge. What changes:
+
+- Replace every hand-off view, and take the views of the grade the part is
+  sold at: ``make views`` writes the 150 MHz grade's Liberty and SDC at
+  ``GRADE=150`` and the 133 MHz grade's at ``GRADE=133``, from the same
+  layout.
+- Regenerate the scan patterns. The placement, the chains and their contents
+  are new; there are still eight chains of the same domains.
+- ``APPLY``: a set is now pending until the fast domain has taken it and the
+  ring has seen the domain's request low again. In normal operation this ends
+  no later than before, so no answer of the ring changes. After a ring reset
+  the set stays pending, with ``APPLY`` and writes to its registers answered
+  busy, until the domain has settled its last request, which needs its clock
+  to run. The fast domains keep their applied sets across a ring reset in
+  every order of events, so drop the workaround of F-2: after a ring reset,
+  write the registers again (they read their reset values) and apply once
+  ``APPLY`` reads 0.
+- Frequency word: it is held at 0 and 2^32 - 1 instead of wrapping, and the
+  integrator stops while it is held (the plan, *Loop filter*). The rule on
+  ``FREQ_BASE`` of F-3 no longer applies.
+- Common phase and position: the window differences are unwrapped from window
+  to window, so a crossing that spreads over half a turn keeps its common
+  phase; the position field is the low 16 bits of the unwrapped difference,
+  and a window below a quarter of the magnitude of the last window taken is
+  stepped over (the plan, *Position and timing*).
+- Latency, in cycles of either clock, is that of release 2.1: no stage was
+  added.
+
+Release 3.0 is built from its own commit: ``make release RELEASE=3.0`` lays
+out the die under ``build/releases/3.0``. ``make views check-views
+GRADE=150`` in the release's work tree writes the 150 MHz grade's views under
+``build/grade_150/views/``, and ``GRADE=133`` the 133 MHz grade's under
+``build/die_150/views/``; the GDS, LEF, netlist and SPEF of the two are the
+same, the Liberty and SDC are each grade's. The clock arrivals at the
+reference registers, for the budgets below, are those of the die at both
+grades (flat timing of its scaled SPEF, ``make check-views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference register
+     - Early / late arrival, slow (ns)
+     - Fast (ns)
+     - Typical (ns)
+   * - ring inputs and outputs (``clk_ring``)
+     - ``u_regs.core_cfg_loop``
+     - 0.814 / 0.899
+     - 0.357 / 0.394
+     - 0.520 / 0.574
+   * - ``rec_data``, ``rec_valid``, ``freq_word``, ``freq_valid`` (``clk_core``)
+     - ``spare_6_0_flop_1``
+     - 1.423 / 1.573
+     - 0.636 / 0.703
+     - 0.921 / 1.017
+
 Errata
 ------
 
-These faults are open in the releases named. F-2, F-3 and F-4 need more
-cells than the spare cells give, or a change of the specification and the
-model, and wait for a revision in all layers. Runs that show each are kept
-as known misses (``make errata``, run records *Errata 01* and
-*Reproduction 01*).
+These faults are open in the releases named and fixed in release 3.0. Runs
+that show each on the RTL of the release that carries it are kept
+(``make eco-reproduce-burst``, ``make eco-reproduce-table``, ``make
+errata-on-2.1``, run records *Reproduction 01* and *Release 3.0*).
 
 .. list-table::
    :header-rows: 1
@@ -161,52 +230,52 @@ as known misses (``make errata``, run records *Errata 01* and
      - What you see
      - What to do
    * - F-1, a burst buffer word refilled before its read
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, fixed in 2.1 and 3.0
      - ``core_clk_en`` closes the gate on the edge after the core issued a
        read, and crossings fill the buffer to its last word while the gate is
        closed: an old crossing takes the new crossing's header or loses a
        window, and its record and the history tables are wrong.
-     - Take release 2.1. On release 1.1, which has no spare cells, close
+     - Take release 3.0 or 2.1. On release 1.1, which has no spare cells, close
        the core gate only while ``clk_smp`` is stopped through the stop
        handshake, or for less time than the crossings that arrive meanwhile
        need to fill the buffer: a crossing takes W + 1 = 7 words, so count
        36 crossings less those admitted and not yet recorded
        (``SMP_STATUS`` bits 31:16 against ``CORE_STATUS`` bits 31:16).
    * - F-2, a ring reset under a waiting apply
-     - 1.0 to 2.1
+     - 1.0 to 2.1, fixed in 3.0
      - ``rst_ring_n`` falls while an ``APPLY`` waits for the end of an open
        crossing (within the two ``clk_smp`` edges before it), or for a record
        while the core gate is closed: that domain takes the reset values of
        its set (``SMP_ENABLE``, ``OSC_STEP`` and ``SPIRAL_NEXT`` 0, or
        ``LOOP``, ``LEARN`` and ``FREQ_BASE`` 0) and the sample domain reads no
        further crossing.
-     - After every ring reset, write the configuration registers again and
+     - Take release 3.0. On earlier releases, after every ring reset, write the configuration registers again and
        write 3 to ``APPLY``. Take ``SPIRAL_NEXT`` from your own count, since
        ``SMP_STATUS`` may show 0. Crossings before the new apply is taken are
        lost.
    * - F-3, the frequency word wraps
-     - 1.0 to 2.1
+     - 1.0 to 2.1, fixed in 3.0
      - ``FREQ_BASE + (e << KP) + integ`` wraps modulo 2^32, so near either end
        of the synthesizer's range a timing error of one sign sends the word
        to the other end.
-     - Keep ``FREQ_BASE`` near 2^31: the sum then wraps only when the
+     - Take release 3.0. On earlier releases, keep ``FREQ_BASE`` near 2^31: the sum then wraps only when the
        integrator comes within 2^(15+KP) of its saturation, which takes at
        least (2^31 - 2^(15+KP)) / 2^(15+KI) records of full error of one sign.
        No choice of the gains alone rules the wrap out.
    * - F-4, a jump of the common phase at half a turn
-     - 1.0 to 2.1
+     - 1.0 to 2.1, fixed in 3.0
      - When the position passes half a turn (32,768), the common phase falls
        by 65536/W, 10,923 at W = 6, into the record, the history tables, the
        repeatable-timing sum and the loop.
-     - No workaround beyond keeping the position away from half a turn.
+     - Take release 3.0. On earlier releases, no workaround beyond keeping the position away from half a turn.
        Records with a position near -32,768 or +32,767 show it, but the
        tables and the loop have taken the jump by then.
    * - F-5, a held table result kept by another frame
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, fixed in 2.1 and 3.0
      - A read completes, and a frame for another entry within about three
        ``clk_ring`` cycles is answered busy but keeps the result; after a
        record updates the entry, the re-sent read returns the old value.
-     - Take release 2.1. On release 1.1, send an access's frame again until
+     - Take release 3.0 or 2.1. On release 1.1, send an access's frame again until
        it is answered done, and only then send another table frame.
 
 Hand-off views

@@ -79,6 +79,14 @@ counts 39,768 logic cells and 5,857 registers; its other units differ from
 the table by up to 1%, because the mapping of unchanged logic varies from
 run to run.
 
+Release 3.0's synthesis (``make synth GRADE=150`` at commit ``1f3945b``)
+counts 40,506 logic cells and 6,081 registers: the transfer copies and
+returned request levels of F-2 add 125 registers and about 385 cells to
+``u_regs``, the clamp and hold of F-3 35 registers and about 225 cells to
+``u_loop``, and the chain of F-4 64 registers and about 315 cells to
+``u_postime``, against the synthesis of release 2.1's RTL with the same
+script.
+
 .. list-table::
    :header-rows: 1
 
