@@ -166,6 +166,16 @@ the end of detailed routing.
      - 0
      - 1,523,541
 
+   * - `route_11 <route_11.rst>`_
+     - GDS, release 3.0, one die for both grades (150 MHz flow)
+     - +0.213 / 0.000
+     - +2.092
+     - +0.251 / 0.000
+     - +0.070 (sign-off +0.1 or more)
+     - 0
+     - 0
+     - 1,545,154
+
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
 1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs, but
@@ -235,3 +245,7 @@ Other records
      - release 2.1: sign-off from a clean checkout, the release run, ``make signoff RELEASE=2.1`` as one command, and the acceptance runs on the final netlist
    * - `drc_extra_04 <drc_extra_04.rst>`_
      - the kit's extra DRC rules on the GDS of release 2.1: no marker
+   * - `cases_01 <cases_01.rst>`_
+     - both case sets of release 3.0 against release 2.1's, each changed line by the rule that changes it
+   * - `release_3_0 <release_3_0.rst>`_
+     - release 3.0: the errata runs on releases 2.1 and 3.0, sign-off of the die at both grades, the acceptance runs at both grades, ``make signoff RELEASE=3.0`` as one command

@@ -90,6 +90,16 @@ scheme = "qualified"
 from = ["u_regs.tbl_write", "u_regs.tbl_table", "u_regs.tbl_index", "u_regs.tbl_wdata", "u_postime.tbl_rdata"]
 reason = "table access fields, held by the ring while its request is up, and the result, held by the core while its acknowledge is up; each side samples them only after the synchronized level"
 
+# The errata runs of F-2, F-3 and F-4, which the twelve-run list cannot hold.
+# They count for coverage and mutants outside a release; a ring reset with an
+# apply waiting, which only they make, catches mutants of the transfer copies.
+[[extra_bench]]
+top = "gallego_ssw_tb"
+files = ["tb/errata_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=f2_sample_apply +grade=150", "+test=f2_core_gate +grade=150", "+test=r3_reload_smp +grade=150", "+test=r3_reload_core +grade=150", "+test=f3_freq_limit +grade=150", "+test=f4_half_turn +grade=150", "+test=f4_weak_window +grade=150"]
+
 [power]
 # The workload's clocks stop at 163.44 us, after 24,515 clk_core cycles and its pass line;
 # the bench then waits with every clock stopped for its 3 ms watchdog. The window
