@@ -459,7 +459,7 @@ RELEASE_GOAL_2.1 := eco GRADE=150
 RELEASE_SIGNOFF_2.1 := synth signoff-tree GRADE=150 LAYOUT=eco
 # Release 3.0 is one die for both grades, laid out by the 150 MHz flow; its
 # sign-off runs the command with --release and the own checks at each grade
-RELEASE_COMMIT_3.0 :=
+RELEASE_COMMIT_3.0 := 90d225b7505054572259b0498c5770bfc7ac50f0
 RELEASE_GOAL_3.0 := gds GRADE=150
 RELEASE_SIGNOFF_3.0 := signoff-die SIGNOFF_FLAGS=--release
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
