@@ -435,6 +435,49 @@ inside the domain, ``APPLY`` of that set is answered busy until the clock
 runs again. Set the registers again after a ring reset and apply them once
 ``APPLY`` reads 0.
 
+The table gives the outcome of a ring reset for set A, whose ``APPLY`` was
+accepted before the reset. The edges are those of the domain's clock
+(``clk_smp``, or the gated ``clk_core`` for the core set): E1, E2 and E3 are
+the first three after ``rst_ring_n`` falls, S1, S2 and S3 the first three
+after the clock runs again. The domain takes a set only on an edge where its
+synchronized request is 1 and the take is allowed (between crossings, or
+between records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - State when ``rst_ring_n`` falls
+     - Outcome in the domain
+     - ``APPLY`` of the set
+   * - request synchronized, take allowed by E2 at the latest
+     - A is taken on that edge, whole; the acknowledge falls at E3
+     - pending until the ring has seen the acknowledge low
+   * - request synchronized, take not allowed before E3
+     - A is dropped; the domain keeps its previous set
+     - free once the ring's returned level has settled, two ``clk_ring``
+       edges after the reset
+   * - request in the first synchronizer stage only
+     - A is taken on E2 if allowed there, else dropped
+     - as above
+   * - request not yet in the synchronizer
+     - nothing is taken
+     - free after two ``clk_ring`` edges
+   * - clock stopped or gated with the request synchronized
+     - A is taken on S1 or S2 if allowed there, else dropped
+     - busy, with writes to the set's registers, until S2 has been seen by
+       the ring
+   * - clock stopped after taking A (acknowledge 1)
+     - A stays taken
+     - pending until S1 lets the acknowledge fall
+   * - clock stopped with the request in the first stage only
+     - the copies may be loaded again by an accepted ``APPLY`` of set B; after
+       the restart the domain takes the copies on S2, whole
+     - free
+
+A ring reset inside the setup window of the very edge that accepts an
+``APPLY`` is outside the table: the transfer copies may then load in part,
+but a take of them needs the request to rise on that edge as well.
+
 Status snapshots
 ~~~~~~~~~~~~~~~~
 
