@@ -225,9 +225,12 @@ test-check-floorplan: $(PLACE_DONE)
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) tests/cases/floorplan/rotate_macro.py $(FLOORPLAN_CHECK_DEF) $(CHECK_DIR)/rotated.def
 	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(IMAGE_LEFS) \
-	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def --placed-def $(CHECK_DIR)/rotated.def; then \
-	    echo "FAIL: the check passed a rotated macro"; exit 1; \
-	else echo "PASS: the check refused the rotated macro"; fi
+	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def --placed-def $(CHECK_DIR)/rotated.def \
+	    > $(CHECK_DIR)/rotated.log 2>&1; then \
+	    cat $(CHECK_DIR)/rotated.log; echo "FAIL: the check passed a rotated macro"; exit 1; \
+	elif grep -q "FAIL u_hist2 is [A-Z0-9]*, planned" $(CHECK_DIR)/rotated.log; then \
+	    grep "FAIL u_hist2" $(CHECK_DIR)/rotated.log; echo "PASS: the check refused the rotated macro"; \
+	else cat $(CHECK_DIR)/rotated.log; echo "FAIL: the check failed, but not on the rotated macro"; exit 1; fi
 
 # Constraints and taps before routing, by the sign-off tool
 early: $(FLOW_DIR)/place.done
