@@ -249,3 +249,5 @@ Other records
      - both case sets of release 3.0 against release 2.1's, each changed line by the rule that changes it
    * - `release_3_0 <release_3_0.rst>`_
      - release 3.0: the errata runs on releases 2.1 and 3.0, sign-off of the die at both grades, the acceptance runs at both grades, ``make signoff RELEASE=3.0`` as one command
+   * - `drc_extra_05 <drc_extra_05.rst>`_
+     - the kit's extra DRC rules on the GDS of release 3.0: no marker

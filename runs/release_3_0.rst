@@ -181,11 +181,40 @@ On the working build of the same die, each at ``GRADE=150`` and
    classes-final                 every crossing keeps its uncertainty; every SRAM read bit with no cell, 6.54 fF at most
    errata-netlist, eco-runs-netlist   the seven errata runs, burst_full and table_discard on the final netlist: pass
 
+The release's own sign-off command
+----------------------------------
+
+``make signoff RELEASE=3.0`` ran once as one command in a fresh clone of
+commit ``3cb804a``, which names the release commit: it checked commit
+``90d225b`` out as a work tree, laid out the die there, rebuilt release 2.0
+for the ``frozen`` check, ran the sign-off command with ``--release`` and
+the own checks at 150 MHz and then at 133 MHz, and the errata runs, held the
+DEF to ``releases/release_3.0.sha256`` and ran ``make eco-reproduce``. It
+ended with exit 0 after 2,671 s, and no step failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS gallego_ssw_150: 30 passed; not applicable: lock, rebuilt, levels, faults
+   targets: every failure is a listed miss of signoff/pending (utilization)
+   check-floorplan: every failure is a listed miss of signoff/pending (utilization)
+   PASS: the 7 errata runs pass on build/grade_150/flow/final.v, at 150 MHz
+   SIGNOFF PASS gallego_ssw: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS: the 7 errata runs pass on build/grade_150/flow/final.v, at 133 MHz
+   PASS: the 7 errata runs pass on the RTL of rtl/, at 133 and 150 MHz
+   build/grade_150/flow/final.def: OK
+   PASS: the table_gate run fails on the RTL of release 1.0
+
+The ``record`` check passed 25 of 25 figures at each grade against
+``runs/signoff.csv``, and every figure equals the record run's: setup
++0.294 and +1.120 ns, hold +0.070 ns, power 63.9 and 57.2 mW, IR drop
+0.149% and 0.132%. The listed miss of ``signoff/pending``, a row of the
+project's own checks, did not hold the sign-off command's release run back.
+
 Not run
 -------
 
 - No simulation with delays; the changed paths are timed only.
-- The kit's extra DRC rules ran on their own (run record *DRC extra rules
-  05*), not in the sign-off run.
+- The kit's extra DRC rules ran on their own, not in the sign-off run: no
+  marker (run record *DRC extra rules 05*).
 - The race-window rows of F-2 that rest on reasoning alone, and the other
   items of the README's *Left open*.
