@@ -100,7 +100,8 @@ fails in any mode or corner at any stage. Release 2.1's columns are release
 and release 2.1's routed layout timed by the same scripts (``make eco
 GRADE=150``, its DEF equal to the released one); the two new classes did not
 exist in release 2.0's tables. The sign-off column is read on the SPEF of the
-record run (run record *Release 3.0*).
+150 MHz record run (``make stage-classes GRADE=150 STAGE=signoff``, run
+record *Release 3.0*), where the largest SRAM read load is 6.65 fF.
 
 .. list-table::
    :header-rows: 1
@@ -111,96 +112,112 @@ record run (run record *Release 3.0*).
      - 3.0 tree
      - 3.0 global route
      - 3.0 routed
+     - 3.0 sign-off SPEF
    * - position chain, ``u_postime``
-     - - / - / +0.639
+     - none / none / +0.639
      - +0.790
      - +0.770
      - +0.494
      - +0.213
+     - +0.294
    * - register to register, ``u_cordic``
      - +0.479 / +0.221 / +0.446
      - +0.592
      - +0.704
      - +0.344
      - +0.440
+     - +0.510
    * - sample bus
      - +1.050 / +0.570 / +0.563
      - +1.017
      - +0.406
      - +0.406
      - +0.482
+     - +0.502
    * - register to register, ``u_postime``
      - +0.622 / +0.340 / +0.502
      - +0.522
      - +0.782
      - +0.751
      - +0.489
+     - +0.574
    * - SRAM read, burst buffer
      - +0.474 / +0.472 / +0.413
      - +0.472
      - +0.503
      - +0.503
      - +0.503
+     - +0.501
    * - register to register, ``u_frontend``
      - +1.400 / +0.765 / +0.735
      - +1.563
      - +0.635
      - +0.603
      - +0.518
+     - +0.604
    * - register to register, ``u_correlator``
      - +0.914 / +0.590 / +0.483
      - +1.063
      - +0.302
      - +0.657
      - +0.582
+     - +0.636
    * - SRAM read, tables
      - +0.632 / +0.612 / +0.623
      - +0.713
      - +0.679
      - +0.679
      - +0.665
+     - +0.658
    * - record port
      - +0.988 / +1.124 / +1.237
      - +1.595
      - +1.056
      - +1.056
      - +0.949
+     - +1.024
    * - loop filter last stage, ``u_loop``
-     - - / - / +0.622
+     - none / none / +0.622
      - +1.052
      - +1.092
      - +1.355
      - +1.059
+     - +1.131
    * - register to register, ``u_loop``
      - +0.845 / +0.722 / +0.623
      - +1.345
      - +1.417
      - +1.316
      - +1.243
+     - +1.296
    * - register to register, ``u_burst``
      - +2.205 / +2.172 / +1.130
      - +1.722
      - +1.780
      - +1.780
      - +1.291
+     - +1.332
    * - crossing
      - +0.658 / +1.391 / +1.416
      - +1.263
      - +1.357
      - +1.357
      - +1.407
+     - +1.402
    * - register to register, ``u_core_config``
      - +2.489 / +2.603 / +2.525
      - +1.654
      - +1.361
      - +1.361
      - +1.058
+     - +1.092
    * - all endpoints
      - +0.474 / +0.221 / +0.412
      - +0.472
      - +0.302
      - +0.344
      - +0.213
+     - +0.294
 
 The worst routed paths:
 
