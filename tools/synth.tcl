@@ -17,9 +17,14 @@ foreach lef $::env(SYNTH_LEFS) {
 # Scan flops come in by swap after the floorplan, and the kit's scan clock gate is the one to infer.
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Keep every register under its RTL name and polarity
-set_register_policy keep
-set_keep_registers
+# Keep every register under its RTL name and polarity. A probe may free the
+# policy to list the registers that are constant or equal from reset on.
+if {[info exists ::env(SYNTH_REGISTER_POLICY)] && $::env(SYNTH_REGISTER_POLICY) eq "free"} {
+    set_register_policy free
+} else {
+    set_register_policy keep
+    set_keep_registers
+}
 set_design_rules -same_polarity
 
 # Gate register enables with the scan clock gate
