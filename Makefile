@@ -693,9 +693,10 @@ targets-listed check-floorplan-listed: %-listed:
 	if [ -n "$$unlisted" ]; then echo "$*: FAIL, a failure that signoff/pending does not list:"; echo "$$unlisted"; exit 1; fi; \
 	echo "$*: every failure is a listed miss of signoff/pending ($(strip $(LISTED_MISSES)))"
 
-# Unit tests of the units that release 3.0 changed: the core path (CORDIC,
-# position and timing, loop filter) at W = 6, 8 and 12, and the register ring
-# with the configuration handshakes at W = 8 and 12
+# Unit tests of the units that releases 3.0 and 3.1 changed: the core path
+# (CORDIC, position and timing, loop filter) at W = 6, 8 and 12, the CORDIC
+# alone over the whole input range, and the register ring with the
+# configuration handshakes at W = 8 and 12
 UNIT_DIR := $(BUILD)/unit
 .PHONY: unit
 unit:
@@ -705,6 +706,8 @@ unit:
 	        > $(UNIT_DIR)/core_path_w$$windows.log 2>&1 || failed=1; \
 	    grep -E "^(PASS|FAIL)" $(UNIT_DIR)/core_path_w$$windows.log | tail -1; \
 	done; \
+	BUILD_DIR=$(abspath $(UNIT_DIR))/cordic sh tb/unit/run_cordic.sh > $(UNIT_DIR)/cordic.log 2>&1 || failed=1; \
+	grep -E "^(PASS|FAIL)" $(UNIT_DIR)/cordic.log | tail -1; \
 	BUILD_DIR=$(abspath $(UNIT_DIR))/ring sh tb/unit/run_ring_tb.sh > $(UNIT_DIR)/ring.log 2>&1 || failed=1; \
 	grep "ring_tb" $(UNIT_DIR)/ring.log | tail -2; \
 	exit $$failed

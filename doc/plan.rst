@@ -149,10 +149,15 @@ the sample and burst word registers 472.
 
 The CORDIC is fixed by this specification at 28-bit ``X`` and ``Y``, a
 16-bit ``Z`` and 16 iterations at one window per cycle. It therefore holds 17
-stages of registers and, in each iteration, two 28-bit adder-subtractors and a
-16-bit one. ``X`` takes 3,590 cells with 476 registers, ``Y`` 3,931 with 433
-(synthesis removes the 43 ``Y`` bits that no later stage reads), ``Z`` 1,720
-with 272 and the tags 44 with 34.
+stages of registers and, in each iteration, two adder-subtractors for ``X``
+and ``Y`` and one for ``Z``. Release 1.0 stored every bit of the three values
+in every stage. From release 3.1 the registers hold only the bits that carry
+information (*CORDIC*): 26 bits of ``X`` and ``Y`` in each stage, the half
+plane and the turns taken in the first five stages, and bits 15:1 of ``Z``
+from the sixth. In the synthesis of release 3.1, ``X`` takes 3,238 cells with
+442 registers, ``Y`` 3,592 with 401 (synthesis removes the 41 ``Y`` bits that
+no later stage reads), ``Z`` 1,176 with 180, the turns 50 with 15 and the tags
+45 with 34, against 1,215 registers in release 3.0.
 
 Position, timing and tables are mostly registers that this specification
 asks for. Every SRAM read data bus goes straight into a register, 352 bits
@@ -162,9 +167,10 @@ them). The learning step's 64-bit sum of four values is split over two stages
 (1,412 cells). Position, unwrapping, timing and amplitude take 1,070 cells,
 the record register and its queue 488, the 64-bit table result that is held
 for the ring's handshake 465, and the control 247. The loop filter is counted
-in this group. It holds five 32-bit registers (base, proportional and
-integral terms, integrator and frequency word) and the saturating add, in
-1,219 cells.
+in this group. It holds the base, the integrator and the frequency word in
+32-bit registers, the proportional and integral terms in 30 bits each beside
+one register for the error's sign (*Loop filter*), and the saturating add, in
+1,219 cells (1,419 in release 3.1, with the clamp and hold of F-3).
 
 The front end evaluates the 16-tap sync mark metric at all eight positions of
 every word, which is 128 taps per cycle. The taps are summed four at a time
@@ -253,7 +259,9 @@ rounded to the nearest integer. Each sample gives the products
 
 over its samples. With ``L`` at most 4,095 every window sum lies within
 25-bit two's complement, so the accumulators are 25 bits wide and the burst
-word holds their value sign-extended.
+word holds their value sign-extended. The register ahead of the Q half's write
+port holds bits 24:0, and bits 31:25 of the port copy bit 24, which is 0 in a
+header word.
 
 The products are formed once per word: sixteen multipliers and, for I and for
 Q, eight prefix sums ``P(j)`` of the products of samples 0 to ``j``. A lane
@@ -285,6 +293,21 @@ with ``>>>`` an arithmetic shift (rounding toward minus infinity),
 ``A(i) = round(65536 * atan(2^-i) / (2 pi))`` and ``Z`` modulo 2\ :sup:`16`.
 The window phase is ``p = Z`` and its magnitude ``r = X``, which carries the
 CORDIC gain of about 1.647.
+
+The registers hold fewer bits than the values, and the values are the same:
+
+- ``I`` and ``Q`` are window sums of 25 bits, so ``|X|`` and ``|Y|`` start at
+  2\ :sup:`24` or less. ``X`` is never negative after the first step and grows
+  to at most 1.647 x sqrt(2) x 2\ :sup:`24`, about 3.91 x 10\ :sup:`7`, which
+  is below 2\ :sup:`26`. ``|Y|`` never exceeds the larger of its start and
+  ``X >>> i`` for ``i >= 1``, about 1.95 x 10\ :sup:`7`. Bits 27:26 of both
+  therefore copy bit 25 and are not stored.
+- In the first five stages ``Z`` takes at most 32 values, fixed by the half
+  plane and the turns taken so far. Those stages carry the turns, 1 to 5
+  bits, and the sixth stage takes ``Z`` from a table of the 64 patterns.
+- Both ``Z + A(i)`` and ``Z - A(i)`` change bit 0 of ``Z`` alike, so after
+  ``i`` iterations bit 0 is the parity of ``A(0)`` to ``A(i-1)`` and is not
+  stored. At the output it is 0: the window phase is always even.
 
 Position and timing
 ~~~~~~~~~~~~~~~~~~~
@@ -371,7 +394,8 @@ the first record with ``e = -1000`` then gives ``integ`` 768,000 and the word
 0xFFF7D000.
 
 The sum and the clamp fit the filter's three stages: the first scales the
-terms, the second forms ``FREQ_BASE + (e << KP)`` and ``i'``, and the third
+terms (``e`` shifted by up to 15 bits fits 31 signed bits, so the two terms
+are held in 30 bits beside one copy of the sign of ``e``), the second forms ``FREQ_BASE + (e << KP)`` and ``i'``, and the third
 adds them, clamps the word and commits ``integ``. ``freq_valid`` therefore
 still comes two ``clk_core`` cycles after ``rec_valid``. Records are at least
 ``W + 1`` cycles apart, so the committed ``integ`` is ready for the next

@@ -17,16 +17,46 @@ module ssw_cordic (
   localparam int ITERATIONS = 16;
   localparam int STAGES = ITERATIONS + 1;
 
+  // Stages that carry the half plane and the turns taken instead of the angle
+  localparam int TURNS = 5;
+
   // Angles atan(2^-i) in units of 2^-16 turn
   localparam logic [15:0] ANGLE [ITERATIONS] = '{
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
     16'd41,   16'd20,   16'd10,   16'd5,    16'd3,   16'd1,   16'd1,   16'd0
   };
 
-  logic [1:0]         tag [STAGES];
-  logic signed [27:0] x   [STAGES];
-  logic signed [27:0] y   [STAGES];
-  logic [15:0]        z   [STAGES];
+  // Sum the angles of a half plane and a sequence of turns, the first turn in
+  // the highest bit below the half plane
+  function automatic logic [15:0] angle_of(input logic [TURNS:0] code);
+    logic [15:0] angle;
+    angle = code[TURNS] ? 16'h8000 : 16'h0000;
+    for (int i = 0; i < TURNS; i++) begin
+      angle = code[TURNS-1-i] ? angle + ANGLE[i] : angle - ANGLE[i];
+    end
+    return angle;
+  endfunction
+
+  // Bit 0 of the angle after a number of iterations. Each turn adds or takes
+  // an angle, and both change bit 0 alike, so the bit is fixed by the stage.
+  function automatic logic angle_parity(input int iterations);
+    logic parity;
+    parity = 1'b0;
+    for (int i = 0; i < iterations; i++) begin
+      parity = parity ^ ANGLE[i][0];
+    end
+    return parity;
+  endfunction
+
+  // The inputs are window sums of 25 bits, so X stays below 2^26 and Y within
+  // 26 signed bits through every iteration. Bits 27:26 of both are copies and
+  // are not stored.
+  logic [1:0]         tag  [STAGES];
+  logic [25:0]        x    [STAGES];
+  logic signed [25:0] y    [STAGES];
+  logic [TURNS-1:0]   turn [TURNS];
+  logic [15:1]        z    [TURNS:STAGES-1];
+  logic               window [ITERATIONS];
 
   // Shift the tags every cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,41 +76,70 @@ module ssw_cordic (
   always_ff @(posedge clk) begin
     if (in_tag == 2'd1 || in_tag == 2'd2) begin
       if (in_i[27]) begin
-        x[0] <= -$signed(in_i);
-        y[0] <= -$signed(in_q);
-        z[0] <= 16'h8000;
+        x[0] <= 26'(-$signed(in_i));
+        y[0] <= 26'(-$signed(in_q));
       end else begin
-        x[0] <= $signed(in_i);
-        y[0] <= $signed(in_q);
-        z[0] <= 16'h0000;
+        x[0] <= 26'(in_i);
+        y[0] <= 26'(in_q);
       end
+      turn[0][0] <= in_i[27];
     end
   end
 
   // Iterate one micro-rotation per stage
   for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
-    logic window;
-
-    assign window = tag[i] == 2'd1 || tag[i] == 2'd2;
+    assign window[i] = tag[i] == 2'd1 || tag[i] == 2'd2;
 
     always_ff @(posedge clk) begin
-      if (window) begin
-        if (!y[i][27]) begin
-          x[i+1] <= x[i] + (y[i] >>> i);
-          y[i+1] <= y[i] - (x[i] >>> i);
-          z[i+1] <= z[i] + ANGLE[i];
+      if (window[i]) begin
+        if (!y[i][25]) begin
+          x[i+1] <= x[i] + 26'(y[i] >>> i);
+          y[i+1] <= y[i] - $signed(x[i] >> i);
         end else begin
-          x[i+1] <= x[i] - (y[i] >>> i);
-          y[i+1] <= y[i] + (x[i] >>> i);
-          z[i+1] <= z[i] - ANGLE[i];
+          x[i+1] <= x[i] - 26'(y[i] >>> i);
+          y[i+1] <= y[i] + $signed(x[i] >> i);
         end
       end
     end
   end
 
+  // Record the turns of the first stages
+  for (genvar i = 0; i < TURNS - 1; i++) begin : g_turn
+    always_ff @(posedge clk) begin
+      if (window[i]) begin
+        turn[i+1][i+1:0] <= {turn[i][i:0], !y[i][25]};
+      end
+    end
+  end
+
+  // Take the angle from the turns, then add or subtract one angle per stage
+  logic [15:0] turns_angle;
+
+  assign turns_angle = angle_of({turn[TURNS-1], !y[TURNS-1][25]});
+
+  always_ff @(posedge clk) begin
+    if (window[TURNS-1]) begin
+      z[TURNS] <= turns_angle[15:1];
+    end
+  end
+
+  for (genvar i = TURNS; i < ITERATIONS; i++) begin : g_angle
+    logic [15:0] angle;
+    logic [15:0] next_angle;
+
+    assign angle = {z[i], angle_parity(i)};
+    assign next_angle = y[i][25] ? angle - ANGLE[i] : angle + ANGLE[i];
+
+    always_ff @(posedge clk) begin
+      if (window[i]) begin
+        z[i+1] <= next_angle[15:1];
+      end
+    end
+  end
+
   assign out_tag       = tag[STAGES-1];
-  assign out_phase     = z[STAGES-1];
-  assign out_magnitude = x[STAGES-1];
+  assign out_phase     = {z[STAGES-1], angle_parity(ITERATIONS)};
+  assign out_magnitude = {2'b00, x[STAGES-1]};
 
   // Announce a header two cycles before it leaves, for the table read
   assign header_ahead = tag[STAGES-3] == TAG_HEADER;

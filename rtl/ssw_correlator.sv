@@ -283,14 +283,20 @@ module ssw_correlator #(
     end
   end
 
+  // Bits 31:25 of the Q word copy bit 24: a window sum has 25 bits and a
+  // header's Q half 8
+  logic signed [24:0] fifo_word_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_data_i <= '0;
-      fifo_data_q <= '0;
+      fifo_word_q <= '0;
     end else if (window_done || header_write) begin
       fifo_data_i <= header_write ? header_i : {1'b0, 31'(window_i)};
-      fifo_data_q <= header_write ? {24'd0, header_q} : 32'(window_q);
+      fifo_word_q <= header_write ? {17'd0, header_q} : window_q;
     end
   end
+
+  assign fifo_data_q = 32'(fifo_word_q);
 
 endmodule

@@ -14,8 +14,11 @@ module ssw_loop_filter (
 );
 
   logic               shift_valid;
-  logic [31:0]        integral_term;
-  logic [31:0]        proportional_term;
+  logic               error_negative;
+  logic [29:0]        integral_term;
+  logic [29:0]        proportional_term;
+  logic [31:0]        integral_value;
+  logic [31:0]        proportional_value;
   logic               sum_valid;
   logic [31:0]        integrator;
   logic [31:0]        candidate;
@@ -40,15 +43,21 @@ module ssw_loop_filter (
     end
   end
 
+  // A 16-bit error shifted by up to 15 bits fits 31 signed bits, so bits 31
+  // and 30 of both terms copy the error's sign, which is held once
   always_ff @(posedge clk) begin
     if (timing_valid && cfg_loop) begin
-      integral_term     <= 32'(signed'(timing)) << cfg_ki;
-      proportional_term <= 32'(signed'(timing)) << cfg_kp;
+      error_negative    <= timing[15];
+      integral_term     <= 30'(32'(signed'(timing)) << cfg_ki);
+      proportional_term <= 30'(32'(signed'(timing)) << cfg_kp);
     end
   end
 
+  assign integral_value     = {{2{error_negative}}, integral_term};
+  assign proportional_value = {{2{error_negative}}, proportional_term};
+
   // Form the candidate integrator and add the proportional term to the base
-  assign integrator_sum = {integrator[31], integrator} + {integral_term[31], integral_term};
+  assign integrator_sum = {integrator[31], integrator} + {integral_value[31], integral_value};
 
   always_comb begin
     if (integrator_sum[32] != integrator_sum[31]) begin
@@ -69,8 +78,8 @@ module ssw_loop_filter (
   always_ff @(posedge clk) begin
     if (shift_valid) begin
       candidate <= integrator_next;
-      timing_negative <= integral_term[31];
-      base_term <= 34'(cfg_freq_base) + 34'(signed'(proportional_term));
+      timing_negative <= error_negative;
+      base_term <= 34'(cfg_freq_base) + 34'(signed'(proportional_value));
     end
   end
 
