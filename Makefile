@@ -677,22 +677,6 @@ targets: $(FINAL_DONE)
 	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def || status=1; \
 	exit $$status
 
-# An own check that fails only on misses listed in signoff/pending (rows whose
-# key has no colon, the project's own). The check runs in full and prints
-# every line; the target passes only if the check passes, or if each of its
-# FAIL lines names a listed item, which is then printed as a listed miss.
-LISTED_MISSES = $(shell sed -n 's/^\([a-z_]*\)[[:space:]].*/\1/p' signoff/pending)
-.PHONY: targets-listed check-floorplan-listed
-targets-listed check-floorplan-listed: %-listed:
-	@log=$(CHECK_DIR)/$*_listed.log; mkdir -p $(CHECK_DIR); \
-	if $(MAKE) --no-print-directory $* > $$log 2>&1; then cat $$log; exit 0; fi; \
-	cat $$log; \
-	fails="$$(grep -v '^FAILED: [0-9]* of [0-9]* checks' $$log | grep 'FAIL')"; \
-	test -n "$$fails" || { echo "$*: FAIL, the check stopped without a FAIL line"; exit 1; }; \
-	unlisted="$$(echo "$$fails" | grep -v -i -w -E '$(or $(subst $(subst ,, ),|,$(strip $(LISTED_MISSES))),no listed miss)')"; \
-	if [ -n "$$unlisted" ]; then echo "$*: FAIL, a failure that signoff/pending does not list:"; echo "$$unlisted"; exit 1; fi; \
-	echo "$*: every failure is a listed miss of signoff/pending ($(strip $(LISTED_MISSES)))"
-
 # Unit tests of the units that releases 3.0 and 3.1 changed: the core path
 # (CORDIC, position and timing, loop filter) at W = 6, 8 and 12, the CORDIC
 # alone over the whole input range, and the register ring with the
@@ -712,14 +696,24 @@ unit:
 	grep "ring_tb" $(UNIT_DIR)/ring.log | tail -2; \
 	exit $$failed
 
-# The wrapper must refuse a failure that signoff/pending does not list
-.PHONY: test-listed-misses
-test-listed-misses:
-	@if $(MAKE) --no-print-directory check-floorplan-listed LISTED_MISSES=none > $(CHECK_DIR)/listed_bad.log 2>&1; then \
-	    echo "FAIL: the listed-miss wrapper passed a failure with no miss listed"; exit 1; \
-	elif grep -q "FAIL, a failure that signoff/pending does not list" $(CHECK_DIR)/listed_bad.log; then \
-	    grep -A1 "does not list" $(CHECK_DIR)/listed_bad.log; echo "PASS: the wrapper refused the unlisted failure"; \
-	else tail -5 $(CHECK_DIR)/listed_bad.log; echo "FAIL: the wrapper stopped without a verdict"; exit 1; fi
+# The utilization check must pass the die's floorplan and refuse the same
+# cells in a core shrunk by a few rows
+.PHONY: test-utilization
+test-utilization: $(PLACE_DONE)
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(PYTHON) scripts/utilization.py --config flow/config.mk --lef $(IMAGE_LEFS) \
+	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def \
+	    > $(CHECK_DIR)/cases/utilization_die.txt 2>&1 \
+	    || { cat $(CHECK_DIR)/cases/utilization_die.txt; echo "FAIL: the utilization check refused the die"; exit 1; }
+	@grep "^Utilization: PASS" $(CHECK_DIR)/cases/utilization_die.txt
+	@$(PYTHON) tests/cases/utilization/shrink_core.py $(START_STAGES_DIR)/2_1_floorplan.def $(CHECK_DIR)/cases/shrunk.def
+	@if $(PYTHON) scripts/utilization.py --config flow/config.mk --lef $(IMAGE_LEFS) \
+	        --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(CHECK_DIR)/cases/shrunk.def \
+	        > $(CHECK_DIR)/cases/utilization.txt 2>&1; then \
+	    echo "FAIL: the utilization check passed a shrunk core"; exit 1; \
+	elif grep "^Utilization: FAIL" $(CHECK_DIR)/cases/utilization.txt; then \
+	    echo "PASS: the utilization check passed the die and refused the shrunk core"; \
+	else cat $(CHECK_DIR)/cases/utilization.txt; echo "FAIL: the utilization check stopped without a verdict"; exit 1; fi
 
 # Each target check must refuse a bad input made from the clock tree stage or the floorplan
 test-targets: $(CTS_DONE)
@@ -738,14 +732,7 @@ test-targets: $(CTS_DONE)
 	    echo "FAIL: the reset report passed a late reset branch"; exit 1; \
 	elif grep "^Resets: FAIL" $(CHECK_DIR)/cases/resets.txt; then echo "PASS: the reset report refused the late reset branch"; \
 	else tail -5 $(CHECK_DIR)/cases/resets.txt; echo "FAIL: the reset report stopped without a verdict"; exit 1; fi
-	@$(PYTHON) tests/cases/utilization/shrink_core.py $(START_STAGES_DIR)/2_1_floorplan.def $(CHECK_DIR)/cases/shrunk.def
-	@if $(PYTHON) scripts/utilization.py --config flow/config.mk --lef $(IMAGE_LEFS) \
-	        --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(CHECK_DIR)/cases/shrunk.def \
-	        > $(CHECK_DIR)/cases/utilization.txt 2>&1; then \
-	    echo "FAIL: the utilization check passed a shrunk core"; exit 1; \
-	elif grep "^Utilization: FAIL" $(CHECK_DIR)/cases/utilization.txt; then \
-	    echo "PASS: the utilization check refused the shrunk core"; \
-	else cat $(CHECK_DIR)/cases/utilization.txt; echo "FAIL: the utilization check stopped without a verdict"; exit 1; fi
+	@$(MAKE) --no-print-directory test-utilization
 
 # Hand-off views: GDS, LEF, Liberty and SPEF of the slow, fast and typical
 # corners, netlist and the SDC of both modes. Each corner is written in a
@@ -970,7 +957,7 @@ frozen-start:
 # Sign-off of the tree's own layout, which is no release: the sign-off
 # command on the flow's final stage, then the own checks of the targets that
 # the command does not measure
-SIGNOFF_OWN_CHECKS := targets-listed check-floorplan-listed scan-shift fourstate fourstate-netlist acceptance sram-reset check-views sram-branches
+SIGNOFF_OWN_CHECKS := targets check-floorplan test-utilization scan-shift fourstate fourstate-netlist acceptance sram-reset check-views sram-branches
 # Release 2.1 adds the reproduction runs of its fixes, the further
 # stop-restart draws on its netlist and the mask layer comparison
 SIGNOFF_OWN_CHECKS_eco := eco-reproduce-burst eco-reproduce-table eco-reproduce-netlist draws-netlist gds-layers
