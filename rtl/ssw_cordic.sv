@@ -50,12 +50,12 @@ module ssw_cordic (
 
   // The inputs are window sums of 25 bits, so X stays below 2^26 and Y within
   // 26 signed bits through every iteration. Bits 27:26 of both are copies and
-  // are not stored.
+  // are not stored. Z is stored from stage TURNS on, in bits 15:1.
   logic [1:0]         tag  [STAGES];
   logic [25:0]        x    [STAGES];
   logic signed [25:0] y    [STAGES];
   logic [TURNS-1:0]   turn [TURNS];
-  logic [15:1]        z    [TURNS:STAGES-1];
+  logic [15:0]        z    [TURNS:STAGES-1];
   logic               window [ITERATIONS];
 
   // Shift the tags every cycle
@@ -119,7 +119,7 @@ module ssw_cordic (
 
   always_ff @(posedge clk) begin
     if (window[TURNS-1]) begin
-      z[TURNS] <= turns_angle[15:1];
+      z[TURNS][15:1] <= turns_angle[15:1];
     end
   end
 
@@ -127,18 +127,18 @@ module ssw_cordic (
     logic [15:0] angle;
     logic [15:0] next_angle;
 
-    assign angle = {z[i], angle_parity(i)};
+    assign angle = {z[i][15:1], angle_parity(i)};
     assign next_angle = y[i][25] ? angle - ANGLE[i] : angle + ANGLE[i];
 
     always_ff @(posedge clk) begin
       if (window[i]) begin
-        z[i+1] <= next_angle[15:1];
+        z[i+1][15:1] <= next_angle[15:1];
       end
     end
   end
 
   assign out_tag       = tag[STAGES-1];
-  assign out_phase     = {z[STAGES-1], angle_parity(ITERATIONS)};
+  assign out_phase     = {z[STAGES-1][15:1], angle_parity(ITERATIONS)};
   assign out_magnitude = {2'b00, x[STAGES-1]};
 
   // Announce a header two cycles before it leaves, for the table read
