@@ -443,7 +443,8 @@ image-eco: $(ECO_DIR)/eco.done flow/image.tcl flow/image_eco_view.tcl
 # build/releases, so that the tree's sources, constraints and flow can move on
 # without touching a released layout. The goal builds the release's hand-off
 # layout, whose DEF must equal the released one byte for byte. Releases 1.0
-# and 1.1 are the 133 MHz grade, releases 2.0 and 2.1 the 150 MHz grade.
+# and 1.1 are the 133 MHz grade, releases 2.0 and 2.1 the 150 MHz grade,
+# releases 3.0 and 3.1 one die for both.
 .PHONY: release release-tree releases
 RELEASE ?= 1.1
 RELEASE_COMMIT_1.0 := a47795c0e0089add423c28e56cac973f5f2729ff
@@ -465,6 +466,10 @@ RELEASE_SIGNOFF_2.1 := synth signoff-tree GRADE=150 LAYOUT=eco
 RELEASE_COMMIT_3.0 := 90d225b7505054572259b0498c5770bfc7ac50f0
 RELEASE_GOAL_3.0 := gds GRADE=150
 RELEASE_SIGNOFF_3.0 := signoff-die SIGNOFF_FLAGS=--release
+# Release 3.1 is release 3.0's function in fewer cells, built and signed off
+# the same way
+RELEASE_GOAL_3.1 := gds GRADE=150
+RELEASE_SIGNOFF_3.1 := signoff-die SIGNOFF_FLAGS=--release
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
 RELEASE_DIR := $(BUILD)/releases/$(RELEASE)
 

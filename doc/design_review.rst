@@ -625,3 +625,122 @@ five.
      - The widths of ``d`` and ``D`` are derived from W in the RTL.
      - core path unit test at W = 12 with steps of half a turn, ``D`` at
        -2,162,688
+
+Reading of release 3.0 as landed
+--------------------------------
+
+One reading of release 3.0 (its records, the layout picture, the utilization
+checks and the pending list), with no run, found no fault of function. Its
+items went to release 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V3-1
+     - The fixes of F-2 to F-4 add 16,279 um2 of synthesized cells in the
+       fixed outline, which then starts at 53.58%, over the utilization
+       check's bar of 53.1% and outside the floorplan check's window; the
+       miss stood in the pending list.
+     - medium
+     - Area recovery with the function locked (plan, *Release 3.1*).
+     - both checks pass at 52.71% with nothing listed; the routed cells by
+       unit against release 3.0's (run records *Area 01*, *Area 02*)
+   * - V3-2
+     - ``u_core_config`` fell from +2.525 to +1.058 ns routed on the path
+       from ``u_cordic.tag[14][0]`` to ``cfg_ki[0]``, with no cause given.
+     - low
+     - None needed: the path's logic is four gates, as in release 2.1, and
+       the loss was six ``buf_1`` repair buffers strung in series on the
+       take enable, which fans out to every field of the set.
+     - class tables of every stage (run record *Route 12*): +2.495 ns routed
+       in release 3.1
+   * - V3-3
+     - The worst path, ``u_cordic.z[16][1]`` to
+       ``u_postime.reference_difference[18]``, ends in a hold delay cell, so
+       hold repair spends setup slack on the worst setup path.
+     - low
+     - Hold of the chain's endpoints left to the tree and to the short
+       paths before they join; no endpoint of the chain takes a delay cell
+       in release 3.1.
+     - class tables of the position chain at the tree, global route, routed
+       and sign-off stages, and a count of delay cells on the chain's 116
+       data pins: 2 in release 3.0, 0 in release 3.1 (run record *Route 12*)
+   * - V3-4
+     - With the die itself over the bar, the utilization check's shrunk-core
+       input fails as the good die does, so it shows nothing.
+     - low
+     - ``make test-utilization`` passes the die and refuses the shrunk core
+       in one target, and runs in CI.
+     - ``make test-utilization`` at both grades
+   * - V3-5
+     - Power split by unit was not run on release 3.0.
+     - low
+     - The split by unit and clock network at both grades for releases 3.0
+       and 3.1.
+     - run record *Power 02*
+
+Review of the release 3.1 plan
+------------------------------
+
+The plan of release 3.1 was read against the requirements, the
+specification, the RTL and the utilization checks, with no run. The plan was
+fixed for all five items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - AR-1
+     - Registers priced at the scan flip-flop: both checks read the
+       synthesized netlist, where every register is a plain 49.0 um2
+       flip-flop, so 14,705 um2 takes about 300 registers, not 232.
+     - medium
+     - The plan states the counted basis and values a register at 49 um2.
+     - area tables by unit and kind on that basis for releases 3.0 and 3.1
+       (run records *Area 01* and *Area 02*)
+   * - AR-2
+     - The one measured source, a synthesis with the register policy free,
+       gives 52.87%, one mapping variation above 53.0%.
+     - high
+     - A go or no-go at synthesis (52.8% or less before layout), more
+       sources measured unit by unit, an aim of 52.7%.
+     - the utilization check on the synthesis of the RTL changes: 52.71%,
+       go (run record *Area 02*)
+   * - AR-3
+     - The CORDIC's constant and equal ``Z`` bits are widths that the
+       specification fixes, and without them the register source gives
+       about 53.01%.
+     - high
+     - A specified width is the width of the value; constant and copy bits
+       may be wires, and the specification's register counts are restated in
+       the same change.
+     - the rtl check pairs every remaining register; both locked case sets,
+       the errata runs, the draws and the four-state runs pass unchanged at
+       both grades; the CORDIC unit test over the whole 25-bit input range
+   * - AR-4
+     - Below 52.5% (more than 27,381 um2 removed) the floorplan check fails,
+       with no listed row allowed.
+     - medium
+     - The plan states the band of 52.5% to 53.0% and aims at 52.7%.
+     - ``make check-floorplan`` and ``make targets`` at both grades: 52.71%
+   * - AR-5
+     - The position chain fell from +0.790 ns placed to +0.213 ns routed in
+       release 3.0, and this release edits its launch stage with every
+       remedy forbidden.
+     - medium
+     - Remedies that keep every cycle count allowed, and the launch-stage
+       removals reverted first if routed slack falls under about +0.1 ns.
+     - class tables of the position chain at every stage against release
+       3.0's: +0.942 ns placed, +0.536 ns routed, no remedy needed (run
+       record *Route 12*)

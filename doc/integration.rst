@@ -7,9 +7,9 @@ in the interface document and the function in the plan. The constraints of
 both modes, the port budgets and the reason for every timing exception are in
 the constraints document (`Gallego-SSW constraints <constraints.rst>`_).
 The figures are those of release 1.1, the 133 MHz grade, unless a section
-names release 2.0 or 2.1, the 150 MHz grade, or release 3.0, one die for both
-grades. Release 3.0 replaces releases 1.1 and 2.1 for new chips, and release
-2.1 replaces release 2.0; the errata of every release are listed under
+names release 2.0 or 2.1, the 150 MHz grade, or releases 3.0 and 3.1, one die
+for both grades. Release 3.1 replaces release 3.0, release 3.0 replaces
+releases 1.1 and 2.1 for new chips, and release 2.1 replaces release 2.0; the errata of every release are listed under
 *Errata* below.
 
 Moving from release 1.0
@@ -213,6 +213,49 @@ grades (flat timing of its scaled SPEF, ``make check-views``):
      - 1.423 / 1.573
      - 0.636 / 0.703
      - 0.921 / 1.017
+
+Release 3.1, the same die function in fewer cells
+--------------------------------------------------
+
+Release 3.1 is release 3.0's function, firmware view and timing in cycles on
+a new layout: the CORDIC, the loop filter and the register ahead of the burst
+buffer's Q port store only the register bits that carry information (the
+plan, *Release 3.1*), so the die starts at 52.71% instead of 53.58%. It is
+one die for both grades like release 3.0, in the same outline, with the same
+ports, pin shapes, pin order, clocks, macros and spare sets, held by
+sign-off's ``frozen`` check against release 2.0's DEF. Every answer of the
+ring, every record and every frequency word is release 3.0's. What changes
+for you:
+
+- Replace every hand-off view of either grade; they are built as for
+  release 3.0 (``make release RELEASE=3.1``, then ``make views check-views``
+  at ``GRADE=150`` and ``GRADE=133`` in the release's work tree).
+- Regenerate the scan patterns. There are still eight chains of the same
+  domains, with 156 fewer flip-flops, and their order is new.
+- The window phase inside the block was always even, and the registers now
+  say so: nothing at the ports changes.
+
+The clock arrivals at the reference registers of the die, for the port
+budgets (``make check-views GRADE=150``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference register
+     - Early / late arrival, slow (ns)
+     - Fast (ns)
+     - Typical (ns)
+   * - ring inputs and outputs (``clk_ring``)
+     - ``u_regs.smp_set_osc_step[21]``
+     - 0.756 / 0.836
+     - 0.323 / 0.357
+     - 0.480 / 0.530
+   * - ``rec_data``, ``rec_valid``, ``freq_word``, ``freq_valid`` (``clk_core``)
+     - ``u_cordic.z[14][12]``
+     - 1.282 / 1.417
+     - 0.596 / 0.658
+     - 0.842 / 0.931
 
 Errata
 ------

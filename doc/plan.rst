@@ -973,3 +973,43 @@ filter's third stage, and the chain of F-4 in the cycle that takes each
 window's phase, so every latency in cycles is that of release 2.1. Every SRAM
 read bit is captured by a register beside the macro's output pin, with no
 logic between and at most 10 fF of load.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's function in fewer cells. Release 3.0 started at
+53.58% in release 1.1's outline, over the 53% that the outline was sized
+for. Release 3.1 stores only the register bits that carry information, and
+starts at 52.71%, inside the band of 52.5% to 53.0% that both utilization
+checks allow. The level, modes, clocks, ports, macros, ``NUM_WINDOWS``, the
+outline, pins and pin order, the 33 spare sets, scan, clock gating, every
+latency in cycles and every record stay those of release 3.0. The testbench
+and both case sets are release 3.0's, unchanged.
+
+Utilization is counted on the synthesized netlist before scan replacement,
+where every register is a plain 49.0 um2 flip-flop, and one point is about
+25,350 um2. Release 3.1 removes 22,127 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers no longer stored
+     - Why they hold no information
+   * - ``u_cordic``
+     - 143: bits 27:26 of ``X`` and ``Y``, ``Z`` of the first five stages
+       (the turns in its place), bit 0 of ``Z``
+     - the inputs are 25-bit window sums, so the bits copy bit 25; ``Z`` is
+       fixed by the turns there; every step changes bit 0 alike (*CORDIC*)
+   * - ``u_loop``
+     - 3: bits 31:30 of the proportional and integral terms, held as one sign
+     - a 16-bit error shifted by up to 15 bits fits 31 signed bits
+   * - ``u_correlator``
+     - 7: bits 31:25 of the Q word ahead of the burst buffer
+     - a window sum has 25 bits and a header's Q half 8
+
+The synthesis keeps every register under its RTL name, so each removal is a
+change of the RTL at its cause, and the rtl check still pairs RTL and netlist
+register by register. A specified width stays the width of the value, port or
+field. Run records *Area 01* and *Area 02* give the area by unit and kind
+before and after, synthesized and routed.

@@ -176,6 +176,16 @@ the end of detailed routing.
      - 0
      - 1,545,154
 
+   * - `route_12 <route_12.rst>`_
+     - GDS, release 3.1, the same die function in fewer cells (150 MHz flow)
+     - +0.350 / 0.000
+     - +2.151
+     - +0.237 / 0.000
+     - +0.105
+     - 0
+     - 0
+     - 1,528,053
+
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
 1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs, but
@@ -251,3 +261,13 @@ Other records
      - release 3.0: the errata runs on releases 2.1 and 3.0, sign-off of the die at both grades, the acceptance runs at both grades, ``make signoff RELEASE=3.0`` as one command
    * - `drc_extra_05 <drc_extra_05.rst>`_
      - the kit's extra DRC rules on the GDS of release 3.0: no marker
+   * - `area_01 <area_01.rst>`_
+     - release 3.0's cell area by unit and kind, synthesized and routed, and the registers that hold no information
+   * - `power_02 <power_02.rst>`_
+     - power of releases 3.0 and 3.1 split by unit and clock network at both grades (review item V3-5)
+   * - `area_02 <area_02.rst>`_
+     - release 3.1's cell area against release 3.0's, the sources tried and the go figure
+   * - `release_3_1 <release_3_1.rst>`_
+     - release 3.1: sign-off of the die at both grades, the acceptance runs at both grades, ``make signoff RELEASE=3.1`` as one command, releases 1.0 to 3.0 rebuilt
+   * - `drc_extra_06 <drc_extra_06.rst>`_
+     - the kit's extra DRC rules on the GDS of release 3.1
