@@ -468,6 +468,7 @@ RELEASE_GOAL_3.0 := gds GRADE=150
 RELEASE_SIGNOFF_3.0 := signoff-die SIGNOFF_FLAGS=--release
 # Release 3.1 is release 3.0's function in fewer cells, built and signed off
 # the same way
+RELEASE_COMMIT_3.1 := ac41ac55c76ddb5d307e8b49ea9fa7150513f927
 RELEASE_GOAL_3.1 := gds GRADE=150
 RELEASE_SIGNOFF_3.1 := signoff-die SIGNOFF_FLAGS=--release
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
@@ -496,6 +497,7 @@ releases:
 	$(MAKE) --no-print-directory release RELEASE=2.0
 	$(MAKE) --no-print-directory release RELEASE=2.1
 	$(MAKE) --no-print-directory release RELEASE=3.0
+	$(MAKE) --no-print-directory release RELEASE=3.1
 
 # What-if timing of release 1.1's routed layout against the 150 MHz grade, in
 # both modes at both corners, on the release's final netlist and the SPEF of
