@@ -742,5 +742,5 @@ fixed for all five items.
      - Remedies that keep every cycle count allowed, and the launch-stage
        removals reverted first if routed slack falls under about +0.1 ns.
      - class tables of the position chain at every stage against release
-       3.0's: +0.942 ns placed, +0.536 ns routed, no remedy needed (run
-       record *Route 12*)
+       3.0's: +0.942 ns placed, +0.536 ns routed, +0.592 ns on the
+       sign-off SPEF, no remedy needed (run record *Route 12*)
