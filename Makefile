@@ -686,8 +686,9 @@ targets: $(FINAL_DONE)
 
 # Unit tests of the units that releases 3.0 and 3.1 changed: the core path
 # (CORDIC, position and timing, loop filter) at W = 6, 8 and 12, the CORDIC
-# alone over the whole input range, and the register ring with the
-# configuration handshakes at W = 8 and 12
+# alone over the whole input range, the sample path (front end and
+# correlator, to the burst buffer's words) at W = 6, 8 and 12, and the
+# register ring with the configuration handshakes at W = 8 and 12
 UNIT_DIR := $(BUILD)/unit
 .PHONY: unit
 unit:
@@ -699,6 +700,8 @@ unit:
 	done; \
 	BUILD_DIR=$(abspath $(UNIT_DIR))/cordic sh tb/unit/run_cordic.sh > $(UNIT_DIR)/cordic.log 2>&1 || failed=1; \
 	grep -E "^(PASS|FAIL)" $(UNIT_DIR)/cordic.log | tail -1; \
+	bash tb/unit/run_sample_path.sh $(abspath $(UNIT_DIR))/sample_path > $(UNIT_DIR)/sample_path.log 2>&1 || failed=1; \
+	grep -E "^[0-9]+ passed" $(UNIT_DIR)/sample_path.log | tail -1; \
 	BUILD_DIR=$(abspath $(UNIT_DIR))/ring sh tb/unit/run_ring_tb.sh > $(UNIT_DIR)/ring.log 2>&1 || failed=1; \
 	grep "ring_tb" $(UNIT_DIR)/ring.log | tail -2; \
 	exit $$failed

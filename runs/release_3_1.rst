@@ -19,7 +19,8 @@ The testbench and both case sets are release 3.0's, unchanged
    make test       lock, design, bench, coverage and mutants at 133 and 150 MHz: 5 passed each;
                    lines 100%, branches 99.82% (562 of 563), mutants 29 of 30 / 20 of 20
    make errata     PASS: the 7 errata runs pass on the RTL of rtl/, at 133 and 150 MHz
-   make unit       core path at W = 6, 8 and 12, CORDIC (PASS: 22448 checks, 4044 windows), ring: pass
+   make unit       core path at W = 6, 8 and 12, CORDIC (PASS: 22448 checks, 4044 windows), ring: pass;
+                   sample path (front end and correlator, to the burst buffer's words): 16 passed, 0 failed
 
 The mutation draw of the changed RTL has the same survivor as release 3.0's
 at both grades, mutant 30 (``u_regs.resp_rdata[4]`` inverted); by the
