@@ -96,8 +96,8 @@ figure = "latency_margin_ns"
 value = "bench_latency_bound_ns - bench_latency_max_ns"
 min = 0
 
-# Outline fixed at RTL freeze: die 1924.32 x 1391.04 um (53% starting utilization, 1.4:1)
+# Die no larger than release 1.1's (1924.32 x 1391.04 um) until the gated
+# netlist's outline is fixed at its RTL freeze
 [[goal]]
 figure = "die_area_um2"
-min = 2676800
 max = 2676812
