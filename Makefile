@@ -152,6 +152,12 @@ synth-variant:
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(PYTHON) flow/unit_cells.py $(SYNTH_DIR)/$(TOP).v > $(SYNTH_DIR)/unit_cells.txt
 
+# Equivalence of the CORDIC with release 3.0's, on 25-bit window sums, and a
+# mutant with one stage's shift changed that must differ
+.PHONY: formal-cordic
+formal-cordic: tests/formal/run_cordic_equiv.sh tests/formal/cordic_bounded.sv tools/cordic_equiv.sh tools/cordic_equiv.yaml rtl/ssw_cordic.sv
+	sh tests/formal/run_cordic_equiv.sh $(abspath $(BUILD))/formal_cordic
+
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(SYNTH_DIR)/$(TOP).v tools/equiv.yaml
 	$(EQUIV_RUN)
