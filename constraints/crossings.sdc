@@ -30,23 +30,31 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_clk_en
 # core_clk_en: no hold relation to clk_core
 set_false_path -hold -from [get_ports core_clk_en] -to [get_pins {u_clocks.u_enable_sync.stage[0]*/D}]
 
-# rst_smp_n asserts at any time and is released by its synchronizer: bound the wire to both stages
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_smp_n] \
-    -to [get_pins {u_clocks.u_smp_reset.stage[*]*/RESET_B}]
-# rst_smp_n: no removal relation to clk_smp
-set_false_path -hold -from [get_ports rst_smp_n] -to [get_pins {u_clocks.u_smp_reset.stage[*]*/RESET_B}]
+# Reset ports into their synchronizers. Synthesis reads these ports as timed inputs of
+# their clocks instead, and times test_mode with clk_core, because it keeps the enable
+# multiplexer of every register whose clear an exception or an untimed input reaches,
+# and each domain's clear passes the test-mode bypass. Layout and sign-off keep the bounds.
+if {[info exists synthesis_gating_view]} {
+    set_input_delay -clock clk_core 0.0 [get_ports test_mode]
+} else {
+    # rst_smp_n asserts at any time and is released by its synchronizer: bound the wire to both stages
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_smp_n] \
+        -to [get_pins {u_clocks.u_smp_reset.stage[*]*/RESET_B}]
+    # rst_smp_n: no removal relation to clk_smp
+    set_false_path -hold -from [get_ports rst_smp_n] -to [get_pins {u_clocks.u_smp_reset.stage[*]*/RESET_B}]
 
-# rst_core_n asserts at any time and is released by its synchronizer: bound the wire to both stages
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n] \
-    -to [get_pins {u_clocks.u_core_reset.stage[*]*/RESET_B}]
-# rst_core_n: no removal relation to clk_core
-set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_clocks.u_core_reset.stage[*]*/RESET_B}]
+    # rst_core_n asserts at any time and is released by its synchronizer: bound the wire to both stages
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n] \
+        -to [get_pins {u_clocks.u_core_reset.stage[*]*/RESET_B}]
+    # rst_core_n: no removal relation to clk_core
+    set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_clocks.u_core_reset.stage[*]*/RESET_B}]
 
-# rst_ring_n asserts at any time and is released by its synchronizer: bound the wire to both stages
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_ring_n] \
-    -to [get_pins {u_clocks.u_ring_reset.stage[*]*/RESET_B}]
-# rst_ring_n: no removal relation to clk_ring
-set_false_path -hold -from [get_ports rst_ring_n] -to [get_pins {u_clocks.u_ring_reset.stage[*]*/RESET_B}]
+    # rst_ring_n asserts at any time and is released by its synchronizer: bound the wire to both stages
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_ring_n] \
+        -to [get_pins {u_clocks.u_ring_reset.stage[*]*/RESET_B}]
+    # rst_ring_n: no removal relation to clk_ring
+    set_false_path -hold -from [get_ports rst_ring_n] -to [get_pins {u_clocks.u_ring_reset.stage[*]*/RESET_B}]
+}
 
 # Burst buffer, sample to core
 
@@ -73,10 +81,10 @@ set_false_path -hold -from [get_cells {u_burst.writer_flag*}] -to [get_pins {u_b
 
 # Sample reset clearing the core's flag synchronizer first stage, asynchronous to clk_core. It keeps the
 # pointer bound, because the flag must fall before the pointer bits that the same reset moves are copied.
-set_max_delay $pointer_bound -ignore_clock_latency -from [get_cells {u_clocks.u_smp_reset.stage[1]*}] \
+set_max_delay $pointer_bound -ignore_clock_latency -from [get_clocks clk_smp] \
     -to [get_pins {u_burst.u_writer_flag_sync.first*/RESET_B}]
 # Sample reset clear: only the first stage sees it, removal is the synchronizer's
-set_false_path -hold -from [get_cells {u_clocks.u_smp_reset.stage[1]*}] \
+set_false_path -hold -from [get_clocks clk_smp] \
     -to [get_pins {u_burst.u_writer_flag_sync.first*/RESET_B}]
 
 # Burst buffer, core to sample
@@ -97,10 +105,10 @@ set_false_path -hold -from [get_cells {u_burst.reader_flag*}] -to [get_pins {u_b
 
 # Core reset clearing the sample side's flag synchronizer first stage, asynchronous to clk_smp. It keeps the
 # pointer bound, because the flag must fall before the pointer bits that the same reset moves are copied.
-set_max_delay $pointer_bound -ignore_clock_latency -from [get_cells {u_clocks.u_core_reset.stage[1]*}] \
+set_max_delay $pointer_bound -ignore_clock_latency -from [get_clocks clk_core] \
     -to [get_pins {u_burst.u_reader_flag_sync.first*/RESET_B}]
 # Core reset clear: only the first stage sees it, removal is the synchronizer's
-set_false_path -hold -from [get_cells {u_clocks.u_core_reset.stage[1]*}] \
+set_false_path -hold -from [get_clocks clk_core] \
     -to [get_pins {u_burst.u_reader_flag_sync.first*/RESET_B}]
 
 # Configuration sets, ring to the fast domains
