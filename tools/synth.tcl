@@ -27,8 +27,10 @@ if {[info exists ::env(SYNTH_REGISTER_POLICY)] && $::env(SYNTH_REGISTER_POLICY) 
 }
 set_design_rules -same_polarity
 
-# Gate register enables with the scan clock gate
-set_clock_gating -cells sg13g2_slgcp_1
+# Gate register enables of four bits or more with the scan clock gate. Six
+# register clock pins and their wire keep the gate's output edge under the
+# clock slew limit at the typical corner, so larger groups take several gates.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 6
 
 # Read the design from the file list, one source a line
 set list_file $::env(SYNTH_FILE_LIST)
@@ -49,7 +51,8 @@ foreach setting $::env(SYNTH_PARAMETERS) {
 }
 set_reset_inputs $::env(SYNTH_RESETS)
 
-# Read the functional constraints
+# Read the functional constraints in their synthesis view
+set synthesis_gating_view 1
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build and keep the stages for the equivalence check
