@@ -226,7 +226,8 @@ check-floorplan: $(PLACE_DONE)
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(IMAGE_LEFS) \
 	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def --placed-def $(FLOORPLAN_CHECK_DEF)
 
-# The check must fail on a placed design with one table rotated
+# The check must fail on a placed design with one table rotated, and on one
+# with two macros overlapping
 test-check-floorplan: $(PLACE_DONE)
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) tests/cases/floorplan/rotate_macro.py $(FLOORPLAN_CHECK_DEF) $(CHECK_DIR)/rotated.def
@@ -237,6 +238,14 @@ test-check-floorplan: $(PLACE_DONE)
 	elif grep -q "FAIL u_hist2 is [A-Z0-9]*, planned" $(CHECK_DIR)/rotated.log; then \
 	    grep "FAIL u_hist2" $(CHECK_DIR)/rotated.log; echo "PASS: the check refused the rotated macro"; \
 	else cat $(CHECK_DIR)/rotated.log; echo "FAIL: the check failed, but not on the rotated macro"; exit 1; fi
+	$(PYTHON) tests/cases/floorplan/overlap_macro.py $(FLOORPLAN_CHECK_DEF) $(CHECK_DIR)/overlapping.def
+	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(IMAGE_LEFS) \
+	    --synth-def $(START_STAGES_DIR)/1_synth.def --floorplan-def $(START_STAGES_DIR)/2_1_floorplan.def --placed-def $(CHECK_DIR)/overlapping.def \
+	    > $(CHECK_DIR)/overlapping.log 2>&1; then \
+	    cat $(CHECK_DIR)/overlapping.log; echo "FAIL: the check passed overlapping macros"; exit 1; \
+	elif grep -q "FAIL u_applied and u_ram_q overlap" $(CHECK_DIR)/overlapping.log; then \
+	    grep "FAIL u_applied and u_ram_q" $(CHECK_DIR)/overlapping.log; echo "PASS: the check refused the overlapping macros"; \
+	else cat $(CHECK_DIR)/overlapping.log; echo "FAIL: the check failed, but not on the overlapping macros"; exit 1; fi
 
 # Constraints and taps before routing, by the sign-off tool
 early: $(FLOW_DIR)/place.done

@@ -205,6 +205,26 @@ def check_floorplan(synthesized, floorplan, placed, settings, sizes, failures):
         failures.expect(near(px, x) and near(py, y), f"{key} is at ({px:.3f}, {py:.3f}), planned ({x:.3f}, {y:.3f})")
         failures.expect(status == "FIXED", f"{key} is {status}, not FIXED")
 
+    # Keep every pair of macros apart by the stack gap at least
+    boxes = {}
+    for key in expected:
+        master, _, px, py, porient = placed["components"][find_macro(placed, key)]
+        macro_width, macro_height = sizes[master]
+        if porient in ("E", "W", "FE", "FW"):
+            macro_width, macro_height = macro_height, macro_width
+        boxes[key] = (px, py, px + macro_width, py + macro_height)
+    keys = sorted(boxes)
+    for index, first in enumerate(keys):
+        for second in keys[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            apart_x = max(b[0] - a[2], a[0] - b[2])
+            apart_y = max(b[1] - a[3], a[1] - b[3])
+            apart = max(apart_x, apart_y)
+            failures.expect(apart >= gap - TOLERANCE,
+                            f"{first} and {second} overlap" if apart < 0 else
+                            f"{first} and {second} are {apart:.3f} um apart, under the {gap} um gap")
+    print(f"  {len(keys) * (len(keys) - 1) // 2} macro pairs at least {gap} um apart")
+
     # Keep the stack gaps free of cells
     for upper, lower in (("u_hist1", "u_hist2"), ("u_hist3", "u_rpt")):
         gap_box = (expected[upper][1], expected[lower][2] + table_height, x1, expected[upper][2])
