@@ -128,8 +128,10 @@ proc classify {end} {
         set capture [$end target_clk]
         return "reset $role, [expr {$capture eq "NULL" ? "no clock" : [name $capture]}]"
     }
-    if {[$end is_gated_clock]} {
-        return "clock gate enable, [unit $finish]"
+    if {[$end is_gated_clock] || (!$to_port && [cell_name [$finish instance]] eq "slgcp_1"
+            && [string match */GATE $finish_name])} {
+        set capture [$end target_clk]
+        return "clock gate enable, [expr {$capture eq "NULL" ? "no clock" : [name $capture]}]"
     }
     if {[on_macro $start]} {
         if {[unit $start] eq "u_burst"} {
@@ -205,6 +207,22 @@ if {[catch {
         source [file join $::env(FLOW_CONFIG_DIR) load_timing.tcl]
         if {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"} {
             unset_propagated_clock [all_clocks]
+
+            # Lead every gate below the root by the tree's gate and buffer, so
+            # that an enable is timed as it will be after the clock tree
+            set lead [expr {$corner eq "slow" ? 0.5 : 0.3}]
+            set gate_clocks {}
+            foreach pin [get_pins -hierarchical */CLK] {
+                set cell [get_cells -of_objects $pin]
+                if {[get_property [get_lib_cells -of_objects $cell] name] eq "sg13g2_slgcp_1"
+                        && [get_full_name $cell] ne "u_clocks.u_core_gate.u_cell"} {
+                    lappend gate_clocks $pin
+                }
+            }
+            if {[llength $gate_clocks] > 0} {
+                set_clock_latency -[expr {$lead}] $gate_clocks
+            }
+            puts "Grade: [llength $gate_clocks] clock gates below the root lead their registers by $lead ns"
         }
         set_operating_conditions -analysis_type on_chip_variation
         set ::sta_recovery_removal_checks_enabled 1
