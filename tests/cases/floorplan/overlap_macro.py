@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed DEF with u_applied moved 20 um west onto u_ram_q, a bad input for the floorplan check."""
+"""Placed DEF with u_applied moved 40 um west onto u_ram_q, a bad input for the floorplan check."""
 
 import re
 import sys
@@ -11,11 +11,11 @@ pattern = re.compile(r"(-\s+\S*u_applied\S*\s+RM_\S+\s+\+\s+(?:FIXED|PLACED)\s+\
 
 
 def move(match):
-    return f"{match.group(1)}{int(match.group(2)) - 20 * units}{match.group(3)}"
+    return f"{match.group(1)}{int(match.group(2)) - 40 * units}{match.group(3)}"
 
 
 text, count = pattern.subn(move, text)
 if count != 1:
     sys.exit(f"{source}: found {count} placements of u_applied, expected one")
 open(target, "w").write(text)
-print(f"Wrote {target} with u_applied moved 20 um west")
+print(f"Wrote {target} with u_applied moved 40 um west")
