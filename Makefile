@@ -247,6 +247,23 @@ test-check-floorplan: $(PLACE_DONE)
 	    grep "FAIL u_applied and u_ram_q" $(CHECK_DIR)/overlapping.log; echo "PASS: the check refused the overlapping macros"; \
 	else cat $(CHECK_DIR)/overlapping.log; echo "FAIL: the check failed, but not on the overlapping macros"; exit 1; fi
 
+# Ports on release 3.1's edges in release 3.1's order, on the final DEF
+PIN_REFERENCE := tests/cases/pins/release_3_1.txt
+.PHONY: check-pins test-check-pins
+check-pins: $(FINAL_DONE)
+	$(PYTHON) scripts/pin_order.py $(FINAL_PREFIX).def --reference $(PIN_REFERENCE)
+
+# The check must fail on a DEF with two sample pins swapped
+test-check-pins: $(FINAL_DONE)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) tests/cases/pins/swap_pins.py $(FINAL_PREFIX).def $(CHECK_DIR)/swapped_pins.def
+	@if $(PYTHON) scripts/pin_order.py $(CHECK_DIR)/swapped_pins.def --reference $(PIN_REFERENCE) \
+	    > $(CHECK_DIR)/swapped_pins.log 2>&1; then \
+	    cat $(CHECK_DIR)/swapped_pins.log; echo "FAIL: the check passed swapped pins"; exit 1; \
+	elif grep -q "FAIL port smp_valid is west 1, planned west 0" $(CHECK_DIR)/swapped_pins.log; then \
+	    grep "FAIL port smp_valid" $(CHECK_DIR)/swapped_pins.log; echo "PASS: the check refused the swapped pins"; \
+	else cat $(CHECK_DIR)/swapped_pins.log; echo "FAIL: the check failed, but not on the swapped pins"; exit 1; fi
+
 # Constraints and taps before routing, by the sign-off tool
 early: $(FLOW_DIR)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(CHECK_BUILD)/signoff/early
