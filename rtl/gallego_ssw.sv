@@ -179,6 +179,7 @@ module gallego_ssw #(
   ) u_frontend (
     .clk                (clk_smp),
     .rst_n              (smp_rst_n),
+    .scan_en            (scan_en),
     .smp_data           (smp_data),
     .smp_gate           (smp_gate),
     .smp_valid          (smp_valid),
@@ -218,6 +219,7 @@ module gallego_ssw #(
   ) u_correlator (
     .clk            (clk_smp),
     .rst_n          (smp_rst_n),
+    .scan_en        (scan_en),
     .cfg_osc_step   (cfg_osc_step),
     .word_valid     (sample_valid),
     .word_data      (sample_data),
@@ -242,6 +244,7 @@ module gallego_ssw #(
   ssw_smp_config u_smp_config (
     .clk                 (clk_smp),
     .rst_n               (smp_rst_n),
+    .scan_en             (scan_en),
     .apply_req           (smp_cfg_req),
     .apply_ack           (smp_cfg_ack),
     .apply_seen          (smp_cfg_seen),
@@ -268,6 +271,7 @@ module gallego_ssw #(
   ) u_smp_snapshot (
     .clk       (clk_smp),
     .rst_n     (smp_rst_n),
+    .scan_en   (scan_en),
     .status    (smp_status),
     .snap_req  (smp_snap_req),
     .snap_ack  (smp_snap_ack),
@@ -383,6 +387,7 @@ module gallego_ssw #(
   ssw_core_config u_core_config (
     .clk              (core_gclk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .apply_req        (core_cfg_req),
     .apply_ack        (core_cfg_ack),
     .apply_seen       (core_cfg_seen),
@@ -405,6 +410,7 @@ module gallego_ssw #(
   ) u_core_snapshot (
     .clk       (core_gclk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .status    (core_status),
     .snap_req  (core_snap_req),
     .snap_ack  (core_snap_ack),
@@ -437,6 +443,7 @@ module gallego_ssw #(
   ) u_regs (
     .clk                    (clk_ring),
     .rst_n                  (ring_rst_n),
+    .scan_en                (scan_en),
     .req_valid              (ring_req_valid),
     .req_write              (ring_req_write),
     .req_address            (ring_req_address),

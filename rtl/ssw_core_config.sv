@@ -3,6 +3,7 @@
 module ssw_core_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        apply_req,
   output logic        apply_ack,
@@ -24,6 +25,7 @@ module ssw_core_config (
 
   logic req_sync;
   logic take;
+  logic take_clk;
 
   ssw_sync u_req_sync (
     .clk   (clk),
@@ -50,21 +52,33 @@ module ssw_core_config (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_taken     <= 1'b0;
+      cfg_taken <= 1'b0;
+    end else begin
+      cfg_taken <= take;
+    end
+  end
+
+  // Load the held set
+  ssw_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_learn     <= 1'b0;
       cfg_loop      <= 1'b0;
       cfg_kp        <= '0;
       cfg_ki        <= '0;
       cfg_freq_base <= '0;
     end else begin
-      cfg_taken <= take;
-      if (take) begin
-        cfg_learn     <= held_learn;
-        cfg_loop      <= held_loop;
-        cfg_kp        <= held_kp;
-        cfg_ki        <= held_ki;
-        cfg_freq_base <= held_freq_base;
-      end
+      cfg_learn     <= held_learn;
+      cfg_loop      <= held_loop;
+      cfg_kp        <= held_kp;
+      cfg_ki        <= held_ki;
+      cfg_freq_base <= held_freq_base;
     end
   end
 

@@ -3,6 +3,7 @@
 module ssw_corr_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               word,
   input  logic               open_hit,
   input  logic               close_hit,
@@ -25,6 +26,7 @@ module ssw_corr_lane (
   logic               closing;
   logic signed [15:0] addend_i;
   logic signed [15:0] addend_q;
+  logic               acc_clk;
 
   // Follow the window from its opening word to its closing word
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,12 +57,20 @@ module ssw_corr_lane (
   assign addend_i = load_open ? part_open_i : (add_close ? part_close_i : part_full_i);
   assign addend_q = load_open ? part_open_q : (add_close ? part_close_q : part_full_q);
 
+  // Gate the accumulator clock
+  ssw_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (load_open || add_close || add_full),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
   // Accumulate; 25 bits hold any window of up to 4,095 samples
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
-    end else if (load_open || add_close || add_full) begin
+    end else begin
       acc_i <= (load_open ? 25'sd0 : acc_i) + 25'(addend_i);
       acc_q <= (load_open ? 25'sd0 : acc_q) + 25'(addend_q);
     end

@@ -5,6 +5,7 @@ module ssw_correlator #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic [23:0]                    cfg_osc_step,
 
@@ -39,6 +40,7 @@ module ssw_correlator #(
   logic [16:0] start_low [8];
   logic [7:0]  start_high [8];
   logic [7:0]  phase_index [8];
+  logic        phase_clk;
 
   // Reference lookup
   logic [6:0]  cos_mag [8];
@@ -66,6 +68,8 @@ module ssw_correlator #(
   logic signed [15:0] part_close_q;
   logic signed [15:0] part_full_i;
   logic signed [15:0] part_full_q;
+  logic               part_open_clk;
+  logic               part_close_clk;
 
   // Lanes
   logic [NUM_WINDOWS-1:0] open_hit;
@@ -102,6 +106,14 @@ module ssw_correlator #(
   assign start_low[7] = 17'(step8[15:0]) + 17'(step_inverse[15:0]) + 17'd1;
   assign start_high[7] = step8[23:16] + step_inverse[23:16];
 
+  // Gate the phase clock
+  ssw_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_restart || word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
   // Hold the phases at the crossing start while the gate is low, so that
   // the start word finds them ready, and advance by eight steps per word.
   // The step is a multiple of eight, so the low three bits of a phase never
@@ -114,7 +126,7 @@ module ssw_correlator #(
 
     assign next_low = 14'(phase_low) + 14'(step8[15:3]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge phase_clk or negedge rst_n) begin
       if (!rst_n) begin
         phase_low <= '0;
         phase_high <= '0;
@@ -123,7 +135,7 @@ module ssw_correlator #(
         phase_low <= start_low[j][15:3];
         phase_high <= start_high[j];
         phase_carry <= start_low[j][16];
-      end else if (word_valid) begin
+      end else begin
         phase_low <= next_low[12:0];
         phase_high <= phase_high + step8[23:16] + 8'(phase_carry);
         phase_carry <= next_low[13];
@@ -207,22 +219,37 @@ module ssw_correlator #(
     end
   end
 
+  // Gate the share clocks
+  ssw_clock_gate u_part_open_gate (
+    .clk         (clk),
+    .enable      (win_open),
+    .test_enable (scan_en),
+    .gated_clk   (part_open_clk)
+  );
+
+  ssw_clock_gate u_part_close_gate (
+    .clk         (clk),
+    .enable      (win_close),
+    .test_enable (scan_en),
+    .gated_clk   (part_close_clk)
+  );
+
   // Form the shares of an opening window, a closing window and a full word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge part_open_clk or negedge rst_n) begin
     if (!rst_n) begin
       part_open_i <= '0;
       part_open_q <= '0;
-    end else if (win_open) begin
+    end else begin
       part_open_i <= sum_i[win_open_last] - sum_i[win_open_mark];
       part_open_q <= sum_q[win_open_last] - sum_q[win_open_mark];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge part_close_clk or negedge rst_n) begin
     if (!rst_n) begin
       part_close_i <= '0;
       part_close_q <= '0;
-    end else if (win_close) begin
+    end else begin
       part_close_i <= sum_i[win_close_last];
       part_close_q <= sum_q[win_close_last];
     end
@@ -246,6 +273,7 @@ module ssw_correlator #(
     ssw_corr_lane u_lane (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .word         (win_word),
       .open_hit     (open_hit[k]),
       .close_hit    (close_hit[k]),
@@ -286,12 +314,21 @@ module ssw_correlator #(
   // Bits 31:25 of the Q word copy bit 24: a window sum has 25 bits and a
   // header's Q half 8
   logic signed [24:0] fifo_word_q;
+  logic               fifo_data_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the word clock
+  ssw_clock_gate u_fifo_data_gate (
+    .clk         (clk),
+    .enable      (window_done || header_write),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_data_clk)
+  );
+
+  always_ff @(posedge fifo_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_data_i <= '0;
       fifo_word_q <= '0;
-    end else if (window_done || header_write) begin
+    end else begin
       fifo_data_i <= header_write ? header_i : {1'b0, 31'(window_i)};
       fifo_word_q <= header_write ? {17'd0, header_q} : window_q;
     end

@@ -5,6 +5,7 @@ module ssw_frontend #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic [47:0]                    smp_data,
   input  logic                           smp_gate,
@@ -99,8 +100,12 @@ module ssw_frontend #(
   logic [COUNT_BITS-1:0] closed;
   logic [7:0]            holdoff;
   logic [9:0]            word_count;
+  // Every row loads on its own gated clock, which the simulator reports as
+  // several clocks driving one array.
+  /* verilator lint_off MULTIDRIVEN */
   logic [9:0]            stamp [NUM_WINDOWS];
   logic [2:0]            last_sample [NUM_WINDOWS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]            spiral;
 
   // Control decisions
@@ -150,12 +155,21 @@ module ssw_frontend #(
   );
 
   // Count the cycles since the stop was seen
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stop_cycles_clk;
+
+  ssw_clock_gate u_stop_cycles_gate (
+    .clk         (clk),
+    .enable      (!stop_seen || (stop_cycles != DRAIN_CYCLES)),
+    .test_enable (scan_en),
+    .gated_clk   (stop_cycles_clk)
+  );
+
+  always_ff @(posedge stop_cycles_clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_cycles <= DRAIN_CYCLES;
     end else if (!stop_seen) begin
       stop_cycles <= 4'd0;
-    end else if (stop_cycles != DRAIN_CYCLES) begin
+    end else begin
       stop_cycles <= stop_cycles + 4'd1;
     end
   end
@@ -186,11 +200,21 @@ module ssw_frontend #(
     end
   end
 
+  // Gate the taken word registers
+  logic taken_clk;
+
+  ssw_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
   // Track the gate of the last taken word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge taken_clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_gate <= 1'b0;
-    end else if (in_valid) begin
+    end else begin
       prev_gate <= in_gate;
     end
   end
@@ -219,11 +243,11 @@ module ssw_frontend #(
   assign word_data = in_data;
 
   // Keep the two previous taken words
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge taken_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_word <= '0;
       earlier_word <= '0;
-    end else if (in_valid) begin
+    end else begin
       previous_word <= in_data;
       earlier_word <= previous_word[47:6];
     end
@@ -404,32 +428,62 @@ module ssw_frontend #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the holdoff counter
+  logic holdoff_clk;
+
+  ssw_clock_gate u_holdoff_gate (
+    .clk         (clk),
+    .enable      (end_now || accept || (live && (holdoff != 8'd0))),
+    .test_enable (scan_en),
+    .gated_clk   (holdoff_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
     if (!rst_n) begin
       holdoff <= '0;
     end else if (end_now) begin
       holdoff <= '0;
     end else if (accept) begin
       holdoff <= hold_words;
-    end else if (live && (holdoff != 8'd0)) begin
+    end else begin
       holdoff <= holdoff - 8'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count the detector words
+  logic word_count_clk;
+
+  ssw_clock_gate u_word_count_gate (
+    .clk         (clk),
+    .enable      (d3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_count_clk)
+  );
+
+  always_ff @(posedge word_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
-    end else if (d3_valid) begin
+    end else begin
       word_count <= word_count + 10'd1;
     end
   end
 
+  // Store the end of each window in its own row
+  logic [NUM_WINDOWS-1:0] window_clk;
+
   for (genvar k = 0; k < NUM_WINDOWS; k++) begin : g_window
-    always_ff @(posedge clk or negedge rst_n) begin
+    ssw_clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (accept && (opened == COUNT_BITS'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk[k])
+    );
+
+    always_ff @(posedge window_clk[k] or negedge rst_n) begin
       if (!rst_n) begin
         stamp[k] <= '0;
         last_sample[k] <= '0;
-      end else if (accept && (opened == COUNT_BITS'(k))) begin
+      end else begin
         stamp[k] <= word_count + words_ahead;
         last_sample[k] <= mark_tail[2:0];
       end
@@ -451,23 +505,43 @@ module ssw_frontend #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the open fields
+  logic win_open_clk;
+
+  ssw_clock_gate u_win_open_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (win_open_clk)
+  );
+
+  always_ff @(posedge win_open_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_open_lane <= '0;
       win_open_mark <= '0;
       win_open_last <= '0;
-    end else if (accept) begin
+    end else begin
       win_open_lane <= opened[LANE_BITS-1:0];
       win_open_mark <= mark_position;
       win_open_last <= same_word ? mark_tail[2:0] : 3'd7;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the close fields
+  logic win_close_clk;
+
+  ssw_clock_gate u_win_close_gate (
+    .clk         (clk),
+    .enable      (close_now),
+    .test_enable (scan_en),
+    .gated_clk   (win_close_clk)
+  );
+
+  always_ff @(posedge win_close_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_close_lane <= '0;
       win_close_last <= '0;
-    end else if (close_now) begin
+    end else begin
       win_close_lane <= closed[LANE_BITS-1:0];
       win_close_last <= close_last;
     end
@@ -491,12 +565,21 @@ module ssw_frontend #(
   end
 
   // Count spiral indices
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic spiral_clk;
+
+  ssw_clock_gate u_spiral_gate (
+    .clk         (clk),
+    .enable      (cfg_taken || d3_read),
+    .test_enable (scan_en),
+    .gated_clk   (spiral_clk)
+  );
+
+  always_ff @(posedge spiral_clk or negedge rst_n) begin
     if (!rst_n) begin
       spiral <= '0;
     end else if (cfg_taken) begin
       spiral <= cfg_spiral_next;
-    end else if (d3_read) begin
+    end else begin
       spiral <= spiral + 8'd1;
     end
   end
@@ -511,57 +594,115 @@ module ssw_frontend #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold how the crossing ended
+  logic end_clk;
+
+  ssw_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_now),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
     if (!rst_n) begin
       end_aborted <= 1'b0;
       end_windows <= '0;
-    end else if (end_now) begin
+    end else begin
       end_aborted <= abort;
       end_windows <= abort ? closed : ALL_WINDOWS;
     end
   end
 
-  // Count crossings
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count admitted crossings
+  logic admitted_count_clk;
+
+  ssw_clock_gate u_admitted_count_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (admitted_count_clk)
+  );
+
+  always_ff @(posedge admitted_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       admitted_count <= '0;
-    end else if (admit) begin
+    end else begin
       admitted_count <= admitted_count + 16'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count dropped crossings
+  logic dropped_count_clk;
+
+  ssw_clock_gate u_dropped_count_gate (
+    .clk         (clk),
+    .enable      (drop),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_count_clk)
+  );
+
+  always_ff @(posedge dropped_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count <= '0;
-    end else if (drop) begin
+    end else begin
       dropped_count <= dropped_count + 16'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count aborted crossings
+  logic aborted_count_clk;
+
+  ssw_clock_gate u_aborted_count_gate (
+    .clk         (clk),
+    .enable      (end_valid && end_aborted),
+    .test_enable (scan_en),
+    .gated_clk   (aborted_count_clk)
+  );
+
+  always_ff @(posedge aborted_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       aborted_count <= '0;
-    end else if (end_valid && end_aborted) begin
+    end else begin
       aborted_count <= aborted_count + 16'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count drops since the last header
+  logic drops_since_clk;
+
+  ssw_clock_gate u_drops_since_gate (
+    .clk         (clk),
+    .enable      (end_valid || (drop && (drops_since != 8'hff))),
+    .test_enable (scan_en),
+    .gated_clk   (drops_since_clk)
+  );
+
+  always_ff @(posedge drops_since_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops_since <= '0;
     end else if (end_valid) begin
       drops_since <= {7'd0, drop};
-    end else if (drop && (drops_since != 8'hff)) begin
+    end else begin
       drops_since <= drops_since + 8'd1;
     end
   end
 
   // Build the header
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic header_clk;
+
+  ssw_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (end_valid),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_i <= '0;
       header_q <= '0;
-    end else if (end_valid) begin
+    end else begin
       header_i <= {1'b1, end_aborted, drops_since, 6'(end_windows), admitted_count - 16'd1};
       header_q <= spiral - 8'd1;
     end

@@ -449,17 +449,25 @@ module ssw_postime #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_stage[2] && !tbl_write) begin
-      case (tbl_table)
-        3'd0:    tbl_rdata <= hist_data[0];
-        3'd1:    tbl_rdata <= hist_data[1];
-        3'd2:    tbl_rdata <= hist_data[2];
-        3'd3:    tbl_rdata <= hist_data[3];
-        3'd4:    tbl_rdata <= rpt_data;
-        default: tbl_rdata <= {32'h0000_0000, applied_data};
-      endcase
-    end
+  // Gate the ring read data on the read's last stage
+  logic rdata_clk;
+
+  ssw_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (ring_stage[2] && !tbl_write),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    case (tbl_table)
+      3'd0:    tbl_rdata <= hist_data[0];
+      3'd1:    tbl_rdata <= hist_data[1];
+      3'd2:    tbl_rdata <= hist_data[2];
+      3'd3:    tbl_rdata <= hist_data[3];
+      3'd4:    tbl_rdata <= rpt_data;
+      default: tbl_rdata <= {32'h0000_0000, applied_data};
+    endcase
   end
 
   // Load the write data. The reset value is the zero that the clear writes.
@@ -467,32 +475,84 @@ module ssw_postime #(
 
   assign new_sum = 34'(signed'(hist_wdata[31:0])) + 34'(history_pair_a) + 34'(history_pair_b);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate each write data word on its loads
+  logic ring_hist_write;
+  logic ring_rpt_write;
+  logic ring_applied_write;
+  logic hist_high_clk;
+  logic hist_low_clk;
+  logic rpt_wdata_clk;
+  logic applied_wdata_clk;
+
+  assign ring_hist_write = ring_write_grant && tbl_table < 3'd4;
+  assign ring_rpt_write = ring_write_grant && tbl_table == 3'd4;
+  assign ring_applied_write = ring_write_grant && tbl_table == 3'd5;
+
+  ssw_clock_gate u_hist_high_gate (
+    .clk         (clk),
+    .enable      (out_header || ring_hist_write),
+    .test_enable (scan_en),
+    .gated_clk   (hist_high_clk)
+  );
+
+  ssw_clock_gate u_hist_low_gate (
+    .clk         (clk),
+    .enable      (post_valid[3] || ring_hist_write),
+    .test_enable (scan_en),
+    .gated_clk   (hist_low_clk)
+  );
+
+  ssw_clock_gate u_rpt_wdata_gate (
+    .clk         (clk),
+    .enable      (rec_valid_q || ring_rpt_write),
+    .test_enable (scan_en),
+    .gated_clk   (rpt_wdata_clk)
+  );
+
+  ssw_clock_gate u_applied_wdata_gate (
+    .clk         (clk),
+    .enable      (post_valid[1] || ring_applied_write),
+    .test_enable (scan_en),
+    .gated_clk   (applied_wdata_clk)
+  );
+
+  always_ff @(posedge hist_high_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hist_wdata <= '0;
-      rpt_wdata <= '0;
-      applied_wdata <= '0;
+      hist_wdata[63:32] <= '0;
+    end else if (out_header) begin
+      hist_wdata[63:32] <= {amplitude, difference[15:0]};
     end else begin
-      if (out_header) begin
-        hist_wdata[63:32] <= {amplitude, difference[15:0]};
-      end else if (ring_write_grant && tbl_table < 3'd4) begin
-        hist_wdata[63:32] <= tbl_wdata[63:32];
-      end
-      if (post_valid[3]) begin
-        hist_wdata[31:0] <= previous + 32'(signed'(unwrap_delta));
-      end else if (ring_write_grant && tbl_table < 3'd4) begin
-        hist_wdata[31:0] <= tbl_wdata[31:0];
-      end
-      if (rec_valid_q) begin
-        rpt_wdata <= 64'(signed'(new_sum));
-      end else if (ring_write_grant && tbl_table == 3'd4) begin
-        rpt_wdata <= tbl_wdata;
-      end
-      if (post_valid[1]) begin
-        applied_wdata <= cfg_learn ? rpt_data[33:2] : applied_data;
-      end else if (ring_write_grant && tbl_table == 3'd5) begin
-        applied_wdata <= tbl_wdata[31:0];
-      end
+      hist_wdata[63:32] <= tbl_wdata[63:32];
+    end
+  end
+
+  always_ff @(posedge hist_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_wdata[31:0] <= '0;
+    end else if (post_valid[3]) begin
+      hist_wdata[31:0] <= previous + 32'(signed'(unwrap_delta));
+    end else begin
+      hist_wdata[31:0] <= tbl_wdata[31:0];
+    end
+  end
+
+  always_ff @(posedge rpt_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpt_wdata <= '0;
+    end else if (rec_valid_q) begin
+      rpt_wdata <= 64'(signed'(new_sum));
+    end else begin
+      rpt_wdata <= tbl_wdata;
+    end
+  end
+
+  always_ff @(posedge applied_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applied_wdata <= '0;
+    end else if (post_valid[1]) begin
+      applied_wdata <= cfg_learn ? rpt_data[33:2] : applied_data;
+    end else begin
+      applied_wdata <= tbl_wdata[31:0];
     end
   end
 
@@ -537,11 +597,19 @@ module ssw_postime #(
 
   // Count records for the status
   logic [15:0] record_count;
+  logic        record_count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ssw_clock_gate u_record_count_gate (
+    .clk         (clk),
+    .enable      (rec_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (record_count_clk)
+  );
+
+  always_ff @(posedge record_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_count <= '0;
-    end else if (rec_valid_q) begin
+    end else begin
       record_count <= record_count + 16'd1;
     end
   end

@@ -5,6 +5,7 @@ module ssw_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req_valid,
   input  logic        req_write,
@@ -142,6 +143,24 @@ module ssw_regs #(
   logic        result_taken;
   logic        result_dropped;
   logic        access_start;
+  logic        register_write;
+
+  logic        response_clk;
+  logic        sync_pattern_clk;
+  logic        sync_threshold_clk;
+  logic        sync_holdoff_clk;
+  logic        window_length_clk;
+  logic        osc_step_clk;
+  logic        spiral_next_clk;
+  logic        loop_gain_clk;
+  logic        freq_base_clk;
+  logic        smp_transfer_clk;
+  logic        core_transfer_clk;
+  logic        smp_snapshot_clk;
+  logic        core_snapshot_clk;
+  logic        staged_low_clk;
+  logic        access_clk;
+  logic        held_result_clk;
 
   // Synchronize acknowledges
   ssw_sync u_smp_cfg_ack_sync (
@@ -355,51 +374,157 @@ module ssw_regs #(
   end
 
   // Register the answer
-  always_ff @(posedge clk or negedge rst_n) begin
+  ssw_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       resp_status <= '0;
       resp_rdata  <= '0;
-    end else if (req_valid) begin
+    end else begin
       resp_status <= status;
       resp_rdata  <= rdata;
     end
   end
 
   // Write the readable copies
+  assign register_write = req_valid && write_accepted;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      smp_set_enable         <= 1'b0;
-      smp_set_sync_pattern   <= '0;
+      smp_set_enable <= 1'b0;
+      core_set_learn <= 1'b0;
+      core_set_loop  <= 1'b0;
+    end else if (register_write && (req_address == ADDR_CONTROL)) begin
+      smp_set_enable <= req_wdata[0];
+      core_set_learn <= req_wdata[1];
+      core_set_loop  <= req_wdata[2];
+    end
+  end
+
+  ssw_clock_gate u_sync_pattern_gate (
+    .clk         (clk),
+    .enable      (register_write && (req_address == ADDR_SYNC_PATTERN)),
+    .test_enable (scan_en),
+    .gated_clk   (sync_pattern_clk)
+  );
+
+  always_ff @(posedge sync_pattern_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_set_sync_pattern <= '0;
+    end else begin
+      smp_set_sync_pattern <= req_wdata[15:0];
+    end
+  end
+
+  ssw_clock_gate u_sync_threshold_gate (
+    .clk         (clk),
+    .enable      (register_write && (req_address == ADDR_SYNC_THRESHOLD)),
+    .test_enable (scan_en),
+    .gated_clk   (sync_threshold_clk)
+  );
+
+  always_ff @(posedge sync_threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
       smp_set_sync_threshold <= 10'h1ff;
-      smp_set_sync_holdoff   <= 8'd2;
-      smp_set_window_length  <= 12'd64;
-      smp_set_osc_step       <= '0;
-      smp_set_spiral_next    <= '0;
-      core_set_learn         <= 1'b0;
-      core_set_loop          <= 1'b0;
-      core_set_kp            <= '0;
-      core_set_ki            <= '0;
-      core_set_freq_base     <= '0;
-    end else if (req_valid && write_accepted) begin
-      case (req_address)
-        ADDR_CONTROL: begin
-          smp_set_enable <= req_wdata[0];
-          core_set_learn <= req_wdata[1];
-          core_set_loop  <= req_wdata[2];
-        end
-        ADDR_SYNC_PATTERN:   smp_set_sync_pattern   <= req_wdata[15:0];
-        ADDR_SYNC_THRESHOLD: smp_set_sync_threshold <= req_wdata[9:0];
-        ADDR_SYNC_HOLDOFF:   smp_set_sync_holdoff   <= req_wdata[7:0];
-        ADDR_WINDOW_LENGTH:  smp_set_window_length  <= req_wdata[11:0];
-        ADDR_OSC_STEP:       smp_set_osc_step       <= req_wdata[23:0];
-        ADDR_SPIRAL_NEXT:    smp_set_spiral_next    <= req_wdata[7:0];
-        ADDR_LOOP_GAIN: begin
-          core_set_kp <= req_wdata[3:0];
-          core_set_ki <= req_wdata[7:4];
-        end
-        ADDR_FREQ_BASE:      core_set_freq_base     <= req_wdata;
-        default: ;
-      endcase
+    end else begin
+      smp_set_sync_threshold <= req_wdata[9:0];
+    end
+  end
+
+  ssw_clock_gate u_sync_holdoff_gate (
+    .clk         (clk),
+    .enable      (register_write && (req_address == ADDR_SYNC_HOLDOFF)),
+    .test_enable (scan_en),
+    .gated_clk   (sync_holdoff_clk)
+  );
+
+  always_ff @(posedge sync_holdoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_set_sync_holdoff <= 8'd2;
+    end else begin
+      smp_set_sync_holdoff <= req_wdata[7:0];
+    end
+  end
+
+  ssw_clock_gate u_window_length_gate (
+    .clk         (clk),
+    .enable      (register_write && (req_address == ADDR_WINDOW_LENGTH)),
+    .test_enable (scan_en),
+    .gated_clk   (window_length_clk)
+  );
+
+  always_ff @(posedge window_length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_set_window_length <= 12'd64;
+    end else begin
+      smp_set_window_length <= req_wdata[11:0];
+    end
+  end
+
+  ssw_clock_gate u_osc_step_gate (
+    .clk         (clk),
+    .enable      (register_write && (req_address == ADDR_OSC_STEP)),
+    .test_enable (scan_en),
+    .gated_clk   (osc_step_clk)
+  );
+
+  always_ff @(posedge osc_step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_set_osc_step <= '0;
+    end else begin
+      smp_set_osc_step <= req_wdata[23:0];
+    end
+  end
+
+  ssw_clock_gate u_spiral_next_gate (
+    .clk         (clk),
+    .enable      (register_write && (req_address == ADDR_SPIRAL_NEXT)),
+    .test_enable (scan_en),
+    .gated_clk   (spiral_next_clk)
+  );
+
+  always_ff @(posedge spiral_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_set_spiral_next <= '0;
+    end else begin
+      smp_set_spiral_next <= req_wdata[7:0];
+    end
+  end
+
+  ssw_clock_gate u_loop_gain_gate (
+    .clk         (clk),
+    .enable      (register_write && (req_address == ADDR_LOOP_GAIN)),
+    .test_enable (scan_en),
+    .gated_clk   (loop_gain_clk)
+  );
+
+  always_ff @(posedge loop_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_set_kp <= '0;
+      core_set_ki <= '0;
+    end else begin
+      core_set_kp <= req_wdata[3:0];
+      core_set_ki <= req_wdata[7:4];
+    end
+  end
+
+  ssw_clock_gate u_freq_base_gate (
+    .clk         (clk),
+    .enable      (register_write && (req_address == ADDR_FREQ_BASE)),
+    .test_enable (scan_en),
+    .gated_clk   (freq_base_clk)
+  );
+
+  always_ff @(posedge freq_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_set_freq_base <= '0;
+    end else begin
+      core_set_freq_base <= req_wdata;
     end
   end
 
@@ -412,23 +537,36 @@ module ssw_regs #(
   // request outlives a ring reset still takes the applied set whole. They load
   // only on an accepted apply, which needs the set not pending, so they stay
   // still for as long as the domain may take them.
-  always_ff @(posedge clk) begin
-    if (smp_apply) begin
-      smp_cfg_enable         <= smp_set_enable;
-      smp_cfg_sync_pattern   <= smp_set_sync_pattern;
-      smp_cfg_sync_threshold <= smp_set_sync_threshold;
-      smp_cfg_sync_holdoff   <= smp_set_sync_holdoff;
-      smp_cfg_window_length  <= smp_set_window_length;
-      smp_cfg_osc_step       <= smp_set_osc_step;
-      smp_cfg_spiral_next    <= smp_set_spiral_next;
-    end
-    if (core_apply) begin
-      core_cfg_learn     <= core_set_learn;
-      core_cfg_loop      <= core_set_loop;
-      core_cfg_kp        <= core_set_kp;
-      core_cfg_ki        <= core_set_ki;
-      core_cfg_freq_base <= core_set_freq_base;
-    end
+  ssw_clock_gate u_smp_transfer_gate (
+    .clk         (clk),
+    .enable      (smp_apply),
+    .test_enable (scan_en),
+    .gated_clk   (smp_transfer_clk)
+  );
+
+  ssw_clock_gate u_core_transfer_gate (
+    .clk         (clk),
+    .enable      (core_apply),
+    .test_enable (scan_en),
+    .gated_clk   (core_transfer_clk)
+  );
+
+  always_ff @(posedge smp_transfer_clk) begin
+    smp_cfg_enable         <= smp_set_enable;
+    smp_cfg_sync_pattern   <= smp_set_sync_pattern;
+    smp_cfg_sync_threshold <= smp_set_sync_threshold;
+    smp_cfg_sync_holdoff   <= smp_set_sync_holdoff;
+    smp_cfg_window_length  <= smp_set_window_length;
+    smp_cfg_osc_step       <= smp_set_osc_step;
+    smp_cfg_spiral_next    <= smp_set_spiral_next;
+  end
+
+  always_ff @(posedge core_transfer_clk) begin
+    core_cfg_learn     <= core_set_learn;
+    core_cfg_loop      <= core_set_loop;
+    core_cfg_kp        <= core_set_kp;
+    core_cfg_ki        <= core_set_ki;
+    core_cfg_freq_base <= core_set_freq_base;
   end
 
   // Run the apply handshakes
@@ -454,15 +592,28 @@ module ssw_regs #(
   // Refresh the sample snapshot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      smp_snap_req   <= 1'b0;
-      smp_status     <= '0;
-      smp_snap_count <= '0;
+      smp_snap_req <= 1'b0;
     end else if (!smp_snap_req) begin
       if (settle[1] && !smp_snap_ack_sync) begin
         smp_snap_req <= 1'b1;
       end
     end else if (smp_snap_ack_sync) begin
-      smp_snap_req   <= 1'b0;
+      smp_snap_req <= 1'b0;
+    end
+  end
+
+  ssw_clock_gate u_smp_snapshot_gate (
+    .clk         (clk),
+    .enable      (smp_snap_req && smp_snap_ack_sync),
+    .test_enable (scan_en),
+    .gated_clk   (smp_snapshot_clk)
+  );
+
+  always_ff @(posedge smp_snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_status     <= '0;
+      smp_snap_count <= '0;
+    end else begin
       smp_status     <= smp_snap_data;
       smp_snap_count <= smp_snap_count + 16'd1;
     end
@@ -471,25 +622,45 @@ module ssw_regs #(
   // Refresh the core snapshot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_snap_req   <= 1'b0;
-      core_status     <= '0;
-      core_snap_count <= '0;
+      core_snap_req <= 1'b0;
     end else if (!core_snap_req) begin
       if (settle[1] && !core_snap_ack_sync) begin
         core_snap_req <= 1'b1;
       end
     end else if (core_snap_ack_sync) begin
-      core_snap_req   <= 1'b0;
+      core_snap_req <= 1'b0;
+    end
+  end
+
+  ssw_clock_gate u_core_snapshot_gate (
+    .clk         (clk),
+    .enable      (core_snap_req && core_snap_ack_sync),
+    .test_enable (scan_en),
+    .gated_clk   (core_snapshot_clk)
+  );
+
+  always_ff @(posedge core_snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_status     <= '0;
+      core_snap_count <= '0;
+    end else begin
       core_status     <= core_snap_data;
       core_snap_count <= core_snap_count + 16'd1;
     end
   end
 
   // Stage the low half of a 64-bit entry
-  always_ff @(posedge clk or negedge rst_n) begin
+  ssw_clock_gate u_staged_low_gate (
+    .clk         (clk),
+    .enable      (req_valid && stage_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (staged_low_clk)
+  );
+
+  always_ff @(posedge staged_low_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_low <= '0;
-    end else if (req_valid && stage_accepted) begin
+    end else begin
       staged_low <= req_wdata;
     end
   end
@@ -500,26 +671,18 @@ module ssw_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
-      held_address <= '0;
-      held_write   <= 1'b0;
-      held_wdata   <= '0;
-      held_result  <= '0;
       tbl_req      <= 1'b0;
     end else begin
       case (access_state)
         ACCESS_WAIT: begin
           if (tbl_ack_sync) begin
             access_state <= ACCESS_HELD;
-            held_result  <= held_address[0] ? tbl_rdata[63:32] : tbl_rdata[31:0];
             tbl_req      <= 1'b0;
           end
         end
         default: begin
           if (req_valid && access_start) begin
             access_state <= ACCESS_WAIT;
-            held_address <= req_address;
-            held_write   <= req_write;
-            held_wdata   <= req_wdata;
             tbl_req      <= 1'b1;
           end else if (req_valid && (result_taken || result_dropped)) begin
             access_state <= ACCESS_IDLE;
@@ -529,22 +692,58 @@ module ssw_regs #(
     end
   end
 
+  // Hold the table result
+  ssw_clock_gate u_held_result_gate (
+    .clk         (clk),
+    .enable      ((access_state == ACCESS_WAIT) && tbl_ack_sync),
+    .test_enable (scan_en),
+    .gated_clk   (held_result_clk)
+  );
+
+  always_ff @(posedge held_result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_result <= '0;
+    end else begin
+      held_result <= held_address[0] ? tbl_rdata[63:32] : tbl_rdata[31:0];
+    end
+  end
+
+  // Hold the started access
+  // access_start is never set in ACCESS_WAIT, so the held copy shares the
+  // gate of the access fields without a state term in its enable.
+  ssw_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (req_valid && access_start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_address <= '0;
+      held_write   <= 1'b0;
+      held_wdata   <= '0;
+    end else begin
+      held_address <= req_address;
+      held_write   <= req_write;
+      held_wdata   <= req_wdata;
+    end
+  end
+
   // Load the access fields
   // The fields have no reset. A ring reset drops tbl_req at once, but the core
   // sees that two of its edges later and may start the access in between, so
   // the fields must keep their values until the next access starts.
-  always_ff @(posedge clk) begin
-    if (req_valid && access_start) begin
-      tbl_write <= req_write;
-      tbl_table <= table_id;
-      tbl_index <= req_address[8:1];
-      if (!req_write) begin
-        tbl_wdata <= '0;
-      end else if (table_id == TABLE_APPLIED) begin
-        tbl_wdata <= {32'd0, req_wdata};
-      end else begin
-        tbl_wdata <= {req_wdata, staged_low};
-      end
+  always_ff @(posedge access_clk) begin
+    tbl_write <= req_write;
+    tbl_table <= table_id;
+    tbl_index <= req_address[8:1];
+    if (!req_write) begin
+      tbl_wdata <= '0;
+    end else if (table_id == TABLE_APPLIED) begin
+      tbl_wdata <= {32'd0, req_wdata};
+    end else begin
+      tbl_wdata <= {req_wdata, staged_low};
     end
   end
 

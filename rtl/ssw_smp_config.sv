@@ -3,6 +3,7 @@
 module ssw_smp_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        apply_req,
   output logic        apply_ack,
@@ -54,7 +55,24 @@ module ssw_smp_config (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_taken          <= 1'b0;
+      cfg_taken <= 1'b0;
+    end else begin
+      cfg_taken <= take;
+    end
+  end
+
+  // Gate the configuration clock
+  logic cfg_clk;
+
+  ssw_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_enable         <= 1'b0;
       cfg_sync_pattern   <= '0;
       cfg_sync_threshold <= 10'h1ff;
@@ -63,16 +81,13 @@ module ssw_smp_config (
       cfg_osc_step       <= '0;
       cfg_spiral_next    <= '0;
     end else begin
-      cfg_taken <= take;
-      if (take) begin
-        cfg_enable         <= held_enable;
-        cfg_sync_pattern   <= held_sync_pattern;
-        cfg_sync_threshold <= held_sync_threshold;
-        cfg_sync_holdoff   <= held_sync_holdoff;
-        cfg_window_length  <= held_window_length;
-        cfg_osc_step       <= held_osc_step;
-        cfg_spiral_next    <= held_spiral_next;
-      end
+      cfg_enable         <= held_enable;
+      cfg_sync_pattern   <= held_sync_pattern;
+      cfg_sync_threshold <= held_sync_threshold;
+      cfg_sync_holdoff   <= held_sync_holdoff;
+      cfg_window_length  <= held_window_length;
+      cfg_osc_step       <= held_osc_step;
+      cfg_spiral_next    <= held_spiral_next;
     end
   end
 

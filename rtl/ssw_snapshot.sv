@@ -5,6 +5,7 @@ module ssw_snapshot #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] status,
   input  logic             snap_req,
   output logic             snap_ack,
@@ -33,13 +34,21 @@ module ssw_snapshot #(
     end
   end
 
+  // Gate the snapshot clock
+  logic snap_data_clk;
+
+  ssw_clock_gate u_snap_data_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (snap_data_clk)
+  );
+
   // Hold the snapshot through a reset of this domain
   // These flops have no reset, so a reset that lands while the ring copies
   // them cannot change the data under it.
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      snap_data <= status;
-    end
+  always_ff @(posedge snap_data_clk) begin
+    snap_data <= status;
   end
 
 endmodule

@@ -18,9 +18,9 @@ module ring_tb #(
   logic clk_core = 1'b0;
   logic smp_run  = 1'b1;
   logic core_run = 1'b1;
-  logic rst_ring_n = 1'b0;
-  logic rst_smp_n  = 1'b0;
-  logic rst_core_n = 1'b0;
+  logic rst_ring_n = 1'b1;
+  logic rst_smp_n  = 1'b1;
+  logic rst_core_n = 1'b1;
 
   always #20.0 clk_ring = ~clk_ring;
 
@@ -120,6 +120,7 @@ module ring_tb #(
   ssw_regs #(.NUM_WINDOWS(NUM_WINDOWS)) u_regs (
     .clk                    (clk_ring),
     .rst_n                  (rst_ring_n),
+    .scan_en                (1'b0),
     .req_valid              (req_valid),
     .req_write              (req_write),
     .req_address            (req_address),
@@ -162,6 +163,7 @@ module ring_tb #(
   ssw_smp_config u_smp_config (
     .clk                 (clk_smp),
     .rst_n               (rst_smp_n),
+    .scan_en             (1'b0),
     .apply_req           (smp_cfg_req),
     .apply_ack           (smp_cfg_ack),
     .apply_seen          (smp_cfg_seen),
@@ -186,6 +188,7 @@ module ring_tb #(
   ssw_core_config u_core_config (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .scan_en          (1'b0),
     .apply_req        (core_cfg_req),
     .apply_ack        (core_cfg_ack),
     .apply_seen       (core_cfg_seen),
@@ -221,6 +224,7 @@ module ring_tb #(
   ssw_snapshot #(.WIDTH(64)) u_smp_snapshot (
     .clk       (clk_smp),
     .rst_n     (rst_smp_n),
+    .scan_en   (1'b0),
     .status    ({smp_counter ^ 32'ha5a5_a5a5, smp_counter}),
     .snap_req  (smp_snap_req),
     .snap_ack  (smp_snap_ack),
@@ -230,6 +234,7 @@ module ring_tb #(
   ssw_snapshot #(.WIDTH(64)) u_core_snapshot (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (1'b0),
     .status    ({~core_counter, core_counter}),
     .snap_req  (core_snap_req),
     .snap_ack  (core_snap_ack),
@@ -793,7 +798,14 @@ module ring_tb #(
     end
     for (int i = 0; i < MAX_CYCLES; i++) out_log[i] = '0;
 
-    #95;
+    // Pull the resets low after time zero
+    // A 2-state simulator starts them at 0 with no falling edge, and the
+    // registers on gated clocks see no edge in reset to load their reset values.
+    #1;
+    rst_ring_n = 1'b0;
+    rst_smp_n  = 1'b0;
+    rst_core_n = 1'b0;
+    #94;
     rst_ring_n = 1'b1;
     rst_smp_n  = 1'b1;
     rst_core_n = 1'b1;
@@ -1076,6 +1088,12 @@ module ring_tb #(
     check(tables[5][9] == 64'h0000_0000_cafe_f00d, "u_applied entry 9 write");
     repeat_until_done(1'b0, table_address(5, 9, 0), 32'h0, value, tries);
     check(value == 32'hcafe_f00d, "u_applied entry 9 read back");
+
+    $display("test: staged low half kept across a register read");
+    expect_write(table_address(1, 6, 0), 32'h0bad_cafe, DONE);
+    expect_read(16'h0000, 32'h5353_0100 + NUM_WINDOWS);
+    repeat_until_done(1'b1, table_address(1, 6, 1), 32'h600d_f00d, value, tries);
+    check(tables[1][6] == 64'h600d_f00d_0bad_cafe, $sformatf("table 1 entry 6 is %016x", tables[1][6]));
 
     $display("test: write started but never repeated");
     expect_write(table_address(3, 40, 0), 32'h0102_0304, DONE);

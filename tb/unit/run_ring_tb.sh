@@ -14,7 +14,8 @@ for windows in $windows_list; do
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     -GNUM_WINDOWS=$windows --top-module ring_tb \
     --Mdir "$build/obj_w$windows" -o ring_tb \
-    "$rtl/ssw_sync.sv" "$rtl/ssw_ring_node.sv" "$rtl/ssw_regs.sv" \
+    "$rtl/ssw_sync.sv" "$rtl/ssw_clock_gate.sv" "$root/tb/models/sg13g2_slgcp_1.v" \
+    "$rtl/ssw_ring_node.sv" "$rtl/ssw_regs.sv" \
     "$rtl/ssw_smp_config.sv" "$rtl/ssw_core_config.sv" "$rtl/ssw_snapshot.sv" \
     "$root/tb/unit/ring_tb.sv" > "$build/build_w$windows.log" 2>&1 || {
       tail -40 "$build/build_w$windows.log"

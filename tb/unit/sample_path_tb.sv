@@ -56,6 +56,7 @@ module sample_path_tb #(
   ) u_frontend (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .smp_data           (smp_data),
     .smp_gate           (smp_gate),
     .smp_valid          (smp_valid),
@@ -95,6 +96,7 @@ module sample_path_tb #(
   ) u_correlator (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .cfg_osc_step   (cfg_osc_step),
     .word_valid     (word_valid),
     .word_data      (word_data),
