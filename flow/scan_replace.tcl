@@ -46,7 +46,29 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Open the clock gates of synthesis in shift: their test enable comes tied low
+# Find the buffers and inverters that the floorplan's repair put on scan_en,
+# with the polarity of scan_en on each of their nets
+set tree_parity [dict create [$scan_en getName] 0]
+set tree_cells {}
+set pending [list $scan_en]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^sg13g2_(buf|inv)_} [$master getName] -> kind]} continue
+        set inst [$iterm getInst]
+        set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {$out eq "NULL" || [dict exists $tree_parity [$out getName]]} continue
+        dict set tree_parity [$out getName] [expr {[dict get $tree_parity [$net getName]] ^ ($kind eq "inv")}]
+        lappend tree_cells $inst
+        lappend pending $out
+    }
+}
+
+# Open every clock gate in shift: the gates of synthesis come with their test
+# enable tied low, and the repair may have put the others behind scan_en's tree
 set opened 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -54,12 +76,27 @@ foreach inst [$block getInsts] {
     set net [$test_enable getNet]
     if {$net eq $scan_en} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+    if {[dict exists $tree_parity [$net getName]]} {
+        if {[dict get $tree_parity [$net getName]]} {
+            error "Scan: [$inst getName] has the inverse of scan_en as its test enable"
+        }
+    } elseif {$driver eq "NULL" || ![string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
         error "Scan: [$inst getName] has a test enable that is neither scan_en nor tied"
     }
     $test_enable disconnect
     $test_enable connect $scan_en
     incr opened
+}
+
+# Remove the cells of that tree that drive nothing now, leaves first
+set unbuffered 0
+foreach inst [lreverse $tree_cells] {
+    set out [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    if {$out ne "NULL" && $out ne "" && [llength [$out getITerms]] + [llength [$out getBTerms]] <= 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr unbuffered
+    }
 }
 
 # Remove the ties that drive nothing now
@@ -88,4 +125,4 @@ foreach inst [$block getInsts] {
         error "Scan: [$inst getName] ($master) has no scan twin"
     }
 }
-puts "Scan: $swapped flops swapped, $opened clock gates opened to scan_en, $removed ties removed"
+puts "Scan: $swapped flops swapped, $opened clock gates opened to scan_en, $unbuffered cells of its repair tree and $removed ties removed"
