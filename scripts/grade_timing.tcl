@@ -187,6 +187,8 @@ proc detail {title end} {
     puts $::details [path_text $end]
 }
 
+set ::gate_lead 0.0
+
 if {[catch {
     set mode [need MODE]
     set corner [need CORNER]
@@ -208,21 +210,10 @@ if {[catch {
         if {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"} {
             unset_propagated_clock [all_clocks]
 
-            # Lead every gate below the root by the tree's gate and buffer, so
-            # that an enable is timed as it will be after the clock tree
-            set lead [expr {$corner eq "slow" ? 0.5 : 0.3}]
-            set gate_clocks {}
-            foreach pin [get_pins -hierarchical */CLK] {
-                set cell [get_cells -of_objects $pin]
-                if {[get_property [get_lib_cells -of_objects $cell] name] eq "sg13g2_slgcp_1"
-                        && [get_full_name $cell] ne "u_clocks.u_core_gate.u_cell"} {
-                    lappend gate_clocks $pin
-                }
-            }
-            if {[llength $gate_clocks] > 0} {
-                set_clock_latency -[expr {$lead}] $gate_clocks
-            }
-            puts "Grade: [llength $gate_clocks] clock gates below the root lead their registers by $lead ns"
+            # Take the lead of each gate below the root over its registers off
+            # the gate's setup: the tree puts a gate and a buffer ahead of them
+            set ::gate_lead [expr {$corner eq "slow" ? 0.5 : 0.3}]
+            puts "Grade: clock gate enables timed against a lead of $::gate_lead ns"
         }
         set_operating_conditions -analysis_type on_chip_variation
         set ::sta_recovery_removal_checks_enabled 1
@@ -265,9 +256,15 @@ if {[catch {
         set classes {}
         set missed {}
         set failing 0
+        set slacks {}
         foreach end $ends {
             set class [classify $end]
-            if {[$end slack] < 0} {
+            set slack [$end slack]
+            if {$side eq "max" && [string match "clock gate enable*" $class]} {
+                set slack [expr {$slack - $::gate_lead * 1e-9}]
+            }
+            dict set slacks $end $slack
+            if {$slack < 0} {
                 incr failing
                 dict incr missed $class
             }
@@ -278,16 +275,16 @@ if {[catch {
             set members [dict get $classes $class]
             set worst [lindex $members 0]
             foreach end $members {
-                if {[$end slack] < [$worst slack]} {
+                if {[dict get $slacks $end] < [dict get $slacks $worst]} {
                     set worst $end
                 }
             }
             set count [expr {[dict exists $missed $class] ? [dict get $missed $class] : 0}]
             set cells [path_cells $worst]
-            emit class $mode $corner $side $class [llength $members] $count [ns [$worst slack]] \
+            emit class $mode $corner $side $class [llength $members] $count [ns [dict get $slacks $worst]] \
                 [name [startpoint $worst]] [name [$worst pin]] [cell_summary $cells]
             puts [format "Grade:   %-40s %6d endpoints, %5d failing, worst %7s ns, %s to %s" $class [llength $members] \
-                $count [ns [$worst slack]] [name [startpoint $worst]] [name [$worst pin]]]
+                $count [ns [dict get $slacks $worst]] [name [startpoint $worst]] [name [$worst pin]]]
             detail "$mode $corner $side $class" $worst
         }
         emit failing $mode $corner $side $failing
