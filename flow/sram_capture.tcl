@@ -192,6 +192,10 @@ proc sram_capture_place {} {
             dict lappend used $level [list $x [expr {$x + $width}]]
             dict set rows_taken $level 1
 
+            # Keep the next macro's registers off it: the burst buffers' rows meet in their gap
+            set rbox [$row getBBox]
+            lappend taken [list $x [$rbox yMin] [expr {$x + $width}] [$rbox yMax]]
+
             # Distance from the macro pin to the data input
             lassign [[$register findITerm D] getAvgXY] ok data_x data_y
             set distance [expr {abs($data_x - $pin_x) + abs($data_y - $pin_y)}]
