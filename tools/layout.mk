@@ -3,8 +3,11 @@
 # Clock tree: the flags of CTS_CLUSTER_SIZE are repeated, because CTS_ARGS
 # replaces them. -max_skew bounds the skew that the tree builder would
 # otherwise spend on data paths, and no gate of the clock network is copied.
+# The tree is built of buffers alone, sg13g2_buf_4 at the sink clusters of
+# eight and sg13g2_buf_8 and sg13g2_buf_16 above them (the plan's clock tree).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -max_skew 0.3 -no_gate_clones
+    -max_skew 0.3 -no_gate_clones -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_4
 
 # Settings sourced before the repairs of placement and kept in the database
 export LAYOUT_TOOL_TCL = $(abspath tools/layout_parts.tcl)
