@@ -992,7 +992,7 @@ signoff: release-tree
 	echo "=== eco-reproduce"; $(MAKE) --no-print-directory eco-reproduce || { echo "=== eco-reproduce FAILED"; failed=1; }; \
 	exit $$failed
 
-# The frozen check of either grade reads the DEF of release 2.0
+# The frozen check of the engineering change of release 2.1 reads the DEF of release 2.0
 frozen-start:
 	$(MAKE) --no-print-directory release RELEASE=2.0
 
@@ -1004,12 +1004,12 @@ SIGNOFF_OWN_CHECKS := targets check-floorplan test-utilization scan-shift fourst
 # stop-restart draws on its netlist and the mask layer comparison
 SIGNOFF_OWN_CHECKS_eco := eco-reproduce-burst eco-reproduce-table eco-reproduce-netlist draws-netlist gds-layers
 # The flow's layout adds its routed class tables, which hold every SRAM read
-# data bit to no cell and 10 fF
-SIGNOFF_OWN_CHECKS_flow := classes-final errata-netlist draws-netlist
+# data bit to no cell and 10 fF, and its ports to release 3.1's edges and order
+SIGNOFF_OWN_CHECKS_flow := classes-final errata-netlist draws-netlist check-pins test-check-pins test-check-floorplan
 SIGNOFF_OWN_CHECKS += $(SIGNOFF_OWN_CHECKS_$(LAYOUT))
 .PHONY: signoff-tree frozen-start
 SIGNOFF_FLAGS ?=
-signoff-tree: $(FINAL_DONE) $(SYNTH_DIR)/$(TOP).v views frozen-start
+signoff-tree: $(FINAL_DONE) $(SYNTH_DIR)/$(TOP).v views $(if $(filter eco,$(LAYOUT)),frozen-start)
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \

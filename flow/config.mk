@@ -23,14 +23,16 @@ export ADDITIONAL_LEFS = $(MACRO_LEF_FILES)
 export ADDITIONAL_GDS = $(MACRO_GDS_FILES)
 export LOAD_ADDITIONAL_FILES = 0
 
-# Floorplan. The core was sized at RTL freeze from the first synthesis at
-# W = 6 (53% utilization, 1.4:1) and is fixed from then on, so that a new
-# netlist never moves the outline.
+# Floorplan. The core is fitted at the RTL freeze of release 4.0 to its gated
+# netlist (scripts/fit_outline.py: 52.69% utilization, 1.4:1, whole sites and
+# rows) and is fixed from then on, so that a new netlist never moves the
+# outline. The margins are release 1.1's. The burst buffers keep 10 um apart,
+# because release 3.1 placed no cell and routed no wire in their 40 um gap.
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT = 1.4
-export FLOORPLAN_CORE_SIZE = 1884.00 1345.68
+export FLOORPLAN_CORE_SIZE = 1847.04 1319.22
 export FLOORPLAN_MARGIN = 20.16 22.68
-export BURST_RAM_GAP = 40
+export BURST_RAM_GAP = 10
 export STACK_GAP = 5
 # Rows keep 2.5 um off every SRAM edge. NW.b1 asks 1.8 um of PWell between the
 # SRAMs' NWell and the cells', which reach 0.225 and 0.39 um past their edges.

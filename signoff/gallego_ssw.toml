@@ -6,10 +6,9 @@ synth = "build/grade_150/synth/gallego_ssw.v"
 def = "build/grade_150/flow/final.def"
 gds = "build/grade_150/flow/final.gds"
 
-[frozen]
-start = "build/releases/2.0/build/grade_150/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0 is a new layout of the tree's sources, one die for both grades, and keeps release 2.0's ports, pin shapes, pin order, die and core, so that it takes the place of releases 1.1 and 2.1 unchanged; make release RELEASE=2.0 rebuilds the start DEF from its commit"
+# No [frozen] table: release 4.0 is laid out in an outline fitted to its gated
+# netlist, so the die, core and pin places differ from release 2.0's. The ports,
+# their edges and their order are held to release 3.1's by make check-pins.
 
 [[mode]]
 name = "func"
