@@ -744,3 +744,162 @@ fixed for all five items.
      - class tables of the position chain at every stage against release
        3.0's: +0.942 ns placed, +0.536 ns routed, +0.592 ns on the
        sign-off SPEF, no remedy needed (run record *Route 12*)
+
+Reading of release 3.1 as landed
+--------------------------------
+
+Release 3.1 was read as landed (closing note, README, run records, the RTL
+change and the synthesis script), with no run. Each item has a fix in release
+4.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V31-1
+     - 32 clock gates for 5,925 registers: the CORDIC, correlators, front
+       end, register file, configuration and snapshot units and loop filter
+       hold their enables in multiplexers, though the specification asks for
+       clock gating throughout.
+     - high
+     - Every enable group of four bits or more behind a scan clock gate,
+       inferred in ``clk_core`` and instantiated in the RTL elsewhere; the
+       plan and the synthesis notes say why synthesis had left them.
+     - registers, registers with an enable and registers behind a gate by
+       unit before and after, 98.5% gated (run record *Gating 01*); sign-off
+       power on both workloads (run records *Power 03*, *Release 4.0*)
+   * - V31-2
+     - The clock tree went from 1,098 to 1,326 cells and from 25 to 413
+       ``buf_2`` between releases 3.0 and 3.1 with no plan.
+     - medium
+     - A written tree plan (plan, *Clock tree*) and the tree builder held
+       to its cells.
+     - tree cells by kind and level, sinks per leaf and clock power by unit,
+       3.1 against 4.0 (run records *Gating 01* and *Route 13*)
+   * - V31-3
+     - The narrower CORDIC rests on reasoning and 22,448 sampled vectors.
+     - medium
+     - A formal comparison of 3.1's CORDIC with 3.0's under the 25-bit
+       bound.
+     - ``make formal-cordic``: equivalent (unbounded, from reset), and a
+       mutant with one stage's shift changed found in frame 38
+   * - V31-4
+     - ``u_core_config`` came back to +2.495 ns by the repair's choice of
+       one buffer, with nothing that holds it.
+     - low
+     - The class stays in the tables; a planned buffer tree on the take net
+       if it falls under +1.5 ns routed.
+     - class tables at every stage: +3.711 ns placed, +4.155 ns routed
+       (run record *Route 13*); no tree needed
+
+Review of the release 4.0 plan
+------------------------------
+
+The plan of release 4.0 was read against the requirements, the locked
+limits, release 3.1's records, the floorplan and utilization scripts, the
+synthesis tool's help on clock gating and the kit's cell views, with no run.
+The plan was fixed for all five items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CG-1
+     - A core fitted to a netlist near 50.5% is about 1,842 um wide, but
+       ``u_ram_i``, the 40 um gap, ``u_ram_q`` and ``u_applied`` need
+       1,862.30 um, so two macros overlap.
+     - high
+     - The minimum core width is derived from the macro rows; the burst
+       buffers' gap, which held no cell and no wire in release 3.1, is
+       narrowed to 10 um.
+     - the floorplan check tests every macro pair's spacing and fails on
+       ``u_applied`` moved onto ``u_ram_q`` (``make test-check-floorplan``);
+       the placement of the fitted outline in CI
+   * - CG-2
+     - The locked die area held exactly release 1.1's die, so any fitted die
+       failed at both grades.
+     - high
+     - The lock holds the die to release 1.1's area or less until the
+       outline is fixed.
+     - ``signoff validate`` and ``signoff lock``; the die area's goal in the
+       record and release runs at both grades
+   * - CG-3
+     - A fit at 52.9% leaves 0.2 point under the utilization check for
+       mapping drift after the freeze.
+     - medium
+     - The fit aims at 52.7%.
+     - both utilization checks on the final die: 52.69%
+   * - CG-4
+     - Late enables appear only after the tree, when a fallback to a
+       multiplexer needs a new synthesis on a frozen outline.
+     - medium
+     - At placement the gate enable classes lose the gate's lead as a setup
+       margin; the groups that keep multiplexers are settled from a trial
+       placement before the freeze.
+     - trial placement in release 1.1's outline, worst enable +0.364 ns
+       with the lead (run record *Gating 01*); enable classes per domain at
+       every stage (run record *Route 13*)
+   * - CG-5
+     - ``sg13g2_slgcp_1`` reaches the 150 ps clock slew limit at about 35 fF,
+       so eight register clock pins and their wire break it.
+     - medium
+     - Six clock pins at most behind an inferred gate, sink clusters of eight
+       behind ``buf_4`` below larger RTL groups.
+     - clock slew in sign-off; the tree's cells by kind and level against
+       release 3.1's
+
+Release 4.0 as built
+--------------------
+
+What the runs of release 4.0 showed beyond the reviews' items, each with its
+test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G-1
+     - Mutant 29 (``drops_since`` loaded with 8 more after every header)
+       survives every run. The drop count travels in the header word into
+       the burst buffer, but nothing reads bits 29:22 there: the boundary
+       logic takes bit 31, the position unit bits 31, 30 and 21:16, the
+       header queue bits 7:0, and the CORDIC loads only window tags. No
+       register reports it.
+     - low
+     - None: the mutant changes no port. The field is listed as one that no
+       test can see.
+     - the mutant run by hand on the twelve runs and the seven errata runs at
+       both grades: the ports equal, the header words differ
+   * - G-2
+     - Control mutant 107 (the minimum magnitude updated on every cycle, not
+       only under a window tag) survives. Between windows the CORDIC's
+       gated output holds the last window's magnitude, which the minimum of
+       the crossing already holds, and the first window of every crossing
+       loads the minimum outright.
+     - low
+     - None: the mutant changes no port.
+     - the mutant run by hand as for G-1: the ports equal; a formal proof
+       ran out of time at frame 43 and proves nothing
+   * - G-3
+     - The block's views give ``smp_gate`` and ``smp_valid`` 0.011 to
+       0.015 ns more hold slack than the flat netlist, over the view
+       check's 0.010 ns, at every corner.
+     - low
+     - Listed in ``signoff/pending``; the integration notes ask for 0.015 ns
+       of margin at these inputs.
+     - ``make check-views`` at both grades

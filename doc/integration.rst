@@ -257,6 +257,61 @@ budgets (``make check-views GRADE=150``):
      - 0.596 / 0.658
      - 0.842 / 0.931
 
+Release 4.0, clock gating throughout in a smaller die
+----------------------------------------------------
+
+Release 4.0 is release 3.1's function, firmware view and timing in cycles
+with its register enables behind clock gates (the plan, *Release 4.0*): 3,856
+of the 3,916 registers with an enable are clocked through a scan clock gate,
+and the die draws about 28% less power on the running workloads (46 mW at
+150 MHz and 41 mW at 133 MHz, estimates). It is one die for both grades in a
+new, smaller outline fitted to the gated netlist. Every answer of the ring,
+every record and every frequency word is release 3.1's. What changes for
+you:
+
+- The footprint: a die of 1,887.36 x 1,364.58 um (release 3.1: 1,924.32 x
+  1,391.04 um) with a core of 1,847.04 x 1,319.22 um and the same margins.
+  Take the new LEF (``gallego_ssw.lef``). Every port stays on its edge in its
+  order (``make check-pins`` holds them to release 3.1's), but the pins have
+  new places, scaled with the core. Release 3.1 stays the release for the old
+  footprint.
+- Replace every hand-off view of either grade (``make release RELEASE=4.0``,
+  then ``make views check-views`` at ``GRADE=150`` and ``GRADE=133`` in the
+  release's work tree).
+- Regenerate the scan patterns. There are still eight chains of the same
+  domains and the same 5,925 flip-flops, in a new order. Every clock gate is
+  open while ``scan_en`` is 1, so shift reaches every flip-flop; in capture
+  (``scan_en`` 0) a gate passes its clock only where its enable is 1, as the
+  functional logic asks, which your ATPG tool models from the gates' cell
+  (``sg13g2_slgcp_1``).
+- The hold budget at ``smp_gate`` and ``smp_valid`` in the block's views is
+  up to 0.015 ns better than the flat netlist's, against the 0.010 ns that the
+  project's view check allows (the flat netlist has 0.58 ns of hold slack or
+  more there). Leave 0.015 ns of margin at these two inputs, or time them on
+  the flat netlist.
+
+The clock arrivals at the reference registers of the die, for the port
+budgets (``make check-views GRADE=150``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference register
+     - Early / late arrival, slow (ns)
+     - Fast (ns)
+     - Typical (ns)
+   * - ring inputs and outputs (``clk_ring``)
+     - ``u_regs.smp_set_sync_threshold[5]``
+     - 1.020 / 1.128
+     - 0.423 / 0.468
+     - 0.640 / 0.708
+   * - ``rec_data``, ``rec_valid``, ``freq_word``, ``freq_valid`` (``clk_core``)
+     - ``u_core_config.cfg_freq_base[3]``
+     - 1.680 / 1.857
+     - 0.718 / 0.793
+     - 1.068 / 1.181
+
 Errata
 ------
 

@@ -1013,3 +1013,100 @@ change of the RTL at its cause, and the rtl check still pairs RTL and netlist
 register by register. A specified width stays the width of the value, port or
 field. Run records *Area 01* and *Area 02* give the area by unit and kind
 before and after, synthesized and routed.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1's function with its register enables behind clock
+gates, a planned clock tree, and an outline fitted to the gated netlist. The
+level, modes, clocks, port names, edges and order, macros, ``NUM_WINDOWS``,
+scan, every latency in cycles and every record stay those of release 3.1,
+whose testbench and case sets are unchanged. Release 3.1 stays the release for
+the old footprint.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every group of register bits that share an enable, four bits wide or more, is
+clocked through the kit's scan clock gate ``sg13g2_slgcp_1``, whose test
+enable is ``scan_en`` so that every gate is open in shift. Groups under four
+bits keep their enable as a multiplexer, because a gate and its clock pin cost
+more than four multiplexers save. A gated register holds its value as the
+enable did, so the function is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Gates
+     - How
+   * - ``clk_core``
+     - 328 gates of six register clock pins at most in ``u_cordic``
+       (every stage's ``X``, ``Y``, ``Z`` and turns), ``u_postime`` and
+       ``u_loop``
+     - inferred by synthesis
+   * - ``clk_core``
+     - ``u_postime`` table data words and record count (6), ``u_core_config``
+       (1), ``u_core_snapshot`` (1), the table captures (6) and the root gate
+     - ``ssw_clock_gate`` in the RTL
+   * - ``clk_smp``
+     - ``u_correlator`` (4 and one per lane), ``u_frontend`` (19),
+       ``u_smp_config`` (1), ``u_smp_snapshot`` (1)
+     - ``ssw_clock_gate`` in the RTL
+   * - ``clk_ring``
+     - ``u_regs`` (16); the ring node's receive registers (25)
+     - ``ssw_clock_gate`` in the RTL; inferred by synthesis
+
+Synthesis infers a gate only for a register whose asynchronous clear is timed
+to its own clock and whose enable no timing exception reaches. Each domain's
+clear passes the test-mode bypass of its reset synchronizer, and
+``test_mode`` can be timed to one clock only, so synthesis reads a view of
+the constraints in which ``test_mode`` and the reset ports are timed to
+``clk_core`` and the reset ports carry no bounds. The other domains' groups,
+and the ``u_postime`` words whose data cross from the ring, are gated in the
+RTL. Of release 3.1's 3,916 registers with an enable, 3,856 are behind a gate
+(98.5%). The 60 left are listed in run record *Gating 01*.
+
+A gate's enable is timed to the gate, whose clock arrives earlier than its
+registers' by the gate and the buffer below it, about 0.5 ns at the slow
+corner. Placement times clocks as ideal, so the class tables take that lead
+off the setup slack of every enable at placement (0.3 ns at the fast corner),
+and a group whose enable fails it keeps its multiplexer. None did.
+
+Clock tree
+~~~~~~~~~~
+
+``sg13g2_slgcp_1`` drives a clock edge of 0.105 ns at 23.4 fF and 0.167 ns at
+39 fF at the typical corner, so it stays under the 150 ps clock slew limit up
+to about 35 fF. Six scan flip-flop clock pins (17.6 fF) and their wire fit in
+that. A gate therefore drives six registers at most, and synthesis splits
+larger groups over several gates. An RTL gate with a larger group drives sink
+clusters of up to eight registers, each behind an ``sg13g2_buf_4``, which the
+tree builder places with its registers. Above the clusters the tree uses
+``sg13g2_buf_8`` and ``sg13g2_buf_16``, and no inverters, ``buf_1`` or
+``buf_2``. The tree is held to the specification's limits in each domain:
+skew 0.6 ns, insertion 2.7 ns and a reset release spread of 1.0 ns. A gate
+and a cluster buffer add a level to ``clk_core``, whose insertion of 1.6 ns in
+release 3.1 grows to about 2.0 to 2.3 ns, still under 2.7 ns.
+
+Outline
+~~~~~~~
+
+The outline is fixed at release 4.0's RTL freeze by the rule of the 53%
+starting utilization: the gated netlist starts at 50.64% in release 1.1's
+outline, under the band of 52.5% to 53.0%, so the core is fitted to it at
+52.7% and 1.4:1 on whole sites and rows (``scripts/fit_outline.py``). The
+cells and macros take 1,283,935 um2, and the core is 1,847.04 x 1,319.22 um
+(52.69%) with release 1.1's margins of 20.16 and 22.68 um, a die of 1,887.36
+x 1,364.58 um.
+
+The south row holds ``u_ram_i`` (702.83 um), the gap, ``u_ram_q`` (702.83 um),
+5 um and ``u_applied`` (416.64 um). With release 1.1's gap of 40 um it needs
+1,862.30 um, more than the fitted core. Release 3.1's layout placed no cell but
+fill and ties in that gap and routed no wire through it, because the lanes
+take the buffers' pins from above, so the gap is now 10 um and the row needs
+1,837.30 um, the minimum core width. The stack's height, five tables, two
+5 um gaps, the 136.97 um burst buffer row and three channels of at least
+150 um, gives a minimum core height of 1,190.9 um. The fitted core leaves
+channels of 192.78 um. Everything else keeps release 1.1's arrangement, edges,
+pin order and spacing rules, and 33 spare sets.

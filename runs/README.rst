@@ -203,6 +203,15 @@ Other records
 .. list-table::
    :header-rows: 1
 
+   * - `route_13 <route_13.rst>`_
+     - GDS, release 4.0, clock gating throughout in its fitted outline (150 MHz flow)
+     - +0.206 / 0.000
+     - +2.452
+     - +0.316 / 0.000
+     - +0.017
+     - 0
+     - 0
+     - 1,477,049
    * - Record
      - Subject
    * - `synth_01 <synth_01.rst>`_
@@ -271,3 +280,7 @@ Other records
      - release 3.1: sign-off of the die at both grades, the acceptance runs at both grades, ``make signoff RELEASE=3.1`` as one command, releases 1.0 to 3.0 rebuilt
    * - `drc_extra_06 <drc_extra_06.rst>`_
      - the kit's extra DRC rules on the GDS of release 3.1
+   * - `gating_01 <gating_01.rst>`_
+     - release 3.1's enables, clock tree and the saving that gating can reach; why synthesis kept the multiplexers; the gated synthesis's go figures, the trial placement and the fitted outline (review items V31-1, V31-2, CG-1, CG-3, CG-4)
+   * - `power_03 <power_03.rst>`_
+     - power of releases 3.1 and 4.0 split by unit and clock network at both grades
