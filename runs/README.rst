@@ -284,3 +284,7 @@ Other records
      - release 3.1's enables, clock tree and the saving that gating can reach; why synthesis kept the multiplexers; the gated synthesis's go figures, the trial placement and the fitted outline (review items V31-1, V31-2, CG-1, CG-3, CG-4)
    * - `power_03 <power_03.rst>`_
      - power of releases 3.1 and 4.0 split by unit and clock network at both grades
+   * - `release_4_0 <release_4_0.rst>`_
+     - release 4.0: the function held, sign-off of the die at both grades, ``make signoff RELEASE=4.0`` as one command, releases 1.0 to 4.0 rebuilt
+   * - `drc_extra_07 <drc_extra_07.rst>`_
+     - the kit's extra DRC rules on the GDS of release 4.0: no marker

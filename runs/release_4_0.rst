@@ -117,3 +117,41 @@ every other port is within 0.010 ns. The row ``check-views`` in
    * - cells (buffers and ties aside), DRC, LVS
      - 32,749; 0 violations; clean
      - the same
+
+The release's own sign-off
+--------------------------
+
+``make signoff RELEASE=4.0`` ran once as one command in a clean clone of
+commit ``45275ea``, 1,899 s: it checked release 4.0 out at ``16c685b`` as a
+work tree, built the die there, and ran ``make signoff-die
+SIGNOFF_FLAGS=--release``, then held the DEF to the released one and ran
+``make eco-reproduce``. The work tree has no lock beside it, so ``lock`` is
+N/A there; ``signoff lock`` passes in the tree.
+
+.. code-block:: text
+
+   SIGNOFF PASS gallego_ssw_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS gallego_ssw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   record    0 figures are not in runs/signoff.csv (--record writes them); 0 recorded figures were not measured
+   coverage  branches 99.631 % (at least 90), 540 of 542 covered
+   mutants   90 % (at least 85), 27 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+   === release DEF
+   build/grade_150/flow/final.def: OK
+   PASS: the table_gate run fails on the RTL of release 1.0
+
+Every figure equals the record run's. The own checks gave the same results
+as in the record run: all passing but ``check-views``, whose row stands in
+``signoff/pending``. At a release the bench counts the twelve runs alone:
+branches 99.631% (the window count of 15 and the integrator's positive
+saturation uncovered, as in release 3.1), mutants 27 of 30 and 19 of 20
+(release 3.1: 99.645%, 29 of 30 and 19 of 20). The survivors of the twelve
+runs are mutants 5, 13, 29 and 107. Mutant 13 holds the sample set's transfer
+gate open, so that the copies load on every ``clk_ring`` edge; as with
+release 3.1's mutant 106, only a ring reset with an apply waiting shows it,
+and the errata runs catch it. Mutants 29 and 107 change nothing at the ports.
+
+``make releases`` in another clean clone of ``45275ea`` rebuilt releases 1.0
+to 4.0 from their commits, each DEF equal to the released one, in 834 s. The
+kit's extra DRC rules found no marker on the GDS (run record *DRC extra
+rules 07*). CI (``.ci/run``, 33 steps with ``make formal-cordic``) passed in
+1,047 s on a clean clone of ``45275ea`` with an empty home.
