@@ -107,6 +107,7 @@ module ssw_frontend #(
   logic [2:0]            last_sample [NUM_WINDOWS];
   /* verilator lint_on MULTIDRIVEN */
   logic [7:0]            spiral;
+  logic [7:0]            crossing_spiral;
 
   // Control decisions
   logic        admit;
@@ -127,6 +128,18 @@ module ssw_frontend #(
   logic        complete;
   logic        end_now;
   logic [OWED_BITS-1:0] owed_release;
+
+  // Set of the third detector stage
+  logic        set_at_d3;
+  logic [1:0]  taken_delay;
+  logic [11:0] length_d3;
+  logic [7:0]  hold_words_d3;
+
+  // End of the open crossing among the taken words
+  logic [2:0]  words_in_flight;
+  logic        gate_low_in_flight;
+  logic        last_close_in_flight;
+  logic        end_in_flight;
 
   // Crossing end and header
   logic                  end_valid;
@@ -226,7 +239,22 @@ module ssw_frontend #(
   // A start at the pins would read the set one cycle before it enters the
   // input register, through the oscillator, so keep the set still for it.
   assign pin_rise = smp_valid && smp_gate && !last_gate;
-  assign cfg_take_allowed = !(crossing_open || pin_rise || read_start || d1_read || d2_read || d3_read);
+  assign cfg_take_allowed = !((crossing_open && !end_in_flight) || pin_rise || read_start ||
+                              d1_read || d2_read || d3_read);
+
+  // Find whether the word that ends the open crossing is already taken: a
+  // gate-low word or a stop slot ahead of the third detector stage, or the
+  // word that closes the last window once that window is open. A crossing
+  // whose last window opens too late to tell keeps the set until its end is
+  // decided in the third stage.
+  assign words_in_flight = 3'(in_valid) + 3'(d1_valid) + 3'(d2_valid) + 3'(d3_valid);
+  assign gate_low_in_flight = (in_valid && !in_gate) || in_stop ||
+                              (d1_valid && !d1_gate) || d1_stop ||
+                              (d2_valid && !d2_gate) || d2_stop ||
+                              (d3_valid && !d3_gate) || d3_stop;
+  assign last_close_in_flight = (opened == ALL_WINDOWS) &&
+                                ((stamp[NUM_WINDOWS-1] - word_count) < 10'(words_in_flight));
+  assign end_in_flight = gate_low_in_flight || last_close_in_flight;
 
   // Arm on an apply, disarm on a stop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -371,9 +399,41 @@ module ssw_frontend #(
   // Accept a mark outside the holdoff
   assign accept = (live || admit) && mark_found && (holdoff == 8'd0) && (opened != ALL_WINDOWS);
 
+  // Move the window length and holdoff into the third stage with the first
+  // word taken under the new set, three edges after the take, so that the
+  // last words of a crossing that ended before the take keep its own set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_delay <= '0;
+    end else begin
+      taken_delay <= {taken_delay[0], cfg_taken};
+    end
+  end
+
+  assign set_at_d3 = taken_delay[1];
+
+  logic set_d3_clk;
+
+  ssw_clock_gate u_set_d3_gate (
+    .clk         (clk),
+    .enable      (set_at_d3),
+    .test_enable (scan_en),
+    .gated_clk   (set_d3_clk)
+  );
+
+  always_ff @(posedge set_d3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_d3 <= 12'd64;
+      hold_words_d3 <= 8'd2;
+    end else begin
+      length_d3 <= {cfg_window_length[11:1], cfg_window_length[0] || (cfg_window_length == 12'd0)};
+      hold_words_d3 <= (cfg_sync_holdoff[7:1] == 7'd0) ? 8'd2 : cfg_sync_holdoff;
+    end
+  end
+
   // Find where the new window ends
-  assign length = {cfg_window_length[11:1], cfg_window_length[0] || (cfg_window_length == 12'd0)};
-  assign hold_words = (cfg_sync_holdoff[7:1] == 7'd0) ? 8'd2 : cfg_sync_holdoff;
+  assign length = length_d3;
+  assign hold_words = hold_words_d3;
   assign mark_tail = {1'b0, mark_position} + {1'b0, length[2:0]};
   assign words_ahead = {1'b0, length[11:3]} + 10'(mark_tail[3]);
   assign same_word = (length[11:3] == 9'd0) && !mark_tail[3];
@@ -560,7 +620,9 @@ module ssw_frontend #(
     if (!rst_n) begin
       space_ok <= 1'b0;
     end else begin
-      space_ok <= fifo_free >= 9'(owed) + 9'(CROSSING_WORDS);
+      // Count the words that an abort in this cycle releases as free for a
+      // start in the next
+      space_ok <= 10'(fifo_free) + 10'(owed_release) >= 10'(owed) + 10'(CROSSING_WORDS);
     end
   end
 
@@ -581,6 +643,25 @@ module ssw_frontend #(
       spiral <= cfg_spiral_next;
     end else begin
       spiral <= spiral + 8'd1;
+    end
+  end
+
+  // Keep the index of the admitted crossing for its header, since a set
+  // taken after its last word may load the counter before the header is built
+  logic crossing_spiral_clk;
+
+  ssw_clock_gate u_crossing_spiral_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_spiral_clk)
+  );
+
+  always_ff @(posedge crossing_spiral_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing_spiral <= '0;
+    end else begin
+      crossing_spiral <= spiral;
     end
   end
 
@@ -704,7 +785,7 @@ module ssw_frontend #(
       header_q <= '0;
     end else begin
       header_i <= {1'b1, end_aborted, drops_since, 6'(end_windows), admitted_count - 16'd1};
-      header_q <= spiral - 8'd1;
+      header_q <= crossing_spiral;
     end
   end
 

@@ -15,7 +15,12 @@ module ssw_snapshot #(
   logic req_sync;
   logic capture;
 
-  ssw_sync u_req_sync (
+  // A reset of this domain acknowledges a pending request with the held
+  // snapshot and waits for the request to fall before the next capture, so
+  // that the ring never sees a second acknowledge for one request.
+  ssw_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (snap_req),
@@ -26,7 +31,7 @@ module ssw_snapshot #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_ack <= 1'b0;
+      snap_ack <= 1'b1;
     end else if (capture) begin
       snap_ack <= 1'b1;
     end else if (!req_sync) begin

@@ -62,5 +62,29 @@ else
   echo "PASS control: a corrupted expected word was rejected"
 fi
 
+# The testbench must reject a take allowed while a crossing still has a word
+# to come: each crossing of the control ends one word later than it does
+control=$build/cases/w8_late_end
+rm -rf "$control"
+cp -r "$build/cases/w8_basic" "$control"
+python3 - "$control/crossings.txt" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+spans = [line.split() for line in lines[1:]]
+lines[1:] = [f"{first} {int(last) + 1}" for first, last in spans]
+open(sys.argv[1], "w").write("\n".join(lines) + "\n")
+PY
+runs=$((runs + 1))
+if "$build/obj_w8/Vsample_path_tb" +case="$control" > "$control/run.log" 2>&1; then
+  failures=$((failures + 1))
+  echo "FAIL control: a take allowed inside a crossing was accepted"
+elif grep -q "set allowed while a word of an admitted crossing" "$control/run.log"; then
+  echo "PASS control: a take allowed inside a crossing was rejected"
+else
+  failures=$((failures + 1))
+  echo "FAIL control: the late-end case failed on another line"
+  grep -m3 FAIL "$control/run.log"
+fi
+
 echo "$((runs - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]

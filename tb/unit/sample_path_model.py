@@ -148,6 +148,7 @@ class Model:
         self.aborted = 0
         self.drops_since = 0
         self.words = []
+        self.spans = []
 
     def metric(self, n_index, samples16):
         total = 0
@@ -165,12 +166,14 @@ class Model:
         self.spiral = s["spiral"] & 255
         self.armed = True
 
-    def stop(self):
+    def stop(self, cycle):
         self.armed = False
         if self.open:
-            self.end(aborted=True)
+            self.end(aborted=True, last=cycle - 1)
 
-    def end(self, aborted, cycle=-1):
+    def end(self, aborted, last, cycle=-1):
+        # Keep the pins cycles of the first and the last word of the crossing
+        self.spans.append((self.start_cycle, last))
         header_i = (1 << 31) | (int(aborted) << 30) | (self.drops_since << 22) \
             | (self.closed << 16) | (self.number & 0xFFFF)
         self.words.append((header_i, self.cross_spiral, cycle if not aborted else -1))
@@ -190,7 +193,7 @@ class Model:
         self.prev_gate = gate
 
         if self.open and not gate:
-            self.end(aborted=True)
+            self.end(aborted=True, last=cycle)
             return
         live = self.open and gate
         if rise and self.armed and self.cfg["enable"]:
@@ -198,6 +201,7 @@ class Model:
             self.spiral = (self.spiral + 1) & 255
             if ready:
                 self.open = True
+                self.start_cycle = cycle
                 live = True
                 self.number = self.admitted
                 self.admitted += 1
@@ -237,7 +241,7 @@ class Model:
                 self.words.append((w["i"] & 0x7FFFFFFF, w["q"] & 0xFFFFFFFF, -1))
         self.t += 1
         if self.closed == self.W:
-            self.end(aborted=False, cycle=cycle)
+            self.end(aborted=False, last=cycle, cycle=cycle)
 
 
 def run_model(rows, sets, num_windows):
@@ -251,7 +255,7 @@ def run_model(rows, sets, num_windows):
         if cycle >= 1 and rows[cycle - 1]["apply"]:
             model.apply(rows[cycle - 1]["apply"] - 1)
         if stop_seen and not stop_seen_prev:
-            model.stop()
+            model.stop(cycle)
         stop_seen_prev = stop_seen
         if row["valid"] and not stop_seen:
             model.take(cycle, row, row["ready"])
@@ -286,6 +290,10 @@ def main():
             f.write(f"{i_word:08x} {q_word:08x} {cycle}\n")
         f.write(f"{model.admitted & 0xFFFF:x} {model.dropped & 0xFFFF:x} "
                 f"{model.aborted & 0xFFFF:x} {model.spiral:x} {int(model.armed)}\n")
+    with open(out / "crossings.txt", "w") as f:
+        f.write(f"{len(model.spans)}\n")
+        for first, last in model.spans:
+            f.write(f"{first} {last}\n")
     windows = sum(1 for w in model.words if not w[0] >> 31)
     headers = len(model.words) - windows
     print(f"{case['name']}: {len(rows)} cycles, {windows} window words, {headers} headers, "

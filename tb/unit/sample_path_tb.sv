@@ -134,11 +134,14 @@ module sample_path_tb #(
   logic [7:0]  set_spiral [4];
 
   int          row_count;
+  int          span_count;
   logic        row_valid [MAX_ROWS];
   logic        row_gate [MAX_ROWS];
   logic        row_stop [MAX_ROWS];
   logic        row_ready [MAX_ROWS];
   int          row_apply [MAX_ROWS];
+  logic        row_held [MAX_ROWS];
+  logic        row_after_end [MAX_ROWS];
   logic [47:0] row_data [MAX_ROWS];
 
   int          word_count;
@@ -170,6 +173,7 @@ module sample_path_tb #(
   int cover_stop_abort = 0;
   int cover_unread = 0;
   int cover_gap_in_window = 0;
+  int cover_take_after_end = 0;
   int stop_fall_cycle = -1;
   logic stop_ack_prev = 1'b1;
   logic stop_req_prev = 1'b0;
@@ -222,6 +226,24 @@ module sample_path_tb #(
     code = $fscanf(fd, "%h %h %h %h %d", expect_admitted, expect_dropped, expect_aborted,
                    expect_spiral, expect_armed);
     if (code != 5) $fatal(1, "expected status unparsed");
+    $fclose(fd);
+
+    // Mark the pins cycles from each admitted start to the word that ends it
+    for (int r = 0; r < MAX_ROWS; r++) begin
+      row_held[r] = 1'b0;
+      row_after_end[r] = 1'b0;
+    end
+    fd = $fopen({dir, "/crossings.txt"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s/crossings.txt", dir);
+    code = $fscanf(fd, "%d", span_count);
+    if (code != 1) $fatal(1, "crossing count unparsed");
+    for (int c = 0; c < span_count; c++) begin
+      int first, last;
+      code = $fscanf(fd, "%d %d", first, last);
+      if (code != 2 || first < 0 || last < first || last + 1 >= MAX_ROWS) $fatal(1, "crossing %0d unparsed", c);
+      for (int r = first; r <= last; r++) row_held[r] = 1'b1;
+      row_after_end[last + 1] = 1'b1;
+    end
     $fclose(fd);
   endtask
 
@@ -312,7 +334,11 @@ module sample_path_tb #(
       if (header_write && u_correlator.window_done) fail("header and window word in one cycle");
       if (u_frontend.admit && u_frontend.crossing_open) fail("admission while a crossing is open");
       if (u_frontend.head_close && u_frontend.accept && u_frontend.same_word) fail("two windows close in one word");
-      if (u_frontend.crossing_open && u_frontend.cfg_take_allowed) fail("set allowed while a crossing is open");
+      // Only an exact case knows which starts the front end admits
+      if (exact != 0 && cycle < row_count && row_held[cycle] && cfg_take_allowed) begin
+        fail("set allowed while a word of an admitted crossing is still to be taken");
+      end
+      if (cycle < row_count && row_after_end[cycle] && !row_held[cycle] && cfg_take_allowed) cover_take_after_end++;
     end
   end
 
@@ -375,8 +401,9 @@ module sample_path_tb #(
              smp_status[31:16], smp_status[47:32], smp_status[63:48], smp_status[15:8], smp_status[0]);
     $display("words %0d, largest header latency %0d cycles, burst buffer peak %0d words, %0d stops", seen,
              latency_max, fifo_peak, acks);
-    $display("cover: %0d same-word windows, %0d marks at sample 7, %0d aborts with open windows, %0d by a stop, %0d unarmed starts, %0d gaps inside windows",
-             cover_same_word, cover_mark_last, cover_open_abort, cover_stop_abort, cover_unread, cover_gap_in_window);
+    $display("cover: %0d same-word windows, %0d marks at sample 7, %0d aborts with open windows, %0d by a stop, %0d unarmed starts, %0d gaps inside windows, %0d takes allowed right after a crossing's last word",
+             cover_same_word, cover_mark_last, cover_open_abort, cover_stop_abort, cover_unread, cover_gap_in_window,
+             cover_take_after_end);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "case %s failed", dir);
     $finish;
