@@ -8,8 +8,9 @@
 # 150 MHz), lets a synchronizer's first stage see every bit within one period.
 # pointer_bound holds the burst buffer's pointers and ready flags, whose bits
 # must also arrive together: without clock latency they reach the first stage
-# spread by their path difference and the skew of both trees, so the 150 MHz
-# grade bounds them at half a fast period (3.3 ns). At 133 MHz both are 7.5 ns.
+# spread by their path difference and the skew of both trees, up to 0.6 ns
+# each, so both grades bound them at half a fast period (3.7 ns at 133 MHz,
+# 3.3 ns at 150 MHz).
 
 # Asynchronous inputs get no external delay against the clock of their
 # synchronizer. That only gives the timer a launch clock; their bound is the

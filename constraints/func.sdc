@@ -7,7 +7,7 @@ set constraints_dir [file dirname [info script]]
 if {![info exists fast_period]} { set fast_period 7.518 }
 if {![info exists fast_setup_uncertainty]} { set fast_setup_uncertainty 0.226 }
 if {![info exists crossing_bound]} { set crossing_bound 7.5 }
-if {![info exists pointer_bound]} { set pointer_bound 7.5 }
+if {![info exists pointer_bound]} { set pointer_bound 3.7 }
 
 # The layout's repair constraints take a margin off every bound
 if {[info exists crossing_margin]} {

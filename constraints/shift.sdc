@@ -6,7 +6,7 @@ set constraints_dir [file dirname [info script]]
 # Speed grade: 133 MHz unless a grade's own file has set these before it sources this one.
 # Every clock shifts at 40 ns in both grades, so only the bounds follow the grade.
 if {![info exists crossing_bound]} { set crossing_bound 7.5 }
-if {![info exists pointer_bound]} { set pointer_bound 7.5 }
+if {![info exists pointer_bound]} { set pointer_bound 3.7 }
 
 # Clocks, all at the shift period
 create_clock -name clk_smp -period 40.0 [get_ports clk_smp]

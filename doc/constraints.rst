@@ -127,12 +127,16 @@ synchronizers at 7.5 ns, like the crossings below.
 
 Every crossing between clocks is bounded at 7.5 ns from the launching register
 to the first register that receives it, without clock latency, because the two
-ends sit in different clock trees. The 150 MHz grade uses 6.6 ns and, for the
-burst buffer's pointers and flags, 3.3 ns. 7.5 ns is just under the shortest period of
-any receiving clock, 7.518 ns at 133 MHz, so every bit of a Gray pointer, a
-flag or the boundary pointer reaches its first stage within one period of the
-receiving clock. The boundary pointer relies on this, because it is taken only
-after two equal samples in a row.
+ends sit in different clock trees. 7.5 ns is just under the shortest period of
+any receiving clock, 7.518 ns at 133 MHz, so a synchronizer's first stage sees
+every bit within one period. The burst buffer's pointers and flags are bounded
+at half a period, 3.7 ns, because their bits must also arrive together: without
+clock latency they reach the first stage spread by their path difference and by
+the skew of both trees, up to 0.6 ns each. At 3.7 ns every bit of a Gray
+pointer, a flag or the boundary pointer reaches its first stage within one
+period of the receiving clock. The boundary pointer relies on this, because it
+is taken only after two equal samples in a row. The 150 MHz grade uses 6.6 ns
+and 3.3 ns.
 
 Exceptions
 ----------
@@ -141,8 +145,9 @@ The files use ``set_case_analysis``, ``set_max_delay`` and
 ``set_false_path -hold`` and nothing else. There is no ``set_multicycle_path``,
 no ``set_min_delay`` and no ``set_clock_groups``. Without clock groups, a path
 between two clocks that the crossings file does not name is still timed, as if
-the clocks were synchronous. Every ``set_max_delay`` is 7.5 ns with
-``-ignore_clock_latency`` in the 133 MHz grade, and every ``set_false_path``
+the clocks were synchronous. Every ``set_max_delay`` is 7.5 ns, or 3.7 ns on
+the burst buffer's pointers and flags, with ``-ignore_clock_latency`` in the
+133 MHz grade, and every ``set_false_path``
 removes only the hold check of a path that a ``set_max_delay`` bounds.
 
 An exception between two ports or registers of one clock needs a proof or a
@@ -250,8 +255,9 @@ Port exceptions of one mode
 Crossings, both modes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each row stands for a ``set_max_delay`` of 7.5 ns (at 150 MHz, 6.6 ns or
-3.3 ns) and a ``set_false_path -hold`` on the same path. The column *Entry* names the scheme under which the
+Each row stands for a ``set_max_delay`` of 7.5 ns or 3.7 ns (at 150 MHz,
+6.6 ns or 3.3 ns), as *Bounds of the grade* gives, and a
+``set_false_path -hold`` on the same path. The column *Entry* names the scheme under which the
 path is listed in the crossing entries of the sign-off configuration. In
 ``shift`` the rows on the reset ports and on the synchronized resets carry
 constants, so they time nothing there.
@@ -497,15 +503,10 @@ the constraints do not all carry variables from one file to the next.
      - 6.6
      - every ``set_max_delay`` but those below, in both modes
    * - ``pointer_bound``
-     - 7.5
+     - 3.7
      - 3.3
      - the Gray write and read pointers, the boundary pointer, both ready
        flags and the two flag clears, in both modes
-
-At 133 MHz the timer holds exactly the constraints that release 1.1 was
-signed off with. Written back by the timer on the netlist and parasitics of
-release 1.1, the old and the new 133 MHz files give the same SDC, byte for
-byte, in both modes at the slow and fast corners (run record *Speed 01*).
 
 Bounds of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -514,31 +515,39 @@ Bounds of the grade
    :header-rows: 1
 
    * - Paths
-     - Bound (ns)
+     - 133 MHz (ns)
+     - 150 MHz (ns)
      - Reason
    * - every crossing and port bound of the tables above, but the rows below
+     - 7.5
      - 6.6
-     - Just under the 6.666 ns period, as 7.5 ns is under 7.518 ns, so a
-       synchronizer's first stage sees every bit within one period of its
-       clock. It is the ceiling of every bound in the grade.
+     - Just under the period (7.518 ns, 6.666 ns), so a synchronizer's first
+       stage sees every bit within one period of its clock. It is the ceiling
+       of every bound in the grade.
    * - ``u_burst.write_gray``, ``u_burst.read_gray``
+     - 3.7
      - 3.3
      - Without clock latency, the bits of a pointer reach the first stage
        spread by their path difference and by the skew of both trees, up to
-       0.6 ns each. At 6.6 ns the two could add up to more than a period.
-       Half a period leaves 3.3 ns for the skew.
+       0.6 ns each. A bound just under the period would not keep them within
+       one period: 7.5 ns less a short path of about 0.3 ns, plus 1.2 ns of
+       skew, is more than 7.518 ns. Half a period leaves the other half for
+       the skew.
    * - ``u_burst.boundary``
+     - 3.7
      - 3.3
      - The boundary pointer moves by up to ``W + 1`` words at once and is
        taken after two equal samples, so its bits must arrive within one
        core period of each other, like the Gray pointers.
    * - ``u_burst.writer_flag``, ``u_burst.reader_flag``
+     - 3.7
      - 3.3
      - A flag and the pointer copies on the other side are ordered by one
        register. A flag path as long as the ceiling could use up that
        register against a short pointer path.
    * - ``u_clocks.u_smp_reset.stage[1]`` to ``u_burst.u_writer_flag_sync.first``,
        ``u_clocks.u_core_reset.stage[1]`` to ``u_burst.u_reader_flag_sync.first``
+     - 3.7
      - 3.3
      - A domain's reset moves its pointer and clears the other side's flag
        at once. The flag must fall before the moved pointer bits are copied,
