@@ -138,8 +138,8 @@ table. A run named there but marked *not built yet* does not exist yet.
        the middle of a crossing.
      - high
      - The core takes the boundary pointer only after two equal consecutive
-       synchronized samples; a 7.5 ns maximum delay keeps the bit skew under
-       one core period.
+       synchronized samples; a maximum delay of half a period (3.7 ns at
+       133 MHz) keeps the bit skew under one core period.
      - ``reset_core`` run with 16 core reset releases swept across a header
        write; pass
    * - R2-2

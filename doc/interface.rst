@@ -180,22 +180,28 @@ a stop request is seen.
 Stop handshake
 --------------
 
-``stop_req`` is synchronized by two flip-flops on ``clk_smp``. From the cycle
-in which the request is seen, no word is taken. An open crossing is aborted,
-and ``stop_ack`` rises once every window result and the header of that
-crossing are written to the burst buffer and its write pointer is published.
-The read channel may stop ``clk_smp`` only while ``stop_ack`` is 1 and must not
-lower ``stop_req`` before ``stop_ack`` has risen. ``stop_ack`` falls on the
-third rising edge of ``clk_smp`` after ``stop_req`` falls, and the read
-channel raises ``stop_req`` again only after it has seen ``stop_ack`` at 0.
+``stop_req`` is synchronized by two flip-flops on ``clk_smp``, so the request
+is seen on the second rising edge after it rises. The words at the pins on
+those two edges are taken, and none from the third edge on. An open crossing
+is aborted, and ``stop_ack`` rises on the ninth edge after the one on which
+the request is seen, once every window result and the header of that crossing
+are written to the burst buffer and its write pointer is published. The read
+channel may stop ``clk_smp`` only while ``stop_ack`` is 1 and must not lower
+``stop_req`` before ``stop_ack`` has risen. ``stop_ack`` falls on the third
+rising edge of ``clk_smp`` after ``stop_req`` falls, and the word at the pins
+on that edge is the first one taken. The synchronizer may move each of these
+edges by one. The read channel raises ``stop_req`` again only after it has
+seen ``stop_ack`` at 0.
 
 While the sample domain is in reset, ``stop_ack`` is 1, and after the reset it
 stays 1 until the synchronizer has seen ``stop_req`` at 0. With ``stop_req`` at
 0, it falls on edge 5 after the reset (see *First edges after a reset*). A
 sample reset during a stop therefore never withdraws the acknowledge, and each
-request is acknowledged exactly once. A stop disarms the front end, because
-spirals pass unseen while the clock is stopped: the next spiral index must be
-applied before crossings are read again.
+request is acknowledged exactly once. A stop disarms the front end in the
+first cycle in which the request is seen, because spirals pass unseen while
+the clock is stopped. The next spiral index must therefore be applied before
+crossings are read again. A sample set taken at the end of that cycle or
+later, before or after ``stop_ack`` rises, arms the front end again.
 
 Records
 -------
@@ -203,7 +209,7 @@ Records
 The core writes one record for each complete crossing. ``rec_valid`` is 1 for
 exactly one ``clk_core`` cycle, as seen by a receiver on the ungated clock,
 while ``rec_data`` holds the record. ``rec_data`` holds its value until the
-next record.
+next record or a core reset, which clears it.
 
 .. list-table::
    :header-rows: 1
@@ -231,11 +237,13 @@ Records leave in crossing order. An aborted crossing gives no record and does
 not change the tables or the loop filter.
 
 With ``LOOP`` set, each record also updates the loop filter, and
-``freq_valid`` is 1 for one cycle exactly two ``clk_core`` cycles after that
-record's ``rec_valid``, with the new ``freq_word``. ``freq_word`` holds its
-value between updates and is 0 after a core reset. The word is held at 0 and
-at 2\ :sup:`32` - 1 and never wraps; the plan's *Loop filter* gives the sum,
-the clamp and the integrator's hold.
+``freq_valid`` is 1 for one cycle, with the new ``freq_word``, on the second
+edge that the root gate passes after the edge that raises that record's
+``rec_valid``. With the gate open this is exactly two ``clk_core`` cycles
+after ``rec_valid``, and a gate that closes in between delays ``freq_valid``.
+``freq_word`` holds its value between updates and is 0 after a core reset.
+The word is held at 0 and at 2\ :sup:`32` - 1 and never wraps; the plan's
+*Loop filter* gives the sum, the clamp and the integrator's hold.
 
 While ``clk_core`` is gated, the outputs hold their values, and ``rec_valid``
 and ``freq_valid`` are 0 from the second ungated edge after the gate closes.
@@ -412,16 +420,29 @@ neither bit set is done and changes nothing.
 The ring raises an apply request on the ``clk_ring`` edge after the one that
 takes byte 7 of the ``APPLY`` write, and the fast domain sees it on the second
 edge of its own clock after that. The sample set is then taken at the end of
-the first cycle in which the front end is not reading a crossing start. The
-set is kept still in the cycle in which a word with ``smp_gate`` rising is at
-the pins and, if that start is read, for the four cycles after the word is
-taken and for as long as the crossing is open.
+the first cycle in which the front end is neither reading a crossing start
+nor waiting for a word of an admitted crossing. The set is kept still in the
+cycle in which a word with ``smp_gate`` rising is at the pins and, if that
+start is read, for the four cycles after the word is taken. An admitted
+crossing keeps it still until the word that ends the crossing has been taken.
+If edge T takes that word, the set can be taken on edge T + 1 at the
+earliest. A complete crossing whose last window has its mark in the word
+taken on edge M keeps the set until edge M + 5 if that is later, and a
+crossing that a stop aborts keeps it until the end of the cycle in which the
+request is seen. Words taken after the crossing has ended are read under the
+new set, while the end of the crossing, its header and its spiral index keep
+its own set. A word at the pins counts as
+rising when ``smp_valid`` and ``smp_gate`` are 1 and the last taken word had
+``smp_gate`` at 0, whether or not the word is taken. During a stop such words
+therefore hold an apply for as long as they are at the pins.
 
 A reset of a fast domain returns its own copy to the reset values above. The
 sample domain is then disarmed and reads no crossing until a sample apply
 completes. The core domain runs with ``LEARN`` and ``LOOP`` at 0 until a core
 apply completes. A sample apply arms the front end and loads the spiral
-counter from ``SPIRAL_NEXT``.
+counter from ``SPIRAL_NEXT``. If a fast domain is reset while its set's apply
+is pending, the domain takes the set after the reset if the ring still holds
+the request, and otherwise keeps the reset values until the next apply.
 
 A ring reset returns the registers to their reset values and clears the
 ring's side of both handshakes, but it leaves the transfer copies and the
@@ -485,11 +506,36 @@ The status registers are snapshots that each fast domain hands to the ring
 over a request and acknowledge, one after the other, for as long as its clock
 runs. A snapshot holds the status of the cycle in which the fast domain first
 sees the synchronized request, and the domain holds it until the handshake
-closes. The ring copies it on the third ``clk_ring`` edge after that cycle. A
-read returns the last snapshot at once, so it never shows a change made less
+closes. The ring copies it on the third ``clk_ring`` edge after that cycle.
+Each half of ``SNAPSHOTS`` counts the copies of its domain, one per handshake
+and about one every six ``clk_ring`` cycles while that clock runs, in 16 bits
+that wrap. A ring reset clears both halves. While a clock is stopped or its
+domain is in reset, its snapshot keeps its last value, and its count in
+``SNAPSHOTS`` stops after the one copy that a reset can add.
+
+A reset of a fast domain acknowledges a request that the ring holds at that
+time, without a capture. The ring then copies the snapshot that the domain
+holds from before the reset, which may repeat the last one, and counts it.
+The domain captures again only after the reset has ended and it has seen the
+ring's request low, so one handshake is open at a time, each snapshot is held
+until its handshake closes, and the snapshots follow one about every six
+``clk_ring`` cycles after the reset as before it.
+
+A read returns the last snapshot at once. It never shows a change made less
 than two ``clk_ring`` periods before the edge that takes byte 7 of the read.
-While a clock is stopped or its domain is in reset, its snapshot keeps its
-last value, and its count in ``SNAPSHOTS`` stops.
+While the domain's clock runs without a reset, the snapshot it returns holds
+the status of a cycle that ended less than eight periods before that edge.
+Each synchronizer that resolves an edge late can lengthen a handshake by one
+``clk_ring`` cycle and add one period to that age. The copy that a reset adds
+can be one handshake older.
+
+The fields of one snapshot change at their own pipeline stages.
+``CORE_STATUS`` can show a record's revolution and last spiral for up to six
+``clk_core`` cycles before its record count rises, and with ``LOOP`` set
+``CORE_FREQ`` shows its frequency word one cycle after the count. In
+``SMP_STATUS`` and ``SMP_DROPS`` the next spiral index, the admitted or
+dropped count and the crossing open bit change on the same ``clk_smp`` edge,
+and the aborted count rises one cycle after the crossing open bit falls.
 
 Table access
 ~~~~~~~~~~~~
@@ -516,7 +562,9 @@ The address ``0x1000 + 0x200 * T + 2 * S + H`` selects half ``H`` (0 for bits
 A read of either half reads the whole entry in the core and returns that half.
 A write of the low half of a 64-bit table only stages the data in the ring
 node and is done at once. A write of the high half writes the whole entry,
-with the staged low half. A write to ``u_applied`` writes the entry.
+with the staged low half. The staged low half is 0 after a ring reset, so a
+high-half write with no staging write since the reset stores 0 in bits 31:0.
+A write to ``u_applied`` writes the entry.
 
 Every read, every high-half write and every ``u_applied`` write is a core
 access. The node starts it, answers busy, and completes it over a request and
@@ -524,13 +572,15 @@ acknowledge with the core. Send the same frame again until it answers done.
 Until the core has acknowledged, every table frame is answered busy. Once the
 result is in, a frame equal to the one that started the access (same address,
 direction and data) is answered done, with the data of a read, and the result
-is used up. A different table frame, a low-half staging write included,
-discards the result. It is answered busy while the handshake with the core is
-still closing, and otherwise starts its own access (or, for a staging write,
-is done). A write that was started is performed by the core even when its
+is used up. Any other table frame with a valid address, a low-half staging
+write included, discards the result. It is answered busy while the handshake
+with the core is still closing, and otherwise starts its own access (or, for
+a staging write, is done). A write that was started is performed by the core even when its
 frame is never sent again or its result is discarded. An address error takes
-precedence over busy. A frame to a register address never starts a table
-access or discards its result.
+precedence over busy, and a table frame answered error (``H`` = 1 of
+``u_applied``, or ``T`` of 6 or 7) neither starts an access nor discards a
+held result. A frame to a register address never starts a table access or
+discards its result.
 
 The core serves an access only while its clock runs, it is out of reset and
 its tables are not being cleared, and only in a cycle in which a record does
@@ -633,11 +683,11 @@ Resets of one domain
      - First cycle after it ends
    * - ``rst_smp_n`` alone
      - the open crossing and every word in the burst buffer that the core has not read; counters, detector history and the sample set
-     - the core drops a crossing it has partly read and keeps its tables; the ring keeps working and the sample snapshot stops; ``stop_ack`` is 1 during the reset
+     - the core drops a crossing it has partly read and keeps its tables; the ring keeps working, and the sample snapshot stops after at most one more copy of the snapshot held from before the reset (see *Status snapshots*); ``stop_ack`` is 1 during the reset
      - words are taken but no crossing is read until a sample apply has armed the front end; a ring frame in that cycle is served as usual
    * - ``rst_core_n`` alone
      - records in progress, the buffered crossings before the last header boundary, the tables (cleared in 256 cycles), the loop filter, the core set
-     - the front end drops crossings until the core is ready again; the ring answers table frames busy until the clear is done
+     - the front end drops crossings until the core is ready again; the ring answers table frames busy until the clear is done, and the core snapshot stops after at most one more copy of the snapshot held from before the reset
      - the core is clearing its tables; a table frame in that cycle is answered busy
    * - ``rst_ring_n`` alone
      - a frame in the node, the ring's register copies, the staged low half and the result of an outstanding access; not the transfer copies
@@ -648,9 +698,11 @@ A reset may be asserted at any time, also just before or after an SRAM write
 edge, and may then spoil the word being written and the word at the address
 that the reset selects. Both lie in what the table above discards: unread
 burst buffer words for ``rst_smp_n``, and the tables, which the clear then
-overwrites, for ``rst_core_n``. A record already presented before
-``rst_core_n`` is asserted stands, but its frequency word is lost if the
-reset comes before ``freq_valid``.
+overwrites, for ``rst_core_n``. ``rst_core_n`` clears ``rec_valid`` at once,
+so a record stands only if a ``clk_core`` edge took it with ``rec_valid`` at 1
+before the reset. Otherwise it is lost with the records in progress. The
+frequency word of a record that stands is lost if the reset comes before
+``freq_valid``.
 
 First edges after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -227,7 +227,9 @@ one crossing never close in the same word.
 
 A crossing is complete when window ``W - 1`` closes. It is aborted if, before
 that, a taken word has ``smp_gate`` at 0, or a stop request is seen. Windows
-still open at an abort are discarded.
+still open at an abort are discarded. A taken word with ``smp_gate`` at 0
+closes no window, so a crossing whose last window would close in that word is
+aborted.
 
 Admission
 ~~~~~~~~~
@@ -236,6 +238,8 @@ At its start a crossing takes the spiral index ``s`` from the spiral counter,
 which then counts up by one modulo 256. It is admitted if the core is ready
 (its flag is seen in the sample domain) and the burst buffer has at least
 ``W + 1`` free words beyond the words still owed by earlier crossings.
+An aborted crossing owes only its header and the windows it has closed, and
+the rest of its reservation is free for a start decided on the next edge.
 Otherwise it is dropped whole: it writes nothing, and it is counted in the next
 header and in ``SMP_DROPS``. Admitted crossings are numbered from 0 after a
 sample reset.
@@ -368,8 +372,9 @@ read back to form a sum, so a wrong entry ages out within four revolutions. A
 constant repeatable offset is learnt in full after four revolutions.
 
 After a core reset the core writes zero to every entry of the six tables,
-one entry of each table per cycle, in 256 cycles starting at the first edge
-after the reset, and reads the burst buffer only after that.
+one entry of each table per edge, on edges 6 to 261 of its own reset (see the
+interface document, section *First edges after a reset*), whatever the sample
+side does. It reads the burst buffer only after that.
 
 Loop filter
 ~~~~~~~~~~~
@@ -461,13 +466,13 @@ Crossings
      - Scheme
    * - write pointer (Gray)
      - core
-     - two-flop synchronizer and one more register, max delay 7.5 ns
+     - two-flop synchronizer and one more register, max delay of half a period
    * - read pointer (Gray)
      - smp
-     - two-flop synchronizer and one more register, max delay 7.5 ns
+     - two-flop synchronizer and one more register, max delay of half a period
    * - header boundary pointer
      - core
-     - two-flop synchronizer; taken after two equal samples in a row, max delay 7.5 ns
+     - two-flop synchronizer; taken after two equal samples in a row, max delay of half a period
    * - writer ready, reader ready
      - core, smp
      - three-flop synchronizer whose first stage the sending domain's reset also clears
@@ -498,17 +503,24 @@ reset the flag falls before the copy changes.
 A domain leaving reset waits eight edges, so that its copy of the other side's
 pointer holds the other side's last value. The sample side then loads its
 write pointer and its boundary pointer from its copy of the read pointer, which
-empties the buffer. The core side waits until it sees the writer ready, takes
-the boundary pointer once two consecutive synchronized samples are equal, and
-clears its tables. Four edges after its load, a side raises its ready flag.
+empties the buffer. The core side clears its tables from its own reset
+(*Learning*) and waits for the writer only to take the boundary pointer and
+raise its ready flag. It takes the boundary pointer once it sees the writer
+ready and two consecutive synchronized samples are equal. Four edges after
+its load, a side raises its ready flag, the core side not before its tables
+are cleared.
 Four periods of either clock (30 ns or more) are longer than two periods of
 the other at any specified frequency, so the flag rises on the other side
 after the pointer copy has settled there.
 
+The write pointer moves with every word written, so the core may read each
+window word before its crossing's header.
+
 The boundary pointer changes once per crossing, by up to ``W + 1`` words, so
-Gray code does not protect it. Its bits reach the core's first stage within
-7.5 ns, less than one core period, so of two equal samples in a row neither
-can mix old and new bits.
+Gray code does not protect it. Its bits are bounded at half a period (3.7 ns
+at 133 MHz), so with the skew of both trees they reach the core's first stage
+within one core period, and of two equal samples in a row neither can mix old
+and new bits.
 
 While a side's flag is low, the other side neither reads (core) nor admits a
 crossing (front end). The core discards a crossing it has only partly read
@@ -741,9 +753,9 @@ grade 150 MHz*.
 every frequency of that range. Four periods of either fast clock are then
 26.7 ns or more, still longer than two periods of the other at any zone
 (25 ns at 80 MHz), so a ready flag still rises after the pointer copy has
-settled on the other side. The boundary pointer's bits must reach the core's
-first stage within one core period, which the 7.5 ns bound of release 1.1
-no longer gives; the grade bounds them at 3.3 ns.
+settled on the other side. The grade bounds the boundary pointer's bits at
+half its period, 3.3 ns, so that they reach the core's first stage within one
+core period.
 
 Budgets at 150 MHz
 ~~~~~~~~~~~~~~~~~~
