@@ -87,7 +87,13 @@ module ssw_regs #(
   logic smp_cfg_seen_sync;
   logic core_cfg_seen_sync;
   logic smp_snap_ack_sync;
+  logic smp_snap_ack_last;
+  logic smp_snap_armed;
+  logic smp_snap_copy;
   logic core_snap_ack_sync;
+  logic core_snap_ack_last;
+  logic core_snap_armed;
+  logic core_snap_copy;
   logic tbl_ack_sync;
 
   logic smp_pending;
@@ -590,21 +596,42 @@ module ssw_regs #(
   end
 
   // Refresh the sample snapshot
+  // An acknowledge counts only once it has been seen low after the request
+  // rose, or high on two edges in a row: a domain reset sets it at any time,
+  // and a high that was already on its way when the request rose must not
+  // close the new handshake.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_snap_ack_last <= 1'b0;
+    end else begin
+      smp_snap_ack_last <= smp_snap_ack_sync;
+    end
+  end
+
+  assign smp_snap_copy = smp_snap_req && smp_snap_ack_sync && (smp_snap_armed || smp_snap_ack_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_snap_req <= 1'b0;
+      smp_snap_armed <= 1'b0;
     end else if (!smp_snap_req) begin
+      smp_snap_armed <= 1'b0;
       if (settle[1] && !smp_snap_ack_sync) begin
         smp_snap_req <= 1'b1;
       end
-    end else if (smp_snap_ack_sync) begin
-      smp_snap_req <= 1'b0;
+    end else begin
+      if (!smp_snap_ack_sync) begin
+        smp_snap_armed <= 1'b1;
+      end
+      if (smp_snap_copy) begin
+        smp_snap_req <= 1'b0;
+      end
     end
   end
 
   ssw_clock_gate u_smp_snapshot_gate (
     .clk         (clk),
-    .enable      (smp_snap_req && smp_snap_ack_sync),
+    .enable      (smp_snap_copy),
     .test_enable (scan_en),
     .gated_clk   (smp_snapshot_clk)
   );
@@ -620,21 +647,42 @@ module ssw_regs #(
   end
 
   // Refresh the core snapshot
+  // An acknowledge counts only once it has been seen low after the request
+  // rose, or high on two edges in a row: a domain reset sets it at any time,
+  // and a high that was already on its way when the request rose must not
+  // close the new handshake.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_snap_ack_last <= 1'b0;
+    end else begin
+      core_snap_ack_last <= core_snap_ack_sync;
+    end
+  end
+
+  assign core_snap_copy = core_snap_req && core_snap_ack_sync && (core_snap_armed || core_snap_ack_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_snap_req <= 1'b0;
+      core_snap_armed <= 1'b0;
     end else if (!core_snap_req) begin
+      core_snap_armed <= 1'b0;
       if (settle[1] && !core_snap_ack_sync) begin
         core_snap_req <= 1'b1;
       end
-    end else if (core_snap_ack_sync) begin
-      core_snap_req <= 1'b0;
+    end else begin
+      if (!core_snap_ack_sync) begin
+        core_snap_armed <= 1'b1;
+      end
+      if (core_snap_copy) begin
+        core_snap_req <= 1'b0;
+      end
     end
   end
 
   ssw_clock_gate u_core_snapshot_gate (
     .clk         (clk),
-    .enable      (core_snap_req && core_snap_ack_sync),
+    .enable      (core_snap_copy),
     .test_enable (scan_en),
     .gated_clk   (core_snapshot_clk)
   );
