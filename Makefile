@@ -294,8 +294,8 @@ test:
 
 # Testbench cases of both speed grades, from the reference model: each set's
 # runs, the SRAM reset sweep, the reproduction runs of release 2.1, the further
-# stop-restart draws and the errata runs. CASES_DIR writes the sets elsewhere,
-# as the comparison with release 2.1 does (scripts/cases.mk).
+# stop-restart draws, the errata runs and the rule runs. CASES_DIR writes the
+# sets elsewhere, as the comparison with release 2.1 does (scripts/cases.mk).
 CASES_DIR ?= tests/cases
 .PHONY: cases
 cases:
@@ -309,6 +309,8 @@ cases:
 	$(PYTHON) model/gen_draws.py --out $(CASES_DIR)/grade_150
 	$(PYTHON) model/gen_errata_cases.py --out $(CASES_DIR)
 	$(PYTHON) model/gen_errata_cases.py --core-ps 6666 --smp-ps 6666 --out $(CASES_DIR)/grade_150
+	$(PYTHON) model/gen_rule_cases.py --out $(CASES_DIR)
+	$(PYTHON) model/gen_rule_cases.py --core-ps 6666 --smp-ps 6666 --out $(CASES_DIR)/grade_150
 
 # Stages after placement
 
@@ -1010,8 +1012,9 @@ SIGNOFF_OWN_CHECKS := targets check-floorplan test-utilization scan-shift fourst
 # stop-restart draws on its netlist and the mask layer comparison
 SIGNOFF_OWN_CHECKS_eco := eco-reproduce-burst eco-reproduce-table eco-reproduce-netlist draws-netlist gds-layers
 # The flow's layout adds its routed class tables, which hold every SRAM read
-# data bit to no cell and 10 fF, and its ports to release 3.1's edges and order
-SIGNOFF_OWN_CHECKS_flow := classes-final errata-netlist draws-netlist check-pins test-check-pins test-check-floorplan
+# data bit to no cell and 10 fF, the errata and rule runs on its netlist, and
+# its ports to release 3.1's edges and order
+SIGNOFF_OWN_CHECKS_flow := classes-final errata-netlist rules-netlist draws-netlist check-pins test-check-pins test-check-floorplan
 SIGNOFF_OWN_CHECKS += $(SIGNOFF_OWN_CHECKS_$(LAYOUT))
 .PHONY: signoff-tree frozen-start
 SIGNOFF_FLAGS ?=
@@ -1024,7 +1027,7 @@ signoff-tree: $(FINAL_DONE) $(SYNTH_DIR)/$(TOP).v views $(if $(filter eco,$(LAYO
 
 # Sign-off of the die at both grades: the layout at DIE_GRADE, then the
 # sign-off command and the own checks at 150 MHz and at 133 MHz, one after the
-# other, and the errata runs on the RTL at both grades
+# other, and the errata and rule runs on the RTL at both grades
 .PHONY: signoff-die
 signoff-die:
 	@failed=0; \
@@ -1035,8 +1038,10 @@ signoff-die:
 	        || { echo "=== sign-off at $$grade MHz FAILED"; failed=1; }; \
 	done; \
 	echo "=== errata"; $(MAKE) --no-print-directory errata || { echo "=== errata FAILED"; failed=1; }; \
+	echo "=== rules"; $(MAKE) --no-print-directory rules || { echo "=== rules FAILED"; failed=1; }; \
 	exit $$failed
 
-# Reproduction runs of the fixes of release 2.1, the errata runs, the further
-# stop-restart draws, the mask layer comparison and the power split
-include tb/reproduce.mk tb/errata.mk tb/draws.mk scripts/gds_layers.mk scripts/power.mk
+# Reproduction runs of the fixes of release 2.1, the errata runs, the rule
+# runs, the further stop-restart draws, the mask layer comparison and the power
+# split
+include tb/reproduce.mk tb/errata.mk tb/rules.mk tb/draws.mk scripts/gds_layers.mk scripts/power.mk
