@@ -903,3 +903,61 @@ test or run.
      - Listed in ``signoff/pending``; the integration notes ask for 0.015 ns
        of margin at these inputs.
      - ``make check-views`` at both grades
+
+Reading of release 4.0 as landed
+--------------------------------
+
+A reading of release 4.0's RTL and constraints against the interface
+document, the plan and the constraints document found three faults of
+function and one bound weaker than its reason. Each case below failed on
+release 4.0's RTL. Release 4.1 mends them in one layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V4-1
+     - A sample apply that arrives during a crossing is taken four edges
+       after the crossing's last word, when the third detector stage decides
+       its end, and the next start already holds it. The next crossing keeps
+       the old spiral counter, and with four or fewer gate-low words between
+       crossings ``APPLY`` reads 1 for as long as the traffic lasts.
+     - high
+     - The take waits only until the word that ends an admitted crossing has
+       been taken. Window length and holdoff reach the third stage three
+       edges after the take, and the header keeps the index taken at
+       admission.
+     - ``take_after_end`` rule run at both grades (``make rules``; fails on
+       release 4.0 with ``make rules-on-4.0``); sample path unit bench
+   * - V4-2
+     - A start decided on the edge after an abort is dropped although the
+       abort has freed enough words, because the free-space flag is
+       registered from the owed count of the cycle before.
+     - medium
+     - The flag counts the words that an abort in the same cycle releases.
+     - ``admit_after_abort`` rule run at both grades
+   * - V4-3
+     - A fast-domain reset clears the snapshot acknowledge and the domain
+       captures again under the same request. The ring takes the reset's low
+       as the close and runs out of step, a capture and a copy every two
+       ``clk_ring`` cycles, with a copy as close as 1.9 ns after a capture.
+     - medium
+     - A domain reset sets the acknowledge and its request synchronizer. The
+       ring takes an acknowledge only once seen low after its request rose,
+       or high on two edges in a row.
+     - ``snapshot_reset`` rule run at both grades, sample and core resets
+       swept over a handshake
+   * - V4-4
+     - At 133 MHz the burst buffer's pointers, flags and flag clears are
+       bounded at 7.5 ns. A short path of 0.3 ns and 1.2 ns of tree skew
+       then leave the bits of a Gray pointer more than a period apart, and
+       the core can take 0x181 between 0x080 and 0x180.
+     - medium
+     - Half a period, 3.7 ns, as at 150 MHz (constraints document, *Bounds of
+       the grade*).
+     - sign-off at 133 MHz on release 4.1's die

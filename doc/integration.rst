@@ -258,7 +258,7 @@ budgets (``make check-views GRADE=150``):
      - 0.842 / 0.931
 
 Release 4.0, clock gating throughout in a smaller die
-----------------------------------------------------
+-----------------------------------------------------
 
 Release 4.0 is release 3.1's function, firmware view and timing in cycles
 with its register enables behind clock gates (the plan, *Release 4.0*): 3,856
@@ -315,10 +315,12 @@ budgets (``make check-views GRADE=150``):
 Errata
 ------
 
-These faults are open in the releases named and fixed in release 3.0. Runs
-that show each on the RTL of the release that carries it are kept
-(``make eco-reproduce-burst``, ``make eco-reproduce-table``, ``make
-errata-on-2.1``, run records *Reproduction 01* and *Release 3.0*).
+These faults are open in the releases named and fixed in the release that
+each row gives. Runs that show each on the RTL of the release that carries it
+are kept (``make eco-reproduce-burst``, ``make eco-reproduce-table``, ``make
+errata-on-2.1``, ``make rules-on-4.0``, run records *Reproduction 01*,
+*Release 3.0* and *Rules 01*). The runs of V4-1 to V4-3 were made on release
+4.0 only.
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +377,32 @@ errata-on-2.1``, run records *Reproduction 01* and *Release 3.0*).
        record updates the entry, the re-sent read returns the old value.
      - Take release 3.0 or 2.1. On release 1.1, send an access's frame again until
        it is answered done, and only then send another table frame.
+
+   * - V4-1, a sample set taken late after a crossing
+     - 4.0, fixed in 4.1
+     - An apply that arrives during a crossing is taken four edges after the
+       crossing's last word, so a crossing that starts within five words
+       keeps the old set and spiral counter. With four or fewer gate-low
+       words between crossings, ``APPLY`` reads 1 and the set's registers
+       answer busy for as long as such traffic lasts.
+     - Take release 4.1. On release 4.0, apply a sample set only where at
+       least five gate-low words follow a crossing, for example between
+       revolutions.
+   * - V4-2, a crossing dropped after an abort
+     - 4.0, fixed in 4.1
+     - A start decided on the edge after an abort does not see the words
+       that the abort frees, so it is dropped and counted in ``SMP_DROPS``
+       with room to spare.
+     - Take release 4.1. On release 4.0, expect one more drop only when the
+       burst buffer is nearly full.
+   * - V4-3, the snapshot handshake out of step after a fast-domain reset
+     - 4.0, fixed in 4.1
+     - A reset of ``clk_smp``'s or ``clk_core``'s domain in a narrow phase of
+       the snapshot handshake leaves it running a capture and a copy every
+       two ``clk_ring`` cycles until the next ring reset, and a status read
+       can then return bits of two snapshots.
+     - Take release 4.1. On release 4.0, reset the ring after a fast-domain
+       reset, or read each status register twice and compare.
 
 Hand-off views
 --------------

@@ -517,8 +517,11 @@ A reset of a fast domain acknowledges a request that the ring holds at that
 time, without a capture. The ring then copies the snapshot that the domain
 holds from before the reset, which may repeat the last one, and counts it.
 The domain captures again only after the reset has ended and it has seen the
-ring's request low, so one handshake is open at a time, each snapshot is held
-until its handshake closes, and the snapshots follow one about every six
+ring's request low. The ring takes an acknowledge as the answer to its
+request only once it has seen it low after the request rose, or high on two
+edges in a row, so a high that a reset sets just as the ring raises a new
+request closes nothing. One handshake is open at a time, each snapshot is
+held until its handshake closes, and the snapshots follow one about every six
 ``clk_ring`` cycles after the reset as before it.
 
 A read returns the last snapshot at once. It never shows a change made less

@@ -1122,3 +1122,40 @@ take the buffers' pins from above, so the gap is now 10 um and the row needs
 150 um, gives a minimum core height of 1,190.9 um. The fitted core leaves
 channels of 192.78 um. Everything else keeps release 1.1's arrangement, edges,
 pin order and spacing rules, and 33 spare sets.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with three faults of its RTL mended and the
+133 MHz pointer bound halved (design review, *Reading of release 4.0 as
+landed*). It keeps release 4.0's outline, floorplan, pin order and flow, and
+is laid out anew from its RTL. The mends add 34 registers.
+
+The sample set is held by an admitted crossing only until the word that ends
+it has been taken, which the front end sees ahead of the third detector
+stage: a taken word with ``smp_gate`` at 0 or a stop slot in the input or
+detector stages, or, once the last window is open, its closing word among the
+taken words. Until the last window opens, its closing word is not known, so
+a last window that opens fewer than four words before it closes holds the
+set until the fifth edge after its mark word. The words of a crossing that
+ended before the take are still in the detector when the set changes. Their
+detection used the old pattern and threshold already, the window length and
+holdoff reach the third stage three edges after the take with the first word
+taken under the new set, and the header takes the spiral index that the
+crossing kept at its admission.
+
+Admission counts the words that an abort in the same cycle frees, so a start
+decided on the next edge sees them.
+
+A reset of a fast domain sets the snapshot acknowledge and the request
+synchronizer of that domain, so a request that the ring holds is answered
+with the held snapshot, and no capture follows until the domain has seen the
+request low. The ring takes an acknowledge only once it has seen it low after
+raising its request, or high on two edges in a row, because a reset can set
+it just as the ring raises a new request. In operation without a reset the
+copy stays on the third ``clk_ring`` edge after the capture.
+
+At 133 MHz the burst buffer's pointers, ready flags and flag clears are
+bounded at 3.7 ns, half a period as at 150 MHz. The die of release 4.0 met
+3.3 ns already, so the bound changes the 133 MHz sign-off and the hand-off
+constraints, not the layout.
