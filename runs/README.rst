@@ -186,6 +186,16 @@ the end of detailed routing.
      - 0
      - 1,528,053
 
+   * - `route_13 <route_13.rst>`_
+     - GDS, release 4.0, clock gating throughout in its fitted outline (150 MHz flow)
+     - +0.206 / 0.000
+     - +2.452
+     - +0.316 / 0.000
+     - +0.017
+     - 0
+     - 0
+     - 1,477,049
+
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
 1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs, but
@@ -203,15 +213,6 @@ Other records
 .. list-table::
    :header-rows: 1
 
-   * - `route_13 <route_13.rst>`_
-     - GDS, release 4.0, clock gating throughout in its fitted outline (150 MHz flow)
-     - +0.206 / 0.000
-     - +2.452
-     - +0.316 / 0.000
-     - +0.017
-     - 0
-     - 0
-     - 1,477,049
    * - Record
      - Subject
    * - `synth_01 <synth_01.rst>`_
@@ -288,3 +289,5 @@ Other records
      - release 4.0: the function held, sign-off of the die at both grades, ``make signoff RELEASE=4.0`` as one command, releases 1.0 to 4.0 rebuilt
    * - `drc_extra_07 <drc_extra_07.rst>`_
      - the kit's extra DRC rules on the GDS of release 4.0: no marker
+   * - `rules_01 <rules_01.rst>`_
+     - three faults of release 4.0's RTL shown by the rule runs and mended (review items V4-1 to V4-3)
