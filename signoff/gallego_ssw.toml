@@ -99,14 +99,14 @@ timescale = "1ns/1ps"
 plusargs = ["+test=f2_sample_apply", "+test=f2_core_gate", "+test=r3_reload_smp", "+test=r3_reload_core", "+test=f3_freq_limit", "+test=f4_half_turn", "+test=f4_weak_window"]
 
 # The rule runs of the faults of release 4.0, which the twelve-run list cannot
-# hold. They count for coverage and mutants outside a release; the snapshot
-# runs also count the acknowledge rises under each request inside the RTL.
+# hold. They count for coverage and mutants outside a release, with their
+# checks at the ports only, because the mutants' netlists keep no internal
+# names.
 [[extra_bench]]
 top = "gallego_ssw_tb"
 files = ["tb/rules_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-defines = ["RULES_RTL"]
 plusargs = ["+test=take_after_end", "+test=admit_after_abort", "+test=snapshot_reset", "+test=snapshot_reset_random"]
 
 [power]

@@ -100,14 +100,14 @@ timescale = "1ns/1ps"
 plusargs = ["+test=f2_sample_apply +grade=150", "+test=f2_core_gate +grade=150", "+test=r3_reload_smp +grade=150", "+test=r3_reload_core +grade=150", "+test=f3_freq_limit +grade=150", "+test=f4_half_turn +grade=150", "+test=f4_weak_window +grade=150"]
 
 # The rule runs of the faults of release 4.0, which the twelve-run list cannot
-# hold. They count for coverage and mutants outside a release; the snapshot
-# runs also count the acknowledge rises under each request inside the RTL.
+# hold. They count for coverage and mutants outside a release, with their
+# checks at the ports only, because the mutants' netlists keep no internal
+# names.
 [[extra_bench]]
 top = "gallego_ssw_tb"
 files = ["tb/rules_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-defines = ["RULES_RTL"]
 plusargs = ["+test=take_after_end +grade=150", "+test=admit_after_abort +grade=150", "+test=snapshot_reset +grade=150", "+test=snapshot_reset_random +grade=150"]
 
 [power]
