@@ -7,10 +7,11 @@ in the interface document and the function in the plan. The constraints of
 both modes, the port budgets and the reason for every timing exception are in
 the constraints document (`Gallego-SSW constraints <constraints.rst>`_).
 The figures are those of release 1.1, the 133 MHz grade, unless a section
-names release 2.0 or 2.1, the 150 MHz grade, or releases 3.0 and 3.1, one die
-for both grades. Release 3.1 replaces release 3.0, release 3.0 replaces
-releases 1.1 and 2.1 for new chips, and release 2.1 replaces release 2.0; the errata of every release are listed under
-*Errata* below.
+names release 2.0 or 2.1, the 150 MHz grade, or releases 3.0 to 4.1, one die
+for both grades. Release 4.1 replaces release 4.0, release 4.0 replaces
+release 3.1 for new chips, release 3.1 replaces release 3.0, release 3.0
+replaces releases 1.1 and 2.1, and release 2.1 replaces release 2.0; the
+errata of every release are listed under *Errata* below.
 
 Moving from release 1.0
 -----------------------
@@ -311,6 +312,54 @@ budgets (``make check-views GRADE=150``):
      - 1.680 / 1.857
      - 0.718 / 0.793
      - 1.068 / 1.181
+
+Release 4.1, three faults of release 4.0 mended
+-----------------------------------------------
+
+Release 4.1 is release 4.0 with the faults V4-1 to V4-3 of its RTL mended and
+the 133 MHz bound of the burst buffer's pointers halved (V4-4; the plan,
+*Release 4.1*). It is a new layout in release 4.0's outline, with the same
+flow, floorplan and pin order. What changes for you:
+
+- At the ports: a sample set applied during crossing traffic is taken on the
+  edge after the word that ends the open crossing, so the next crossing is
+  read under it (the interface, *Configuration sets*); a start decided on the
+  edge after an abort sees the words that the abort freed; a reset of a fast
+  domain leaves the snapshot handshake in step (*Status snapshots*). Drop the
+  workarounds of V4-1 to V4-3 (*Errata*).
+- Replace every hand-off view of either grade (``make release RELEASE=4.1``,
+  then ``make views check-views`` at ``GRADE=150`` and ``GRADE=133`` in the
+  release's work tree). The 133 MHz SDC bounds the burst buffer's pointers,
+  ready flags and flag clears at 3.7 ns in place of 7.5 ns; these paths are
+  inside the block, so nothing at the pins changes.
+- Regenerate the scan patterns. The mends add 34 flip-flops, and the chains
+  hold 620, 621, 620 and 621 flip-flops on ``clk_smp``, 892, 892 and 893 on
+  ``clk_core`` and 860 on ``clk_ring``, spare flip-flops included.
+- The hold budget at ``smp_gate`` and ``smp_valid`` in the block's views is
+  up to 0.015 ns better than the flat netlist's, as in release 4.0. Leave
+  0.015 ns of margin at these two inputs, or time them on the flat netlist.
+
+The clock arrivals at the reference registers of the die, for the port
+budgets (``make check-views GRADE=150``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference register
+     - Early / late arrival, slow (ns)
+     - Fast (ns)
+     - Typical (ns)
+   * - ring inputs and outputs (``clk_ring``)
+     - ``u_ring.rx_frame[50]``
+     - 1.059 / 1.170
+     - 0.456 / 0.504
+     - 0.672 / 0.742
+   * - ``rec_data``, ``rec_valid``, ``freq_word``, ``freq_valid`` (``clk_core``)
+     - ``u_postime.previous[14]``
+     - 1.610 / 1.780
+     - 0.689 / 0.762
+     - 1.027 / 1.135
 
 Errata
 ------

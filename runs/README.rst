@@ -196,10 +196,21 @@ the end of detailed routing.
      - 0
      - 1,477,049
 
+   * - `route_14 <route_14.rst>`_
+     - GDS, release 4.1, release 4.0's flow on the mended RTL (150 MHz flow)
+     - +0.195 / 0.000
+     - +2.220
+     - +0.327 / 0.000
+     - +0.101
+     - 0
+     - 0
+     - 1,478,894
+
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
 1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs, but
-``route_06``, whose core moved to 1878.72 x 1341.90 um). Overflow is
+``route_06``, whose core moved to 1878.72 x 1341.90 um, and ``route_13``
+and ``route_14``, in the fitted core of 1847.04 x 1319.22 um). Overflow is
 the final overflow of global placement for the ``place`` runs, and the number
 of tracks over the real capacity at the end of global routing for the
 ``route`` runs. ``eco_01``, ``route_09`` and later runs are timed with the technology LEF's cut resistances,
