@@ -423,18 +423,19 @@ edge of its own clock after that. The sample set is then taken at the end of
 the first cycle in which the front end is neither reading a crossing start
 nor waiting for a word of an admitted crossing. The set is kept still in the
 cycle in which a word with ``smp_gate`` rising is at the pins and, if that
-start is read, for the four cycles after the word is taken. An admitted
-crossing keeps it still until the word that ends the crossing has been taken.
-If edge T takes that word, the set can be taken on edge T + 1 at the
-earliest. A complete crossing whose last window has its mark in the word
-taken on edge M keeps the set until edge M + 5 if that is later, and a
-crossing that a stop aborts keeps it until the end of the cycle in which the
-request is seen. Words taken after the crossing has ended are read under the
-new set, while the end of the crossing, its header and its spiral index keep
-its own set. A word at the pins counts as
-rising when ``smp_valid`` and ``smp_gate`` are 1 and the last taken word had
-``smp_gate`` at 0, whether or not the word is taken. During a stop such words
-therefore hold an apply for as long as they are at the pins.
+start is read, for the four cycles after the word is taken. A word at the
+pins counts as rising when ``smp_valid`` and ``smp_gate`` are 1 and the last
+taken word had ``smp_gate`` at 0, whether or not the word is taken. During a
+stop such words therefore hold an apply for as long as they are at the pins.
+
+An admitted crossing keeps the set still until the word that ends it has
+been taken. If edge T takes that word, the set can be taken on edge T + 1 at
+the earliest. For a complete crossing whose last window has its mark in the
+word taken on edge M, the earliest edge is M + 5 if that is later. A crossing
+that a stop aborts keeps the set until the end of the cycle in which the
+request is seen. Words taken after the end of a crossing are read under the
+new set, while the crossing's last words, its header and its spiral index
+keep its own set.
 
 A reset of a fast domain returns its own copy to the reset values above. The
 sample domain is then disarmed and reads no crossing until a sample apply
