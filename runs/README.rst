@@ -302,3 +302,5 @@ Other records
      - the kit's extra DRC rules on the GDS of release 4.0: no marker
    * - `rules_01 <rules_01.rst>`_
      - three faults of release 4.0's RTL shown by the rule runs and mended (review items V4-1 to V4-3)
+   * - `release_4_1 <release_4_1.rst>`_
+     - release 4.1: the function held, sign-off of the die at both grades, ``make signoff RELEASE=4.1`` as one command
