@@ -478,7 +478,7 @@ image-eco: $(ECO_DIR)/eco.done flow/image.tcl flow/image_eco_view.tcl
 # without touching a released layout. The goal builds the release's hand-off
 # layout, whose DEF must equal the released one byte for byte. Releases 1.0
 # and 1.1 are the 133 MHz grade, releases 2.0 and 2.1 the 150 MHz grade,
-# releases 3.0, 3.1 and 4.0 one die for both.
+# releases 3.0, 3.1, 4.0 and 4.1 one die for both.
 .PHONY: release release-tree releases
 RELEASE ?= 1.1
 RELEASE_COMMIT_1.0 := a47795c0e0089add423c28e56cac973f5f2729ff
@@ -510,6 +510,11 @@ RELEASE_SIGNOFF_3.1 := signoff-die SIGNOFF_FLAGS=--release
 RELEASE_COMMIT_4.0 := 16c685b48e505909941907f69e748af6aa0e9047
 RELEASE_GOAL_4.0 := gds GRADE=150
 RELEASE_SIGNOFF_4.0 := signoff-die SIGNOFF_FLAGS=--release
+# Release 4.1 is release 4.0 with three faults of its RTL mended, laid out
+# anew in the same outline, built and signed off the same way
+RELEASE_COMMIT_4.1 := 67046b5619ae45ddb9d859a2a9831ee21c5e3049
+RELEASE_GOAL_4.1 := gds GRADE=150
+RELEASE_SIGNOFF_4.1 := signoff-die SIGNOFF_FLAGS=--release
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
 RELEASE_DIR := $(BUILD)/releases/$(RELEASE)
 
@@ -538,6 +543,7 @@ releases:
 	$(MAKE) --no-print-directory release RELEASE=3.0
 	$(MAKE) --no-print-directory release RELEASE=3.1
 	$(MAKE) --no-print-directory release RELEASE=4.0
+	$(MAKE) --no-print-directory release RELEASE=4.1
 
 # What-if timing of release 1.1's routed layout against the 150 MHz grade, in
 # both modes at both corners, on the release's final netlist and the SPEF of
