@@ -304,3 +304,5 @@ Other records
      - three faults of release 4.0's RTL shown by the rule runs and mended (review items V4-1 to V4-3)
    * - `release_4_1 <release_4_1.rst>`_
      - release 4.1: the function held, sign-off of the die at both grades, ``make signoff RELEASE=4.1`` as one command
+   * - `drc_extra_08 <drc_extra_08.rst>`_
+     - the kit's extra DRC rules on the GDS of release 4.1: no marker

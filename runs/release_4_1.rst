@@ -117,3 +117,34 @@ The row ``check-views`` in ``signoff/pending`` lists it.
 At 133 MHz the bound of the burst buffer's pointers, flags and flag clears is
 now 3.7 ns, and the recovery slack of the flag clears falls from +4.924 to
 +1.865 ns accordingly; the sign-off's exceptions count the same 58 paths.
+
+The release's own sign-off
+--------------------------
+
+``make signoff RELEASE=4.1`` ran once as one command in a clean clone of
+commit ``e58b639``, 2,209 s: it checked release 4.1 out at ``67046b5`` as a
+work tree, built the die there, and ran ``make signoff-die
+SIGNOFF_FLAGS=--release``, then held the DEF to the released one and ran
+``make eco-reproduce``. The work tree has no lock beside it, so ``lock`` is
+N/A there; ``signoff lock`` passes in the tree.
+
+.. code-block:: text
+
+   SIGNOFF PASS gallego_ssw_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS gallego_ssw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   record    0 figures are not in runs/signoff.csv (--record writes them); 0 recorded figures were not measured
+   coverage  branches 99.642 % (at least 90), 556 of 558 covered
+   mutants   90 % (at least 85), 27 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+   === release DEF
+   build/grade_150/flow/final.def: OK
+   PASS: the table_gate run fails on the RTL of release 1.0
+
+Every figure equals the record run's. The own checks gave the same results
+as in the record run: all passing but ``check-views``, whose row stands in
+``signoff/pending``, and the errata and rule runs passed on the RTL and the
+final netlist at both grades. At a release the bench counts the twelve runs
+alone: branches 99.642% (the window count of 15 and the integrator's
+positive saturation uncovered, as in releases 3.1 and 4.0), mutants 27 of 30
+and 18 of 20 (release 4.0: 27 of 30 and 19 of 20). The survivors of the
+twelve runs are mutants 5, 13, 29, 102 and 108; 13 and 102 are caught by the
+errata runs, the others change nothing at the ports.
