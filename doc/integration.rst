@@ -319,7 +319,9 @@ Release 4.1, three faults of release 4.0 mended
 Release 4.1 is release 4.0 with the faults V4-1 to V4-3 of its RTL mended and
 the 133 MHz bound of the burst buffer's pointers halved (V4-4; the plan,
 *Release 4.1*). It is a new layout in release 4.0's outline, with the same
-flow, floorplan and pin order. What changes for you:
+flow, floorplan and pin order: the die and the ``PINS`` sections of the two
+releases' DEFs are byte for byte the same, so every pin keeps its shape,
+layer and place. What changes for you:
 
 - At the ports: a sample set applied during crossing traffic is taken on the
   edge after the word that ends the open crossing, so the next crossing is

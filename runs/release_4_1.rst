@@ -148,3 +148,12 @@ positive saturation uncovered, as in releases 3.1 and 4.0), mutants 27 of 30
 and 18 of 20 (release 4.0: 27 of 30 and 19 of 20). The survivors of the
 twelve runs are mutants 5, 13, 29, 102 and 108; 13 and 102 are caught by the
 errata runs, the others change nothing at the ports.
+
+``make releases`` in another clean clone of ``e58b639`` rebuilt releases 1.0
+to 4.1 from their commits, each DEF equal to the released one, in 1,001 s.
+The die and the ``PINS`` sections of the DEFs of releases 4.0 and 4.1 are
+byte for byte the same. The kit's extra DRC rules found no marker on the GDS
+(run record *DRC extra rules 08*).
+CI (``.ci/run``, 35 steps with the rule runs passing and failing on release
+4.0's RTL) passed in 1,097 s on a clean clone of ``f939c22`` with an empty
+home.
