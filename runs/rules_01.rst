@@ -89,10 +89,15 @@ What the runs do not show
 - A snapshot torn between two captures, or one younger than two periods,
   needs cell delays; zero-delay simulation shows only the out-of-step or
   stalled handshake through the ``SNAPSHOTS`` rate.
-- Sets A and B of ``take_after_end`` share the window length and holdoff, so
-  a mix of two sets in the last detector words of a crossing would change only
-  its header, which no port shows. The sample path unit bench holds the take
-  against the model's crossing spans instead.
+- Sets A and B of ``take_after_end`` share the window length and holdoff, and
+  the sample path unit bench applies its sets between crossings only, so no
+  run takes a set whose window length or holdoff differs right after a
+  crossing. The third stage's copies of the two matter only there: after the
+  last window of a complete crossing opens, nothing reads them again, and in
+  an aborted crossing only a window that opens and closes within one of its
+  last three words (shorter than a word) would use them. That rests on
+  reasoning. The unit bench holds the take itself against the model's
+  crossing spans.
 - The case B bound of about 18 ``clk_ring`` cycles is an estimate (a
   handshake and one crossing).
 - The variants at ``W`` = 12 were not run at the top level.
