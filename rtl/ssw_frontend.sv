@@ -80,8 +80,11 @@ module ssw_frontend #(
   logic [47:0]        previous_word;
   logic [41:0]        earlier_word;
   logic [137:0]       span;
+  logic signed [7:0]  quad_next [8][4];
   logic signed [7:0]  quad_sum [8][4];
+  logic signed [10:0] threshold_next;
   logic signed [10:0] threshold_adjusted;
+  logic [7:0]         over_next;
   logic [4:0]         pattern_ones;
   logic [7:0]         over;
   logic               mark_found;
@@ -140,6 +143,31 @@ module ssw_frontend #(
   logic        gate_low_in_flight;
   logic        last_close_in_flight;
   logic        end_in_flight;
+
+  // Marks of the words behind the third stage
+  logic [7:0]  over_in;
+  logic [7:0]  fits_in_word;
+  logic        found_d2;
+  logic [2:0]  position_d2;
+  logic        found_d1;
+  logic [2:0]  position_d1;
+
+  // The open crossing's windows followed through those words
+  logic [7:0]            hold_after_d3;
+  logic [7:0]            hold_after_d2;
+  logic [7:0]            hold_after_d1;
+  logic [COUNT_BITS-1:0] opened_after_d3;
+  logic [COUNT_BITS-1:0] opened_after_d2;
+  logic [COUNT_BITS-1:0] opened_after_d1;
+  logic                  accept_d2;
+  logic                  accept_d1;
+  logic                  last_at_d3;
+  logic                  last_at_d2;
+  logic                  last_at_d1;
+  logic                  last_at_in;
+  logic [2:0]            words_from_d2;
+  logic [2:0]            words_from_d1;
+  logic                  last_opens_in_flight;
 
   // Crossing end and header
   logic                  end_valid;
@@ -244,9 +272,9 @@ module ssw_frontend #(
 
   // Find whether the word that ends the open crossing is already taken: a
   // gate-low word or a stop slot ahead of the third detector stage, or the
-  // word that closes the last window once that window is open. A crossing
-  // whose last window opens too late to tell keeps the set until its end is
-  // decided in the third stage.
+  // word that closes the last window. That window may still have its mark in
+  // a word behind the third stage, so the marks of those words are taken from
+  // the detector stages they are in.
   assign words_in_flight = 3'(in_valid) + 3'(d1_valid) + 3'(d2_valid) + 3'(d3_valid);
   assign gate_low_in_flight = (in_valid && !in_gate) || in_stop ||
                               (d1_valid && !d1_gate) || d1_stop ||
@@ -254,7 +282,7 @@ module ssw_frontend #(
                               (d3_valid && !d3_gate) || d3_stop;
   assign last_close_in_flight = (opened == ALL_WINDOWS) &&
                                 ((stamp[NUM_WINDOWS-1] - word_count) < 10'(words_in_flight));
-  assign end_in_flight = gate_low_in_flight || last_close_in_flight;
+  assign end_in_flight = gate_low_in_flight || last_close_in_flight || last_opens_in_flight;
 
   // Arm on an apply, disarm on a stop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -298,7 +326,33 @@ module ssw_frontend #(
     return sum;
   endfunction
 
+  // Compare the metric of one offset with the threshold
+  function automatic logic metric_over(input logic signed [7:0] sums [4],
+                                       input logic signed [10:0] threshold);
+    return 11'(sums[0]) + 11'(sums[1]) + 11'(sums[2]) + 11'(sums[3]) >= threshold;
+  endfunction
+
+  // Pick the lowest offset over the threshold
+  function automatic logic [2:0] lowest_over(input logic [7:0] flags);
+    logic [2:0] position;
+    position = 3'd7;
+    for (int j = 6; j >= 0; j--) begin
+      if (flags[j]) begin
+        position = 3'(j);
+      end
+    end
+    return position;
+  endfunction
+
   // Detector stage 1: sums of four taps
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int g = 0; g < 4; g++) begin
+        quad_next[j][g] = tap_sum(span[6*(j+4*g) +: 24], cfg_sync_pattern[4*g +: 4]);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 8; j++) begin
@@ -307,11 +361,7 @@ module ssw_frontend #(
         end
       end
     end else begin
-      for (int j = 0; j < 8; j++) begin
-        for (int g = 0; g < 4; g++) begin
-          quad_sum[j][g] <= tap_sum(span[6*(j+4*g) +: 24], cfg_sync_pattern[4*g +: 4]);
-        end
-      end
+      quad_sum <= quad_next;
     end
   end
 
@@ -323,23 +373,28 @@ module ssw_frontend #(
     end
   end
 
+  assign threshold_next = 11'(signed'(cfg_sync_threshold)) - 11'sd16 + 11'(pattern_ones);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_adjusted <= '0;
     end else begin
-      threshold_adjusted <= 11'(signed'(cfg_sync_threshold)) - 11'sd16 + 11'(pattern_ones);
+      threshold_adjusted <= threshold_next;
     end
   end
 
   // Detector stage 2: compare the metric of each offset
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      over_next[j] = metric_over(quad_sum[j], threshold_adjusted);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       over <= '0;
     end else begin
-      for (int j = 0; j < 8; j++) begin
-        over[j] <= 11'(quad_sum[j][0]) + 11'(quad_sum[j][1]) + 11'(quad_sum[j][2]) + 11'(quad_sum[j][3])
-                   >= threshold_adjusted;
-      end
+      over <= over_next;
     end
   end
 
@@ -437,6 +492,56 @@ module ssw_frontend #(
   assign mark_tail = {1'b0, mark_position} + {1'b0, length[2:0]};
   assign words_ahead = {1'b0, length[11:3]} + 10'(mark_tail[3]);
   assign same_word = (length[11:3] == 9'd0) && !mark_tail[3];
+
+  // Count the words from a mark word to the word that closes its window
+  function automatic logic [9:0] close_words(input logic [2:0] position, input logic [11:0] window);
+    logic [3:0] tail;
+    tail = {1'b0, position} + {1'b0, window[2:0]};
+    return {1'b0, window[11:3]} + 10'(tail[3]);
+  endfunction
+
+  // Find the marks of the words in the second and first detector stages and
+  // in the input register, as the third stage will see them. A mark in the
+  // input register matters only if its window closes in the same word.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      over_in[j] = metric_over(quad_next[j], threshold_next);
+      fits_in_word[j] = (length[11:3] == 9'd0) && (4'(j) + {1'b0, length[2:0]} <= 4'd7);
+    end
+  end
+
+  assign found_d2 = |over;
+  assign position_d2 = lowest_over(over);
+  assign found_d1 = |over_next;
+  assign position_d1 = lowest_over(over_next);
+
+  // Follow the holdoff and the open window count through those words. A
+  // gate-low word or a stop among them ends the crossing anyway, so each word
+  // is taken as live.
+  assign hold_after_d3 = accept ? hold_words :
+                         (live && (holdoff != 8'd0)) ? holdoff - 8'd1 : holdoff;
+  assign opened_after_d3 = opened + COUNT_BITS'(accept);
+  assign accept_d2 = d2_valid && found_d2 && (hold_after_d3 == 8'd0) && (opened_after_d3 != ALL_WINDOWS);
+  assign hold_after_d2 = accept_d2 ? hold_words :
+                         (d2_valid && (hold_after_d3 != 8'd0)) ? hold_after_d3 - 8'd1 : hold_after_d3;
+  assign opened_after_d2 = opened_after_d3 + COUNT_BITS'(accept_d2);
+  assign accept_d1 = d1_valid && found_d1 && (hold_after_d2 == 8'd0) && (opened_after_d2 != ALL_WINDOWS);
+  assign hold_after_d1 = accept_d1 ? hold_words :
+                         (d1_valid && (hold_after_d2 != 8'd0)) ? hold_after_d2 - 8'd1 : hold_after_d2;
+  assign opened_after_d1 = opened_after_d2 + COUNT_BITS'(accept_d1);
+
+  // Find whether the last window opens on one of these words and closes on
+  // a word already taken
+  assign words_from_d2 = 3'(d2_valid) + 3'(d1_valid) + 3'(in_valid);
+  assign words_from_d1 = 3'(d1_valid) + 3'(in_valid);
+  assign last_at_d3 = accept && (opened == LAST_WINDOW) && (words_ahead < 10'(words_in_flight));
+  assign last_at_d2 = accept_d2 && (opened_after_d3 == LAST_WINDOW) &&
+                      (close_words(position_d2, length) < 10'(words_from_d2));
+  assign last_at_d1 = accept_d1 && (opened_after_d2 == LAST_WINDOW) &&
+                      (close_words(position_d1, length) < 10'(words_from_d1));
+  assign last_at_in = in_valid && |(over_in & fits_in_word) && (hold_after_d1 == 8'd0) &&
+                      (opened_after_d1 == LAST_WINDOW);
+  assign last_opens_in_flight = last_at_d3 || last_at_d2 || last_at_d1 || last_at_in;
 
   // Look up the oldest open window; windows close in the order they open
   always_comb begin

@@ -38,9 +38,9 @@ run_width() {
 }
 
 mkdir -p "$build"
-run_width 8 basic short minimum long aborts stops full
-run_width 6 basic short aborts stops
-run_width 12 basic minimum long aborts
+run_width 8 basic short minimum long aborts stops full tail_8 tail_13 tail_21 tail_29
+run_width 6 basic short aborts stops tail_8 tail_21
+run_width 12 basic minimum long aborts tail_13 tail_29
 
 # The testbench must reject a wrong expectation
 control=$build/cases/w8_control

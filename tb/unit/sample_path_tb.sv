@@ -339,6 +339,15 @@ module sample_path_tb #(
         fail("set allowed while a word of an admitted crossing is still to be taken");
       end
       if (cycle < row_count && row_after_end[cycle] && !row_held[cycle] && cfg_take_allowed) cover_take_after_end++;
+      // The first cycle after a crossing's last word is taken must allow the
+      // set, unless a start is at the pins or being read. A crossing that a
+      // stop ends keeps the set one cycle longer.
+      if (exact != 0 && cycle < row_count && row_after_end[cycle] && !row_held[cycle] && !cfg_take_allowed &&
+          !(cycle >= 2 && row_stop[cycle-2]) &&
+          !(u_frontend.pin_rise || u_frontend.read_start || u_frontend.d1_read || u_frontend.d2_read ||
+            u_frontend.d3_read)) begin
+        fail("set held in the first cycle after a crossing's last word is taken");
+      end
     end
   end
 
