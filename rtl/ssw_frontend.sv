@@ -80,8 +80,10 @@ module ssw_frontend #(
   logic [47:0]        previous_word;
   logic [41:0]        earlier_word;
   logic [137:0]       span;
-  logic signed [7:0]  quad_next [8][4];
-  logic signed [7:0]  quad_sum [8][4];
+  logic [11:0]        threshold_row;
+  logic [7:0]         over_in;
+  logic signed [9:0]  metric_next [8];
+  logic signed [9:0]  metric [8];
   logic signed [10:0] threshold_next;
   logic signed [10:0] threshold_adjusted;
   logic [7:0]         over_next;
@@ -145,8 +147,7 @@ module ssw_frontend #(
   logic        end_in_flight;
 
   // Marks of the words behind the third stage
-  logic [7:0]  over_in;
-  logic [7:0]  fits_in_word;
+  logic [6:0]  fits_in_word;
   logic        found_d2;
   logic [2:0]  position_d2;
   logic        found_d1;
@@ -312,26 +313,6 @@ module ssw_frontend #(
   // Sample i of the three-word view, for i = 1 to 23, is span[6*(i-1) +: 6]
   assign span = {in_data, previous_word, earlier_word};
 
-  // Add four taps of one offset, with the pattern applied
-  function automatic logic signed [7:0] tap_sum(input logic [23:0] samples, input logic [3:0] pattern);
-    logic signed [7:0] sum;
-    logic [5:0]        term;
-    sum = '0;
-    for (int t = 0; t < 4; t++) begin
-      // Invert a sample where the pattern bit is 0; the missing +1 per
-      // inverted tap is taken out of the threshold instead.
-      term = samples[6*t +: 6] ^ {6{~pattern[t]}};
-      sum = sum + 8'(signed'(term));
-    end
-    return sum;
-  endfunction
-
-  // Compare the metric of one offset with the threshold
-  function automatic logic metric_over(input logic signed [7:0] sums [4],
-                                       input logic signed [10:0] threshold);
-    return 11'(sums[0]) + 11'(sums[1]) + 11'(sums[2]) + 11'(sums[3]) >= threshold;
-  endfunction
-
   // Pick the lowest offset over the threshold
   function automatic logic [2:0] lowest_over(input logic [7:0] flags);
     logic [2:0] position;
@@ -344,24 +325,48 @@ module ssw_frontend #(
     return position;
   endfunction
 
-  // Detector stage 1: sums of four taps
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      for (int g = 0; g < 4; g++) begin
-        quad_next[j][g] = tap_sum(span[6*(j+4*g) +: 24], cfg_sync_pattern[4*g +: 4]);
-      end
+  // Detector stage 1: the metric of each offset, in one tree per offset.
+  // Each tap enters with 32 added, so that every row is positive, and the
+  // threshold less that 512 enters as a row of its own, so that the sign of
+  // the tree gives the input word's marks in the cycle it is taken. The
+  // threshold is added back for the metric.
+  assign threshold_row = 12'(-(13'(threshold_adjusted) + 13'sd512));
+
+  for (genvar j = 0; j < 8; j++) begin : g_offset
+    logic [16:0][11:0] rows;
+    logic [11:0]       tree_sum;
+    logic [11:0]       tree_carry;
+    logic [11:0]       total;
+
+    // Invert a sample where the pattern bit is 0; the missing +1 per
+    // inverted tap is taken out of the threshold instead.
+    for (genvar k = 0; k < 16; k++) begin : g_tap
+      assign rows[k] = 12'(span[6*(j+k) +: 6] ^ {cfg_sync_pattern[k], {5{~cfg_sync_pattern[k]}}});
     end
+
+    assign rows[16] = threshold_row;
+
+    ssw_csa_tree #(
+      .ROWS  (17),
+      .WIDTH (12)
+    ) u_metric_tree (
+      .rows  (rows),
+      .sum   (tree_sum),
+      .carry (tree_carry)
+    );
+
+    assign total = tree_sum + tree_carry;
+    assign over_in[j] = !total[11];
+    assign metric_next[j] = signed'(10'(total + 12'(threshold_adjusted)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 8; j++) begin
-        for (int g = 0; g < 4; g++) begin
-          quad_sum[j][g] <= '0;
-        end
+        metric[j] <= '0;
       end
     end else begin
-      quad_sum <= quad_next;
+      metric <= metric_next;
     end
   end
 
@@ -386,7 +391,7 @@ module ssw_frontend #(
   // Detector stage 2: compare the metric of each offset
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      over_next[j] = metric_over(quad_sum[j], threshold_adjusted);
+      over_next[j] = 11'(metric[j]) >= threshold_adjusted;
     end
   end
 
@@ -502,12 +507,12 @@ module ssw_frontend #(
 
   // Find the marks of the words in the second and first detector stages and
   // in the input register, as the third stage will see them. A mark in the
-  // input register matters only if its window closes in the same word.
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      over_in[j] = metric_over(quad_next[j], threshold_next);
-      fits_in_word[j] = (length[11:3] == 9'd0) && (4'(j) + {1'b0, length[2:0]} <= 4'd7);
-    end
+  // input register matters only if its window closes in the same word, which
+  // a window of at least one sample cannot do from offset 7. The input word's
+  // marks use the threshold of the cycle before, which differs from its own
+  // only right after a take, when no take can follow.
+  for (genvar j = 0; j < 7; j++) begin : g_fits
+    assign fits_in_word[j] = (close_words(3'(j), length) == 10'd0);
   end
 
   assign found_d2 = |over;
@@ -539,7 +544,7 @@ module ssw_frontend #(
                       (close_words(position_d2, length) < 10'(words_from_d2));
   assign last_at_d1 = accept_d1 && (opened_after_d2 == LAST_WINDOW) &&
                       (close_words(position_d1, length) < 10'(words_from_d1));
-  assign last_at_in = in_valid && |(over_in & fits_in_word) && (hold_after_d1 == 8'd0) &&
+  assign last_at_in = |(over_in[6:0] & fits_in_word) && in_valid && (hold_after_d1 == 8'd0) &&
                       (opened_after_d1 == LAST_WINDOW);
   assign last_opens_in_flight = last_at_d3 || last_at_d2 || last_at_d1 || last_at_in;
 

@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-/var/cache/gallego_build/sample}
 cases=$root/tests/cases/sample_path.json
-rtl="ssw_sync ssw_clock_gate ssw_sine_rom ssw_prefix_sum ssw_corr_lane ssw_correlator ssw_frontend"
+rtl="ssw_sync ssw_clock_gate ssw_csa_tree ssw_sine_rom ssw_prefix_sum ssw_corr_lane ssw_correlator ssw_frontend"
 failures=0
 runs=0
 
