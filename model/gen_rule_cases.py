@@ -9,14 +9,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases as g  # noqa: E402
+import ssw_model as m  # noqa: E402
 
 from gen_cases import (APPLY, CONTROL, OSC_STEP, SMP_DROPS, SMP_STATUS, SNAPSHOTS,  # noqa: E402
-                       SPIRAL_NEXT, WINDOW_LENGTH)
+                       SPIRAL_NEXT, SYNC_HOLDOFF, SYNC_THRESHOLD, WINDOW_LENGTH)
 
 COMMAND = 'python3 model/gen_rule_cases.py'
 
 # Run codes of the intent file, read by tb/rules_tb.sv
-TAKE_AFTER_END, ADMIT_AFTER_ABORT, SNAPSHOT_RESET = 0x50, 0x51, 0x52
+TAKE_AFTER_END, ADMIT_AFTER_ABORT, SNAPSHOT_RESET, TAKE_AFTER_SHORT_END = 0x50, 0x51, 0x52, 0x53
 
 MASK32 = 0xFFFFFFFF
 INTENT_FIELDS = 8
@@ -215,12 +216,17 @@ def case_a_trial(sc, number, ending, gap, offsets):
                       (new_spiral + 1) & 0xFF, 0)
 
 
-def case_b(sc, offsets):
+def plain_desc(sc, theta, fstep, gap, spacing):
+    return g.make_desc(sc, theta, gap=gap, spacing=spacing, fstep=fstep)
+
+
+def case_b(sc, offsets, length=CASE_B_LENGTH, spacing=CASE_B_SPACING, gap=CASE_B_GAP,
+           us=CASE_B_US, values=None, new_desc=plain_desc):
     period = g.T_SMP
     num = sc.num_windows
     sc.idle(8)
     sc.sync('smp', 'ring')
-    write_set(sc, {WINDOW_LENGTH: CASE_B_LENGTH, OSC_STEP: g.OSC})
+    write_set(sc, values or {WINDOW_LENGTH: length, OSC_STEP: g.OSC})
     sc.write(SPIRAL_NEXT, 0)
     sc.op('ring', 'APPLY', c=1)
     sc.fe.apply(sc.sample_config())
@@ -228,13 +234,13 @@ def case_b(sc, offsets):
 
     # The crossings, each ending on the word that closes its last window
     descs = []
-    last_mark = g.MARK0 + (num - 1) * CASE_B_SPACING + 3
-    words = (last_mark + CASE_B_LENGTH) // 8 + 1 + CASE_B_GAP
-    count = math.ceil(CASE_B_US * 1000 / (words * period))
+    last_mark = g.MARK0 + (num - 1) * spacing + 3
+    words = (last_mark + length) // 8 + 1 + gap
+    count = math.ceil(us * 1000 / (words * period))
     for _ in range(count):
-        desc = g.make_desc(sc, g.theta_for(offsets[len(descs) & 0xFF]), gap=CASE_B_GAP,
-                           spacing=CASE_B_SPACING, fstep=g.OSC + sc.rng.randint(-1500, 1500))
-        desc.gate_words = (desc.mark_positions()[-1] + CASE_B_LENGTH) // 8 + 1
+        fstep = g.OSC + sc.rng.randint(-1500, 1500)
+        desc = new_desc(sc, g.theta_for(offsets[len(descs) & 0xFF]), fstep, gap, spacing)
+        desc.gate_words = (desc.mark_positions()[-1] + length) // 8 + 1
         descs.append(desc)
 
     # The APPLY's crossing, number held_index, and the event word that puts the first
@@ -278,7 +284,7 @@ def case_b(sc, offsets):
         assert spiral_of(record) == offset, (offset, hex(record))
     crossing_cycles = math.ceil(words * period * 1000 / g.RING_PS)
     bound = CASE_B_HANDSHAKE_CYCLES + crossing_cycles
-    sc.add_intent(APPLY_READS, writes + 1, bound, CASE_B_READS, count, CASE_B_GAP, words,
+    sc.add_intent(APPLY_READS, writes + 1, bound, CASE_B_READS, count, gap, words,
                   held_index)
     sc.idle(20)
     sc.sync('smp', 'ring')
@@ -297,6 +303,261 @@ def run_take_after_end(num, out):
     case_b(sc, offsets)
     sc.idle(20)
     sc.finish(out)
+
+
+# Take after short end. The last window of C1 closes zero to three words
+# after its mark word, so that when edge T takes the word that closes it, the
+# mark word is still in the input register or a detector stage. A tail of
+# three words needs windows of 17 to 24 samples. Every mark is found exactly
+# where it is placed: a mark of amplitude 31 without noise gives 31 on each of
+# the pattern's 16 taps, the threshold asks for all 496, and the model checks
+# the position of every mark it finds. A trial is one of SHORT_TRIALS: the
+# window length and holdoff of the old set A and of the new set B, the sample
+# of its word that the last mark of C1 falls on, and how the marks are laid
+# out. Set B is written and its APPLY sent early in C1, which has
+# SHORT_LEAD_WORDS gate-high words before its first mark and is complete on
+# its last gate-high word, taken on edge T. Edge T + 1 takes one gate-low
+# word and edge T + 2 takes C2's start, so C2 is read under B only if the set
+# is taken on edge T + 1. C2 is laid out to complete under either set, so
+# that a design that reads it under A still gives one record.
+EXACT_THRESHOLD = 496
+EXACT_SYNC_AMP = 31
+EXACT_BURST_AMP = 18
+SHORT_LEAD_WORDS = 90
+SHORT_C1_GAP = 3
+SHORT_NEW_OSC = 0x0B851F
+SHORT_TRIALS = [
+    (16, 2, 16, 2, 7, 'aligned'),
+    (16, 2, 16, 2, 0, 'tight'),
+    (16, 2, 16, 2, 3, 'drawn'),
+    (1, 2, 1, 2, 0, 'drawn'),
+    (4, 2, 4, 2, 3, 'tight'),
+    (7, 3, 7, 3, 0, 'aligned'),
+    (1, 2, 1, 2, 7, 'tight'),
+    (8, 2, 8, 2, 0, 'drawn'),
+    (12, 2, 12, 2, 3, 'aligned'),
+    (9, 4, 9, 4, 7, 'tight'),
+    (17, 2, 17, 2, 7, 'tight'),
+    (24, 3, 24, 3, 0, 'drawn'),
+    (20, 2, 20, 2, 5, 'aligned'),
+    (3, 2, 16, 5, 2, 'tight'),
+    (16, 5, 6, 2, 4, 'drawn'),
+    (20, 3, 8, 2, 6, 'tight'),
+]
+
+# Mark layouts: every mark on the same sample and the marks as close as the
+# holdoff allows (tight) or one word further apart (aligned), or each mark
+# drawn within the first four samples of a step one and a half words longer
+# than the closest (drawn)
+LAYOUTS = {'tight': 0, 'aligned': 1, 'drawn': 2}
+
+# Check roles of the take-after-short-end intent
+SHORT_OWN, SHORT_NEW, SHORT_UNREAD = 0, 1, 4
+
+# Case B of take after short end: crossings of 16-sample windows with a single
+# gate-low word between them
+SHORT_CASE_B_LENGTH = 16
+SHORT_CASE_B_GAP = 1
+SHORT_CASE_B_US = 36
+
+# Drawn trials. Set A is applied with SMP_ENABLE 1 and a drawn holdoff, then
+# set B with SMP_ENABLE 0 is written and its APPLY sent at a drawn word of C1,
+# so that the request is seen by the fourth word before C1's end. C1, of
+# 16-sample windows at drawn mark positions after a drawn lead, is complete on
+# the word of edge T. One gate-high word and one gate-low word follow, and C2's
+# start is taken on edge T + 3, so C2 must not be read. SMP_STATUS is read
+# after set A's APPLY and again once C2's record would have come.
+DRAWN_TRIALS = 6
+DRAWN_LENGTH = 16
+DRAWN_LEAD_WORDS = (40, 100)
+DRAWN_HOLDOFFS = (2, 4)
+
+# A record comes within 10 clk_smp and 5 W clk_core cycles of its crossing's
+# last window word, under 600 ns at W = 12, so the wait leaves a wide margin
+RECORD_WAIT_NS = 2000
+
+# The design size of the wide variants, built from a copy of the top level
+WIDE_WINDOWS = 12
+
+
+def exact_desc(sc, theta, fstep, gap, mark0, spacing, jitter, gate_words=0):
+    """A crossing whose marks reach EXACT_THRESHOLD only where they are placed."""
+    return m.Crossing(sc.rng.getrandbits(32), gap, gate_words, mark0, spacing, sc.num_windows,
+                      EXACT_SYNC_AMP, EXACT_BURST_AMP, 0, theta, fstep, 0, g.PATTERN, jitter)
+
+
+def drawn_exact_desc(sc, theta, fstep, gap, spacing):
+    return exact_desc(sc, theta, fstep, gap, g.MARK0, spacing, sc.rng.getrandbits(32))
+
+
+def layout_spacing(layout, holdoff):
+    words = holdoff + (1 if layout == 'tight' else 2)
+    return 8 * words + (4 if layout == 'drawn' else 0)
+
+
+def check_mark_words(marks, holdoff):
+    words = [mark // 8 for mark in marks]
+    for earlier, later in zip(words, words[1:]):
+        assert later - earlier >= max(holdoff, 2) + 1, (marks, holdoff)
+
+
+def short_trial(sc, number, trial, offsets):
+    num = sc.num_windows
+    old_length, old_holdoff, new_length, new_holdoff, position, layout = trial
+    s0 = (17 * number + 5) & 0xFF
+    new_spiral = (s0 + 101) & 0xFF
+
+    # Set A applied, set B written
+    sc.idle(8)
+    sc.sync('smp', 'ring')
+    write_set(sc, {SYNC_THRESHOLD: EXACT_THRESHOLD, SYNC_HOLDOFF: old_holdoff,
+                   WINDOW_LENGTH: old_length, OSC_STEP: g.OSC})
+    sc.write(SPIRAL_NEXT, s0)
+    sc.op('ring', 'APPLY', c=1)
+    sc.fe.apply(sc.sample_config())
+    write_set(sc, {SYNC_HOLDOFF: new_holdoff, WINDOW_LENGTH: new_length,
+                   OSC_STEP: SHORT_NEW_OSC})
+    sc.write(SPIRAL_NEXT, new_spiral)
+    config_b = sc.sample_config()
+    sc.sync('ring', 'smp')
+
+    # Lay out C1 with its last mark on the trial's sample
+    spacing = layout_spacing(layout, old_holdoff)
+    jitter = sc.rng.getrandbits(2 * (num - 1)) if layout == 'drawn' else 0
+    span = (num - 1) * spacing
+    mark0 = 8 * SHORT_LEAD_WORDS + (position - span) % 8
+    c1 = exact_desc(sc, g.theta_for(offsets[s0]), g.OSC + sc.rng.randint(-1500, 1500),
+                    SHORT_C1_GAP, mark0, spacing, jitter)
+    marks = c1.mark_positions()
+    check_mark_words(marks, old_holdoff)
+    close = (marks[-1] + old_length) // 8
+    tail = close - marks[-1] // 8
+    assert marks[-1] % 8 == position and 0 <= tail <= 3, (marks[-1], old_length, tail)
+    c1.gate_words = close + 1
+
+    # Send the APPLY early enough for the request to be seen before the first mark
+    event_word = 2 + 4 * (number % 4)
+    early, late = request_window(g.T_SMP)
+    assert event_word + early >= 2 and event_word + late < marks[0] // 8, (event_word, late)
+    event = sc.new_event()
+    sc.op('ring', 'WAIT', b=event)
+    sc.op('ring', 'APPLY', c=1)
+    first = len(sc.records)
+    sc.crossing(c1, event=event, event_word=event_word, expect=1)
+    stale = sc.fe.spiral
+
+    # C2 after one gate-low word, complete under either set
+    sc.fe.apply(config_b)
+    both_holdoff = max(old_holdoff, new_holdoff)
+    c2 = drawn_exact_desc(sc, g.theta_for(offsets[new_spiral]),
+                          SHORT_NEW_OSC + sc.rng.randint(-1500, 1500), 1,
+                          layout_spacing('drawn', both_holdoff))
+    c2_marks = c2.mark_positions()
+    check_mark_words(c2_marks, both_holdoff)
+    c2.gate_words = (c2_marks[-1] + max(old_length, new_length)) // 8 + 3
+    ordinal = len(sc.records)
+    sc.crossing(c2, expect=1)
+
+    info = number | (tail << 8) | (position << 12) | (LAYOUTS[layout] << 16)
+    sets = (old_length | (old_holdoff << 16), new_length | (new_holdoff << 16))
+    c1_record = sc.records[first]
+    c2_record = sc.records[ordinal]
+    assert spiral_of(c1_record) == s0 and spiral_of(c2_record) == new_spiral
+    sc.add_intent(SHORT_OWN, info, first, c1_record >> 32, c1_record, s0, *sets)
+    sc.add_intent(SHORT_NEW, info, ordinal, c2_record >> 32, c2_record,
+                  new_spiral | (stale << 8), *sets)
+    return tail
+
+
+def run_take_after_short_end(num, out, name='take_after_short_end', seed=5005):
+    sc = RuleScenario(name, num, seed, TAKE_AFTER_SHORT_END)
+    g.setup(sc, learn=0, loop=0)
+    offsets = g.revolution_offsets(sc, scale=3000)
+    g.stream(sc, 2, offsets)
+    tails = [short_trial(sc, number, trial, offsets) for number, trial in enumerate(SHORT_TRIALS)]
+    print('  case A: %d trials, whose last windows close 0, 1, 2 and 3 words after their mark '
+          'word in %s' % (len(tails), ', '.join(str(tails.count(tail)) for tail in range(4))))
+    case_b(sc, offsets, length=SHORT_CASE_B_LENGTH, gap=SHORT_CASE_B_GAP, us=SHORT_CASE_B_US,
+           values={SYNC_THRESHOLD: EXACT_THRESHOLD, SYNC_HOLDOFF: 2,
+                   WINDOW_LENGTH: SHORT_CASE_B_LENGTH, OSC_STEP: g.OSC},
+           new_desc=drawn_exact_desc)
+    sc.idle(20)
+    sc.finish(out)
+
+
+def drawn_trial(sc, number, offsets):
+    s0 = sc.rng.randrange(256)
+    new_spiral = (s0 + sc.rng.randint(2, 254)) & 0xFF
+    holdoff = sc.rng.randint(*DRAWN_HOLDOFFS)
+
+    # Set A applied and SMP_STATUS read, set B written
+    sc.idle(8)
+    sc.sync('smp', 'ring')
+    write_set(sc, {CONTROL: 1, SYNC_THRESHOLD: EXACT_THRESHOLD, SYNC_HOLDOFF: holdoff,
+                   WINDOW_LENGTH: DRAWN_LENGTH, OSC_STEP: g.OSC})
+    sc.write(SPIRAL_NEXT, s0)
+    sc.op('ring', 'APPLY', c=1)
+    sc.fe.apply(sc.sample_config())
+    old_apply = sc.apply_writes()
+    sc.read(SMP_STATUS, 0, 0)
+    sc.write(CONTROL, 0)
+    sc.write(SPIRAL_NEXT, new_spiral)
+    config_b = sc.sample_config()
+    sc.sync('ring', 'smp')
+
+    # C1 complete on edge T, then one gate-high word
+    lead = sc.rng.randint(*DRAWN_LEAD_WORDS)
+    spacing = layout_spacing('drawn', holdoff)
+    c1 = exact_desc(sc, g.theta_for(offsets[s0]), g.OSC + sc.rng.randint(-1500, 1500),
+                    SHORT_C1_GAP, 8 * lead + sc.rng.randrange(8), spacing,
+                    sc.rng.getrandbits(32))
+    marks = c1.mark_positions()
+    check_mark_words(marks, holdoff)
+    close = (marks[-1] + DRAWN_LENGTH) // 8
+    c1.gate_words = close + 2
+    early, late = request_window(g.T_SMP)
+    event_word = sc.rng.randint(max(0, 2 - early), close - late - 4)
+    event = sc.new_event()
+    sc.op('ring', 'WAIT', b=event)
+    sc.op('ring', 'APPLY', c=1)
+    first = len(sc.records)
+    sc.crossing(c1, event=event, event_word=event_word, expect=1)
+
+    # C2 after one gate-low word, which would complete under set A
+    sc.fe.apply(config_b)
+    c2 = drawn_exact_desc(sc, g.theta_for(offsets[(s0 + 1) & 0xFF]),
+                          g.OSC + sc.rng.randint(-1500, 1500), 1, spacing)
+    check_mark_words(c2.mark_positions(), holdoff)
+    c2.gate_words = (c2.mark_positions()[-1] + DRAWN_LENGTH) // 8 + 3
+    sc.crossing(c2, expect=0)
+
+    # SMP_STATUS once a record of C2 would have come
+    sc.idle(4)
+    sc.sync('smp', 'ring')
+    sc.wait_records()
+    sc.op('ring', 'DELAY', c=RECORD_WAIT_NS)
+    sc.read(SMP_STATUS, 0, 0)
+    sc.add_intent(SHORT_UNREAD, number, old_apply, first, 1, 1, s0 | (new_spiral << 8),
+                  lead | (holdoff << 16))
+
+
+def run_take_after_short_end_random(num, out, name='take_after_short_end_random', seed=5006):
+    sc = RuleScenario(name, num, seed, TAKE_AFTER_SHORT_END)
+    g.setup(sc, learn=0, loop=0)
+    offsets = g.revolution_offsets(sc, scale=3000)
+    g.stream(sc, 2, offsets)
+    for number in range(DRAWN_TRIALS):
+        drawn_trial(sc, number, offsets)
+    sc.idle(20)
+    sc.finish(out)
+
+
+def run_take_after_short_end_w12(num, out):
+    run_take_after_short_end(WIDE_WINDOWS, out, 'take_after_short_end_w12', 5007)
+
+
+def run_take_after_short_end_random_w12(num, out):
+    run_take_after_short_end_random(WIDE_WINDOWS, out, 'take_after_short_end_random_w12', 5008)
 
 
 # Admission after an abort. With core_clk_en at 0 and the burst buffer empty,
@@ -567,6 +828,10 @@ RUNS = [
     ('admit_after_abort', run_admit_after_abort),
     ('snapshot_reset', run_snapshot_reset),
     ('snapshot_reset_random', run_snapshot_reset_random),
+    ('take_after_short_end', run_take_after_short_end),
+    ('take_after_short_end_random', run_take_after_short_end_random),
+    ('take_after_short_end_w12', run_take_after_short_end_w12),
+    ('take_after_short_end_random_w12', run_take_after_short_end_random_w12),
 ]
 
 

@@ -22,6 +22,7 @@ module gallego_ssw_rules (
   localparam logic [7:0] TAKE_AFTER_END    = 8'h50;
   localparam logic [7:0] ADMIT_AFTER_ABORT = 8'h51;
   localparam logic [7:0] SNAPSHOT_RESET    = 8'h52;
+  localparam logic [7:0] TAKE_AFTER_SHORT_END = 8'h53;
   localparam int MAX_LINES = 2048;
 
   // Check roles of the take-after-end intent
@@ -29,6 +30,11 @@ module gallego_ssw_rules (
   localparam int FIRST_UNDER_NEW = 1;
   localparam int HELD_UNDER_OLD  = 2;
   localparam int APPLY_READS     = 3;
+
+  // Check roles of the take-after-short-end intent
+  localparam int SHORT_OWN    = 0;
+  localparam int SHORT_NEW    = 1;
+  localparam int SHORT_UNREAD = 4;
 
   // Snapshot intent: the line that measures the rate again, and the swept group
   localparam int RATE_LINE = 2;
@@ -43,6 +49,12 @@ module gallego_ssw_rules (
   //   take after end: role, trial, ending, gate-low words, record, spiral, other spiral,
   //     or for the APPLY reads: role, APPLY write, bound in clk_ring cycles, reads,
   //     crossings, gate-low words, words a crossing, the APPLY's crossing
+  //   take after short end: role, trial with the last window's tail in words, its
+  //     mark's sample and the mark layout, record, record's high and low half, spiral
+  //     and other spiral, old and new set's window length and holdoff;
+  //     for a drawn trial: role, trial, the old set's APPLY write, C1's record,
+  //     admissions and records expected, old and new spiral, lead words and holdoff;
+  //     APPLY reads as for take after end
   //   admission after abort: trial, windows of the aborted crossing, free words,
   //     dropped and aborted counts, record expected, record
   //   snapshot after reset: domain, step, phase and width in ps, SMP_STATUS after it,
@@ -53,6 +65,7 @@ module gallego_ssw_rules (
   int           lines = 0;
   int           windows = 0;
   bit           loaded = 1'b0;
+  int           short_lines [5] = '{0, 0, 0, 0, 0};
 
   task automatic fail(input string message);
     gallego_ssw_tb.fail(message);
@@ -78,6 +91,21 @@ module gallego_ssw_rules (
       case (code)
         TAKE_AFTER_END: $display("BENCH rule run take after end: %0d checks of the crossing after an APPLY seen while a crossing is open, and APPLY read under crossings a few gate-low words apart",
                                  lines);
+        TAKE_AFTER_SHORT_END: begin
+          for (int line = 1; line <= lines; line++) begin
+            int role;
+            role = int'(field(line, 0));
+            if (role == SHORT_OWN || role == SHORT_NEW || role == APPLY_READS
+                || role == SHORT_UNREAD) begin
+              short_lines[role]++;
+            end else begin
+              fail($sformatf("Take after short end check: unknown role %0d in intent line %0d",
+                             role, line));
+            end
+          end
+          $display("BENCH rule run take after short end: %0d trials of a crossing started on edge T+2 after a crossing whose last window closes within three words of its mark word, %0d drawn trials with SMP_ENABLE 0 in the new set, %0d series of APPLY reads under crossings one gate-low word apart",
+                   short_lines[SHORT_NEW], short_lines[SHORT_UNREAD], short_lines[APPLY_READS]);
+        end
         ADMIT_AFTER_ABORT: $display("BENCH rule run admission after abort: %0d trials of a start on the edge after the gate-low word of an abort, with W + 1 or W words free",
                                     lines);
         SNAPSHOT_RESET: begin
@@ -164,8 +192,8 @@ module gallego_ssw_rules (
   end
 
   task automatic take_request(input request_t request);
-    if (code == TAKE_AFTER_END && request.write && request.address == ADDR_APPLY
-        && request.data[0]) begin
+    if ((code == TAKE_AFTER_END || code == TAKE_AFTER_SHORT_END) && request.write
+        && request.address == ADDR_APPLY && request.data[0]) begin
       apply_written(request);
     end
   endtask
@@ -173,6 +201,10 @@ module gallego_ssw_rules (
   task automatic take_answer(input request_t request, input logic [31:0] value);
     case (code)
       TAKE_AFTER_END: if (request.address == ADDR_APPLY) apply_read(request, value);
+      TAKE_AFTER_SHORT_END: begin
+        if (request.address == ADDR_APPLY) apply_read(request, value);
+        if (request.address == ADDR_SMP_STATUS) unread_status(value);
+      end
       ADMIT_AFTER_ABORT: if (request.address == ADDR_SMP_DROPS) drops_read(value);
       SNAPSHOT_RESET: begin
         if (request.address == ADDR_SNAPSHOTS) snapshots_read(request, value);
@@ -189,6 +221,7 @@ module gallego_ssw_rules (
     if (loaded && gallego_ssw_tb.started && rst_core_n && rec_valid === 1'b1) begin
       case (code)
         TAKE_AFTER_END: check_record(rec_count, rec_data);
+        TAKE_AFTER_SHORT_END: check_short_record(rec_count, rec_data);
         ADMIT_AFTER_ABORT: watch_record(rec_data);
         default: ;
       endcase
@@ -286,6 +319,12 @@ module gallego_ssw_rules (
     end
   end
 
+  // Name of the rule of the run, which case B shares
+  function automatic string rule_name(input bit capital);
+    if (code == TAKE_AFTER_SHORT_END) return capital ? "Take after short end" : "take after short end";
+    return capital ? "Take after end" : "take after end";
+  endfunction
+
   task automatic apply_written(input request_t request);
     apply_writes++;
     for (int line = 1; line <= lines; line++) begin
@@ -293,8 +332,8 @@ module gallego_ssw_rules (
         b_line = line;
         b_armed = 1'b1;
         b_write_edge = request.edge_number;
-        $display("BENCH %0t take after end (case B): APPLY written under crossings %0d gate-low words apart, %0d reads follow",
-                 $time, field(line, 5), field(line, 3));
+        $display("BENCH %0t %s (case B): APPLY written under crossings %0d gate-low word%s apart, %0d reads follow",
+                 $time, rule_name(0), field(line, 5), field(line, 5) == 1 ? "" : "s", field(line, 3));
       end
     end
   endtask
@@ -316,20 +355,152 @@ module gallego_ssw_rules (
     end
     if (b_reads == reads) begin
       b_done = 1'b1;
-      $display("BENCH %0t take after end (case B): APPLY read 1 in %0d of %0d reads taken %0d to %0d clk_ring cycles after the write",
-               $time, b_pending, b_checked, bound, age);
+      $display("BENCH %0t %s (case B): APPLY read 1 in %0d of %0d reads taken %0d to %0d clk_ring cycles after the write",
+               $time, rule_name(0), b_pending, b_checked, bound, age);
       if (b_checked < reads / 2) begin
-        fail($sformatf("Take after end check (case B): only %0d of %0d APPLY reads came %0d or more clk_ring cycles after the write",
-                       b_checked, reads, bound));
+        fail($sformatf("%s check (case B): only %0d of %0d APPLY reads came %0d or more clk_ring cycles after the write",
+                       rule_name(1), b_checked, reads, bound));
       end
       if (last_gate_rise <= b_last_read) begin
-        fail($sformatf("Take after end check (case B): the crossings stopped at %0.3f ns, before the last APPLY read at %0.3f ns",
-                       last_gate_rise, b_last_read));
+        fail($sformatf("%s check (case B): the crossings stopped at %0.3f ns, before the last APPLY read at %0.3f ns",
+                       rule_name(1), last_gate_rise, b_last_read));
       end
       if (b_pending > 0) begin
-        fail($sformatf("Take after end: case B, APPLY still reads 1 in %0d of %0d reads from %0d to %0d clk_ring cycles after the write (first at %0d), under complete crossings with %0d gate-low words between them; the set must be taken between two such crossings",
-                       b_pending, b_checked, bound, age, b_first_pending, field(b_line, 5)));
+        fail($sformatf("%s: case B, APPLY still reads 1 in %0d of %0d reads from %0d to %0d clk_ring cycles after the write (first at %0d), under complete crossings with %0d gate-low word%s between them; the set must be taken between two such crossings",
+                       rule_name(1), b_pending, b_checked, bound, age, b_first_pending,
+                       field(b_line, 5), field(b_line, 5) == 1 ? "" : "s"));
       end
+    end
+  endtask
+
+  // Take after short end: C1's and C2's records of each trial, and SMP_STATUS
+  // around the drawn trials. Failures past the first few are listed without
+  // failing again, so that the run reaches its summary.
+  localparam int SHORT_REPORTED = 4;
+
+  int          short_checked = 0;
+  int          short_trials = 0;
+  int          old_set_reads = 0;
+  int          new_set_wrong = 0;
+  int          own_set_wrong = 0;
+  int          short_reported = 0;
+  int          unread_line = 0;
+  logic [15:0] unread_admitted = '0;
+  int          unread_records = 0;
+  int          unread_checked = 0;
+  int          unread_failed = 0;
+
+  task automatic short_failure(input string message);
+    if (short_reported < SHORT_REPORTED) begin
+      short_reported++;
+      fail(message);
+    end else begin
+      $display("BENCH %0t also failing: %s", $time, message);
+    end
+  endtask
+
+  function automatic string tail_text(input int tail);
+    case (tail)
+      0: return "in its mark's own word";
+      1: return "one word after its mark word";
+      default: return $sformatf("%0d words after its mark word", tail);
+    endcase
+  endfunction
+
+  function automatic string layout_text(input int layout);
+    case (layout)
+      0: return "marks as close as the holdoff allows";
+      1: return "marks one word further apart than the holdoff allows";
+      default: return "drawn mark positions";
+    endcase
+  endfunction
+
+  function automatic string short_text(input int line);
+    int info, old_length, old_holdoff, new_length, new_holdoff;
+    string text;
+    info = int'(field(line, 1));
+    old_length = int'(field(line, 6)[15:0]);
+    old_holdoff = int'(field(line, 6)[31:16]);
+    new_length = int'(field(line, 7)[15:0]);
+    new_holdoff = int'(field(line, 7)[31:16]);
+    text = $sformatf("C1's last window of %0d sample%s from a mark on sample %0d closes %s, holdoff %0d, %s",
+                     old_length, old_length == 1 ? "" : "s", (info >> 12) & 7,
+                     tail_text((info >> 8) & 15), old_holdoff, layout_text((info >> 16) & 3));
+    if (old_length != new_length || old_holdoff != new_holdoff) begin
+      text = {text, $sformatf("; the new set has window length %0d and holdoff %0d", new_length,
+                              new_holdoff)};
+    end
+    return text;
+  endfunction
+
+  task automatic check_short_record(input int number, input logic [63:0] record);
+    for (int line = 1; line <= lines; line++) begin
+      int role, trial;
+      logic [63:0] wanted;
+      logic [7:0] spiral, wanted_spiral, other;
+      role = int'(field(line, 0));
+      if ((role != SHORT_OWN && role != SHORT_NEW) || int'(field(line, 2)) != number) continue;
+      trial = int'(field(line, 1)) & 255;
+      wanted = {field(line, 3), field(line, 4)};
+      spiral = record[63:56];
+      wanted_spiral = field(line, 5)[7:0];
+      other = field(line, 5)[15:8];
+      short_checked++;
+      if (role == SHORT_OWN) begin
+        $display("BENCH %0t take after short end trial %0d: C1's record carries spiral %0d of its own set",
+                 $time, trial, spiral);
+        if (record !== wanted) begin
+          own_set_wrong++;
+          short_failure($sformatf("Take after short end: trial %0d (%s), C1's record is %016x, not %016x under its own set; C1 keeps its set in its last words, also once the new set is taken on edge T+1",
+                                  trial, short_text(line), record, wanted));
+        end
+      end else begin
+        short_trials++;
+        $display("BENCH %0t take after short end trial %0d (%s): C2, started on edge T+2, carries spiral %0d, SPIRAL_NEXT %0d",
+                 $time, trial, short_text(line), spiral, wanted_spiral);
+        if (spiral === other) begin
+          old_set_reads++;
+          short_failure($sformatf("Take after short end: trial %0d (%s), C2's start was taken on edge T+2 and its record carries spiral %0d, the old counter, not %0d from SPIRAL_NEXT; the set must be taken on edge T+1, after the word that closes C1's last window on edge T",
+                                  trial, short_text(line), spiral, wanted_spiral));
+        end else if (record !== wanted) begin
+          new_set_wrong++;
+          short_failure($sformatf("Take after short end: trial %0d (%s), C2's record is %016x, not %016x under the new set taken on edge T+1",
+                                  trial, short_text(line), record, wanted));
+        end
+      end
+    end
+  endtask
+
+  // A drawn trial reads SMP_STATUS after the old set's APPLY and again after C2
+  task automatic unread_status(input logic [31:0] value);
+    for (int line = 1; line <= lines; line++) begin
+      int trial, records, wanted_records;
+      logic [15:0] admitted, wanted_admitted;
+      if (int'(field(line, 0)) != SHORT_UNREAD) continue;
+      if (int'(field(line, 2)) == apply_writes && unread_line != line) begin
+        unread_line = line;
+        unread_admitted = value[31:16];
+        unread_records = rec_count;
+        return;
+      end
+      if (int'(field(line, 2)) + 1 != apply_writes || unread_line != line) continue;
+      unread_line = 0;
+      unread_checked++;
+      trial = int'(field(line, 1));
+      admitted = value[31:16] - unread_admitted;
+      records = rec_count - unread_records;
+      wanted_admitted = field(line, 4)[15:0];
+      wanted_records = int'(field(line, 5));
+      if (admitted != wanted_admitted || records != wanted_records) unread_failed++;
+      $display("BENCH %0t take after short end drawn trial %0d: %0d records and %0d admitted crossings since the old set's APPLY, %0d and %0d expected; C2 read in %0d of %0d trials so far",
+               $time, trial, records, admitted, wanted_records, wanted_admitted, unread_failed,
+               unread_checked);
+      if (admitted != wanted_admitted || records != wanted_records) begin
+        short_failure($sformatf("Take after short end: drawn trial %0d (%0d gate-high words before C1's first mark, holdoff %0d), %0d records and %0d admitted crossings since the old set's APPLY where C1's %0d and %0d are right; C2's start, taken on edge T+3 after one gate-high and one gate-low word, was read although the new set, with SMP_ENABLE 0, must be taken on edge T+1",
+                                trial, field(line, 7)[15:0], field(line, 7)[31:16], records,
+                                admitted, wanted_records, wanted_admitted));
+      end
+      return;
     end
   endtask
 
@@ -628,6 +799,34 @@ module gallego_ssw_rules (
                        lines - 1));
       end
       if (!b_done) fail("Take after end check (case B): the APPLY reads did not all come");
+    end
+    if (loaded && code == TAKE_AFTER_SHORT_END) begin
+      int failed;
+      failed = old_set_reads + new_set_wrong + own_set_wrong + unread_failed;
+      if (short_lines[SHORT_NEW] > 0) begin
+        $display("BENCH take after short end (case A): C2 read under the old set in %0d of %0d trials, C2's record wrong under the new set in %0d, C1's record wrong in %0d",
+                 old_set_reads, short_trials, new_set_wrong, own_set_wrong);
+      end
+      if (short_lines[SHORT_UNREAD] > 0) begin
+        $display("BENCH take after short end (drawn trials): C2 read in %0d of %0d trials whose new set has SMP_ENABLE 0",
+                 unread_failed, unread_checked);
+      end
+      if (short_checked != short_lines[SHORT_OWN] + short_lines[SHORT_NEW]) begin
+        fail($sformatf("Take after short end check: %0d records checked, the intent names %0d",
+                       short_checked, short_lines[SHORT_OWN] + short_lines[SHORT_NEW]));
+      end
+      if (unread_checked != short_lines[SHORT_UNREAD]) begin
+        fail($sformatf("Take after short end check: SMP_STATUS checked in %0d of %0d drawn trials",
+                       unread_checked, short_lines[SHORT_UNREAD]));
+      end
+      if (short_lines[APPLY_READS] > 0 && !b_done) begin
+        fail("Take after short end check (case B): the APPLY reads did not all come");
+      end
+      if (failed > 0) begin
+        fail($sformatf("Take after short end: C2 read under the old set in %0d of %0d trials and C2's record wrong in %0d, C1's record wrong in %0d, C2 read under a set with SMP_ENABLE 0 in %0d of %0d drawn trials",
+                       old_set_reads, short_trials, new_set_wrong, own_set_wrong, unread_failed,
+                       unread_checked));
+      end
     end
     if (loaded && code == ADMIT_AFTER_ABORT) begin
       close_admission_trial();
