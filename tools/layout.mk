@@ -5,9 +5,13 @@
 # otherwise spend on data paths, and no gate of the clock network is copied.
 # The tree is built of buffers alone, sg13g2_buf_4 at the sink clusters of
 # eight and sg13g2_buf_8 and sg13g2_buf_16 above them (the plan's clock tree).
+# A sink cluster spans at most 120 um: the tree builder's wire estimate does
+# not see that a net between the channels above and below a pair of the east
+# tables must go round the pair's west end, and clusters that spanned a pair
+# gave clk_core 0.724 ns of skew when routed (run record Route 15).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
     -max_skew 0.3 -no_gate_clones -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_buffer sg13g2_buf_4
+    -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_max_diameter 120
 
 # Settings sourced before the repairs of placement and kept in the database
 export LAYOUT_TOOL_TCL = $(abspath tools/layout_parts.tcl)
