@@ -961,3 +961,44 @@ release 4.0's RTL. Release 4.1 mends them in one layout.
      - Half a period, 3.7 ns, as at 150 MHz (constraints document, *Bounds of
        the grade*).
      - sign-off at 133 MHz on release 4.1's die
+
+Reading of release 4.1 as landed
+--------------------------------
+
+A reading of release 4.1's RTL against the interface document and the plan
+found that the mend of V4-1 holds only for last windows that close four or
+more words after their mark word. Both cases below failed on release 4.1's
+RTL at ``W`` = 6 and ``W`` = 12. Release 4.2 mends them in one layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V41-1
+     - A last window that closes fewer than four words after its mark word
+       holds a waiting sample set until the fifth edge after that word,
+       because the end is seen only once the third detector stage has
+       accepted the last mark. With one gate-low word between crossings the
+       next start then holds it, so the next crossing is read under the old
+       set (16-sample windows: 8 of 8 trials).
+     - high
+     - The front end reads the marks of the words behind the third stage
+       from the stages they are in and follows the holdoff and window count
+       through them, so the set can be taken on the edge after the closing
+       word for every window length. The first stage sums each position in
+       one carry-save tree, whose sign gives the input word's marks in time.
+     - ``take_after_short_end`` rule runs at both grades, ``W`` = 6 and 12
+       (``make rules``; fail on release 4.1 with ``make rules-on-4.1``);
+       sample path unit bench, which now fails a take held in the first
+       cycle after a crossing's last word
+   * - V41-2
+     - Under crossings of 16-sample windows one gate-low word apart, an
+       ``APPLY`` never completes: it reads 1 in 40 of 40 reads over 35 us.
+     - high
+     - As V41-1.
+     - case B of the ``take_after_short_end`` runs

@@ -363,15 +363,40 @@ budgets (``make check-views GRADE=150``):
      - 0.689 / 0.762
      - 1.027 / 1.135
 
+Release 4.2, the take after a short last window mended
+------------------------------------------------------
+
+Release 4.2 is release 4.1 with the take of a waiting sample set mended for
+crossings whose last window closes within three words of its mark word
+(V41-1 and V41-2; the plan, *Release 4.2*). It is a new layout in release
+4.0's outline, with the same floorplan and pin order. What changes for you:
+
+- At the ports: a sample set applied during crossing traffic is taken on the
+  edge after the word that ends the open crossing for every window length and
+  mark position (the interface, *Configuration sets*), so the next crossing
+  is read under it even when one gate-low word separates the two. Drop the
+  workaround of V41-1 (*Errata*).
+- Replace every hand-off view of either grade (``make release RELEASE=4.2``,
+  then ``make views check-views`` at ``GRADE=150`` and ``GRADE=133`` in the
+  release's work tree). The constraints are release 4.1's.
+- Regenerate the scan patterns. The first detector stage holds 176 fewer
+  flip-flops, and the chains hold 577 flip-flops each on ``clk_smp`` (four
+  chains), 891 each on ``clk_core`` (three) and 862 on ``clk_ring``, spare
+  flip-flops included.
+- The hold budget at ``smp_gate`` and ``smp_valid`` in the block's views can
+  be up to 0.015 ns better than the flat netlist's, as in releases 4.0 and
+  4.1. Leave that margin at these two inputs, or time them on the flat
+  netlist.
+
 Errata
 ------
 
 These faults are open in the releases named and fixed in the release that
 each row gives. Runs that show each on the RTL of the release that carries it
 are kept (``make eco-reproduce-burst``, ``make eco-reproduce-table``, ``make
-errata-on-2.1``, ``make rules-on-4.0``, run records *Reproduction 01*,
-*Release 3.0* and *Rules 01*). The runs of V4-1 to V4-3 were made on release
-4.0 only.
+errata-on-2.1``, ``make rules-on-4.0``, ``make rules-on-4.1``, run records
+*Reproduction 01*, *Release 3.0*, *Rules 01* and *Rules 02*). The runs of V4-1
+to V4-3 were made on release 4.0 only, and those of V41-1 on release 4.1 only.
 
 .. list-table::
    :header-rows: 1
@@ -454,6 +479,16 @@ errata-on-2.1``, ``make rules-on-4.0``, run records *Reproduction 01*,
        can then return bits of two snapshots.
      - Take release 4.1. On release 4.0, reset the ring after a fast-domain
        reset, or read each status register twice and compare.
+   * - V41-1, a sample set taken late after a short last window
+     - 4.1, fixed in 4.2
+     - An apply that arrives during a crossing whose last window closes
+       fewer than four words after its mark word is taken on the fifth edge
+       after that word, so a crossing that starts within that time keeps the
+       old set and spiral counter. With one gate-low word between such
+       crossings, ``APPLY`` reads 1 for as long as the traffic lasts.
+     - Take release 4.2. On release 4.1, apply a sample set only where at
+       least two gate-low words follow a crossing, or use last windows that
+       close four or more words after their mark.
 
 Hand-off views
 --------------

@@ -429,9 +429,9 @@ taken word had ``smp_gate`` at 0, whether or not the word is taken. During a
 stop such words therefore hold an apply for as long as they are at the pins.
 
 An admitted crossing keeps the set still until the word that ends it has
-been taken. If edge T takes that word, the set can be taken on edge T + 1 at
-the earliest. For a complete crossing whose last window has its mark in the
-word taken on edge M, the earliest edge is M + 5 if that is later. A crossing
+been taken: the word that closes window ``W - 1``, or the taken word with
+``smp_gate`` at 0 that aborts it. If edge T takes that word, the set can be
+taken on edge T + 1, for every window length and mark position. A crossing
 that a stop aborts keeps the set until the end of the cycle in which the
 request is seen. Words taken after the end of a crossing are read under the
 new set, while the crossing's last words, its header and its spiral index

@@ -173,13 +173,17 @@ one register for the error's sign (*Loop filter*), and the saturating add, in
 1,219 cells (1,419 in release 3.1, with the clamp and hold of F-3).
 
 The front end evaluates the 16-tap sync mark metric at all eight positions of
-every word, which is 128 taps per cycle. The taps are summed four at a time
-into 32 registered 8-bit partial sums (3,896 cells), and these into eight
-11-bit metrics that are compared with the threshold (1,240 cells with the
-threshold correction). With the two earlier words that the metrics reach
-back into, the detector takes 5,434 cells, 83% of the unit. The input
-register, crossing and window control, counters and the header take the
-other 1,151.
+every word, which is 128 taps per cycle. In release 3.0 the taps were summed
+four at a time into 32 registered 8-bit partial sums (3,896 cells), and these
+into eight 11-bit metrics that were compared with the threshold (1,240 cells
+with the threshold correction). With the two earlier words that the metrics
+reach back into, the detector took 5,434 cells, 83% of the unit, and the
+input register, crossing and window control, counters and the header the
+other 1,151. From release 4.2 each position sums its sixteen taps and the
+threshold in one carry-save tree and the first stage registers the eight
+10-bit metrics (*Release 4.2*). The unit then takes 7,159 cells with 535
+registers (``make synth GRADE=150`` at commit ``6b7ce4b``; release 4.1: 6,076
+with 711).
 
 The register ring, crossings and control come out below their estimate. The
 burst buffer keeps its words in two SRAM macros, which are not logic cells,
@@ -1135,10 +1139,9 @@ The sample set is held by an admitted crossing only until the word that ends
 it has been taken, which the front end sees ahead of the third detector
 stage: a taken word with ``smp_gate`` at 0 or a stop slot in the input or
 detector stages, or, once the last window is open, its closing word among the
-taken words. Until the last window opens, its closing word is not known, so
-a last window that opens fewer than four words before it closes holds the
-set until the fifth edge after its mark word. The words of a crossing that
-ended before the take are still in the detector when the set changes. Their
+taken words (release 4.2 extends this to last windows that are not yet open).
+The words of a crossing that ended before the take are still in the detector
+when the set changes. Their
 detection used the old pattern and threshold already, the window length and
 holdoff reach the third stage three edges after the take with the first word
 taken under the new set, and the header takes the spiral index that the
@@ -1159,3 +1162,57 @@ At 133 MHz the burst buffer's pointers, ready flags and flag clears are
 bounded at 3.7 ns, half a period as at 150 MHz. The die of release 4.0 met
 3.3 ns already, so the bound changes the 133 MHz sign-off and the hand-off
 constraints, not the layout.
+
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with the take of the sample set mended for last
+windows that close within three words of their mark word (design review,
+*Reading of release 4.1 as landed*). It keeps release 4.0's outline,
+floorplan, pin order and flow, and is laid out anew from its RTL.
+
+When a crossing's last window closes, its mark can still be in the detector,
+or the closing word can be the mark word itself. The front end therefore
+takes the marks of the words behind the third stage from the stages they are
+in, as the third stage will see them: the lowest flag of the second stage,
+the second stage's compare of the first stage's metrics, and the sign of the
+first stage's trees for the word in the input register. It follows the
+holdoff and the count of open windows through those words, and lifts the hold
+when the last window opens on one of them and closes on a word already
+taken. The set waiting at the end of a complete crossing is then taken on
+the edge after the word that closes its last window, for every window length
+and mark position. A gate-low word or a stop among those words ends the
+crossing anyway, so each of them is followed as a live word.
+
+The input word's marks must be known within the cycle in which it is taken.
+Each of the eight positions therefore adds its sixteen taps, each with 32
+added so that every row is positive, and the threshold less 512 in one
+carry-save tree. The sign of the tree's sum is the position's compare, and
+the sum with the threshold added back is the 10-bit metric that the first
+stage registers, in place of the 32 sums of four taps. The second stage
+compares the metrics with the threshold as before, so every stage finds the
+same marks on the same edges as in release 4.1, and the registers go from
+5,959 to 5,783. The input word's compare uses the threshold of the cycle
+before, which differs from its own only in the cycle after a take, when the
+set's acknowledge keeps another take from happening. Synthesis starts at
+52.92% of the core (release 4.1: 52.78%).
+
+The paths from the sample set's pattern and the input register through a
+tree to the first stage's metrics and to the take are now the longest of
+``clk_smp``. The configuration clock gate's clock leads the input register's
+by about 0.7 ns, which the take's path pays as well.
+
+The routed repair keeps every net that feeds both an SRAM branch and other
+logic as it is. A scan data pin stitched after a table's write data register
+sits on such a net, so after the repair each register input that still
+misses the hold margin behind a kept net gets a delay cell right in front of
+it, and the repair runs once more to route them.
+
+A clock net between the channels above and below a pair of the east tables
+must go round the pair's west end, which the tree builder's wire estimate
+does not see. Such nets make the registers behind them late. The tree of
+release 4.2's netlist, built as in release 4.1, had five of them and 0.724 ns
+of routed skew on ``clk_core``, over the 0.6 ns limit. With the tree's sink
+clusters limited to 120 um it has six and 0.394 ns. The limit changes the
+tree but does not keep a net from going round a pair, so the skew of a new
+layout must be read from its routed die (``make targets``).

@@ -205,12 +205,21 @@ the end of detailed routing.
      - 0
      - 0
      - 1,478,894
+   * - `route_15 <route_15.rst>`_
+     - GDS, release 4.2, the short take's mend, routed hold branch cells and sink clusters of 120 um (150 MHz flow)
+     - +0.067 / 0.000
+     - +2.453
+     - +0.282 / 0.000
+     - +0.115
+     - 0
+     - 0
+     - 1,482,303
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
 1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs, but
 ``route_06``, whose core moved to 1878.72 x 1341.90 um, and ``route_13``
-and ``route_14``, in the fitted core of 1847.04 x 1319.22 um). Overflow is
+``route_14`` and ``route_15``, in the fitted core of 1847.04 x 1319.22 um). Overflow is
 the final overflow of global placement for the ``place`` runs, and the number
 of tracks over the real capacity at the end of global routing for the
 ``route`` runs. ``eco_01``, ``route_09`` and later runs are timed with the technology LEF's cut resistances,
@@ -306,3 +315,5 @@ Other records
      - release 4.1: the function held, sign-off of the die at both grades, ``make signoff RELEASE=4.1`` as one command
    * - `drc_extra_08 <drc_extra_08.rst>`_
      - the kit's extra DRC rules on the GDS of release 4.1: no marker
+   * - `rules_02 <rules_02.rst>`_
+     - the take of the sample set after a crossing whose last window is short, shown on release 4.1's RTL and mended (review items V41-1 and V41-2)
