@@ -383,10 +383,10 @@ crossings whose last window closes within three words of its mark word
   flip-flops, and the chains hold 577 flip-flops each on ``clk_smp`` (four
   chains), 891 each on ``clk_core`` (three) and 862 on ``clk_ring``, spare
   flip-flops included.
-- The hold budget at ``smp_gate`` and ``smp_valid`` in the block's views can
-  be up to 0.015 ns better than the flat netlist's, as in releases 4.0 and
-  4.1. Leave that margin at these two inputs, or time them on the flat
-  netlist.
+- On release 4.2's die the block's views agree with the flat netlist within
+  the view check's 0.010 ns at every budgeted port and corner, including
+  ``smp_gate`` and ``smp_valid`` (``make check-views``, record run of commit
+  ``aca221a``).
 
 Errata
 ------
