@@ -98,6 +98,10 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 sram_branch_repair
+# The setup repair may take a branch buffer out again and feed an SRAM input
+# and other logic from one new buffer: give such pins a branch once more, for
+# the hold repair at global route, which keeps the nets ahead of it as they are
+sram_branch_isolate
 source $::env(FLOW_CONFIG_DIR)/port_buffers.tcl
 detailed_placement
 check_placement -verbose

@@ -183,11 +183,15 @@ proc sram_branch_leads {iterm depth} {
 }
 
 # Mark dont_touch every net that leads, through repeaters, both to SRAM inputs
-# and to other logic, so that a later hold repair can only delay the branches that
-# lead to macros. Returns the nets marked; sram_branch_release clears them.
+# and to other logic, and every buffer or inverter that drives such a net, so
+# that a later hold repair can only delay the branches that lead to macros.
+# Without the drivers, the hold repair at global route resized a slew buffer
+# ahead of an SRAM read and write enable, and of the gate that both feed,
+# into a delay cell. Returns the nets marked; sram_branch_release clears them.
 proc sram_branch_protect {} {
     set block [ord::get_db_block]
     set ::sram_branch_protected {}
+    set ::sram_branch_protected_insts {}
     foreach net [$block getNets] {
         set sig [$net getSigType]
         if {$sig eq "POWER" || $sig eq "GROUND" || $sig eq "CLOCK"} continue
@@ -203,9 +207,15 @@ proc sram_branch_protect {} {
         if {$to_macros > 0 && $to_logic > 0} {
             lappend ::sram_branch_protected $net
             set_dont_touch [sta::db_to_sta_net $net]
+            set driver [[sram_branch_driver $net] getInst]
+            if {[sram_branch_is_repeater $driver] && ![$driver isDoNotTouch]} {
+                lappend ::sram_branch_protected_insts $driver
+                set_dont_touch [sta::db_to_sta_inst $driver]
+            }
         }
     }
-    puts "SRAM branch: [llength $::sram_branch_protected] nets that feed SRAM branches and logic kept as they are"
+    puts "SRAM branch: [llength $::sram_branch_protected] nets that feed SRAM branches and logic kept as they are,\
+        with [llength $::sram_branch_protected_insts] buffers and inverters that drive them"
     return [llength $::sram_branch_protected]
 }
 
@@ -213,5 +223,9 @@ proc sram_branch_release {} {
     foreach net $::sram_branch_protected {
         unset_dont_touch [sta::db_to_sta_net $net]
     }
+    foreach inst $::sram_branch_protected_insts {
+        unset_dont_touch [sta::db_to_sta_inst $inst]
+    }
     set ::sram_branch_protected {}
+    set ::sram_branch_protected_insts {}
 }
