@@ -18,6 +18,7 @@ COMMAND = 'python3 model/gen_rule_cases.py'
 
 # Run codes of the intent file, read by tb/rules_tb.sv
 TAKE_AFTER_END, ADMIT_AFTER_ABORT, SNAPSHOT_RESET, TAKE_AFTER_SHORT_END = 0x50, 0x51, 0x52, 0x53
+MARK_THRESHOLD = 0x54
 
 MASK32 = 0xFFFFFFFF
 INTENT_FIELDS = 8
@@ -485,6 +486,91 @@ def run_take_after_short_end(num, out, name='take_after_short_end', seed=5005):
     sc.finish(out)
 
 
+# The sweep puts the last mark of C1 on each sample of its word, with a last
+# window that closes in the mark's own word or one to three words after it,
+# once on the last sample of the closing word and once on its first. Every
+# mark of C1 falls on the same sample, so each offset's metric meets the
+# threshold exactly at its marks. The holdoff of set A and set B's window
+# length and holdoff change from trial to trial.
+SWEEP_HOLDOFFS = (2, 3, 4, 5)
+
+
+def sweep_trials():
+    trials = []
+    for position in range(8):
+        for tail in range(4):
+            for last_sample in (7, 0):
+                length = 8 * tail + last_sample - position
+                if length < 1:
+                    continue
+                number = len(trials)
+                holdoff = SWEEP_HOLDOFFS[number % 4]
+                new_holdoff = SWEEP_HOLDOFFS[(number + 1) % 4]
+                new_length = length + 1 + number % 3
+                trials.append((length, holdoff, new_length, new_holdoff, position, 'tight'))
+    return trials
+
+
+def run_take_after_short_end_sweep(num, out):
+    sc = RuleScenario('take_after_short_end_sweep', num, 5009, TAKE_AFTER_SHORT_END)
+    g.setup(sc, learn=0, loop=0)
+    offsets = g.revolution_offsets(sc, scale=3000)
+    g.stream(sc, 2, offsets)
+    tails = [short_trial(sc, number, trial, offsets) for number, trial in enumerate(sweep_trials())]
+    print('  sweep: %d trials, whose last windows close 0, 1, 2 and 3 words after their mark '
+          'word in %s' % (len(tails), ', '.join(str(tails.count(tail)) for tail in range(4))))
+    sc.idle(20)
+    sc.finish(out)
+
+
+# Mark threshold. A mark of amplitude 31 without noise gives exactly 496, the
+# largest metric there is, at the offset of the sample it ends on. Crossings
+# of such marks are sent with every mark of a crossing on the same sample, for
+# each of the eight samples of a word, under SYNC_THRESHOLD 496, where each
+# mark is found, and under 497, where none is and the crossing gives no
+# record. A metric that comes out even two above or below the sum of its taps
+# at the offset of the marks therefore changes the records. The threshold
+# steps up and down between crossings in this order.
+THRESHOLD_LEVELS = (EXACT_THRESHOLD, EXACT_THRESHOLD + 1, EXACT_THRESHOLD)
+THRESHOLD_LENGTH = 16
+THRESHOLD_HOLDOFF = 2
+THRESHOLD_LEAD_WORDS = 12
+
+
+def run_mark_threshold(num, out):
+    sc = RuleScenario('mark_threshold', num, 5010, MARK_THRESHOLD)
+    g.setup(sc, learn=0, loop=0)
+    offsets = g.revolution_offsets(sc, scale=3000)
+    g.stream(sc, 2, offsets)
+    counts = {}
+    for position in range(8):
+        for threshold in THRESHOLD_LEVELS:
+            sc.idle(8)
+            sc.sync('smp', 'ring')
+            write_set(sc, {SYNC_THRESHOLD: threshold, SYNC_HOLDOFF: THRESHOLD_HOLDOFF,
+                           WINDOW_LENGTH: THRESHOLD_LENGTH, OSC_STEP: g.OSC})
+            sc.op('ring', 'APPLY', c=1)
+            sc.fe.apply(sc.sample_config())
+            sc.sync('ring', 'smp')
+            spacing = layout_spacing('tight', THRESHOLD_HOLDOFF)
+            desc = exact_desc(sc, g.theta_for(offsets[sc.fe.spiral]),
+                              g.OSC + sc.rng.randint(-1500, 1500), SHORT_C1_GAP,
+                              8 * THRESHOLD_LEAD_WORDS + position, spacing, 0)
+            marks = desc.mark_positions()
+            assert all(mark % 8 == position for mark in marks), marks
+            desc.gate_words = (marks[-1] + THRESHOLD_LENGTH) // 8 + 3
+            found = 1 if threshold <= EXACT_THRESHOLD else 0
+            sc.crossing(desc, expect=found, check_marks=bool(found))
+            assert found or not sc.fe.mark_log, sc.fe.mark_log
+            counts[threshold] = counts.get(threshold, 0) + 1
+            sc.add_intent(position, threshold, found)
+    print('  %s crossings at thresholds %s' % (
+        ', '.join(str(counts[level]) for level in sorted(counts)),
+        ', '.join(str(level) for level in sorted(counts))))
+    sc.idle(20)
+    sc.finish(out)
+
+
 def drawn_trial(sc, number, offsets):
     s0 = sc.rng.randrange(256)
     new_spiral = (s0 + sc.rng.randint(2, 254)) & 0xFF
@@ -830,6 +916,8 @@ RUNS = [
     ('snapshot_reset_random', run_snapshot_reset_random),
     ('take_after_short_end', run_take_after_short_end),
     ('take_after_short_end_random', run_take_after_short_end_random),
+    ('take_after_short_end_sweep', run_take_after_short_end_sweep),
+    ('mark_threshold', run_mark_threshold),
     ('take_after_short_end_w12', run_take_after_short_end_w12),
     ('take_after_short_end_random_w12', run_take_after_short_end_random_w12),
 ]

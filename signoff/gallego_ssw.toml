@@ -98,8 +98,9 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=f2_sample_apply", "+test=f2_core_gate", "+test=r3_reload_smp", "+test=r3_reload_core", "+test=f3_freq_limit", "+test=f4_half_turn", "+test=f4_weak_window"]
 
-# The rule runs of the faults of releases 4.0 and 4.1, which the twelve-run
-# list cannot hold. They count for coverage and mutants outside a release,
+# The rule runs of the faults of releases 4.0 and 4.1, and the sweep of the
+# take and the mark threshold run, which the twelve-run list cannot hold.
+# They count for coverage and mutants outside a release,
 # with their checks at the ports only, because the mutants' netlists keep no
 # internal names. The runs at W = 12 need a top level of that size and stay
 # with make rules.
@@ -108,7 +109,7 @@ top = "gallego_ssw_tb"
 files = ["tb/rules_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=take_after_end", "+test=admit_after_abort", "+test=snapshot_reset", "+test=snapshot_reset_random", "+test=take_after_short_end", "+test=take_after_short_end_random"]
+plusargs = ["+test=take_after_end", "+test=admit_after_abort", "+test=snapshot_reset", "+test=snapshot_reset_random", "+test=take_after_short_end", "+test=take_after_short_end_random", "+test=take_after_short_end_sweep", "+test=mark_threshold"]
 
 [power]
 # The workload's clocks stop at 178.36 us, after 23,709 clk_core cycles and its pass line;

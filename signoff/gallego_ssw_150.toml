@@ -99,8 +99,9 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=f2_sample_apply +grade=150", "+test=f2_core_gate +grade=150", "+test=r3_reload_smp +grade=150", "+test=r3_reload_core +grade=150", "+test=f3_freq_limit +grade=150", "+test=f4_half_turn +grade=150", "+test=f4_weak_window +grade=150"]
 
-# The rule runs of the faults of releases 4.0 and 4.1, which the twelve-run
-# list cannot hold. They count for coverage and mutants outside a release,
+# The rule runs of the faults of releases 4.0 and 4.1, and the sweep of the
+# take and the mark threshold run, which the twelve-run list cannot hold.
+# They count for coverage and mutants outside a release,
 # with their checks at the ports only, because the mutants' netlists keep no
 # internal names. The runs at W = 12 need a top level of that size and stay
 # with make rules.
@@ -109,7 +110,7 @@ top = "gallego_ssw_tb"
 files = ["tb/rules_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=take_after_end +grade=150", "+test=admit_after_abort +grade=150", "+test=snapshot_reset +grade=150", "+test=snapshot_reset_random +grade=150", "+test=take_after_short_end +grade=150", "+test=take_after_short_end_random +grade=150"]
+plusargs = ["+test=take_after_end +grade=150", "+test=admit_after_abort +grade=150", "+test=snapshot_reset +grade=150", "+test=snapshot_reset_random +grade=150", "+test=take_after_short_end +grade=150", "+test=take_after_short_end_random +grade=150", "+test=take_after_short_end_sweep +grade=150", "+test=mark_threshold +grade=150"]
 
 [power]
 # The workload's clocks stop at 163.44 us, after 24,515 clk_core cycles and its pass line;

@@ -14,17 +14,21 @@
 # set, also with a window length and holdoff other than the old set's, APPLY
 # must read 0 under crossings one gate-low word apart, and in the drawn trials
 # a crossing that starts three edges later must not be read under a new set
-# with SMP_ENABLE 0. They run at W = 6, the design's size, and at W = 12 from
-# a copy of the top level with that NUM_WINDOWS. tb/rules_tb.sv includes the
+# with SMP_ENABLE 0. take_after_short_end_sweep puts the last mark on each
+# sample of its word, with last windows that close in the mark word and up to
+# three words after it. They run at W = 6, the design's size, and the first
+# two also at W = 12 from a copy of the top level with that NUM_WINDOWS.
+# mark_threshold sends marks that meet SYNC_THRESHOLD exactly, on each sample
+# of a word, and under a threshold one above them, where no mark is found. tb/rules_tb.sv includes the
 # locked bench and adds each run's checks, which look at the ports only and
 # whose failing lines name the rule.
 
 RULES_DIR := $(BUILD)/rules
 RULES_RUNS := take_after_end admit_after_abort snapshot_reset snapshot_reset_random \
-    take_after_short_end take_after_short_end_random
+    take_after_short_end take_after_short_end_random take_after_short_end_sweep mark_threshold
 RULES_WIDE_RUNS := take_after_short_end_w12 take_after_short_end_random_w12
 RULES_4_0_RUNS := take_after_end admit_after_abort snapshot_reset snapshot_reset_random
-RULES_4_1_RUNS := take_after_short_end take_after_short_end_random
+RULES_4_1_RUNS := take_after_short_end take_after_short_end_random take_after_short_end_sweep
 RULES_WIDE_WINDOWS := 12
 RULES_GRADES ?= 133 150
 RULES_NETLIST ?= $(FINAL_NETLIST)
@@ -36,11 +40,12 @@ RULES_LINE_snapshot_reset := Snapshot after reset:
 RULES_LINE_snapshot_reset_random := Snapshot after reset:
 RULES_LINE_take_after_short_end := Take after short end:
 RULES_LINE_take_after_short_end_random := Take after short end:
+RULES_LINE_take_after_short_end_sweep := Take after short end:
 RULES_LINE_take_after_short_end_w12 := Take after short end:
 RULES_LINE_take_after_short_end_random_w12 := Take after short end:
 
 # The summary lines of the runs, shown after each
-RULES_FIGURES := ^BENCH ([0-9]+ )?take after (short )?end \((case A\): [0-9C]|case B\): APPLY read|drawn trials\): )|^BENCH (admission after abort|snapshot after reset):
+RULES_FIGURES := ^BENCH ([0-9]+ )?take after (short )?end \((case A\): [0-9C]|case B\): APPLY read|drawn trials\): )|^BENCH (admission after abort|snapshot after reset|rule run mark threshold):
 
 define RULES_NEWLINE
 

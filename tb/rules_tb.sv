@@ -23,6 +23,7 @@ module gallego_ssw_rules (
   localparam logic [7:0] ADMIT_AFTER_ABORT = 8'h51;
   localparam logic [7:0] SNAPSHOT_RESET    = 8'h52;
   localparam logic [7:0] TAKE_AFTER_SHORT_END = 8'h53;
+  localparam logic [7:0] MARK_THRESHOLD = 8'h54;
   localparam int MAX_LINES = 2048;
 
   // Check roles of the take-after-end intent
@@ -57,6 +58,7 @@ module gallego_ssw_rules (
   //     APPLY reads as for take after end
   //   admission after abort: trial, windows of the aborted crossing, free words,
   //     dropped and aborted counts, record expected, record
+  //   mark threshold: the marks' sample, SYNC_THRESHOLD, records expected
   //   snapshot after reset: domain, step, phase and width in ps, SMP_STATUS after it,
   //     steps of the sweep or trials of the draw, clk_smp period in ps, swept or drawn;
   //     a line of domain 2 measures the rate again at a new clk_smp period
@@ -105,6 +107,15 @@ module gallego_ssw_rules (
           end
           $display("BENCH rule run take after short end: %0d trials of a crossing started on edge T+2 after a crossing whose last window closes within three words of its mark word, %0d drawn trials with SMP_ENABLE 0 in the new set, %0d series of APPLY reads under crossings one gate-low word apart",
                    short_lines[SHORT_NEW], short_lines[SHORT_UNREAD], short_lines[APPLY_READS]);
+        end
+        MARK_THRESHOLD: begin
+          int unread;
+          unread = 0;
+          for (int line = 1; line <= lines; line++) begin
+            if (field(line, 2) == 0) unread++;
+          end
+          $display("BENCH rule run mark threshold: %0d crossings of marks that reach the threshold exactly on each sample of a word, %0d under a threshold one above them that must give no record",
+                   lines - unread, unread);
         end
         ADMIT_AFTER_ABORT: $display("BENCH rule run admission after abort: %0d trials of a start on the edge after the gate-low word of an abort, with W + 1 or W words free",
                                     lines);
