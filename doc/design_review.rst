@@ -992,10 +992,12 @@ RTL at ``W`` = 6 and ``W`` = 12. Release 4.2 mends them in one layout.
        through them, so the set can be taken on the edge after the closing
        word for every window length. The first stage sums each position in
        one carry-save tree, whose sign gives the input word's marks in time.
-     - ``take_after_short_end`` rule runs at both grades, ``W`` = 6 and 12
-       (``make rules``; fail on release 4.1 with ``make rules-on-4.1``);
-       sample path unit bench, which now fails a take held in the first
-       cycle after a crossing's last word
+     - ``take_after_short_end`` rule runs at both grades, ``W`` = 6 and 12,
+       and ``take_after_short_end_sweep``, the last mark on each sample of
+       its word with last windows that close in the mark word and up to
+       three words after it, at ``W`` = 6 (``make rules``; fail on release
+       4.1 with ``make rules-on-4.1``); sample path unit bench, which now
+       fails a take held in the first cycle after a crossing's last word
    * - V41-2
      - Under crossings of 16-sample windows one gate-low word apart, an
        ``APPLY`` never completes: it reads 1 in 40 of 40 reads over 35 us.

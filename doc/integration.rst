@@ -376,9 +376,10 @@ crossings whose last window closes within three words of its mark word
   mark position (the interface, *Configuration sets*), so the next crossing
   is read under it even when one gate-low word separates the two. Drop the
   workaround of V41-1 (*Errata*).
-- Replace every hand-off view of either grade (``make release RELEASE=4.2``,
-  then ``make views check-views`` at ``GRADE=150`` and ``GRADE=133`` in the
-  release's work tree). The constraints are release 4.1's.
+- Replace every hand-off view of either grade (``make views check-views`` at
+  ``GRADE=150`` and ``GRADE=133`` in the tree; ``make release RELEASE=4.2``
+  has no commit to check out until the release is made). The constraints are
+  release 4.1's.
 - Regenerate the scan patterns. The first detector stage holds 176 fewer
   flip-flops, and the chains hold 577 flip-flops each on ``clk_smp`` (four
   chains), 891 each on ``clk_core`` (three) and 862 on ``clk_ring``, spare
@@ -386,7 +387,33 @@ crossings whose last window closes within three words of its mark word
 - On release 4.2's die the block's views agree with the flat netlist within
   the view check's 0.010 ns at every budgeted port and corner, including
   ``smp_gate`` and ``smp_valid`` (``make check-views``, record run of commit
-  ``aca221a``).
+  ``78107ae``).
+- Release 4.2 has passed sign-off with ``--record`` at both grades but not a
+  release run, because the twelve runs of the locked testbench alone catch
+  25 of 30 mutants of its RTL (README, *Release 4.2 in the tree*). Until it
+  is released, release 4.1 is the one to integrate.
+
+The clock arrivals at the reference registers of release 4.2's die, for the
+port budgets (``make check-views GRADE=150``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference register
+     - Early / late arrival, slow (ns)
+     - Fast (ns)
+     - Typical (ns)
+   * - ring inputs and outputs (``clk_ring``)
+     - ``u_ring.tx_data[47]``
+     - 0.942 / 1.041
+     - 0.394 / 0.435
+     - 0.590 / 0.652
+   * - ``rec_data``, ``rec_valid``, ``freq_word``, ``freq_valid`` (``clk_core``)
+     - ``u_postime.history_pair_b[3]``
+     - 1.551 / 1.714
+     - 0.651 / 0.720
+     - 0.973 / 1.076
 
 Errata
 ------
@@ -480,13 +507,13 @@ to V4-3 were made on release 4.0 only, and those of V41-1 on release 4.1 only.
      - Take release 4.1. On release 4.0, reset the ring after a fast-domain
        reset, or read each status register twice and compare.
    * - V41-1, a sample set taken late after a short last window
-     - 4.1, fixed in 4.2
+     - 4.1, fixed in 4.2 (in the tree, not released)
      - An apply that arrives during a crossing whose last window closes
        fewer than four words after its mark word is taken on the fifth edge
        after that word, so a crossing that starts within that time keeps the
        old set and spiral counter. With one gate-low word between such
        crossings, ``APPLY`` reads 1 for as long as the traffic lasts.
-     - Take release 4.2. On release 4.1, apply a sample set only where at
+     - Release 4.2 mends it once released. On release 4.1, apply a sample set only where at
        least two gate-low words follow a crossing, or use last windows that
        close four or more words after their mark.
 

@@ -909,8 +909,9 @@ Floorplan, placement and clock trees
   logic: before the first repair, the SRAM pins of every net that also feeds
   logic get a buffer of their own; after it, any other load left behind such a
   delay cell is moved ahead of it and the repair runs again with the nets
-  that lead both to SRAM inputs and to logic kept as they are; the repair on
-  the routed design keeps those nets too. In the first routed layout of the
+  that lead both to SRAM inputs and to logic kept as they are, with the
+  buffers and inverters that drive them; the repair on the routed design
+  keeps those nets too. In the first routed layout of the
   grade, without this, the netlist check found ten hold delay cells in front of the
   ``u_hist*`` inputs that also drove other logic, and the worst path of
   ``u_postime`` (``hist_wdata`` to the learning sum's ``rpt_wdata``) began
@@ -1202,17 +1203,24 @@ tree to the first stage's metrics and to the take are now the longest of
 ``clk_smp``. The configuration clock gate's clock leads the input register's
 by about 0.7 ns, which the take's path pays as well.
 
-The routed repair keeps every net that feeds both an SRAM branch and other
-logic as it is. A scan data pin stitched after a table's write data register
-sits on such a net, so after the repair each register input that still
-misses the hold margin behind a kept net gets a delay cell right in front of
-it, and the repair runs once more to route them.
+Every repair that keeps the nets that feed both an SRAM branch and other
+logic also keeps the buffers and inverters that drive them, since the hold
+repair otherwise resizes such a driver into a delay cell ahead of both. After
+the repair rounds that follow the tree, SRAM pins that share a net with other
+logic get a branch buffer once more, because the setup repair may have taken
+the first one out. A scan data pin or a record register stitched after a
+table's write data register sits behind such a kept net, so after the routed
+repair each register input that still misses the hold margin behind a kept
+net gets a delay cell right in front of it, and the repair runs once more to
+route them.
 
 A clock net between the channels above and below a pair of the east tables
 must go round the pair's west end, which the tree builder's wire estimate
 does not see. Such nets make the registers behind them late. The tree of
 release 4.2's netlist, built as in release 4.1, had five of them and 0.724 ns
-of routed skew on ``clk_core``, over the 0.6 ns limit. With the tree's sink
-clusters limited to 120 um it has six and 0.394 ns. The limit changes the
-tree but does not keep a net from going round a pair, so the skew of a new
-layout must be read from its routed die (``make targets``).
+of routed skew on ``clk_core``, over the 0.6 ns limit. The tree's sink
+clusters are therefore limited to 120 um, and release 4.2's die has 0.580 ns
+of routed skew and 2.220 ns of insertion delay on ``clk_core`` at the slow
+corner. The limit changes the tree but does not keep a net from going round
+a pair, so the skew of a new layout must be read from its routed die
+(``make targets``).

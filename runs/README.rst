@@ -214,12 +214,21 @@ the end of detailed routing.
      - 0
      - 0
      - 1,482,303
+   * - `route_16 <route_16.rst>`_
+     - GDS, release 4.2, the drivers of shared SRAM branch nets kept through each repair (150 MHz flow)
+     - +0.052 / 0.000
+     - +2.373
+     - +0.299 / 0.000
+     - +0.113
+     - 0
+     - 0
+     - 1,481,722
 
 Area is the area of cells and macros without fill, in a core of 1889.28 x
 1349.46 um for ``NUM_WINDOWS`` = 8 (``place`` and ``cts`` runs) and of
 1884.00 x 1345.68 um for ``NUM_WINDOWS`` = 6 (``route`` runs, but
 ``route_06``, whose core moved to 1878.72 x 1341.90 um, and ``route_13``
-``route_14`` and ``route_15``, in the fitted core of 1847.04 x 1319.22 um). Overflow is
+``route_14``, ``route_15`` and ``route_16``, in the fitted core of 1847.04 x 1319.22 um). Overflow is
 the final overflow of global placement for the ``place`` runs, and the number
 of tracks over the real capacity at the end of global routing for the
 ``route`` runs. ``eco_01``, ``route_09`` and later runs are timed with the technology LEF's cut resistances,
@@ -317,3 +326,5 @@ Other records
      - the kit's extra DRC rules on the GDS of release 4.1: no marker
    * - `rules_02 <rules_02.rst>`_
      - the take of the sample set after a crossing whose last window is short, shown on release 4.1's RTL and mended (review items V41-1 and V41-2)
+   * - `rules_03 <rules_03.rst>`_
+     - the sweep of the take and the mark threshold run, for the two surviving mutants of release 4.2's RTL; the mutants that the twelve runs alone catch
