@@ -13,8 +13,9 @@
 # The repair works to the repair constraints, as after the tree: every
 # crossing bound less the 1.2 ns setup uncertainty of shift, and data slews
 # held under 0.75 ns. Nets that feed
-# both a branch to SRAM inputs and other logic are kept as they are, so that
-# hold delay cells go on the branches to the macros alone.
+# both a branch to SRAM inputs and other logic are kept as they are, with the
+# buffers and inverters that drive them, so that hold delay cells go on the
+# branches to the macros alone.
 source [file join $::env(FLOW_CONFIG_DIR) corner_rc.tcl]
 source [file join $::env(FLOW_CONFIG_DIR) sram_hold_branch.tcl]
 set ::clock_tree_built 1
