@@ -106,7 +106,32 @@ address input, ``u_postime.table_addr[2]`` to ``u_hist1``'s ``A_ADDR[2]``.
 Release run
 -----------
 
-No release run of this die had been made when this record was written.
+``make signoff-die SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+``4dc8ad4``, 2,323 s at 8 threads. There is no ``RELEASE_COMMIT_4.2``, so the
+run was made in the checkout, not through ``make signoff RELEASE=4.2``. The
+DEF is the record run's (SHA-256 ``72af2f16...``).
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 636 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+         note: survivor 4 (all): rtl/ssw_csa_tree.sv:34: u_frontend.g_offset[1].u_metric_tree...a[1] stuck at 0 in 'a ^ b'
+         note: survivor 26 (all): rtl/ssw_frontend.sv:322: bit 1 of the value after 'position = 3'(j);' stuck at 1
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL gallego_ssw_150 (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL gallego_ssw (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+At a release the bench counts the twelve runs alone, and they catch 25 of 30
+mutants and 18 of 20 at both grades. The all-modules bar asks for 26, so the
+mutants check fails and nothing else does. The survivors are mutants 4, 6,
+13, 26 and 30 and control mutants 102 and 108 (run record *Rules 03*).
+``record`` passed: every figure equals the record run's. Every own check
+passed at both grades, as in the record run, and the errata and rule runs
+passed. Release 4.2 is therefore not signed off. A run of the locked
+testbench that catches mutant 4, 13 or 26 would meet the bar: a case set
+like ``mark_threshold`` or ``take_after_short_end_sweep``, or the errata run
+``r3_reload_smp``. The twelve-run list has no room for one, and the bench and
+case sets are locked.
 
 Not run
 -------
