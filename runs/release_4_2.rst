@@ -16,13 +16,14 @@ The testbench and both case sets are locked and unchanged (``signoff lock``
 passes in the tree). No locked case file expects anything else after the
 mend: the twelve runs pass at both grades on the RTL and on the final
 netlist, and every latency is release 4.1's (246.64 ns at 150 MHz and
-278.17 ns at 133 MHz). On the sources of commit ``78107ae``:
+278.17 ns at 133 MHz). From the record run on the sources of commit
+``78107ae`` and, for ``make rules-on-4.1``, the CI run of commit ``09de290``:
 
 .. code-block:: text
 
    make rules        the 10 rule runs pass on the RTL of rtl/ (the last 2 at W = 12), at 133 and 150 MHz
-   make rules-on-4.1 RULES_4_1_RUNS=take_after_short_end_sweep RULES_WIDE_RUNS= RULES_GRADES=133
-                     the sweep fails on its rule on the RTL of release 4.1
+   make rules-on-4.1 the 5 rule runs fail on their rule on the RTL of release 4.1
+                     (the last 2 at W = 12), at 133 and 150 MHz
    make errata       the 7 errata runs pass on the RTL of rtl/, at 133 and 150 MHz
 
 With the errata and rule runs as extra benches the RTL's lines are covered in
@@ -132,6 +133,13 @@ testbench that catches mutant 4, 13 or 26 would meet the bar: a case set
 like ``mark_threshold`` or ``take_after_short_end_sweep``, or the errata run
 ``r3_reload_smp``. The twelve-run list has no room for one, and the bench and
 case sets are locked.
+
+CI
+--
+
+``.ci/run`` passed 36 of 36 steps in 1,349 s on a clean checkout of commit
+``09de290`` with an empty home, ``make formal-cordic`` among them, on a
+machine that ran nothing else.
 
 Not run
 -------
